@@ -1,0 +1,148 @@
+============================
+Squall-CFG integration notes
+============================
+
+1. Design
+=========
+
+Squall-CFG sits in the configuration column at the centre of the die, between
+the port multiplexer on its west side and the eight fabric rows on its north and
+south edges. Its east edge faces the fabric clock spine and has no pins. The
+ports and the rules seen at them are specified in :doc:`interface`. This
+document gives what the die must provide around the block.
+
+2. Clocks
+=========
+
+``cfg_clk`` (1.0 GHz) is the only functional clock, and every port but
+``rst_n`` is synchronous to it. The block's tree delivers at most 350 ps of
+insertion at every flop and SRAM clock pin, the same as the fabric row
+controllers' trees, with at most 80 ps of skew. The port budgets are counted
+from the mean clock arrival at the port registers, so the die's tree must reach
+``cfg_clk`` at the block pin and the fabric row controllers with the same
+latency. ``scan_clk`` (100 MHz) is used only in the shift mode.
+
+3. Test protocol
+================
+
+The block has no clock controller of its own. ``cfg_clock_mux`` selects
+``scan_clk`` while ``scan_mode`` and ``scan_en`` are both 1 and ``cfg_clk``
+otherwise. It has no glitch protection, so the die's test controller must hold
+both clocks low whenever ``scan_en`` or ``scan_mode`` changes. After each change
+both clocks stay low for a settle time of at least 20 ns before the next pulse
+on either clock. ``scan_en`` drives about 7,200 scan-enable and clock-gate test
+pins and is timed in the shift mode against one 10 ns ``scan_clk`` period, and
+the second period covers the clock mux's select path.
+
+A test pattern runs as follows.
+
+#. With both clocks low, set ``scan_mode`` to 1 and ``scan_en`` to 1, and wait
+   the settle time.
+#. Shift with pulses on ``scan_clk``, ``cfg_clk`` held low.
+#. Stop ``scan_clk`` low, set ``scan_en`` to 0 and wait the settle time.
+#. Give the launch and capture pulses on ``cfg_clk``, 1.0 ns apart for an
+   at-speed pattern, and stop it low.
+#. Set ``scan_en`` to 1, wait the settle time and shift the result out.
+
+Capture runs on the functional paths, so the ``func`` mode's timing covers it.
+While ``scan_mode`` is 1 the internal reset is held inactive. On leaving test
+mode, set ``scan_mode`` and ``scan_en`` to 0 with the clocks stopped, start
+``cfg_clk`` and hold ``rst_n`` low for at least 8 cycles, because every flop
+holds scan data.
+
+There are 16 chains of about 450 flops from ``scan_in[15:0]`` to
+``scan_out[15:0]``, stitched by location after placement. ASAP7's scan flop has
+only an inverted output, so a chain may invert the data it shifts. The chain
+order and each chain's inversion come with the hand-off netlist.
+
+4. Reset
+========
+
+The block has one clock domain and one reset. ``rst_n`` may fall and rise at any
+time, since it is sampled by a synchronizer, but ``cfg_clk`` must run and
+``rst_n`` must stay low for at least 8 cycles. The units are reset from the
+third edge after the first edge that samples ``rst_n`` low, and run again from
+the third edge after the first edge that samples it high (edges E4 and F4 of
+:doc:`interface`, section 15). While the units are reset, ``pkt_ready`` and
+``key_ready`` are 0, ``sts_busy`` is 1 and the row outputs are idle. A word
+taken by the block just before its internal reset is lost.
+
+A reset discards everything in flight and clears the key, IV, CTL, the scrub
+range, the CRC, the error flags and the loaded masks. The bitstream source must
+then send the key, the masks and the load again from their start. A frame cut
+short at a row is dropped by the fabric at the next ``rowN_wr_first``.
+
+5. Fabric rows
+==============
+
+A row's pins lie up to half a die away, so its inputs and outputs have 550 ps
+budgets. The fabric must meet the rules below.
+
+* Take every frame as 48 words marked by ``rowN_wr_valid``, restart its word
+  count on ``rowN_wr_first`` and drop a frame that was cut short. A row cuts a
+  frame short after a reset, and also when staging pauses in the middle of a
+  frame, after which it sends the frame again whole.
+* Keep its own dynamic bits of a frame written with ``rowN_wr_keepdyn`` = 1.
+* Answer every ``rowN_rb_req`` with exactly 48 words of the frame named on
+  ``rowN_rb_addr``, in order, with gaps allowed.
+* Send the first word within RB_LATENCY = 32 cycles of the request. The
+  engine's rates rest on this bound. A slower fabric gives correct results at a
+  lower rate.
+* Send the last word within RB_DRAIN = 256 cycles of the request. After a reset
+  each row waits that long before its first request, so that a readback
+  requested before the reset is never taken for a new one.
+
+A readback that never completes stops verification in every row, because rows
+verify one at a time. The engine has no time-out.
+
+6. Port multiplexer
+===================
+
+The port multiplexer drives the packet port (350 ps input budget, 400 ps for
+``pkt_ready``) and takes the status outputs (400 ps). It holds the reconfigured
+region decoupled during a load and releases it in a fixed window after the load.
+
+``sts_verify_error`` is final for a load 5 cycles after the last readback word
+of the load is at a row's pins. ``sts_busy`` falls when the last frame has been
+compared, which can be a cycle before a mismatch in that frame reaches
+``sts_verify_error``. The multiplexer must therefore sample
+``sts_verify_error`` no earlier than 5 cycles after ``sts_busy`` falls, and
+release the region only if it is 0. If it is 1, the region stays decoupled and
+the failing frames are named by EV_VERIFY events. ``sts_auth_error`` and
+``sts_crc_error`` mean that part of the load was discarded or corrupt, and
+should hold the region in the same way. The flags are sticky, so each load
+begins with RCRC to clear those of an earlier load.
+
+Events arrive on ``sts_event_valid`` at most one a cycle and without
+back-pressure, so the multiplexer must take one every cycle.
+
+7. Power
+========
+
+The block's supply pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um
+for each net. The block's static drop is at most 3% from those pins down, at the
+macro power of 4 mW for each 256x64 and 3 mW for each 128x64 macro at full
+activity (estimates). The die's grid from its bumps to the block's pins adds its
+own drop, so the die's IR budget must leave 3% to the block. The block's power
+is estimated at 110 to 130 mW, about 4.5 W/mm2 on average and 7.5 W/mm2 over
+the cipher logic near the west edge.
+
+8. Hand-off views
+=================
+
+The Makefile builds the views below from the routed database.
+
+=================  ==========================================================================
+View               Content
+=================  ==========================================================================
+GDS                the routed block, with the SRAM macros as references
+LEF                the abstract, with signal pins on their edges and the M9 supply straps
+Liberty            a timing model for the SS and the FF corner, each written in a session of
+                   its own, from an SDC without a driving cell on the clock port
+Netlist            the final Verilog netlist with the scan chains stitched
+SPEF               parasitics for each corner
+SDC                the ``func`` and ``shift`` constraints
+Macro power        the figures above, for the die's power and IR analysis
+=================  ==========================================================================
+
+Figures that rest on the macros' typical-only views are estimates.

@@ -1,0 +1,500 @@
+==========================
+Squall-CFG specification
+==========================
+
+1. Design
+=========
+
+Squall-CFG is the partial-reconfiguration frame engine of one FPGA die. It is
+placed in the configuration column at the centre of the die, and a four-die
+device carries four of them. The engine takes 32-bit configuration packets
+from the port multiplexer, decrypts and authenticates them, expands them into
+frames of 48 words of 64 bits, adds a check word to each frame and writes the
+frames to the eight fabric rows. Every frame is read back and compared under a
+mask of dynamic bits (LUTRAM and block RAM contents). While no load runs, a
+scrubber reads the configuration memory, corrects single-bit upsets and reports
+double and persistent ones.
+
+The block is one flat level (top module ``squall_cfg``) in the ASAP7 PDK,
+clocked by ``cfg_clk`` at 1.0 GHz. Its main figures are listed below. Cell
+counts, areas and power are estimates until the trial synthesis and the first
+routed run replace them.
+
+============================  ====================================================
+Item                          Value
+============================  ====================================================
+Packet port                   32 bits, valid/ready, in-band control
+Cipher                        AES-256-GCM, 2 counter-mode engines (1 to 3 allowed)
+Frame                         48 x 64 bits, word 47 is the check word
+Fabric rows                   8, each with a write bus and a readback bus
+Encrypted load                181 cycles a frame with 2 engines
+Clear load                    about 100 cycles a frame
+Clocks                        ``cfg_clk`` 1.0 ns, ``scan_clk`` 10 ns (shift only)
+Cells                         46,000 synthesized, 54,000 after scan, tree and
+                              setup repair (estimate)
+SRAM macros                   7 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
+Outline                       202.5 x 135.0 um, core 198.2 x 130.7 um (estimate)
+Pins                          141 west, 676 north, 676 south, none east
+============================  ====================================================
+
+Everything seen at the ports is specified in :doc:`interface`. The clock, test
+and reset protocol that the die must follow is in :doc:`integration`.
+
+2. Data path and units
+======================
+
+Packets pass through the units below in this order. Each unit is one module in
+one file.
+
+=========================  ===================  ========================================  ===================  ===========
+Unit                       Module               Function                                  Rate                 Est. cells
+=========================  ===================  ========================================  ===================  ===========
+Packet processor           ``cfg_pkt_proc``     sync word, headers, registers, cipher     1 word/cycle clear   2,500
+                                                block framing, CTL and scrub range
+Keystream                  ``cfg_keystream``    key port, IV and counter, keystream       16 bit/cycle         1,500
+                                                FIFO, hash key, tag mask
+Cipher engine (x2)         ``cfg_aes_engine``   AES-256 of counter blocks, one round a    128 bit/15 cycles    7,500 each
+                                                cycle, round keys on the fly
+GHASH                      ``cfg_ghash``        GF(2^128) multiply, 32-bit digit, tag     128 bit/4 cycles     8,000
+                                                compare
+Decompressor               ``cfg_decomp``       FDRI pairing, ZRUN, MFWR, FAR advance,    1 word/cycle out     1,000
+                                                frame-level stream checks
+Encoder                    ``cfg_encoder``      masked SEC-DED check word, CRC-32C        1 word/cycle         2,000
+Staging                    ``cfg_staging``      two 16-frame blocks, release in stream    1 word/cycle         2,500
+                                                order, same-address hold
+Row writer (x8)            ``cfg_row_writer``   two frame slots, write, readback and      1 word/cycle         800 each
+                                                compare, scrub read and write-back
+Mask store                 ``cfg_mask_store``   masks of five classes, port priority,     1 access/cycle       800
+                                                verify grant and prefetch
+Scrubber                   ``cfg_scrubber``     frame walk, masked syndrome, correction   row-bound            3,000
+Status                     ``cfg_status``       verify-error OR stage, sticky flags,      1 event/cycle        600
+                                                event arbiter
+=========================  ===================  ========================================  ===================  ===========
+
+SRAMs, clock gates, the clock multiplexer and the reset synchronizer are used
+only through the wrappers ``cfg_sram_sp_256x64``, ``cfg_sram_1r1w_128x64``,
+``cfg_clock_gate``, ``cfg_clock_mux`` and ``cfg_reset_sync``. Shared constants,
+the frame address layout and the device frame table are in the package
+``cfg_pkg``.
+
+2.1 Stream and authentication
+-----------------------------
+
+The packet format follows the thesis on scalable reconfigurable architectures,
+section 4.2.1 (type 1 and type 2 packets, the FAR, FDRI, CMD, MFWR and CRC
+registers and the RCRC command). The frame address keeps the fields of section
+4.2.3 of the same thesis. The block adds registers for the IV, the cipher block
+length, the tag, zero-word runs and the scrub range.
+
+With decryption on, every frame arrives in a cipher block of at most 16 frames.
+The block is one AES-256-GCM message whose ciphertext includes its packet
+headers. Its plaintext is parsed by the same packet processor and staged. Nothing
+of the block reaches a row or the mask store until its tag matches, and a block
+whose tag fails is discarded. A cipher block must write FAR before its first
+frame. The tag covers only the block's own words, so a block that inherited its
+frame address from an earlier packet could be replayed to another address.
+
+A multi-frame write copies only the last complete frame of its own staging
+block, so a copy can never come from a discarded or released block.
+
+2.2 Frames, masks and the frame table
+-------------------------------------
+
+Word 47 of every frame is the check word, a SEC-DED code over words 0 to 46 and
+a 2-bit correction count, with the dynamic bits of the frame's class taken as
+zero. The encoder builds it from the readback mask, so verification and scrubbing
+never act on a dynamic bit. Each class's mask is a device constant, loaded once
+after reset in a block of mask frames alone. The encoder holds frames of a class
+until its mask is written.
+
+The device frame table in ``cfg_pkg`` gives the frames of each column per block
+type. Block type 0 uses the frame counts per column kind of the thesis on
+scalable reconfigurable architectures, Table 4-1 (CLB 36, DSP 28, BRAM 30, IOB
+54, clock column 4), on 64 columns per row. The function ``next_far()`` gives
+the next address for FDRI auto-increment and for the scrubber. A frame to an
+address that does not exist, and FDRI past the last frame of the device, are
+stream errors.
+
+2.3 Rows
+--------
+
+Each row writer owns one 1R1W macro with two frame slots, the frame being
+written and the frame waiting for or in verification. Words from the staging bus
+go to the fabric and into the macro at once. The write bus and the readback bus
+each carry their own address (``rowN_addr`` and ``rowN_rb_addr``), so the write
+of one frame overlaps the readback of the previous one. ``rowN_wr_first`` marks
+word 0 of every frame, so that the fabric restarts its word count and drops a
+frame that was cut short, by a reset or by a gap in the staging bus after which
+the row sends the frame again whole.
+
+Rows verify one at a time. A row requests a readback only once the mask store
+has granted it and its mask FIFO is full, and it keeps the grant until the 48th
+word is compared. A frame is held while its row holds an unverified frame at the
+same address, because the first frame's readback would otherwise be compared
+against the second frame's data.
+
+2.4 Scrubber
+------------
+
+The scrubber walks the scrub range while the parser is unsynced and no frame is
+in staging or the rows. It corrects single errors, writes the frame back with
+the fabric keeping its dynamic bits, and reports double errors. The correction
+count in word 47 (bits 15:14) is covered by the check code and incremented by
+every corrective write, so the count travels with the frame and no table can
+overflow or age. A frame that reaches three corrections is reported as
+persistent, the repeat count that separates transient from persistent faults in
+the fault-tolerance paper on partial dynamic reconfiguration, section 3.2.
+
+3. Throughput
+=============
+
+The requirement gives each engine one 128-bit block every 16 cycles. Two engines
+then deliver 16 bits of ciphertext a cycle, and a 3,072-bit frame every 192
+cycles. The bench measures the rate, and the locked goal is the frame interval
+times the engine count at most 384 cycles.
+
+A 16-frame block holds 49,152 bits of frame data, which is 384 counter blocks.
+Its ciphertext also carries at least one block of packet headers (a FAR write
+and the FDRI headers), and the tag needs the mask E_K(J0). That makes 386 engine
+operations a block. At 16 cycles an operation and two engines, a block takes
+3,088 cycles, which is 193 cycles a frame and a product of 386. Each engine
+therefore takes 15 cycles a block (one load cycle and 14 rounds), giving 2,895
+cycles a block and 181 cycles a frame. The hash key H is computed once at each
+key load.
+
+The frame rate scales with ``CIPHER_ENGINES``, as the table below shows.
+
+=======  =================  ==========================  ===================
+Engines  Cycles a frame     Interval x engines          GHASH load
+=======  =================  ==========================  ===================
+1        362                362                         1 block / 15 cycles
+2        181                362                         1 block / 7.5 cycles
+3        121                362                         1 block / 5 cycles
+=======  =================  ==========================  ===================
+
+The GHASH digit of 32 bits takes 4 cycles a block, which keeps pace with three
+engines. The packet processor takes one word a cycle, twice the cipher rate.
+
+A row's readback takes up to RB_LATENCY = 32 cycles, 48 words and about 5
+cycles of grant and prefetch, so the rows verify one frame in about 85 cycles in
+turn. That serves three engines with margin. The write of the next frame
+overlaps the readback, so a load whose frames all go to one row also runs at
+about 85 cycles a frame. The mask port gives one access a cycle to verify (48
+words a frame) and the encoder (up to 47 words a frame), so clear and
+compressed loads run at about 100 cycles a frame. These rates are estimates
+until the bench runs ``workload`` and ``compress`` print them.
+
+The workload run prints ``FIGURE frame_interval N``, the mean number of cycles a
+verified frame between the first verified frames of blocks k and k+3 (48 frames
+of whole blocks), and ``FIGURE cipher_engines N``. The mean is used because
+frames leave a block in bursts about 48 to 110 cycles apart, and a median would
+read that spacing and miss a slow engine.
+
+4. Memories
+===========
+
+The 15 macros are the kit's and are listed below. Both kinds have only a typical
+Liberty view, so their timing carries a 10% derate and every figure resting on
+them is an estimate.
+
+=================  ======================  =====  ===============  ============  =========
+Use                Macro                   Count  Words in use     Clock pins    Power
+=================  ======================  =====  ===============  ============  =========
+Staging blocks     ``fakeram_256x64``      6      768 per block    ``clk``       4 mW each
+Row frame slots    ``fakeregfile_128x64``  8      2 x 48 per row   ``rclk``,     3 mW each
+                                                                   ``wclk``
+Readback masks     ``fakeram_256x64``      1      5 x 48           ``clk``       4 mW
+=================  ======================  =====  ===============  ============  =========
+
+Block A uses macros ``u_sram_a0`` to ``u_sram_a2`` and block B uses
+``u_sram_b0`` to ``u_sram_b2``. Word w of frame f sits at linear index 48f + w,
+which is macro (48f + w) / 256 at address (48f + w) mod 256. A row macro holds
+slot 0 at addresses 0 to 47 and slot 1 at 64 to 111, and both of its clocks are
+``cfg_clk``. The mask store holds word w of class c at address 48c + w. The
+power figures are those of full activity and are estimates. The kit's shipped
+regfile model has the wrong ports, so the project uses its own simulation model
+with the pins of the LEF and Liberty views.
+
+5. Clocks, reset, modes and test
+================================
+
+``cfg_clk`` is the only functional clock. Every port but ``rst_n`` is
+synchronous to it, because the port multiplexer synchronizes the die's external
+interfaces. ``cfg_clock_mux`` selects ``scan_clk`` when ``scan_mode`` and
+``scan_en`` are both 1, and ``cfg_clk`` otherwise, so capture runs at speed on
+the functional paths. The two modes are timed with the case analysis below.
+
+=======  ==========================================  ============  =======
+Mode     Case analysis                               Clock         Period
+=======  ==========================================  ============  =======
+func     ``scan_mode`` = 0, ``scan_en`` = 0          ``cfg_clk``   1.0 ns
+shift    ``scan_mode`` = 1, mux select pin = 1       ``scan_clk``  10 ns
+=======  ==========================================  ============  =======
+
+In shift mode ``scan_en`` stays free, so its paths to about 7,200 scan-enable and
+clock-gate test pins are timed against ``scan_clk``. The block has no clock
+controller of its own. The die's test controller stops both clocks while
+``scan_en`` changes, as :doc:`integration` states.
+
+``rst_n`` passes a two-flop synchronizer and one tree register for each unit,
+so assertion and release both act a fixed number of cycles after the pin (see
+:doc:`interface`, section 15). ASAP7's scan flop (SDFH) has no reset pin, so
+every register resets synchronously, and ``scan_mode`` holds the internal reset
+inactive. Each row writer, each cipher engine and GHASH has its own clock gate
+(``cfg_clock_gate`` around the kit's ICG, test enable from ``scan_en``). Every
+gate enable is ORed with its unit's reset, so gated units see their reset edges.
+Port input registers are never gated.
+
+Every flop is a scan flop. Sixteen chains of about 450 flops (``scan_in[15:0]``
+to ``scan_out[15:0]``) are stitched by location after placement, and no chain
+ends on a synchronizer stage. ``scan_out`` is tied to 0 in the RTL until then.
+
+6. Floorplan and clocking
+=========================
+
+6.1 Outline
+-----------
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized for a starting
+utilization of 52%. Utilization is taken as the synthesized standard cells
+(before scan, tree and repair) plus the macros, over the core area. The sizes
+below rest on the cell estimate, which the trial synthesis replaces before the
+outline is frozen at RTL freeze.
+
+==================================  ============================
+Quantity                            Value
+==================================  ============================
+Synthesized cells (estimate)        6,300 um2
+Staging and mask macros             7 x 702.2 um2
+Row macros                          8 x 280.9 um2
+Macros                              7,163 um2
+Core at 52%                         25,890 um2
+Core height, sqrt(A / 1.5)          131.4 um
+Core width                          197.1 um
+Core margin on each side            2.16 um (8 rows)
+Outline                             202.5 x 135.0 um
+Core                                198.2 x 130.7 um (52.0%)
+==================================  ============================
+
+The coordinates below are those of the outline, whose origin is its south-west
+corner.
+
+6.2 Regions and macros
+----------------------
+
+The floorplan follows the data flow from the west edge to the centre and on to
+the north and south edges. The regions are listed below.
+
+=================  =========================================================================
+Region             Contents
+=================  =========================================================================
+West, x < 52 um    pin registers of the packet, key and status ports, packet processor,
+                   keystream, both cipher engines, GHASH, decompressor, encoder
+Middle band        six staging macros in three back-to-back mirrored pairs, packed east,
+                   y from 42.3 to 84.3 um, staging control and read mux in the channels
+North band         row macros 0 to 3 flush with the north core edge with their row writers,
+                   mask macro and mask store between row macros 1 and 2
+South band         row macros 4 to 7, mirrored about x, in the same columns
+Centre channel     verify-error OR stage and the clock tree root
+=================  =========================================================================
+
+The core is cut into four columns of 49.5 um. Row macro N (8.36 x 33.6 um) is
+centred in column N mod 4, flush north for rows 0 to 3 and flush south,
+mirrored about x, for rows 4 to 7. The mask macro (16.72 x 42.0 um) is flush
+north at the core's middle in N orientation, so that its pins face about 12 um
+of open core toward row macro 1.
+
+The staging band is one macro height (42.0 um), placed midway between the south
+row macros and the mask macro, so that 6.5 um slivers remain above and below
+it. Those slivers are too thin for useful logic and carry placement blockages.
+Each pair is a macro in N orientation and one in FN with their backs together,
+so that every pin edge faces a channel of 12 um (at least 10 um is required).
+Six macros and four channels take 148.3 um from the east core edge, so the band
+starts at x = 52.0 um. The channels are kept at half placement density, because
+full channels overflow at their mouths in global routing. The core centre
+(101.3, 67.5) lies in the channel between the first and second pairs, which
+holds the clock root and the OR stage. Macros keep N, FN, S or FS orientation,
+so that their M4 pins stay horizontal.
+
+The staging bus is one 64-bit broadcast from the band to all eight row writers,
+with a register stage in each band. The longest hop, from the centre channel to
+row writer 0, is about 130 um and has a full cycle. The verify-error path has a
+register at each hop: row pin, compare at the row, OR stage in the centre
+channel, and output register at the west edge.
+
+6.3 Pins
+--------
+
+Each row has 169 pins, so the north and south edges carry 676 pins each on M5.
+A row's pins lie in its own column of 49.5 um, above or below its macro, at an
+average pitch of 0.28 um (about six M5 tracks). The west edge carries 141 pins
+on M4 over 135 um, with ``cfg_clk``, ``scan_clk`` and ``rst_n`` at its middle,
+the packet and key ports above them, and the status and scan ports below. The
+east edge has no pins, because the fabric clock spine runs there. Signals route
+on M1 to M7, and M8 and M9 carry only power.
+
+6.4 Timing budget
+-----------------
+
+A 1.0 ns cycle at the SS corner (0.63 V, 100 C, 5% OCV) leaves about 800 ps of
+logic, derived below. Clock-to-Q and setup are estimates for the kit's scan
+flop.
+
+===========================================  ========
+Item                                         ps
+===========================================  ========
+Period                                       1,000
+Setup uncertainty                            -30
+Clock-to-Q (estimate)                        -60
+Setup time (estimate)                        -25
+OCV on 600 ps of unshared clock path (5%)    -30
+Left for data                                855
+Logic after the 5% data derate               about 800
+===========================================  ========
+
+That is 20 to 25 gate levels between flops. The AES round (S-box, ShiftRows,
+MixColumns and AddRoundKey, with the next round key in parallel) is the critical
+loop, and the GHASH digit with its reduction is the second. If the round misses
+after placement, each engine becomes a two-stage round with two counter blocks
+interleaved (29 cycles for two blocks), which keeps it under 15 cycles a block.
+
+The port budgets are counted from the mean clock arrival at the registers. A
+port register may sit up to 40 ps (half the skew window) from the mean, and the
+table below gives what is left for the path between pin and register.
+
+=================================================  ===========  ===========
+Interface                                          Budget       Left inside
+=================================================  ===========  ===========
+``pkt_valid``, ``pkt_data`` in                     350 ps       555 ps
+``key_*`` in                                       500 ps       405 ps
+``rowN_rb_valid``, ``rowN_rb_data`` in             550 ps       355 ps
+``pkt_ready``, ``key_ready``, ``sts_*`` out        400 ps       470 ps
+``rowN_*`` out                                     550 ps       320 ps
+=================================================  ===========  ===========
+
+Every port has a register at the pin, so these paths are a few micrometres
+long, and the binding limits at the ports are skew and hold.
+
+6.5 Clock tree
+--------------
+
+``cfg_clk`` enters at the middle of the west edge. A buffered trunk on M6 and M7
+with a double-width, double-spacing rule runs about 100 um to the centre
+channel, where a balanced tree feeds four quadrant taps. The SRAM clock pins
+hang on the register tree, not on a separate macro tree. The farthest sink, at
+an east corner, is about 265 um from the pin. The insertion budget is the same
+350 ps as the fabric row controllers' trees, so that the row port registers
+match the fabric, and it is split as below.
+
+===========================================  ==========  ==========
+Part                                         Insertion   Skew share
+===========================================  ==========  ==========
+Pin, mux and trunk to the centre             100 ps      
+Centre to the four quadrant taps             70 ps       20 ps
+Quadrant tree to the leaf buffers            100 ps      20 ps
+Leaf buffers and wires                       30 ps       
+Clock gate (free branches matched)           30 ps       15 ps
+SRAM clock pins against flops                            10 ps
+Total                                        330 ps      65 ps
+Limit                                        350 ps      80 ps
+===========================================  ==========  ==========
+
+These figures are estimates. The per-run table in ``runs/`` replaces them with
+each flop group's and each macro's insertion and skew.
+
+6.6 Hold
+--------
+
+Hold is checked at the SS and FF corners with 8 ps of uncertainty. At FF an
+input may change at the mean clock arrival (minimum input delay 0), while its
+register may be clocked up to 40 ps later. With the uncertainty and the flop's
+hold time, each port input needs about 50 ps of added delay, about five hold
+buffers. The fakeram and fakeregfile inputs need about 50 ps at every corner.
+The kit's hold-buffer cells (HB1 to HB4) are allowed. The estimate below is
+held against the limit of 10% of cell area.
+
+===================================================  ==========  =======  ========
+Endpoints                                            Count       Buffers  um2
+===================================================  ==========  =======  ========
+Port inputs (8 x 65 readback, 69 packet and key)     589         2,945    172
+Macro inputs (7 x 74, 8 x 80, write mask tied)       1,158       5,790    338
+Scan chain hops, 0.28 a flop                         7,200       2,000    117
+Total (HB1xp67, 0.058 um2 each)                                  10,735   627
+===================================================  ==========  =======  ========
+
+Cell area after scan, tree and repair is estimated at 7,600 um2 (6,300 um2
+synthesized, about 12% more for the scan flops and 8% for the tree and repair),
+so hold buffers take about 8.2%. The margin to 10% is small, so the chains are stitched along
+the clock tree's leaf clusters and the SRAM clock pins stay on the register
+tree. Hold buffers add up to about 10,000 cells to the estimate of 54,000, well
+under the ceiling of 100,000.
+
+6.7 Threshold voltages
+----------------------
+
+LVT is the default and gives the flops and clock buffers. SLVT is swapped in
+only on paths that miss in LVT, and at most 35% of cells may be SLVT (about
+18,900 of 54,000). The engines and GHASH hold 23,000 cells (43%), so they cannot
+go to SLVT whole. At most half of them (about 21% of cells) are expected to need
+it, an estimate that the trial synthesis replaces.
+
+6.8 Power grid
+--------------
+
+The power estimate is 60 to 80 mW of logic plus 52 mW of macros at full
+activity, about 4.5 W/mm2 on average and about 7.5 W/mm2 over the cipher logic.
+The grid is sized for the cipher region's density everywhere, at the SS supply
+of 0.63 V, which is stricter than the typical corner at which the drop is
+judged. There, J = 7.5 W/mm2 / 0.63 V = 11.9 uA/um2, and 3% is 18.9 mV for each
+net. The rails and M5 take half of it (9.45 mV), and the mesh above M5 the other
+half.
+
+A strap of resistance r per micrometre that carries a uniform current i per
+micrometre, fed by the layer above at a pitch L, drops r i L²/8 midway. Each
+supply rail (M1 and M2 in parallel, about 28 ohm/um) feeds 0.54 um of cell
+height, so i = 6.4 uA/um. A strap of either net feeds a band as wide as its
+pitch. The grid and its drops are listed below, with pitches per net.
+
+============  ====  ==========  ==========  ==========  ============  ==========
+Layer         Dir   Width (um)  Pitch (um)  r (ohm/um)  i (uA/um)     Drop
+============  ====  ==========  ==========  ==========  ============  ==========
+M1, M2 rails  H     0.018       0.54        28          6.4           2.6 mV
+V2 to V4      -     -           -           -           69 uA a cut   about 1 mV
+M5            V     0.216       10.8        2.1         128           4.0 mV
+V5 to V7      -     -           -           -           1.4 mA        about 1 mV
+M8            H     1.6         10.8        0.44        128           3.3 mV
+M9            V     1.6         21.6        -           -             block pins
+============  ====  ==========  ==========  ==========  ============  ==========
+
+The via rows give the current of one crossing, which its cut arrays carry at
+about 1 mV. M8 is taken at 0.7 ohm a square, above the 0.4 ohm a square of the
+extraction rules. The rails and M5 drop 7.6 mV (1.2%), the mesh 4.3 mV (0.7%),
+and the grid 11.9 mV (1.9%) in all, which leaves about 1% of margin. A rail fed
+only at M9 straps 50 um apart would drop over 7% there, which is why M5 feeds
+every rail. The macros have a grid of their own with M5 straps (0.12 um wide)
+every 2.16 um, because the core's 10.8 um pitch can miss an 8.36 um regfile,
+and those straps reach the macros' M4 supply pins. The figures are estimates
+until the sign-off ``ir`` check replaces them.
+
+7. Budgets
+==========
+
+The budgets that the design must meet are listed below. Rows marked own are
+measured by the project's own scripts.
+
+==================================================  =================================  ========================
+Item                                                Target                             Measured by
+==================================================  =================================  ========================
+Setup at SS, 0.63 V, 100 C, 5% OCV                  not negative, 30 ps uncertainty    signoff
+Hold at SS and FF                                   not negative, 8 ps uncertainty     signoff
+Clock insertion at every flop and SRAM clock pin    at most 350 ps                     own, per flop group and
+                                                                                       macro, per run
+Clock skew over the same pins                       at most 80 ps                      own
+Hold buffer area                                    under 10% of cell area             own
+SLVT cells                                          at most 35% of cells               own
+Starting utilization                                52%                                own, in CI
+Static IR drop                                      at most 3% per net                 signoff
+Readback word to ``sts_verify_error``               at most 5 cycles                   bench assertion
+Frame interval x engine count                       at most 384 cycles                 signoff goal
+Cells                                               about 54,000 (ceiling 100,000)     signoff
+==================================================  =================================  ========================
