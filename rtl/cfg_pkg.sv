@@ -8,7 +8,7 @@ package cfg_pkg;
   // --------------------------------------------------------------------------
   // Sizing
   // --------------------------------------------------------------------------
-  parameter int CIPHER_ENGINES = 2;
+  parameter int CIPHER_ENGINES = 1;
   parameter int ROWS           = 8;
   parameter int FRAME_WORDS    = 48;
   parameter int BLOCK_FRAMES   = 16;
@@ -151,16 +151,28 @@ package cfg_pkg;
     return 8'(COLUMNS);
   endfunction
 
+  // Last frame of the device: the next address wraps to the first frame.
+  function automatic logic far_is_last(input far_t far);
+    logic [3:0] writer;
+    writer = {1'b0, far.bottom, far.row[1:0]};
+    if ({1'b0, far.minor} + 8'd1 < column_frames(far.block_type, far.column)) begin
+      return 1'b0;
+    end
+    if (first_column(far.block_type, far.column, 1'b0) != 8'(COLUMNS)) begin
+      return 1'b0;
+    end
+    return (writer == 4'd7 && far.block_type >= 3'd4) || far.block_type > 3'd4;
+  endfunction
+
   // Next frame address in load and scrub order: minor, then column, then
-  // row writer 0 to 7, then block type. 'last' is set past the last frame
-  // of block type 4.
-  function automatic far_t next_far(input far_t far, output logic last);
+  // row writer 0 to 7, then block type. Past the last frame of block type 4
+  // it wraps to the first frame of block type 0.
+  function automatic far_t next_far(input far_t far);
     far_t       next;
     logic [7:0] column;
     logic [3:0] writer;
     logic [2:0] block_type;
     next = far;
-    last = 1'b0;
     if ({1'b0, far.minor} + 8'd1 < column_frames(far.block_type, far.column)) begin
       next.minor = far.minor + 7'd1;
       return next;
@@ -178,7 +190,6 @@ package cfg_pkg;
       block_type = block_type + 3'd1;
     end
     if (block_type > 3'd4) begin
-      last = 1'b1;
       block_type = 3'd0;
     end
     next.block_type = block_type;
@@ -214,6 +225,44 @@ package cfg_pkg;
       end
     end
     return code;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stream commands and frame words
+  // --------------------------------------------------------------------------
+  // commands from the packet processor to the decompressor
+  parameter logic [2:0] CMD_OP_OPEN  = 3'd0;
+  parameter logic [2:0] CMD_OP_FAR   = 3'd1;
+  parameter logic [2:0] CMD_OP_WORD  = 3'd2;
+  parameter logic [2:0] CMD_OP_ZRUN  = 3'd3;
+  parameter logic [2:0] CMD_OP_MFWR  = 3'd4;
+  parameter logic [2:0] CMD_OP_END   = 3'd5;
+  parameter logic [2:0] CMD_OP_CLOSE = 3'd6;
+  parameter logic [2:0] CMD_OP_ABORT = 3'd7;
+
+  // stream limits
+  parameter int CBLK_MAX_WORDS = 4095;
+  parameter int ZRUN_MAX_WORDS = 768;
+
+  // frame word kinds
+  parameter logic [1:0] FW_WORD    = 2'd0;
+  parameter logic [1:0] FW_COPY    = 2'd1;
+  parameter logic [1:0] FW_CLOSE   = 2'd2;
+  parameter logic [1:0] FW_DISCARD = 2'd3;
+
+  // One 64-bit frame word with its frame address, or a block marker. A COPY
+  // carries the target address of a multi-frame write.
+  typedef struct packed {
+    logic [1:0]  kind;
+    far_t        far;
+    logic [5:0]  index;
+    logic        zero;
+    logic [63:0] data;
+  } frame_word_t;
+
+  // first mask store address of a frame class
+  function automatic logic [7:0] mask_base(input logic [2:0] frame_class);
+    return {frame_class, 5'd0} + {1'b0, frame_class, 4'd0};
   endfunction
 
   // --------------------------------------------------------------------------

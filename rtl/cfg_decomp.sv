@@ -1,0 +1,565 @@
+// ============================================================================
+// cfg_decomp.sv
+// Frame assembly, zero runs, multi-frame writes and frame checks
+// ============================================================================
+
+module cfg_decomp
+  import cfg_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // commands from the packet processor
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [2:0]  cmd_op,
+  input  logic [31:0] cmd_data,
+  output logic        decomp_error,
+
+  input  logic [4:0]  mask_loaded,
+
+  // frame words to the encoder
+  output logic        fw_valid,
+  input  logic        fw_ready,
+  output frame_word_t fw,
+
+  output logic        decomp_idle,
+
+  // events
+  output logic        event_valid,
+  input  logic        event_ready,
+  output logic [3:0]  event_code,
+  output logic [23:0] event_far
+);
+
+  // ==========================================================================
+  // Column maps
+  // ==========================================================================
+  // columns that hold frames of a block type
+  function automatic logic [63:0] type_columns(input logic [2:0] block_type);
+    logic [63:0] map;
+    for (int column = 0; column < COLUMNS; column++) begin
+      map[column] = column_frames(block_type, 8'(column)) != 8'd0;
+    end
+    return map;
+  endfunction
+
+  // lowest set bit of a 64-bit map, as a balanced tree
+  function automatic logic [6:0] lowest_column(input logic [63:0] map);
+    logic [6:0] level [0:63];
+    logic [6:0] merged [0:31];
+    int         width;
+    for (int column = 0; column < 64; column++) begin
+      level[column] = {map[column], 6'd0};
+    end
+    width = 64;
+    for (int stage = 0; stage < 6; stage++) begin
+      for (int pair = 0; pair < width / 2; pair++) begin
+        if (level[2 * pair][6]) begin
+          merged[pair] = level[2 * pair];
+        end else begin
+          merged[pair] = level[2 * pair + 1];
+          merged[pair][stage] = 1'b1;
+        end
+        merged[pair][6] = level[2 * pair][6] | level[2 * pair + 1][6];
+      end
+      width = width / 2;
+      for (int pair = 0; pair < width; pair++) begin
+        level[pair] = merged[pair];
+      end
+    end
+    return level[0];
+  endfunction
+
+  // ==========================================================================
+  // Frame address and its successor
+  // ==========================================================================
+  // The successor is built in two register stages from far_q, and far_age_q
+  // counts the cycles since far_q changed. Existence is known from 1 and the
+  // successor from 2. A frame takes at least 48 cycles, so waits are rare.
+  far_t        far_q;
+  logic [1:0]  far_age_q;
+  logic        far_exists_q;
+  logic        far_written_q;
+  logic        far_end_q;
+
+  logic [63:0] next_columns_q;
+  logic        minor_last_q;
+  far_t        far_stage_q;
+  far_t        next_far_q;
+  logic        next_last_q;
+
+  logic [6:0]  next_column;
+  logic [3:0]  next_writer;
+  logic [2:0]  next_block_type;
+  far_t        next_far_d;
+  logic        next_last_d;
+
+  logic [63:0] columns_above;
+
+  always_comb begin
+    for (int column = 0; column < COLUMNS; column++) begin
+      columns_above[column] = 8'(column) > far_q.column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    far_exists_q   <= far_exists(far_q);
+    next_columns_q <= type_columns(far_q.block_type) & columns_above;
+    minor_last_q   <= ({1'b0, far_q.minor} + 8'd1) >= column_frames(far_q.block_type, far_q.column);
+    far_stage_q    <= far_q;
+  end
+
+  assign next_column = lowest_column(next_columns_q);
+  assign next_writer = {1'b0, far_stage_q.bottom, far_stage_q.row[1:0]} + 4'd1;
+
+  always_comb begin
+    next_far_d      = far_stage_q;
+    next_last_d     = 1'b0;
+    next_block_type = far_stage_q.block_type;
+    if (far_stage_q.block_type == BLOCK_TYPE_MASK) begin
+      next_far_d.minor = far_stage_q.minor + 7'd1;
+    end else if (!minor_last_q) begin
+      next_far_d.minor = far_stage_q.minor + 7'd1;
+    end else if (next_column[6] && (far_stage_q.column[7:6] == 2'd0)) begin
+      next_far_d.minor  = 7'd0;
+      next_far_d.column = {2'd0, next_column[5:0]};
+    end else begin
+      if (next_writer[3]) begin
+        next_block_type = far_stage_q.block_type + 3'd1;
+      end
+      if (next_block_type > 3'd4) begin
+        next_last_d     = 1'b1;
+        next_block_type = 3'd0;
+      end
+      next_far_d.minor      = 7'd0;
+      next_far_d.block_type = next_block_type;
+      next_far_d.bottom     = next_writer[2];
+      next_far_d.row        = {3'd0, next_writer[1:0]};
+      next_far_d.column     = first_column(next_block_type, 8'd0, 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_far_q  <= next_far_d;
+    next_last_q <= next_last_d;
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  logic        drop_q;
+  logic [5:0]  index_q;
+  logic        half_q;
+  logic [31:0] low_q;
+  logic [4:0]  frames_q;
+  logic        block_cipher_q;
+  logic        block_used_q;
+  logic        block_mask_q;
+  logic        last_valid_q;
+  logic [2:0]  last_type_q;
+  logic [4:0]  pending_q;
+  logic [4:0]  block_pending_q;
+  logic        zrun_active_q;
+  logic [9:0]  zrun_left_q;
+  logic        close_pending_q;
+  logic        peek_q;
+  logic        target_exists_q;
+  logic        error_q;
+  logic        fw_valid_q;
+  frame_word_t fw_q;
+  logic        event_valid_q;
+
+  // ==========================================================================
+  // Frame checks
+  // ==========================================================================
+  far_t        target;
+  logic        partial;
+  logic        frame_is_mask;
+  logic [4:0]  known_classes;
+  logic        start_error;
+  logic        out_free;
+
+  assign target        = far_t'(cmd_data[23:0]);
+  assign partial       = (index_q != 6'd0) || half_q;
+  assign frame_is_mask = far_q.block_type == BLOCK_TYPE_MASK;
+  assign known_classes = pending_q | mask_loaded;
+  assign out_free      = !fw_valid_q || fw_ready;
+
+  // legality of a frame that starts at far_q
+  always_comb begin
+    start_error = 1'b0;
+    if (block_cipher_q && !far_written_q) begin
+      start_error = 1'b1;
+    end else if (far_end_q || (frames_q == 5'(BLOCK_FRAMES))) begin
+      start_error = 1'b1;
+    end else if (frame_is_mask) begin
+      start_error = (far_q.minor > 7'd4) || known_classes[far_q.minor[2:0]] ||
+                    (block_used_q && !block_mask_q);
+    end else if (far_q.block_type > 3'd4) begin
+      start_error = 1'b1;
+    end else begin
+      start_error = !far_exists_q || (block_used_q && block_mask_q) ||
+                    !known_classes[far_q.block_type];
+    end
+  end
+
+  // ==========================================================================
+  // Command processing
+  // ==========================================================================
+  logic        take;
+  logic        error;
+  logic        wait_event;
+  logic        emit;
+  logic [1:0]  emit_kind;
+  far_t        emit_far;
+  logic [63:0] emit_data;
+  logic        emit_zero;
+  logic        word_done;
+  logic        frame_begin;
+  logic        low_load;
+  logic        far_load;
+  logic        zrun_start;
+  logic        zrun_step;
+  logic        copy_done;
+  logic        block_close;
+  logic        block_abort;
+  logic        open_block;
+  logic [63:0] word_data;
+  logic        zrun_count_ok;
+
+  assign word_data     = (!frame_is_mask && (index_q == 6'd47)) ? 64'd0 : {cmd_data, low_q};
+  assign zrun_count_ok = (cmd_data[31:10] == 22'd0) && (cmd_data[9:0] != 10'd0) &&
+                         (cmd_data[9:0] <= 10'(ZRUN_MAX_WORDS));
+
+  always_comb begin
+    take        = 1'b0;
+    error       = 1'b0;
+    emit        = 1'b0;
+    emit_kind   = FW_WORD;
+    emit_far    = far_q;
+    emit_data   = 64'd0;
+    emit_zero   = 1'b1;
+    word_done   = 1'b0;
+    frame_begin = 1'b0;
+    low_load    = 1'b0;
+    far_load    = 1'b0;
+    zrun_start  = 1'b0;
+    zrun_step   = 1'b0;
+    copy_done   = 1'b0;
+    block_close = 1'b0;
+    block_abort = 1'b0;
+    open_block  = 1'b0;
+
+    if (close_pending_q) begin
+      // block of 16 frames in clear mode
+      if (out_free) begin
+        emit        = 1'b1;
+        emit_kind   = FW_CLOSE;
+        block_close = 1'b1;
+      end
+    end else if (zrun_active_q) begin
+      if (index_q == 6'd0) begin
+        if (far_age_q != 2'd0) begin
+          error       = start_error;
+          take        = start_error;
+          frame_begin = !start_error && out_free;
+          zrun_step   = !start_error && out_free;
+        end
+      end else if ((index_q != 6'd47) || (far_age_q == 2'd2)) begin
+        zrun_step = out_free;
+      end
+      if (zrun_step) begin
+        emit      = 1'b1;
+        word_done = 1'b1;
+        take      = zrun_left_q == 10'd1;
+      end
+    end else if (cmd_valid) begin
+      if (drop_q) begin
+        // everything up to the abort is dropped
+        if (cmd_op != CMD_OP_ABORT) begin
+          take = 1'b1;
+        end else if (out_free) begin
+          take        = 1'b1;
+          emit        = 1'b1;
+          emit_kind   = FW_DISCARD;
+          block_abort = 1'b1;
+        end
+      end else begin
+        case (cmd_op)
+          CMD_OP_OPEN: begin
+            take       = 1'b1;
+            error      = block_used_q || partial;
+            open_block = !error;
+          end
+          CMD_OP_FAR: begin
+            take     = 1'b1;
+            error    = partial;
+            far_load = !partial;
+          end
+          CMD_OP_WORD: begin
+            if (!half_q) begin
+              if (index_q != 6'd0) begin
+                take     = 1'b1;
+                low_load = 1'b1;
+              end else if (far_age_q != 2'd0) begin
+                take        = 1'b1;
+                error       = start_error;
+                low_load    = !start_error;
+                frame_begin = !start_error;
+              end
+            end else if (((index_q != 6'd47) || (far_age_q == 2'd2)) && out_free) begin
+              take      = 1'b1;
+              emit      = 1'b1;
+              emit_data = word_data;
+              emit_zero = word_data == 64'd0;
+              word_done = 1'b1;
+            end
+          end
+          CMD_OP_ZRUN: begin
+            if (half_q || !zrun_count_ok) begin
+              take  = 1'b1;
+              error = 1'b1;
+            end else begin
+              zrun_start = 1'b1;
+            end
+          end
+          CMD_OP_MFWR: begin
+            // the target is checked one cycle after it arrives
+            if (peek_q) begin
+              if (partial || !last_valid_q || (frames_q == 5'(BLOCK_FRAMES)) ||
+                  (target.block_type != last_type_q) || !target_exists_q) begin
+                take  = 1'b1;
+                error = 1'b1;
+              end else if (out_free) begin
+                take      = 1'b1;
+                emit      = 1'b1;
+                emit_kind = FW_COPY;
+                emit_far  = target;
+                copy_done = 1'b1;
+              end
+            end
+          end
+          CMD_OP_END: begin
+            take  = 1'b1;
+            error = partial;
+          end
+          CMD_OP_CLOSE: begin
+            if (partial) begin
+              take  = 1'b1;
+              error = 1'b1;
+            end else if (frames_q == 5'd0) begin
+              take        = 1'b1;
+              block_close = 1'b1;
+            end else if (out_free) begin
+              take        = 1'b1;
+              emit        = 1'b1;
+              emit_kind   = FW_CLOSE;
+              block_close = 1'b1;
+            end
+          end
+          default: begin
+            if (out_free) begin
+              take        = 1'b1;
+              emit        = 1'b1;
+              emit_kind   = FW_DISCARD;
+              block_abort = 1'b1;
+            end
+          end
+        endcase
+      end
+    end
+
+    // An error waits while the previous event is still held, so that no
+    // event is lost.
+    wait_event = error && event_valid_q;
+    if (wait_event) begin
+      take  = 1'b0;
+      error = 1'b0;
+    end
+  end
+
+  // The error pulse comes exactly one cycle after the offending command is
+  // taken. The packet processor holds the CRC terms of later words until
+  // then.
+  assign cmd_ready    = take;
+  assign decomp_error = error_q;
+
+  // ==========================================================================
+  // State registers
+  // ==========================================================================
+  logic        frame_done;
+  logic [4:0]  frames_next;
+
+  assign frame_done  = word_done && (index_q == 6'd47);
+  assign frames_next = frames_q + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      far_q           <= '0;
+      far_age_q       <= 2'd0;
+      far_written_q   <= 1'b0;
+      far_end_q       <= 1'b0;
+      drop_q          <= 1'b0;
+      index_q         <= 6'd0;
+      half_q          <= 1'b0;
+      frames_q        <= 5'd0;
+      block_cipher_q  <= 1'b0;
+      block_used_q    <= 1'b0;
+      block_mask_q    <= 1'b0;
+      last_valid_q    <= 1'b0;
+      last_type_q     <= 3'd0;
+      pending_q       <= 5'd0;
+      block_pending_q <= 5'd0;
+      zrun_active_q   <= 1'b0;
+      zrun_left_q     <= 10'd0;
+      close_pending_q <= 1'b0;
+      peek_q          <= 1'b0;
+      error_q         <= 1'b0;
+    end else begin
+      error_q <= error;
+      peek_q  <= cmd_valid && !take && !zrun_active_q;
+
+      if (far_age_q != 2'd2) begin
+        far_age_q <= far_age_q + 2'd1;
+      end
+
+      if (error) begin
+        drop_q        <= 1'b1;
+        zrun_active_q <= 1'b0;
+      end
+
+      // frame address register
+      if (far_load) begin
+        far_q         <= far_t'(cmd_data[23:0]);
+        far_age_q     <= 2'd0;
+        far_written_q <= 1'b1;
+        far_end_q     <= 1'b0;
+      end
+
+      // cipher block
+      if (open_block) begin
+        block_cipher_q <= cmd_data[0];
+        far_written_q  <= 1'b0;
+      end
+
+      // first word of a frame
+      if (frame_begin) begin
+        block_used_q <= 1'b1;
+        block_mask_q <= frame_is_mask;
+        if (frame_is_mask) begin
+          pending_q[far_q.minor[2:0]]       <= 1'b1;
+          block_pending_q[far_q.minor[2:0]] <= 1'b1;
+        end
+      end
+
+      // FDRI word pairing
+      if (low_load) begin
+        low_q  <= cmd_data;
+        half_q <= 1'b1;
+      end
+      if (word_done) begin
+        half_q  <= 1'b0;
+        index_q <= index_q + 6'd1;
+      end
+
+      // zero run
+      if (zrun_start) begin
+        zrun_active_q <= 1'b1;
+        zrun_left_q   <= cmd_data[9:0];
+      end
+      if (zrun_step) begin
+        zrun_left_q <= zrun_left_q - 10'd1;
+        if (zrun_left_q == 10'd1) begin
+          zrun_active_q <= 1'b0;
+        end
+      end
+
+      // complete frame or copy
+      if (frame_done) begin
+        index_q      <= 6'd0;
+        far_q        <= next_far_q;
+        far_end_q    <= next_last_q;
+        far_age_q    <= 2'd0;
+        last_valid_q <= 1'b1;
+        last_type_q  <= far_q.block_type;
+      end
+      if (frame_done || copy_done) begin
+        frames_q <= frames_next;
+        if (!block_cipher_q && (frames_next == 5'(BLOCK_FRAMES))) begin
+          close_pending_q <= 1'b1;
+        end
+      end
+
+      // end of block
+      if (block_close || block_abort) begin
+        frames_q        <= 5'd0;
+        block_cipher_q  <= 1'b0;
+        block_used_q    <= 1'b0;
+        block_mask_q    <= 1'b0;
+        last_valid_q    <= 1'b0;
+        far_written_q   <= 1'b0;
+        block_pending_q <= 5'd0;
+        close_pending_q <= 1'b0;
+      end
+      if (block_abort) begin
+        drop_q        <= 1'b0;
+        index_q       <= 6'd0;
+        half_q        <= 1'b0;
+        zrun_active_q <= 1'b0;
+        pending_q     <= pending_q & ~block_pending_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    target_exists_q <= far_exists(target);
+  end
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fw_valid_q <= 1'b0;
+    end else if (emit) begin
+      fw_valid_q <= 1'b1;
+    end else if (fw_ready) begin
+      fw_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      fw_q.kind  <= emit_kind;
+      fw_q.far   <= (emit_kind == FW_WORD || emit_kind == FW_COPY) ? emit_far : '0;
+      fw_q.index <= (emit_kind == FW_WORD) ? index_q : 6'd0;
+      fw_q.zero  <= emit_zero;
+      fw_q.data  <= emit_data;
+    end
+  end
+
+  assign fw_valid = fw_valid_q;
+  assign fw       = fw_q;
+
+  // ==========================================================================
+  // Events and idle
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_valid_q <= 1'b0;
+    end else if (error) begin
+      event_valid_q <= 1'b1;
+    end else if (event_ready) begin
+      event_valid_q <= 1'b0;
+    end
+  end
+
+  assign event_valid = event_valid_q;
+  assign event_code  = EV_STREAM;
+  assign event_far   = 24'd0;
+
+  assign decomp_idle = !fw_valid_q && !zrun_active_q && !partial && !close_pending_q &&
+                       !event_valid_q && !error_q;
+
+endmodule

@@ -1,0 +1,61 @@
+# ============================================================================
+# squall_cfg.toml
+# Sign-off configuration of the flat squall_cfg block
+# ============================================================================
+
+include  = "signoff/squall_cfg.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/squall_cfg/base/1_synth.v"
+odb   = "build/orfs/results/asap7/squall_cfg/base/6_final.odb"
+gds   = "build/orfs/results/asap7/squall_cfg/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The kit's regfile model has single-port pins, and the fakeram model ORs
+# write data into the array, so both use the project's models.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the reset pin is asynchronous and enters through the two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "shift mode holds the reset tree inactive, so the reset pin reaches no chain"
