@@ -91,7 +91,7 @@ module cfg_ghash
   logic                  data_free;
   logic [DIGIT_BITS-1:0] digit;
   logic                  last_digit;
-  logic                  last_part;
+  logic                  last_word_digit;
   logic                  data_step;
   logic                  tail_step;
   logic                  step;
@@ -107,11 +107,11 @@ module cfg_ghash
   logic [127:0]          partial;
 
   assign last_digit = digit == DIGIT_BITS'(DIGITS - 1);
-  assign last_part = (int'(digit) % WORD_DIGITS) == WORD_DIGITS - 1;
+  assign last_word_digit = (int'(digit) % WORD_DIGITS) == WORD_DIGITS - 1;
 
   // A word is held until the step of its last digit, so word_ready is low
   // for WORD_DIGITS - 1 cycles after each word.
-  assign data_free = ~data_valid | last_part;
+  assign data_free = ~data_valid | last_word_digit;
   assign word_ready = data_free & ~finishing & ~rst;
 
   // ciphertext word register

@@ -276,8 +276,7 @@ module keystream_tb;
 
   // One cipher block: take the keystream as the packet processor would,
   // stalling on a pattern and while GHASH is busy, and hash plain xor
-  // keystream. Returns the cycles
-  // from block_start to the last word taken.
+  // keystream. Returns the cycles from block_start to the last word taken.
   task automatic run_block(input string name, input int count, input int stall, input logic [127:0] expected_mask,
                            input logic [127:0] tag_value, input logic expected_ok, output int elapsed);
     int taken;
