@@ -12,7 +12,9 @@ S6. All twenty were accepted, and the fixes are part of :doc:`specification`
 and :doc:`interface`. Severity is high for wrong results, lost data or a
 security gap, medium for a missed target or rate, and low for errors of detail.
 Each finding is listed below with the run that covers it. A run marked planned
-does not exist yet.
+does not exist yet. The trial synthesis later set the engine count to one, and
+the rows that this changes say so. Figures of bench runs come from
+``tb/run_bench.sh`` on commit 85995f2.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +32,14 @@ does not exist yet.
        intervals reads the spacing inside a block and passes an engine at half
        rate.
      - Medium
-     - Engines take 15 cycles a block (181 cycles a frame). The figure is the
-       mean over 48 frames between the first verified frames of blocks k and
-       k+3. The GHASH digit is 32 bits.
-     - Bench run workload, and its throttled second run, which must print a
-       larger interval
+     - Engines take 15 cycles a block (181 cycles a frame with two). The
+       figure is the mean over 48 frames between the first verified frames of
+       blocks k and k+3. After the trial synthesis one engine is built (362
+       cycles a frame), with a 16-bit GHASH digit, and two or three engines
+       take a 32-bit digit.
+     - Bench run workload (``frame_interval`` 366.8, one engine), and its
+       throttled second run, which fails if the figure is below the rate at
+       which its source offers words
    * - R2
      - Three mirrored staging pairs and the mask macro with 12 um channels
        need 165 um of a 151 um band, and the core centre, planned for the
@@ -51,7 +56,8 @@ does not exist yet.
      - Medium
      - Utilization is defined on the synthesized cells plus macros, the
        outline comes from the trial synthesis, and the estimates are 46,000
-       and 54,000 cells.
+       and 54,000 cells. The trial synthesis then gave 93,884 cells with one
+       engine.
      - Floorplan check in CI
    * - R4
      - Mask frames in a cipher block followed by frames of the same class. The
@@ -89,7 +95,7 @@ does not exist yet.
      - Medium
      - Port priority is verify, mask writes, encoder, scrubber. Clear and
        compressed loads are specified at about 100 cycles a frame.
-     - Bench run compress (``FIGURE clear_frame_interval``)
+     - Bench run compress (``clear_frame_interval`` 81.6)
    * - R8
      - Every frame of a region one row high goes to one row, taking 48 write
        cycles, the latency and 48 readback cycles a frame. With three engines
@@ -98,7 +104,8 @@ does not exist yet.
      - Words are written through to the fabric from the staging bus, and the
        next write overlaps the readback. The fabric's bound RB_LATENCY = 32 is
        part of the interface.
-     - Bench run one_row (at the bound and past it)
+     - Bench run one_row (95.0 cycles a frame at the bound, 111.0 at a
+       latency of 48)
    * - R9
      - A block fails its tag after a tampered last frame, and the next block
        opens with an MFWR that copies the tampered frame from staging into
@@ -128,7 +135,8 @@ does not exist yet.
      - With 17 frames that have stuck bits, a 16-entry persistence table
        evicts one entry after another and no count passes 1.
      - Medium
-     - The table was removed in favour of the count in word 47 (S4).
+     - Overtaken by S4. The persistence table no longer exists, and the
+       correction count in word 47 replaces it.
      - Bench run scrub (a frame corrected three times across passes)
    * - R13
      - Over the cipher logic (7.5 W/mm2) rails of 28 ohm/um fed only at M9

@@ -30,9 +30,9 @@ The block has no clock controller of its own. ``cfg_clock_mux`` selects
 otherwise. It has no glitch protection, so the die's test controller must hold
 both clocks low whenever ``scan_en`` or ``scan_mode`` changes. After each change
 both clocks stay low for a settle time of at least 20 ns before the next pulse
-on either clock. ``scan_en`` drives about 7,200 scan-enable and clock-gate test
-pins and is timed in the shift mode against one 10 ns ``scan_clk`` period, and
-the second period covers the clock mux's select path.
+on either clock. ``scan_en`` drives the scan-enable pin of every flop and the
+test pin of every clock gate. It is timed in the shift mode against one 10 ns
+``scan_clk`` period, and the second period covers the clock mux's select path.
 
 A test pattern runs as follows.
 
@@ -50,8 +50,8 @@ mode, set ``scan_mode`` and ``scan_en`` to 0 with the clocks stopped, start
 ``cfg_clk`` and hold ``rst_n`` low for at least 8 cycles, because every flop
 holds scan data.
 
-There are 16 chains of about 450 flops from ``scan_in[15:0]`` to
-``scan_out[15:0]``, stitched by location after placement. ASAP7's scan flop has
+There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, each of fewer
+than 900 flops, stitched by location after placement. ASAP7's scan flop has
 only an inverted output, so a chain may invert the data it shifts. The chain
 order and each chain's inversion come with the hand-off netlist.
 
@@ -64,13 +64,15 @@ time, since it is sampled by a synchronizer, but ``cfg_clk`` must run and
 third edge after the first edge that samples ``rst_n`` low, and run again from
 the third edge after the first edge that samples it high (edges E4 and F4 of
 :doc:`interface`, section 15). While the units are reset, ``pkt_ready`` and
-``key_ready`` are 0, ``sts_busy`` is 1 and the row outputs are idle. A word
-taken by the block just before its internal reset is lost.
+``key_ready`` are 0, ``sts_busy`` is 1 and the row outputs are idle. Both ready
+outputs rise at F4, so the port multiplexer and the key store can transfer a
+word at the next edge. A word taken by the block just before its internal reset
+is lost.
 
-A reset discards everything in flight and clears the key, IV, CTL, the scrub
-range, the CRC, the error flags and the loaded masks. The bitstream source must
-then send the key, the masks and the load again from their start. A frame cut
-short at a row is dropped by the fabric at the next ``rowN_wr_first``.
+A reset discards everything in flight and clears the key, IV, FAR, CTL, the
+scrub range, the CRC, the error flags and the loaded masks. The bitstream source
+must then send the key, the masks and the load again from their start. A frame
+cut short at a row is dropped by the fabric at the next ``rowN_wr_first``.
 
 5. Fabric rows
 ==============
@@ -79,12 +81,14 @@ A row's pins lie up to half a die away, so its inputs and outputs have 550 ps
 budgets. The fabric must meet the rules below.
 
 * Take every frame as 48 words marked by ``rowN_wr_valid``, restart its word
-  count on ``rowN_wr_first`` and drop a frame that was cut short. A row cuts a
-  frame short after a reset, and also when staging pauses in the middle of a
-  frame, after which it sends the frame again whole.
+  count on ``rowN_wr_first`` and drop a frame that was cut short. A reset can
+  cut a frame short. Staging sends a frame without gaps, but should it pause
+  inside a frame, the row cuts that frame short as well and sends it again
+  whole.
 * Keep its own dynamic bits of a frame written with ``rowN_wr_keepdyn`` = 1.
 * Answer every ``rowN_rb_req`` with exactly 48 words of the frame named on
-  ``rowN_rb_addr``, in order, with gaps allowed.
+  ``rowN_rb_addr``, in order, with gaps allowed. The row takes words from the
+  cycle of the request on.
 * Send the first word within RB_LATENCY = 32 cycles of the request. The
   engine's rates rest on this bound. A slower fabric gives correct results at a
   lower rate.
@@ -102,12 +106,12 @@ The port multiplexer drives the packet port (350 ps input budget, 400 ps for
 ``pkt_ready``) and takes the status outputs (400 ps). It holds the reconfigured
 region decoupled during a load and releases it in a fixed window after the load.
 
-``sts_verify_error`` is final for a load 5 cycles after the last readback word
-of the load is at a row's pins. ``sts_busy`` falls when the last frame has been
-compared, which can be a cycle before a mismatch in that frame reaches
-``sts_verify_error``. The multiplexer must therefore sample
-``sts_verify_error`` no earlier than 5 cycles after ``sts_busy`` falls, and
-release the region only if it is 0. If it is 1, the region stays decoupled and
+A mismatching readback word sets ``sts_verify_error`` 4 cycles after it is at a
+row's pins. ``sts_busy`` falls only once the load's last frame has been
+compared and its EV_VERIFY, if any, taken, at least two cycles after a mismatch
+in that frame has set ``sts_verify_error``. The multiplexer may therefore sample
+``sts_verify_error`` in the first cycle in which ``sts_busy`` is 0, and release
+the region only if it is 0. If it is 1, the region stays decoupled and
 the failing frames are named by EV_VERIFY events. ``sts_auth_error`` and
 ``sts_crc_error`` mean that part of the load was discarded or corrupt, and
 should hold the region in the same way. The flags are sticky, so each load

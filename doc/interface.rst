@@ -95,14 +95,16 @@ Type 2   ``010``           opcode   that of the     bits 26:0
 =======  ================  =======  ==============  ===================================
 
 The opcode is 00 for NOP and 10 for a write. A write header is followed by its
-count of data words, which are written to the register one by one. A type 1
-write with a count of 0 only sets the address for a type 2 header. A NOP has no
-data and its count must be 0. The read opcode (01) and opcode 11 are stream
-errors, because the engine has no readback port. A header of any other type and a
-write to an address not listed in section 4 are stream errors. A type 2 header
-uses the address of the last type 1 header since reset (CRC if there was none),
-so a stream should give a type 1 header first after each sync word. The sync
-word seen while synced is an ordinary word.
+count of data words, which are written to the register one by one. A write with
+a count of 0 writes nothing. Outside a cipher block it is legal for every
+register of section 4, and inside one for the registers that section allows
+there. A NOP has no data and its count must be 0. Every type 1 header, NOP or
+write, sets the address that later type 2 headers use. A type 2 header uses the
+address of the last type 1 header since reset (CRC if there was none), so a
+stream should give a type 1 header first after each sync word. The read opcode
+(01) and opcode 11 are stream errors, because the engine has no readback port. A
+header of any other type, a write to an address not listed in section 4, and the
+sync word in place of a header (its type is 101) are stream errors.
 
 4. Registers
 ============
@@ -116,24 +118,32 @@ Name    Address  Where  Effect of each data word
 ======  =======  =====  =====================================================================
 CRC     0x00     clear  compared with the running CRC (section 9), and not added to it
 FAR     0x01     any    bits 23:0 are the frame address of the next frame, legal only between
-                        frames
+                        frames, reset value 0
 FDRI    0x02     any    frame data, two words to a 64-bit frame word (section 7)
 CMD     0x04     clear  bits 4:0 are a command (section 5), bits 31:5 are ignored
-CTL     0x05     clear  bit 0 enables decryption and bit 1 the scrubber, reset value 0
-MFWR    0x0A     any    a target frame address for a copy of the last frame (section 7)
+CTL     0x05     clear  bit 0 enables decryption and bit 1 the scrubber, bits 31:2 are
+                        ignored, reset value 0
+MFWR    0x0A     any    bits 23:0 are a target frame address for a copy of the last frame
+                        (section 7)
 IV      0x10     clear  IV bits 95:64, 63:32 and 31:0, in one packet of exactly three
                         words
-CBLK    0x11     clear  a count N (1 to 4095) in a packet of one word, announcing a cipher
-                        block of N words (section 8)
+CBLK    0x11     clear  a count N (1 to 4095) in bits 11:0, with bits 31:12 zero, in a
+                        packet of exactly one word, announcing a cipher block of N words
+                        (section 8)
 TAG     0x12     clear  four words of the GCM tag, only as the type 1 packet that ends a
                         cipher block (section 8)
-ZRUN    0x13     any    a count N (1 to 768) of zero frame words (section 7)
-SCRUB0  0x14     clear  first frame address of the scrub range, reset value 0
-SCRUB1  0x15     clear  last frame address of the scrub range, reset value 0
+ZRUN    0x13     any    a count N (1 to 768) of zero frame words in bits 9:0, with bits
+                        31:10 zero (section 7)
+SCRUB0  0x14     clear  bits 23:0 are the first frame address of the scrub range, reset
+                        value 0
+SCRUB1  0x15     clear  bits 23:0 are the last frame address of the scrub range, reset
+                        value 0
 ======  =======  =====  =====================================================================
 
-With decryption on, FDRI, ZRUN, MFWR and FAR outside a cipher block are stream
-errors. SCRUB0 and SCRUB1 must name a frame that exists (``far_exists()``).
+With decryption on, a write of a nonzero count to FDRI, ZRUN, MFWR or FAR
+outside a cipher block is a stream error. SCRUB0 and SCRUB1 must name a frame
+that exists (``far_exists()``). Bits 31:24 of FAR, MFWR, SCRUB0 and SCRUB1 are
+ignored. Ignored bits still enter the CRC with the rest of their word.
 
 5. Commands
 ===========
@@ -146,9 +156,12 @@ Name    Code  Effect
 ======  ====  =============================================================================
 NULL    0     none
 WCFG    1     none
-LFRM    3     releases the open clear staging block, if there is one
-RCRC    7     clears the running CRC to 0 and clears the three sticky error flags
-DESYNC  13    returns the parser to unsynced, leaving an open clear block open
+LFRM    3     releases the open clear staging block, does nothing if the block is
+              empty, and is a stream error while a frame is incomplete
+RCRC    7     clears the running CRC to 0, and the three sticky error flags one
+              cycle later (section 9)
+DESYNC  13    returns the parser to unsynced, leaving an open clear block and an
+              incomplete frame as they are
 ======  ====  =============================================================================
 
 6. Frame addresses
@@ -198,15 +211,17 @@ after the last frame of type 4 in row writer 7 is past the end of the device.
 
 A frame is 48 words of 64 bits. FDRI words are taken in pairs, the first word
 giving bits 31:0 and the second bits 63:32 of a frame word, so a frame takes 96
-FDRI words. Word 47 is sent as zero, and whatever it holds is replaced by the
-check word (section 10). A frame may span several FDRI and ZRUN packets. Its
-address is the value of FAR when its word 0 arrives, and after its word 47 FAR
-advances by ``next_far()``. A frame to an address that does not exist, and a
-frame that would follow the last frame of the device, are stream errors.
+FDRI words. Word 47 of a data frame is sent as zero. Whatever it holds is
+ignored and replaced by the check word (section 10). A frame may span several
+FDRI and ZRUN packets. Its address is the value of FAR when its word 0 arrives,
+and after its word 47 FAR advances by ``next_far()``. A frame to an address that
+does not exist, and a frame that would follow the last frame of the device, are
+stream errors.
 
 A ZRUN word N adds N zero frame words (1 to 768) at the current position. It
 must come at a 64-bit word boundary, not between the two halves of an FDRI
-word. Frames completed by a ZRUN advance FAR as FDRI frames do.
+word, and it may start and end inside a frame. Frames completed by a ZRUN
+advance FAR as FDRI frames do.
 
 Each MFWR data word is a target address. The last complete frame of the current
 staging block is copied to the target as a new frame of the block, with the same
@@ -218,11 +233,15 @@ source. MFWR is legal only between frames and does not change FAR.
 
 Frames are collected in staging blocks of at most 16 frames, each copy by MFWR
 counting as one frame. With decryption off, a block opens at its first frame and
-is released when it holds 16 frames or on LFRM. With decryption on, a block is
-exactly one cipher block and is released when its tag matches. A released
-block's frames go to the rows in stream order (section 11). A block that ends
-with an incomplete frame is a stream error. In a cipher block this is found at
-the tag, and a block whose tag also fails raises only EV_AUTH.
+is closed and released right after its 16th frame, or on LFRM. With decryption
+on, a block is exactly one cipher block and is released when its tag matches. A
+released block's frames go to the rows in stream order (section 11).
+
+An incomplete frame is a stream error when LFRM, a CBLK or the end of a cipher
+block finds it. At the end of a cipher block it is found after the block's last
+word and before the tag, so the block raises EV_STREAM and no EV_AUTH. A clear
+block that is still open when a CBLK is taken is a stream error as well, and it
+is discarded (section 14).
 
 7.3 Mask frames
 ---------------
@@ -231,10 +250,11 @@ A frame with block type 7 is a mask frame. Its minor (0 to 4) names the class
 whose readback mask it carries, and its other address fields are not used. Its
 48 words are the mask itself (a 1 marks a dynamic bit), with no check word, and
 it is sent to no row. A block that holds mask frames holds nothing else, and is
-written to the mask store when it is released. A class counts as loaded once
-word 47 of its mask is written. After a mask frame FAR advances by one minor, so
-the masks of several classes in rising order may follow one FAR write. A data
-frame after a mask frame needs a FAR write of its own.
+written to the mask store when it is released, at two words every three cycles
+while no verify prefetch takes the port. A class counts as loaded once word 47
+of its mask is written. After a mask frame FAR advances by one minor, so the
+masks of several classes in rising order may follow one FAR write. A data frame
+after a mask frame needs a FAR write of its own.
 
 A class is pending while its mask frame sits in a block that has not been
 discarded. Each class may be loaded once after reset. A data frame of a class
@@ -250,35 +270,54 @@ a class until its mask is loaded.
 
 The key store writes the 256-bit AES key as eight words, ``key_index`` 0 being
 bits 255:224. Each index keeps the last word written to it, and a word that has
-not been written since reset is zero. The key counts as loaded once index 7 has
-been written and the hash key H = E_K(0^128) has been computed. ``key_ready``
-is 0 during reset, for at most 40 cycles after index 7 is taken, and while a
-cipher block is open (from its CBLK word until its last word is taken). A new
-key is written in full, ending with index 7, and applies from the next CBLK.
+not been written since reset is zero. ``key_ready`` is 1 at most every other
+cycle, so the port takes at most one word in two cycles. Every word taken clears
+the key's loaded state. A word to index 7 also starts the computation of the
+hash key H = E_K(0^128), and the key counts as loaded from the 17th edge after
+index 7 transfers, one cycle after H reaches GHASH. A new key is written in
+full, ending with index 7.
 
-Two timing rules keep the key and the blocks apart, and the sources must keep
-them. A CBLK must come at least 64 cycles after index 7 is taken, because a CBLK
-that finds the hash key still being computed is a stream error (no key loaded).
-A key word must come at least 64 cycles after the TAG packet of the last cipher
-block, because a new hash key would enter that block's tag check.
+``key_ready`` is 0 during reset, for 18 cycles after index 7 transfers, and
+while the keystream of a cipher block is in use. That lasts from the second edge
+after the parser takes the CBLK data word until the parser has taken the block's
+last word.
+
+With the packet port otherwise idle, the parser takes a word at the third edge
+after the word transfers, and it checks the key when it takes a CBLK data word.
+A CBLK word that transfers less than 15 cycles after index 7 therefore finds no
+key loaded and is a stream error. A key word that transfers at the edge before
+the parser takes a CBLK word, at that edge or at the next passes ``key_ready``
+and becomes part of the key of the block that the CBLK opens. ``key_ready``
+alone therefore does not keep a key apart from the blocks, and the sources keep
+the two rules below, with margin over these figures.
+
+* A CBLK comes at least 64 cycles after index 7 is taken.
+* A key word comes at least 64 cycles after the TAG packet of the last cipher
+  block, so that it can neither enter that block nor change H while GHASH
+  finishes it.
 
 8.2 Cipher block
 ----------------
 
-A clear CBLK word N announces a cipher block of the next N packet words. A CBLK
-with decryption off or no key loaded is a stream error. All N words are
-ciphertext, headers included. Keystream word i is XORed onto packet word i, and
-the plaintext words are parsed as packets. A packet must end inside the block,
-and the block must write FAR before its first frame. After the N words exactly
-one clear type 1 write of four words to TAG must follow. CTL bit 0 must not
-change while a clear block is open or a frame is incomplete.
+A clear CBLK word N announces a cipher block of the next N packet words. The
+parser takes a CBLK data word only once the keystream of the previous block is
+complete. A CBLK with decryption off or no key loaded, with a count of 0 or with
+bits 31:12 not zero is a stream error. All N words are ciphertext, headers
+included. Keystream word i is XORed onto packet word i, and the plaintext words
+are parsed as packets. A packet must end inside the block, and the block must
+write FAR before its first frame. After the N words one clear type 1 write of
+four words to TAG must follow, and anything else in its place is a stream
+error (section 14).
 
 The block is one AES-256-GCM message with empty additional data. Packet word i,
 big-endian, is bytes 4i to 4i+3 of the ciphertext, and the ciphertext is 32N
 bits long. The counters of the k-th block since IV was last written (k = 0, 1,
-and so on, every CBLK counting) are set as follows.
+and so on, every accepted CBLK counting, whatever the block's outcome) are set
+as follows.
 
-* IV\ :sub:`k` is IV + k, a 96-bit sum.
+* IV\ :sub:`k` is IV + k, a 96-bit sum. The IV register itself counts up by one
+  when the last counter block of a block is issued, and each IV data word
+  replaces its 32 bits of the register.
 * J0 is IV\ :sub:`k` followed by ``0x00000001``.
 * Counter block j (j = 1, 2, and so on) is J0 with its low 32 bits increased by
   j modulo 2\ :sup:`32`.
@@ -288,20 +327,28 @@ and so on, every CBLK counting) are set as follows.
   blocks, and the length block (0, 32N), XOR E_K(J0). All 128 bits are
   compared, with byte 0 of the tag in bits 31:24 of the first TAG word.
 
+The engine computes the hash key, the tag mask E_K(J0) and the keystream blocks
+in that order, and its keystream FIFO holds ``CIPHER_ENGINES`` + 1 blocks.
+
 If the tag matches, the block is released. If not, the block is discarded,
 ``sts_auth_error`` is set and EV_AUTH (far 0) is raised. The parser stays
-synced in both cases.
+synced in both cases. A block in which a stream error was found raises neither
+the flag nor EV_AUTH (section 14).
 
 9. CRC
 ======
 
 The running CRC is CRC-32C (polynomial ``0x1EDC6F41``, reflected ``0x82F63B78``),
 with initial value 0 after reset and RCRC and no final inversion. Every
-plaintext register data word written to any register but CRC is added, as 37
-bits {address[4:0], data[31:0]}. That includes the CBLK and TAG words, the
-decrypted words of a cipher block (also of a block whose tag later fails) and
-every CMD word but RCRC. Headers, the sync word and the words before it are not
-added. The addition is the bit-serial form below.
+plaintext register data word written to any register but CRC is added whole, as
+37 bits {address[4:0], data[31:0]}. That includes the CBLK, IV, CTL and TAG
+words, the decrypted words of a cipher block (also of a block whose tag later
+fails) and every CMD word but RCRC. Headers, the sync word and the words before
+it are not added. The data word that causes a stream error is not added, and
+neither are the words dropped after it, the TAG words of a block with a stream
+error included. A CBLK word is added as it is taken, so it stays added when its
+block fails because a clear block is still open. The addition is the
+bit-serial form below.
 
 ::
 
@@ -313,7 +360,10 @@ added. The addition is the bit-serial form below.
             if feedback: crc = crc xor 0x82F63B78
 
 A CRC data word that differs from ``crc`` sets ``sts_crc_error`` and raises
-EV_CRC (far 0). After a stream error the CRC is not defined until the next RCRC.
+EV_CRC (far 0). A second mismatch while that event is still held sets the flag
+but raises no event of its own. RCRC clears the CRC at the first edge after the
+parser takes it and the flags at the second, so a mismatch of a CRC word just
+before RCRC sets the flag first and is then cleared with it.
 
 10. Masks and the check word
 ============================
@@ -349,11 +399,12 @@ with ``rowN_wr_valid``, ``rowN_wr_first`` with word 0, the frame's address on
 ``rowN_wr_first`` the fabric restarts its word count and drops any incomplete
 frame.
 
-A row passes words from staging to its pins as they arrive. If the words of a
-frame arrive with a gap, the row stops driving that frame, keeps the rest in its
-macro, and then drives the whole frame again from word 0 on consecutive cycles.
-The fabric then sees an incomplete frame followed by the complete one, and
-drops the first. A reset can also cut a frame short.
+A row passes words from staging to its pins as they arrive, and staging sends
+the 48 words of a frame on consecutive cycles. Should staging ever pause inside
+a frame, the row stops driving that frame, keeps the rest in its macro, and
+later drives the whole frame again from word 0, with ``rowN_wr_first``, on
+consecutive cycles. The fabric then sees an incomplete frame followed by the
+complete one, and drops the first. A reset can also cut a frame short.
 
 11.2 Readback and verify
 ------------------------
@@ -364,16 +415,18 @@ address on ``rowN_rb_addr``. The fabric returns the frame's 48 words in order on
 ``rowN_rb_valid`` and ``rowN_rb_data``. The first word arrives at most
 RB_LATENCY = 32 cycles after the request, and gaps between words are allowed.
 A later first word gives correct results at a lower rate. A row has at most one
-request outstanding, and words that arrive while none is outstanding are
-ignored. The last word of every readback must arrive within RB_DRAIN = 256
-cycles of its request.
+request outstanding. It takes words from the cycle in which ``rowN_rb_req`` is 1
+(a word at the pins in that cycle is taken) up to the 48th, and ignores words at
+any other time. The last word of every readback must arrive within
+RB_DRAIN = 256 cycles of its request. After a reset each row waits RB_DRAIN
+cycles before its first readback request, for verify and scrub alike.
 
 Each readback word is compared with the word written. A difference in a bit
-whose mask bit is 0 sets ``sts_verify_error`` at most 5 cycles after the cycle
-in which the word is at the pins (4 in this design, with a register at the pin,
-the compare, the OR of the rows and the output). One EV_VERIFY is raised per
-failing frame, with the frame's full 24-bit address. A failing frame is not
-written again.
+whose mask bit is 0 sets ``sts_verify_error`` 4 cycles after the cycle in which
+the word is at the pins (two register stages in the row and two in the status
+unit), within the limit of 5. After the 48th word is compared, one EV_VERIFY is
+raised for a failing frame, with the frame's full 24-bit address, and the row
+keeps the frame until the event is taken. A failing frame is not written again.
 
 11.3 Slots and order
 --------------------
@@ -382,19 +435,26 @@ A row holds at most two frames, one being written and one waiting for or in
 verification. The write of a frame may overlap the readback of the row's
 previous frame. A frame is held while its row holds a frame at the same address
 that is not yet verified, so the second write of a frame starts only after the
-last readback word of the first. Frames leave staging in stream order over all
-rows, so a frame that waits for its row also holds back every later frame.
+last readback word of the first. From a scrub readback until its write-back
+ends, or until the scrubber releases the row without one, the row takes no load
+frame and shows the scrub address as its held frame. A load that starts
+meanwhile waits for the scrubber's frame in hand. Staging releases one frame at
+a time in stream order over all rows, so a frame that waits for its row also
+holds back every later frame, whatever its row.
 
 12. Scrubber
 ============
 
-The scrubber runs while CTL bit 1 is 1, the parser is unsynced and no frame is
-in the parser, staging or the rows. It walks from SCRUB0 in ``next_far()`` order
+The scrubber runs while CTL bit 1 is 1, the parser is unsynced and idle,
+staging is empty and no row holds a load frame. A lone first FDRI word of a
+frame, left in the decompressor by a DESYNC, does not stop it, although it
+keeps ``sts_busy`` at 1. The scrubber walks from SCRUB0 in ``next_far()`` order
 until it has visited SCRUB1, then starts again at SCRUB0. A walk that passes the
-end of the device goes on from the device's first frame. Frames of a class whose
-mask is not loaded are skipped. When the scrubber starts after a load, it
-resumes at the frame after the last one it finished, or at SCRUB0 if SCRUB0 or
-SCRUB1 has changed. After a reset it starts at SCRUB0.
+end of the device goes on from the device's first frame. Addresses that do not
+exist and frames of a class whose mask is not loaded are skipped. When the
+scrubber starts after a load, it resumes at the frame after the last one it
+finished. It starts at SCRUB0 after a reset, and when SCRUB0 or SCRUB1 holds a
+value other than the one its walk began with.
 
 For each frame the scrubber requests a readback through the frame's row, as in
 section 11.2, and decodes the masked syndrome. The syndrome s is c[11:0] of the
@@ -413,25 +473,36 @@ p = 1, any other s (no bit, or a dynamic bit)          double error
 =====================================================  ==============================================
 
 A corrected frame is written back through its row as 48 words with
-``rowN_wr_keepdyn`` = 1 and ``rowN_wr_first`` with word 0. Dynamic bits are
-written as read, and the fabric keeps its own. The correction count is the count
-read (after its own correction) plus one, saturating at 3, and word 47 carries
-it with its check bits recomputed. A write-back is not read back. EV_CORRECTED
-is raised with the frame's address, and EV_PERSISTENT as well when the count
-goes from 2 to 3. A double error raises EV_DOUBLE with the frame's address and
-writes nothing, each time the walk reaches the frame.
+``rowN_wr_keepdyn`` = 1 and ``rowN_wr_first`` with word 0. Dynamic bits of words
+0 to 46 are written as read, and the fabric keeps its own. The correction count
+is the count read (after its own correction) plus one, saturating at 3. Word 47
+carries the recomputed check bits in bits 12:0 and the count in bits 15:14, and
+bit 13 and bits 63:16 are written as 0. A write-back is not read back.
+EV_CORRECTED is raised with the frame's address, followed by EV_PERSISTENT only
+when the count goes from 2 to 3. A double error raises EV_DOUBLE with the
+frame's address and writes nothing, on every pass while the frame still holds
+it.
 
 13. Status and events
 =====================
 
-``sts_busy`` is 1 during reset and while the parser is synced or any frame is in
-the parser, the decompressor, the encoder, staging or the rows. Scrubbing alone
-does not set it. The three error flags are sticky until RCRC or reset.
-``sts_event_valid`` carries at most one event a cycle, with its code and frame
-address, and has no back-pressure. Each unit holds its event until the status
-unit takes it, round robin among the units, so no event is lost. Events of
-different units come out in any order, and those of one unit in the order
-raised. The event codes are listed below.
+``sts_busy`` is 1 during reset and while the parser is synced or any word,
+frame or event is in the parser, the decompressor, the encoder, staging or the
+rows. A row holds a frame until it is verified and its EV_VERIFY, if any, is
+taken, and an incomplete frame left by a DESYNC counts as well. Scrubbing alone
+does not set it. ``sts_busy`` is a register, one cycle behind these conditions.
+The three error flags are sticky until RCRC or reset, and an error that arrives
+in the cycle of the RCRC clear leaves its flag set.
+
+The status unit has no event FIFO. Each source (the packet processor, the
+decompressor, the encoder, the scrubber and the eight row writers) holds one
+event until a round-robin arbiter takes it, and the event reaches the registered
+pins two cycles after the source raises it. ``sts_event_valid`` carries at most
+one event a cycle, with its code and frame address, and has no back-pressure. A
+source waits while its event is held, so no event is lost. The one exception is
+a CRC mismatch while EV_CRC is still held, which sets the flag only (section 9).
+Events of different units come out in any order, and those of one unit in the
+order raised. The event codes are listed below.
 
 =================  ====  ==============================  ================
 Event              Code  Cause                           ``sts_event_far``
@@ -456,32 +527,42 @@ the error is found, as listed below.
 ================================================  ==========================================================
 Where                                             Outcome
 ================================================  ==========================================================
-Inside a cipher block                             the block is discarded, its remaining words and its TAG
-                                                  write are read and dropped, the parser stays synced
-Outside a cipher block                            the open clear block is discarded, the parser returns to
-                                                  unsynced
+Inside a cipher block                             the block is discarded, its remaining words are decrypted
+                                                  and dropped, its TAG write is read and not added to the
+                                                  CRC, no EV_AUTH is raised, and the parser stays synced
+In place of the TAG write                         the block is discarded, no EV_AUTH is raised, and the
+                                                  parser returns to unsynced
+Outside a cipher block                            the open clear block is discarded, and the parser returns
+                                                  to unsynced
 ================================================  ==========================================================
 
 The conditions that are stream errors are listed below, beyond the header,
 register and command errors of sections 3 to 5.
 
 * A FAR write or an MFWR in the middle of a frame.
-* A frame to an address that does not exist, or FDRI past the end of the
-  device.
+* A frame to an address that does not exist, or a frame after the last frame of
+  the device.
 * A mask frame whose minor is 5 to 127, or a frame of block type 5 or 6.
-* A block that would exceed 16 frames, or that ends with an incomplete frame.
+* A 17th frame or copy in a cipher block.
+* An incomplete frame at LFRM or at the end of a cipher block.
+* A clear block still open, or a frame incomplete, at a CBLK. This counts as an
+  error inside the new cipher block, whose words are then dropped, and the clear
+  block is discarded when that block ends.
 * An MFWR with no complete frame earlier in its own staging block, or with a
   target of another block type or one that does not exist.
 * A data frame of a class that is neither loaded nor pending, a second mask
   load of a class, or mask and data frames in one block.
-* FDRI, ZRUN, MFWR or FAR outside a cipher block with decryption on.
-* A CBLK with decryption off or no key loaded, or a count of 0 or above 4095.
-* A cipher block that writes a frame before FAR, holds an illegal register or a
-  packet that does not end inside it.
-* A missing or wrong TAG write after a cipher block (a clear header error, so the
-  parser returns to unsynced).
-* An IV packet of other than three words, a ZRUN of 0 or above 768, and a SCRUB0
-  or SCRUB1 address that does not exist.
+* A write of a nonzero count to FDRI, ZRUN, MFWR or FAR outside a cipher block
+  with decryption on.
+* A CBLK with decryption off or no key loaded, with a count of 0 or with bits
+  31:12 not zero, and a CBLK packet of other than one word.
+* Inside a cipher block, a write to a register other than FAR, FDRI, MFWR and
+  ZRUN, a packet that does not end inside the block, or a frame before the
+  block's FAR write.
+* Anything but a type 1 write of four words to TAG after a cipher block, and a
+  TAG write of a nonzero count anywhere else.
+* An IV packet of other than three words, a ZRUN of 0, above 768 or with bits
+  31:10 not zero, and a SCRUB0 or SCRUB1 address that does not exist.
 
 15. Reset
 =========
@@ -496,24 +577,26 @@ Edge       Effect
 =========  ==================================================================================
 E3         the tree registers assert the internal reset
 E4         every unit is in reset, ``pkt_ready``, ``key_ready``, ``rowN_wr_valid``,
-           ``rowN_rb_req`` and ``sts_event_valid`` are 0 and ``sts_busy`` is 1 from here
+           ``rowN_rb_req``, ``sts_event_valid`` and the three error flags are 0 and
+           ``sts_busy`` is 1 from here
 F3         the internal reset is released
-F4         the units run, ``pkt_ready`` may rise after this edge, so the first packet word
-           transfers at F5 at the earliest
+F4         the units run, ``pkt_ready`` and ``key_ready`` rise and ``sts_busy`` falls,
+           so the first packet or key word transfers at F5 at the earliest
 =========  ==================================================================================
 
 A word transferred up to E4 may act until E4, and is then discarded with
 everything else in the engine. No port takes a transfer from E5 to F4, and row
 inputs are ignored from E4 to F4. Reset returns every unit to idle, discards
-both staging blocks and the events not yet output, and clears the key, IV, CTL,
-SCRUB0, SCRUB1, the CRC, the loaded and pending mask bits and the three error
-flags. SRAM contents are kept, but the
-masks must be loaded again before frames of their class. A frame cut short at a
-row is dropped by the fabric at the next ``rowN_wr_first``. After F4 each row
-waits RB_DRAIN = 256 cycles before its first readback request, so that words of
-a readback requested before the reset are ignored. While ``scan_mode`` is 1 the
-internal reset is held inactive. The block has one clock domain, so there is no
-partial reset.
+both staging blocks and the events not yet output, and clears the key, IV, FAR,
+CTL, SCRUB0, SCRUB1, the CRC, the loaded and pending mask bits and the three
+error flags. The address of type 2 headers returns to CRC, the verify grant's
+round robin starts again at row 0 and the scrubber's walk at SCRUB0. SRAM
+contents are kept, but the masks must be loaded again before frames of their
+class. A frame cut short at a row is dropped by the fabric at the next
+``rowN_wr_first``. After F4 each row waits RB_DRAIN = 256 cycles before its
+first readback request, so that words of a readback requested before the reset
+are ignored. While ``scan_mode`` is 1 the internal reset is held inactive. The
+block has one clock domain, so there is no partial reset.
 
 16. Where requests meet
 =======================
@@ -528,30 +611,40 @@ Staging blocks                    One block fills while the other is released. A
                                   frames are in rows. When both blocks are in use the next frame waits at the
                                   encoder. Blocks are released in stream order.
 Mask store port                   One access a cycle, in the priority: the granted row's verify prefetch,
-                                  then mask writes, then the encoder, then the scrubber. A lower requester
-                                  waits, and nothing is dropped.
-Verify grant                      One row at a time, round robin among the rows with a frame to verify. The
-                                  grant serves exactly one frame (48 mask words).
+                                  then mask writes, then the encoder, then the scrubber. The encoder also
+                                  waits while a mask write waits. A lower requester waits, and nothing is
+                                  dropped.
+Verify grant                      One row at a time, round robin among the rows with a frame to verify,
+                                  starting at row 0 after reset. The grant serves exactly one frame (48 mask
+                                  words), and one cycle without a grant passes between two grants.
 A row's two slots                 The write of frame n+1 may overlap the readback of frame n. Frame n+2 waits
                                   until frame n is verified.
 Same address in one row           A frame waits while its row holds an unverified frame at its address. The
                                   fabric then holds the later frame, and each readback is compared with its
                                   own frame.
 Same address, earlier verified    The later write overwrites. No hold.
-Frames of different rows          Written and verified in any order relative to each other.
+Frames of different rows          Released to the rows in stream order, one frame at a time, and verified in
+                                  any order relative to each other.
 Scrubber against a load           The load starts when the parser leaves unsynced. The scrubber finishes the
-                                  frame in hand (readback and any write-back) and stops. A row with a scrub
-                                  operation in progress takes no load frame, so on a shared address the
-                                  load's write comes last. The scrubber resumes at its next frame once the
-                                  parser is unsynced and no frame is in the engine.
+                                  frame in hand (readback and any write-back) and stops. From the scrub
+                                  readback until the write-back ends, or the scrubber releases the row, the
+                                  row takes no load frame and holds the scrub address, so on a shared address
+                                  the load's write comes last. The scrubber resumes at its next frame once
+                                  it may run again (section 12).
 Scrub range written               The range can only change during a load, while the scrubber is stopped. A
                                   changed range restarts the walk at SCRUB0.
 Mask write against held frames    A frame of class c leaves the encoder only after word 47 of c's mask is
                                   written.
-Key write against a cipher block  ``key_ready`` is 0 while a block is open. A new key applies from the next
-                                  CBLK.
-RCRC against errors in flight     RCRC clears the flags when it is parsed. A verify error of an earlier frame
-                                  found later sets ``sts_verify_error`` again. An error and the clear in one
-                                  cycle leave the flag set.
-Events of several units           One event a cycle is output, in any order between units, none lost.
+Key write against a cipher block  ``key_ready`` is 0 while a block's keystream is in use, except at the
+                                  three edges around the CBLK's take, where a key word enters the new block
+                                  (section 8.1). The sources keep key words and blocks apart.
+CBLK against an open block        The parser takes a CBLK data word only once the previous block's keystream
+                                  is complete.
+RCRC against errors in flight     RCRC clears the CRC at the first edge after the parser takes it and the
+                                  flags at the second. A verify error of an earlier frame found later sets
+                                  ``sts_verify_error`` again. An error and the clear in one cycle leave the
+                                  flag set.
+Events of several units           One event a cycle is output, two cycles after its source raises it, in any
+                                  order between units. None is lost, except a second CRC mismatch while
+                                  EV_CRC is held.
 ================================  ==========================================================================

@@ -17,23 +17,28 @@ double and persistent ones.
 
 The block is one flat level (top module ``squall_cfg``) in the ASAP7 PDK,
 clocked by ``cfg_clk`` at 1.0 GHz. Its main figures are listed below. Cell
-counts, areas and power are estimates until the trial synthesis and the first
-routed run replace them.
+counts come from the trial synthesis, and areas and power are estimates until
+the first routed run replaces them.
 
 ============================  ====================================================
 Item                          Value
 ============================  ====================================================
 Packet port                   32 bits, valid/ready, in-band control
-Cipher                        AES-256-GCM, 2 counter-mode engines (1 to 3 allowed)
+Cipher                        AES-256-GCM, 1 counter-mode engine
+                              (``CIPHER_ENGINES``, 1 to 3 allowed)
 Frame                         48 x 64 bits, word 47 is the check word
 Fabric rows                   8, each with a write bus and a readback bus
-Encrypted load                181 cycles a frame with 2 engines
-Clear load                    about 100 cycles a frame
+Encrypted load                about 362 cycles a frame (366.8 in bench run
+                              workload)
+Clear load                    96 packet words an uncompressed frame, at most
+                              one a cycle (81.6 cycles a frame with zero runs
+                              in bench run compress)
 Clocks                        ``cfg_clk`` 1.0 ns, ``scan_clk`` 10 ns (shift only)
-Cells                         46,000 synthesized, 54,000 after scan, tree and
-                              setup repair (estimate)
+Cells                         93,884 synthesized with one engine (trial
+                              synthesis), ceiling 100,000
 SRAM macros                   7 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
-Outline                       202.5 x 135.0 um, core 198.2 x 130.7 um (estimate)
+Outline                       202.5 x 135.0 um, core 198.2 x 130.7 um (plan
+                              estimate, section 6.1)
 Pins                          141 west, 676 north, 676 south, none east
 ============================  ====================================================
 
@@ -44,32 +49,35 @@ and reset protocol that the die must follow is in :doc:`integration`.
 ======================
 
 Packets pass through the units below in this order. Each unit is one module in
-one file.
+one file. The cell counts are estimates from a quick Yosys mapping of each unit
+alone, and the counts of the flow's own synthesis are recorded in ``runs/``.
 
-=========================  ===================  ========================================  ===================  ===========
-Unit                       Module               Function                                  Rate                 Est. cells
-=========================  ===================  ========================================  ===================  ===========
-Packet processor           ``cfg_pkt_proc``     sync word, headers, registers, cipher     1 word/cycle clear   2,500
+=========================  ===================  ========================================  ====================  ===========
+Unit                       Module               Function                                  Rate                  Est. cells
+=========================  ===================  ========================================  ====================  ===========
+Packet processor           ``cfg_pkt_proc``     sync word, headers, registers, cipher     1 word/cycle          2,645
                                                 block framing, CTL and scrub range
-Keystream                  ``cfg_keystream``    key port, IV and counter, keystream       16 bit/cycle         1,500
-                                                FIFO, hash key, tag mask
-Cipher engine (x2)         ``cfg_aes_engine``   AES-256 of counter blocks, one round a    128 bit/15 cycles    7,500 each
+Keystream                  ``cfg_keystream``    key port, IV and counter, keystream       128 bit/15 cycles     4,800
+                                                FIFO, hash key, tag mask                  an engine             without
+                                                                                                                engines
+Cipher engine (x1)         ``cfg_aes_engine``   AES-256 of counter blocks, one round a    128 bit/15 cycles     12,500
                                                 cycle, round keys on the fly
-GHASH                      ``cfg_ghash``        GF(2^128) multiply, 32-bit digit, tag     128 bit/4 cycles     8,000
-                                                compare
-Decompressor               ``cfg_decomp``       FDRI pairing, ZRUN, MFWR, FAR advance,    1 word/cycle out     1,000
+GHASH                      ``cfg_ghash``        GF(2^128) multiply, 16-bit digit with     128 bit/8 cycles      12,200
+                                                one engine and 32-bit with two or three,  (16-bit digit)        (32-bit
+                                                tag compare                                                     digit)
+Decompressor               ``cfg_decomp``       FDRI pairing, ZRUN, MFWR, FAR advance,    1 word/cycle out      1,388
                                                 frame-level stream checks
-Encoder                    ``cfg_encoder``      masked SEC-DED check word, CRC-32C        1 word/cycle         2,000
-Staging                    ``cfg_staging``      two 16-frame blocks, release in stream    1 word/cycle         2,500
+Encoder                    ``cfg_encoder``      masked SEC-DED check word, CRC-32C        1 word/cycle          4,186
+Staging                    ``cfg_staging``      two 16-frame blocks, release in stream    1 word/cycle          5,503
                                                 order, same-address hold
-Row writer (x8)            ``cfg_row_writer``   two frame slots, write, readback and      1 word/cycle         800 each
+Row writer (x8)            ``cfg_row_writer``   two frame slots, write, readback and      1 word/cycle          2,600 each
                                                 compare, scrub read and write-back
-Mask store                 ``cfg_mask_store``   masks of five classes, port priority,     1 access/cycle       800
+Mask store                 ``cfg_mask_store``   masks of five classes, port priority,     1 access/cycle        541
                                                 verify grant and prefetch
-Scrubber                   ``cfg_scrubber``     frame walk, masked syndrome, correction   row-bound            3,000
-Status                     ``cfg_status``       verify-error OR stage, sticky flags,      1 event/cycle        600
+Scrubber                   ``cfg_scrubber``     frame walk, masked syndrome, correction   row-bound             2,684
+Status                     ``cfg_status``       verify-error OR stage, sticky flags,      1 event/cycle         416
                                                 event arbiter
-=========================  ===================  ========================================  ===================  ===========
+=========================  ===================  ========================================  ====================  ===========
 
 SRAMs, clock gates, the clock multiplexer and the reset synchronizer are used
 only through the wrappers ``cfg_sram_sp_256x64``, ``cfg_sram_1r1w_128x64``,
@@ -148,41 +156,44 @@ the fault-tolerance paper on partial dynamic reconfiguration, section 3.2.
 3. Throughput
 =============
 
-The requirement gives each engine one 128-bit block every 16 cycles. Two engines
-then deliver 16 bits of ciphertext a cycle, and a 3,072-bit frame every 192
-cycles. The bench measures the rate, and the locked goal is the frame interval
-times the engine count at most 384 cycles.
+The requirement gives each cipher engine one 128-bit block every 16 cycles, and
+the plan had two engines. The trial synthesis gave 106,843 cells with two
+engines (13,993 flops, 20,194.5 um2 including 7,019 um2 of macros) and 93,884
+cells with one (18,819.9 um2), both far above the planned 46,000. The engine
+count that comes nearest 50,000 cells is one, so ``CIPHER_ENGINES`` is 1. The
+rate figures below were measured by ``tb/run_bench.sh`` on commit 85995f2.
 
 A 16-frame block holds 49,152 bits of frame data, which is 384 counter blocks.
 Its ciphertext also carries at least one block of packet headers (a FAR write
 and the FDRI headers), and the tag needs the mask E_K(J0). That makes 386 engine
-operations a block. At 16 cycles an operation and two engines, a block takes
-3,088 cycles, which is 193 cycles a frame and a product of 386. Each engine
-therefore takes 15 cycles a block (one load cycle and 14 rounds), giving 2,895
-cycles a block and 181 cycles a frame. The hash key H is computed once at each
-key load.
+operations a block. An engine takes 15 cycles an operation (one load cycle and
+14 rounds), so one engine needs 5,790 cycles a block, about 362 cycles a frame.
+The hash key H is computed once at each key load. Bench run workload measured
+``frame_interval`` 366.8 with ``cipher_engines`` 1, a product of 366.8 against
+the goal of at most 384.
 
-The frame rate scales with ``CIPHER_ENGINES``, as the table below shows.
+The frame rate scales with ``CIPHER_ENGINES``, and the GHASH digit follows the
+engine count, as the table below shows.
 
-=======  =================  ==========================  ===================
-Engines  Cycles a frame     Interval x engines          GHASH load
-=======  =================  ==========================  ===================
-1        362                362                         1 block / 15 cycles
-2        181                362                         1 block / 7.5 cycles
-3        121                362                         1 block / 5 cycles
-=======  =================  ==========================  ===================
+=======  ==============  ==================  ====================  ==========================
+Engines  Cycles a frame  Interval x engines  Engine output         GHASH digit
+=======  ==============  ==================  ====================  ==========================
+1        362             362                 1 block / 15 cycles   16 bits, 8 cycles a block
+2        181             362                 1 block / 7.5 cycles  32 bits, 4 cycles a block
+3        121             362                 1 block / 5 cycles    32 bits, 4 cycles a block
+=======  ==============  ==================  ====================  ==========================
 
-The GHASH digit of 32 bits takes 4 cycles a block, which keeps pace with three
-engines. The packet processor takes one word a cycle, twice the cipher rate.
+The packet processor takes one word a cycle, well above the cipher rate.
 
-A row's readback takes up to RB_LATENCY = 32 cycles, 48 words and about 5
-cycles of grant and prefetch, so the rows verify one frame in about 85 cycles in
-turn. That serves three engines with margin. The write of the next frame
-overlaps the readback, so a load whose frames all go to one row also runs at
-about 85 cycles a frame. The mask port gives one access a cycle to verify (48
-words a frame) and the encoder (up to 47 words a frame), so clear and
-compressed loads run at about 100 cycles a frame. These rates are estimates
-until the bench runs ``workload`` and ``compress`` print them.
+Rows verify one frame at a time, and each verify holds the mask grant from its
+prefetch to the 48th readback word. Bench run one_row, with every frame in one
+row, measured 95.0 cycles a frame at the readback latency bound RB_LATENCY = 32,
+and 111.0 at a latency of 48. That serves three engines (121 cycles a frame),
+and the write of the next frame overlaps the readback. A clear frame takes 96
+FDRI words at one word a cycle, and zero runs and copies shorten it. Bench run
+compress measured ``clear_frame_interval`` 81.6 on a clear load with zero runs
+and copies. The mask port gives one access a cycle, shared by verify (48 words a
+frame) and the encoder (up to 47 words a frame), with verify first.
 
 The workload run prints ``FIGURE frame_interval N``, the mean number of cycles a
 verified frame between the first verified frames of blocks k and k+3 (48 frames
@@ -231,8 +242,8 @@ func     ``scan_mode`` = 0, ``scan_en`` = 0          ``cfg_clk``   1.0 ns
 shift    ``scan_mode`` = 1, mux select pin = 1       ``scan_clk``  10 ns
 =======  ==========================================  ============  =======
 
-In shift mode ``scan_en`` stays free, so its paths to about 7,200 scan-enable and
-clock-gate test pins are timed against ``scan_clk``. The block has no clock
+In shift mode ``scan_en`` stays free, so its paths to every scan-enable and
+clock-gate test pin are timed against ``scan_clk``. The block has no clock
 controller of its own. The die's test controller stops both clocks while
 ``scan_en`` changes, as :doc:`integration` states.
 
@@ -242,12 +253,17 @@ so assertion and release both act a fixed number of cycles after the pin (see
 every register resets synchronously, and ``scan_mode`` holds the internal reset
 inactive. Each row writer, each cipher engine and GHASH has its own clock gate
 (``cfg_clock_gate`` around the kit's ICG, test enable from ``scan_en``). Every
-gate enable is ORed with its unit's reset, so gated units see their reset edges.
-Port input registers are never gated.
+such gate enable is ORed with its unit's reset, so gated units see their reset
+edges. The row writers also clock each of the eight entries of their mask FIFO
+through a gate of its own, because the kit's flops have no enable pin. Those
+entries hold only data, so their enables carry no reset. With one engine the
+block has 74 clock gates. Port input registers are never gated.
 
-Every flop is a scan flop. Sixteen chains of about 450 flops (``scan_in[15:0]``
-to ``scan_out[15:0]``) are stitched by location after placement, and no chain
-ends on a synchronizer stage. ``scan_out`` is tied to 0 in the RTL until then.
+Every flop is a scan flop. Sixteen chains (``scan_in[15:0]`` to
+``scan_out[15:0]``) share the flops, of which the two-engine trial synthesis had
+13,993, so a chain holds fewer than 900. They are stitched by location after
+placement, and no chain ends on a synchronizer stage. ``scan_out`` is tied to 0
+in the RTL until then.
 
 6. Floorplan and clocking
 =========================
@@ -258,13 +274,16 @@ ends on a synchronizer stage. ``scan_out`` is tied to 0 in the RTL until then.
 The outline is a rectangle 1.5 times as wide as it is tall, sized for a starting
 utilization of 52%. Utilization is taken as the synthesized standard cells
 (before scan, tree and repair) plus the macros, over the core area. The sizes
-below rest on the cell estimate, which the trial synthesis replaces before the
-outline is frozen at RTL freeze.
+below rest on the plan's cell estimate. The trial synthesis has since replaced
+it, with 18,819.9 um2 for one engine, of which 7,019 um2 are macros, so the
+outline grows when it is derived again from the synthesized netlist before it is
+frozen at RTL freeze. Until then the regions and coordinates below are those of
+the plan's outline.
 
 ==================================  ============================
 Quantity                            Value
 ==================================  ============================
-Synthesized cells (estimate)        6,300 um2
+Synthesized cells (plan estimate)   6,300 um2
 Staging and mask macros             7 x 702.2 um2
 Row macros                          8 x 280.9 um2
 Macros                              7,163 um2
@@ -289,7 +308,7 @@ the north and south edges. The regions are listed below.
 Region             Contents
 =================  =========================================================================
 West, x < 52 um    pin registers of the packet, key and status ports, packet processor,
-                   keystream, both cipher engines, GHASH, decompressor, encoder
+                   keystream, the cipher engine, GHASH, decompressor, encoder
 Middle band        six staging macros in three back-to-back mirrored pairs, packed east,
                    y from 42.3 to 84.3 um, staging control and read mux in the channels
 North band         row macros 0 to 3 flush with the north core edge with their row writers,
@@ -418,25 +437,28 @@ Endpoints                                            Count       Buffers  um2
 ===================================================  ==========  =======  ========
 Port inputs (8 x 65 readback, 69 packet and key)     589         2,945    172
 Macro inputs (7 x 74, 8 x 80, write mask tied)       1,158       5,790    338
-Scan chain hops, 0.28 a flop                         7,200       2,000    117
-Total (HB1xp67, 0.058 um2 each)                                  10,735   627
+Scan chain hops, 0.28 a flop                         13,993      3,918    229
+Total (HB1xp67, 0.058 um2 each)                                  12,653   738
 ===================================================  ==========  =======  ========
 
-Cell area after scan, tree and repair is estimated at 7,600 um2 (6,300 um2
-synthesized, about 12% more for the scan flops and 8% for the tree and repair),
-so hold buffers take about 8.2%. The margin to 10% is small, so the chains are stitched along
-the clock tree's leaf clusters and the SRAM clock pins stay on the register
-tree. Hold buffers add up to about 10,000 cells to the estimate of 54,000, well
-under the ceiling of 100,000.
+The flop count is that of the two-engine trial synthesis, which bounds the
+one-engine count from above. The one-engine trial synthesis has about 11,800 um2
+of standard cells (18,819.9 um2 less 7,019 um2 of macros), so the hold buffers
+take about 6% of cell area, and less once scan, tree and repair add their own.
+The chains are stitched along the clock tree's leaf clusters and the SRAM clock
+pins stay on the register tree, which keeps the hops short. The cell count is
+the tighter limit. The 12,653 buffers of the estimate added to the 93,884
+synthesized cells would pass the ceiling of 100,000 cells.
 
 6.7 Threshold voltages
 ----------------------
 
 LVT is the default and gives the flops and clock buffers. SLVT is swapped in
 only on paths that miss in LVT, and at most 35% of cells may be SLVT (about
-18,900 of 54,000). The engines and GHASH hold 23,000 cells (43%), so they cannot
-go to SLVT whole. At most half of them (about 21% of cells) are expected to need
-it, an estimate that the trial synthesis replaces.
+32,900 of the 93,884 of the trial synthesis). The cipher engine and GHASH take
+about 24,700 cells in unit synthesis, about 26% of that count, so both could go
+to SLVT whole within the limit. These shares are estimates until the routed runs
+measure them.
 
 6.8 Power grid
 --------------
@@ -496,5 +518,5 @@ Starting utilization                                52%                         
 Static IR drop                                      at most 3% per net                 signoff
 Readback word to ``sts_verify_error``               at most 5 cycles                   bench assertion
 Frame interval x engine count                       at most 384 cycles                 signoff goal
-Cells                                               about 54,000 (ceiling 100,000)     signoff
+Cells                                               about 50,000 (ceiling 100,000)     signoff
 ==================================================  =================================  ========================
