@@ -52,7 +52,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=workload +throttle",
+      "+case=workload +throttle=6",
       "+case=auth_fail",
       "+case=compress",
       "+case=scrub",

@@ -138,10 +138,12 @@ class Case:
         self.iv_count = 0
         self.send(packets.iv_write(iv))
 
-    def cipher(self, plaintext, tamper=None, tag_flip=0):
+    def cipher(self, plaintext, tamper=None, tag_flip=0, tag_words=4):
         iv = ((int.from_bytes(self.iv, "big") + self.iv_count) % (1 << 96)).to_bytes(12, "big")
         self.iv_count += 1
         words = packets.cipher_block(self.gcm, iv, plaintext, tamper, tag_flip)
+        if tag_words != 4:
+            words = words[:-5] + packets.write(packets.REG_TAG, words[-4:][:tag_words])
         for word in words:
             self.record(engine.KIND_PACKET, 0, word)
         # two cycles per ciphertext word at 16 bits a cycle
@@ -432,9 +434,13 @@ def case_stream_errors():
     case.start(0)
     case.send(mask_stream([0, 1, 2, 3]) + packets.command(packets.CMD_LFRM))
 
-    # mask frame address with minor 5
+    # mask frame address with minor 5, then a good block that must not be dropped
     case.send(frames_stream(case, device.make_far(device.BLOCK_TYPE_MASK, 0, 0, 5), 1))
     case.idle(ERROR_SETTLE)
+    case.resync()
+    case.send(packets.command(packets.CMD_RCRC) + frames_stream(case, case.address(1, 4), 1)
+              + packets.command(packets.CMD_LFRM))
+    case.finish()
 
     # mask frame in a block of data frames
     case.resync()
@@ -450,6 +456,18 @@ def case_stream_errors():
     case.send([packets.type1(packets.OP_READ, packets.REG_FAR, 1), 0x0BAD0001])
     case.idle(ERROR_SETTLE)
 
+    # type 2 NOP with only bit 19 of its count set, then a DESYNC that the unsynced parser ignores
+    case.resync()
+    case.send([packets.type2(packets.OP_NOP, 1 << 19)] + packets.command(packets.CMD_DESYNC))
+    case.idle(ERROR_SETTLE)
+
+    # Zero run over the last two frames of class 3 into class 4, whose mask is
+    # not loaded. The error is found after the idle gap, so the resync words
+    # already wait behind the run and must be ignored.
+    case.resync()
+    case.send(packets.far(device.make_far(3, 7, 32, 0)) + packets.write(packets.REG_ZRUN, [3 * device.FRAME_WORDS]))
+    case.idle(ERROR_SETTLE)
+
     # cipher blocks: seventeen frames, then frames with no FAR
     case.resync()
     case.send(packets.command(packets.CMD_RCRC) + packets.write(packets.REG_CTL, [packets.CTL_DECRYPT]))
@@ -462,6 +480,11 @@ def case_stream_errors():
     case.send(packets.write(packets.REG_IV, [1, 2]))
     case.idle(ERROR_SETTLE)
 
+    # good cipher block whose TAG write has three words
+    case.resync()
+    case.cipher(frames_stream(case, case.address(0, 6), 1), tag_words=3)
+    case.idle(ERROR_SETTLE)
+
     # recovery: a good block continues the IV sequence
     case.resync()
     plaintext = frames_stream(case, case.address(2, 7, span=2), 2) + packets.write(packets.REG_MFWR, [case.address(2, 3)])
@@ -471,7 +494,7 @@ def case_stream_errors():
     case.crc_check(flip=0x00000100)
     case.finish()
     case.quiet()
-    return case, {engine.EV_STREAM: 7, engine.EV_CRC: 1}, 3
+    return case, {engine.EV_STREAM: 10, engine.EV_CRC: 1}, 4
 
 
 def case_masks_cipher():

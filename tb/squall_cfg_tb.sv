@@ -19,11 +19,15 @@ module squall_cfg_tb;
   localparam int RESET_EXIT     = 2;
   localparam int QUIET_CYCLES   = 200;
   localparam int VERIFY_LIMIT   = 5;
+  localparam int VERIFY_CYCLES  = 4;
   localparam int VERIFY_CAUSE   = 8;
+  localparam int KEY_BUSY_LIMIT = 40;
   localparam int SCRUB_GRACE    = 64;
   localparam int EVENT_FLUSH    = 64;
   localparam int DRAIN_LIMIT    = 30000;
   localparam int BLOCK_SPAN     = 3;
+
+  localparam real THROTTLE_SHARE = 0.95;
 
   localparam logic [7:0] KIND_PACKET = 8'h01;
   localparam logic [7:0] KIND_KEY    = 8'h02;
@@ -356,9 +360,11 @@ module squall_cfg_tb;
     end
 
     throttle = int'(params[3]);
-    if ($test$plusargs("throttle")) begin
+    if ($value$plusargs("throttle=%d", value)) begin
       throttled = 1'b1;
-      throttle  = 3 * ((throttle > 1) ? throttle : 1);
+      throttle  = value;
+    end else if ($test$plusargs("throttle")) begin
+      fail("+throttle needs a word spacing in cycles, as +throttle=N");
     end
     if ($value$plusargs("latency=%d", value)) begin
       latency = value;
@@ -381,6 +387,9 @@ module squall_cfg_tb;
   // ==========================================================================
   longint next_packet_cycle = 0;
   int     write_depth [ROWS];
+  bit     key_busy          = 1'b0;
+  longint key_busy_since    = 0;
+  longint key_busy_longest  = -1;
 
   task automatic send_packet(input logic [31:0] word);
     longint offered;
@@ -420,6 +429,10 @@ module squall_cfg_tb;
     key_valid = 1'b0;
     key_index = 3'($urandom());
     key_data  = $urandom();
+    if (index == 3'd7) begin
+      key_busy_since = now;
+      key_busy       = 1'b1;
+    end
   endtask
 
   task automatic wait_quiet(input longint limit);
@@ -567,6 +580,59 @@ module squall_cfg_tb;
     end
   endfunction
 
+  // The hash key takes at most KEY_BUSY_LIMIT cycles after key index 7. No
+  // case opens a cipher block that soon, so key_ready must be back by then.
+  function automatic void check_key_ready();
+    if (!key_busy) begin
+      return;
+    end
+    if (key_ready) begin
+      key_busy = 1'b0;
+      if (now - key_busy_since > key_busy_longest) begin
+        key_busy_longest = now - key_busy_since;
+      end
+    end else if (now - key_busy_since > KEY_BUSY_LIMIT) begin
+      fail($sformatf("key_ready still low %0d cycles after key index 7", now - key_busy_since));
+    end
+  endfunction
+
+  // Outside reset the row and event outputs change only with their valid,
+  // and the write flags are 0 without rowN_wr_valid.
+  logic        hold_ready      = 1'b0;
+  logic [17:0] held_addr       [ROWS];
+  logic [63:0] held_data       [ROWS];
+  logic [17:0] held_rb_addr    [ROWS];
+  logic [3:0]  held_event_code = '0;
+  logic [23:0] held_event_far  = '0;
+
+  function automatic void check_quiet_outputs();
+    if (hold_ready) begin
+      for (int row = 0; row < ROWS; row++) begin
+        if (!row_wr_valid[row] && (row_wr_first[row] || row_wr_keepdyn[row])) begin
+          fail($sformatf("rowN_wr_first or rowN_wr_keepdyn high without rowN_wr_valid on row %0d", row));
+        end
+        if (!row_wr_valid[row] && (row_addr[row] != held_addr[row] || row_wr_data[row] != held_data[row])) begin
+          fail($sformatf("rowN_addr or rowN_wr_data changed without rowN_wr_valid on row %0d", row));
+        end
+        if (!row_rb_req[row] && row_rb_addr[row] != held_rb_addr[row]) begin
+          fail($sformatf("rowN_rb_addr changed from %h to %h without rowN_rb_req on row %0d", held_rb_addr[row],
+                         row_rb_addr[row], row));
+        end
+      end
+      if (!sts_event_valid && (sts_event_code != held_event_code || sts_event_far != held_event_far)) begin
+        fail("sts_event_code or sts_event_far changed without sts_event_valid");
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      held_addr[row]    = row_addr[row];
+      held_data[row]    = row_wr_data[row];
+      held_rb_addr[row] = row_rb_addr[row];
+    end
+    held_event_code = sts_event_code;
+    held_event_far  = sts_event_far;
+    hold_ready      = 1'b1;
+  endfunction
+
   // ==========================================================================
   // Events
   // ==========================================================================
@@ -617,6 +683,10 @@ module squall_cfg_tb;
       fail("sts_verify_error rose with no mismatching readback word");
     end
     if (sts_verify_error) begin
+      if (rise && unanswered && now - unanswered_at != VERIFY_CYCLES) begin
+        fail($sformatf("sts_verify_error rose %0d cycles after the mismatching word on row %0d, not %0d",
+                       now - unanswered_at, unanswered_row, VERIFY_CYCLES));
+      end
       if (rise && unanswered && now - unanswered_at > verify_slowest) begin
         verify_slowest = now - unanswered_at;
       end
@@ -686,6 +756,13 @@ module squall_cfg_tb;
       end else begin
         check_busy();
       end
+      if (entered || low_run > 0) begin
+        hold_ready = 1'b0;
+        key_busy   = 1'b0;
+      end else begin
+        check_quiet_outputs();
+        check_key_ready();
+      end
       collect_event();
       check_verify_timing();
       collect_verified();
@@ -712,11 +789,11 @@ module squall_cfg_tb;
       interval = real'(block_first[BLOCK_SPAN] - block_first[0]) / real'(BLOCK_SPAN * BLOCK_FRAMES);
       $display("FIGURE frame_interval %0.1f", interval);
       $display("FIGURE cipher_engines %0d", CIPHER_ENGINES);
-      // Throttled words bound the mean from below, where a burst spacing
-      // would not be.
-      if (throttled && interval < 0.9 * real'(2 * FRAME_WORDS * throttle)) begin
-        fail($sformatf("throttled frame_interval %0.1f is below the source's %0d cycles a frame",
-                       interval, 2 * FRAME_WORDS * throttle));
+      // A frame needs 96 packet words, so throttled words bound the mean
+      // from below, where a burst spacing would not.
+      if (throttled && interval < THROTTLE_SHARE * real'(2 * FRAME_WORDS * throttle)) begin
+        fail($sformatf("throttled frame_interval %0.1f is below %0.0f%% of the source's %0d cycles a frame",
+                       interval, 100.0 * THROTTLE_SHARE, 2 * FRAME_WORDS * throttle));
       end
     end else if (case_name == "compress" && verified_total > 1) begin
       interval = real'(verified_last - verified_first) / real'(verified_total - 1);
@@ -778,6 +855,9 @@ module squall_cfg_tb;
     $display("%0d events (%0d repeated EV_DOUBLE), %0d frames verified", events_seen, events_repeated, verified_total);
     if (verify_slowest >= 0) begin
       $display("sts_verify_error rose %0d cycles after the first mismatching word at the pins", verify_slowest);
+    end
+    if (key_busy_longest >= 0) begin
+      $display("key_ready rose at most %0d cycles after key index 7", key_busy_longest);
     end
     report_figures();
     $display("BENCH PASS");
