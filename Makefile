@@ -1,0 +1,142 @@
+# ============================================================================
+# Makefile
+# Build and check targets of squall_cfg
+# ============================================================================
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME    ?= /opt/orfs/flow
+BUILD_DIR    ?= $(PROJECT_ROOT)/build
+PYTHON       ?= python3
+
+# Fixed thread count, so that placement repeats from run to run.
+NUM_CORES ?= 4
+
+# The platform's list plus DFFHQx4, which has no scan twin. It must be given
+# on make's command line, because the platform overwrites it otherwise.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+include flow/sources.mk
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+ORFS_WORK = $(BUILD_DIR)/orfs
+RESULTS   = $(ORFS_WORK)/results/asap7/squall_cfg/base
+STAMPS    = $(BUILD_DIR)/stamps
+CHECKS    = $(BUILD_DIR)/checks
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+         WORK_HOME=$(ORFS_WORK) \
+         RTL_FILE_LIST=$(RTL_FILE_LIST) \
+         NUM_CORES=$(NUM_CORES) \
+         DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
+RUN_SETTINGS   = $(NUM_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
+
+COMMON_INPUTS = flow/config.mk flow/sources.mk
+
+# Each stage runs again only when the content of one of its inputs changed.
+STAGE = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
+
+.PHONY: netlist synth floorplan place place-global outline flow-ci
+
+netlist:
+	$(STAGE) --stamp $(STAMPS)/netlist.key \
+	  --inputs $(RTL_FILE_LIST) $(RTL_FILES) $(COMMON_INPUTS) flow/synth.mk \
+	  --outputs $(RESULTS)/1_2_yosys.v \
+	  -- $(ORFS) do-yosys-canonicalize do-yosys
+
+# The constraints join the netlist here, so that a change to them does not
+# run Yosys again.
+synth: netlist
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(STAGE) --stamp $(STAMPS)/synth.key \
+	  --inputs $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(COMMON_INPUTS) flow/sram_via.lef \
+	  --outputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc \
+	  -- $(ORFS) do-1_synth
+
+floorplan: synth
+	$(STAGE) --stamp $(STAMPS)/floorplan.key \
+	  --inputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(COMMON_INPUTS) flow/floorplan.mk \
+	           flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl \
+	  --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+	  -- $(ORFS) do-floorplan
+
+place-global: floorplan
+	$(STAGE) --stamp $(STAMPS)/place_global.key \
+	  --inputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(COMMON_INPUTS) flow/place.mk flow/connect.tcl \
+	  --outputs $(RESULTS)/3_3_place_gp.odb \
+	  -- $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: place-global
+	$(STAGE) --stamp $(STAMPS)/place_detail.key \
+	  --inputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(COMMON_INPUTS) flow/place.mk flow/connect.tcl \
+	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
+	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Outline for the starting utilization, from the synthesized netlist
+outline: synth
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Synthesis through global placement, then the constraint, macro, supply and
+# floorplan checks on the placed database.
+flow-ci: place-global
+	@mkdir -p $(CHECKS)
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_DIR=$(CHECKS) \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_$$mode \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECKS)/placed.def \
+	  --netlist $(RESULTS)/1_2_yosys.v --settings $(CHECKS)/settings.txt
+
+# ============================================================================
+# Tests and sign-off checks
+# ============================================================================
+SIGNOFF       ?= signoff
+PYTHON_EXE    ?= /opt/eda/bin/python3
+SIGNOFF_CORES ?= 8
+SIGNOFF_CONFIG = signoff/squall_cfg.toml
+
+.PHONY: ci test-model test-units bench signoff-function signoff-early picture
+
+# Reference model tests, and the committed cases against their generator
+test-model:
+	$(PYTHON) -m pytest tests/model -q
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+test-units:
+	bash tests/unit/run_crypto.sh
+	bash tests/unit/run_stream.sh
+	bash tests/unit/run_rows.sh
+
+bench:
+	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
+
+signoff-early: flow-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
+	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
+
+# Placement picture for the README
+picture: place
+	@mkdir -p $(CHECKS)
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(CHECKS)/picture.def; exit" > $(CHECKS)/picture.tcl
+	openroad -no_splash -exit $(CHECKS)/picture.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECKS)/picture.def \
+	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --out doc/placement.png
+
+ci: test-model test-units signoff-function signoff-early
+	@echo "ci: 4 passed, 0 failed"
