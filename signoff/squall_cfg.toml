@@ -8,7 +8,7 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/squall_cfg/base/1_synth.v"
+synth = "build/orfs/results/asap7/squall_cfg/base/1_2_yosys.v"
 odb   = "build/orfs/results/asap7/squall_cfg/base/6_final.odb"
 gds   = "build/orfs/results/asap7/squall_cfg/base/6_final.gds"
 
@@ -22,6 +22,51 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Shift mode port budgets
+# ============================================================================
+# The specification's budgets are for the functional mode. In shift mode
+# the same ports keep them against scan_clk, and the scan ports get 30% of
+# the 10 ns shift cycle outside the block.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "pkt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "key_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.40]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "row*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
 
 # ============================================================================
 # Macros
