@@ -163,9 +163,11 @@ Case               Content                                                      
                    back, one address written twice in a row
 ``reset``          a load, then a block cut by a reset right after its LFRM, a    18      1       000    5,100
                    CBLK without the key, the same load again
-``stream_errors``  mask minor 5, mask and data frames mixed, unknown register,    3       8       010    6,100
-                   read opcode, 17 frames in a cipher block, a cipher block
-                   without FAR, a two-word IV, a CRC mismatch
+``stream_errors``  mask minor 5 and a good block after it, mask and data frames   4       11      010    6,600
+                   mixed, unknown register, read opcode, a type 2 NOP with count
+                   bit 19, a zero run into a class without a mask, 17 frames in
+                   a cipher block, a cipher block without FAR, a two-word IV, a
+                   TAG write of three words, a CRC mismatch
 ``masks_cipher``   five masks in one cipher block under one FAR, frames of every  17      1       000    5,500
                    class in the next block, a second load of a loaded class
 ``one_row``        two cipher blocks of 16 frames, all to row 6                   32      0       000    7,500
@@ -191,4 +193,4 @@ following assumptions.
   EV_DOUBLE events with that frame address.
 * The cases do not exercise the points that the model rejects (section 3), nor
   a header error found in the words after a decompressor error, nor FDRI past
-  the end of the device, nor a missing TAG write.
+  the end of the device.

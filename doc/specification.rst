@@ -37,8 +37,8 @@ Clocks                        ``cfg_clk`` 1.0 ns, ``scan_clk`` 10 ns (shift only
 Cells                         93,884 synthesized with one engine (trial
                               synthesis), ceiling 100,000
 SRAM macros                   7 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
-Outline                       202.5 x 135.0 um, core 198.2 x 130.7 um (plan
-                              estimate, section 6.1)
+Outline                       223.56 x 149.04 um, core 219.24 x 144.72 um
+                              (section 6.1)
 Pins                          141 west, 676 north, 676 south, none east
 ============================  ====================================================
 
@@ -273,30 +273,33 @@ in the RTL until then.
 
 The outline is a rectangle 1.5 times as wide as it is tall, sized for a starting
 utilization of 52%. Utilization is taken as the synthesized standard cells
-(before scan, tree and repair) plus the macros, over the core area. The sizes
-below rest on the plan's cell estimate. The trial synthesis has since replaced
-it, with 18,819.9 um2 for one engine, of which 7,019 um2 are macros, so the
-outline grows when it is derived again from the synthesized netlist before it is
-frozen at RTL freeze. Until then the regions and coordinates below are those of
-the plan's outline.
+(before scan, tree and repair) plus the macros, over the core area. The outline
+was derived by ``make outline`` from the netlist of run 3 (72,468 cells with the
+macros), as listed below, and is frozen at RTL freeze. Later netlists change the
+utilization and not the outline.
 
-==================================  ============================
-Quantity                            Value
-==================================  ============================
-Synthesized cells (plan estimate)   6,300 um2
-Staging and mask macros             7 x 702.2 um2
-Row macros                          8 x 280.9 um2
-Macros                              7,163 um2
-Core at 52%                         25,890 um2
-Core height, sqrt(A / 1.5)          131.4 um
-Core width                          197.1 um
-Core margin on each side            2.16 um (8 rows)
-Outline                             202.5 x 135.0 um
-Core                                198.2 x 130.7 um (52.0%)
-==================================  ============================
+=================================================  ========================================
+Quantity                                           Value
+=================================================  ========================================
+Standard cells of run 3, by LEF size               9,387 um2
+Staging and mask macros                            7 x 702.2 um2
+Row macros                                         8 x 280.9 um2
+Macros                                             7,163 um2
+Core at 52%                                        31,827 um2
+Die height H, from (1.5H - 4.32)(H - 4.32) = core  149.26 um
+Die height, rounded to a multiple of 0.54 um       149.04 um
+Die width, 1.5H                                    223.56 um
+Core margin on each side                           2.16 um (8 rows)
+Core                                               x 2.16 to 221.40 um, y 2.16 to 146.88 um
+Core size                                          219.24 x 144.72 um (31,728 um2)
+Utilization                                        52.2%
+=================================================  ========================================
 
-The coordinates below are those of the outline, whose origin is its south-west
-corner.
+Rounding the height to whole pairs of rows makes the width a multiple of 0.81 um
+(15 sites), so that rows and sites stay on their grid. The floorplan step of run
+3 reported an effective utilization of 0.522. The coordinates below are those of
+the die, whose origin is its south-west corner. The core centre is at (111.78,
+74.52).
 
 6.2 Regions and macros
 ----------------------
@@ -307,50 +310,92 @@ the north and south edges. The regions are listed below.
 =================  =========================================================================
 Region             Contents
 =================  =========================================================================
-West, x < 52 um    pin registers of the packet, key and status ports, packet processor,
+West, x < 60 um    pin registers of the packet, key and status ports, packet processor,
                    keystream, the cipher engine, GHASH, decompressor, encoder
-Middle band        six staging macros in three back-to-back mirrored pairs, packed east,
-                   y from 42.3 to 84.3 um, staging control and read mux in the channels
+Middle band        six staging macros in three back-to-back pairs, x from 72.3 to 196.7 um
+                   and y from 49.3 to 91.3 um, staging control and read mux at the channel
+                   mouths
 North band         row macros 0 to 3 flush with the north core edge with their row writers,
                    mask macro and mask store between row macros 1 and 2
-South band         row macros 4 to 7, mirrored about x, in the same columns
-Centre channel     verify-error OR stage and the clock tree root
+South band         row macros 4 to 7 flush with the south core edge, mirrored about x, in
+                   the same columns, with their row writers
+Centre channel     verify-error OR stage and the clock tree root, in a strip from x = 108.8
+                   to 114.8 um
 =================  =========================================================================
 
-The core is cut into four columns of 49.5 um. Row macro N (8.36 x 33.6 um) is
+The macros are placed by ``flow/floorplan.tcl``, which finds them by instance
+name, at the lower-left corners below.
+
+================  ============================  ===========  ================================================
+Macros            Owner                         Orientation  Lower-left corners (um)
+================  ============================  ===========  ================================================
+Rows 0 to 3       ``u_row_writer_0`` to ``_3``  N            x = 25.385, 80.195, 135.005, 189.815, y = 113.28
+Rows 4 to 7       ``u_row_writer_4`` to ``_7``  FS           x as rows 0 to 3, y = 2.184
+Mask              ``u_mask_store``              N            x = 103.42, y = 104.88
+Staging a0 to a2  ``u_staging``                 N            x = 72.34, 117.78, 163.22, y = 49.344
+Staging b0 to b2  ``u_staging``                 FN           x = 89.06, 134.50, 179.94, y = 49.344
+================  ============================  ===========  ================================================
+
+The core is cut into four columns of 54.81 um. Row macro N (8.36 x 33.6 um) is
 centred in column N mod 4, flush north for rows 0 to 3 and flush south,
 mirrored about x, for rows 4 to 7. The mask macro (16.72 x 42.0 um) is flush
-north at the core's middle in N orientation, so that its pins face about 12 um
-of open core toward row macro 1.
+north and centred on the line between columns 1 and 2, which is the core's
+centre line. Its pins face 14.9 um of open core toward row macro 1, and the pins
+of row macro 2 face the same width toward the back of the mask macro. Macros
+keep N, FN, S or FS orientation, so that their M4 pins stay horizontal.
 
-The staging band is one macro height (42.0 um), placed midway between the south
-row macros and the mask macro, so that 6.5 um slivers remain above and below
-it. Those slivers are too thin for useful logic and carry placement blockages.
-Each pair is a macro in N orientation and one in FN with their backs together,
-so that every pin edge faces a channel of 12 um (at least 10 um is required).
-Six macros and four channels take 148.3 um from the east core edge, so the band
-starts at x = 52.0 um. The channels are kept at half placement density, because
-full channels overflow at their mouths in global routing. The core centre
-(101.3, 67.5) lies in the channel between the first and second pairs, which
-holds the clock root and the OR stage. Macros keep N, FN, S or FS orientation,
-so that their M4 pins stay horizontal.
+The staging band is one macro height (42.0 um), placed midway between the top of
+the south row macros (35.76 um) and the bottom of the mask macro (104.88 um), so
+that about 13.5 um of core remain below and above it for logic. Each pair is a
+block A macro in N orientation with its pins west and a block B macro in FN with
+its pins east, back to back, so that every pin edge faces a channel of 12 um (at
+least 10 um is required). The channel between the first and second pairs is
+centred on the core centre. Three pairs of 33.44 um and four channels take
+148.3 um, from x = 60.34 to 208.66 um, and the last macro ends 24.7 um from the
+east core edge, of which 12 um are its channel.
+
+The band is not packed flush east. With its east channel at the core edge it
+would span 73.1 to 221.4 um, and the core centre would fall inside macro b0
+(x = 101.80 to 118.52 um), where neither the clock root nor the OR stage can go.
+That is the failing case of finding R2 in :doc:`design_review`. The floorplan
+script stops if the band leaves less than one channel width at the east edge.
+
+Rows are cut 2.0 um around every macro, and from any gap under 10 um between
+two macros stacked in y, because such a gap holds only short rows that are hard
+to reach. The narrowest such gap in this floorplan is 13.5 um, so only the halos
+are cut. Soft placement blockages cover the four staging channels for the height
+of the band, so that global placement keeps them free while legalization may
+still use them. Logic in the channels leaves global routing short of tracks at
+their mouths. The centre channel keeps a strip of 6 um free down its middle
+(x = 108.78 to 114.78 um) for the OR stage and the clock root. Partial
+blockages are not used, because the detailed placer treats them as hard ones.
 
 The staging bus is one 64-bit broadcast from the band to all eight row writers,
-with a register stage in each band. The longest hop, from the centre channel to
-row writer 0, is about 130 um and has a full cycle. The verify-error path has a
-register at each hop: row pin, compare at the row, OR stage in the centre
-channel, and output register at the west edge.
+with a register stage in each band. Row macros 0, 3, 4 and 7 lie farthest from
+the core centre, about 120 um away, and that hop has a full cycle. The
+verify-error path has a register at each hop: row pin, compare at the row, OR
+stage in the centre channel, and output register at the west edge.
 
 6.3 Pins
 --------
 
-Each row has 169 pins, so the north and south edges carry 676 pins each on M5.
-A row's pins lie in its own column of 49.5 um, above or below its macro, at an
-average pitch of 0.28 um (about six M5 tracks). The west edge carries 141 pins
-on M4 over 135 um, with ``cfg_clk``, ``scan_clk`` and ``rst_n`` at its middle,
-the packet and key ports above them, and the status and scan ports below. The
-east edge has no pins, because the fabric clock spine runs there. Signals route
-on M1 to M7, and M8 and M9 carry only power.
+Each row has 169 pins, so the north and south edges carry 676 pins each on M5. A
+row's pins are spread in name order over its macro's column, less 1 um at each
+end (52.8 um), at a pitch of 0.31 um (six to seven M5 tracks). The west edge
+carries 141 pins on M4, placed as listed below.
+
+=========================================  =====  ===================
+Pins                                       Count  y (um)
+=========================================  =====  ===================
+``cfg_clk``, ``scan_clk``, ``rst_n``       3      73.0 to 76.0
+Packet and key ports                       71     78.5 to 145.0
+Status and scan ports                      67     4.0 to 70.5
+=========================================  =====  ===================
+
+Each group is spread evenly in name order, so that buses keep their bit order.
+The east edge has no signal pins, because the fabric clock spine runs there.
+Signals route on M2 to M7 and the clock on M4 to M7, and M8 and M9 carry only
+the power grid.
 
 6.4 Timing budget
 -----------------
@@ -397,13 +442,14 @@ long, and the binding limits at the ports are skew and hold.
 6.5 Clock tree
 --------------
 
-``cfg_clk`` enters at the middle of the west edge. A buffered trunk on M6 and M7
-with a double-width, double-spacing rule runs about 100 um to the centre
-channel, where a balanced tree feeds four quadrant taps. The SRAM clock pins
-hang on the register tree, not on a separate macro tree. The farthest sink, at
-an east corner, is about 265 um from the pin. The insertion budget is the same
-350 ps as the fabric row controllers' trees, so that the row port registers
-match the fabric, and it is split as below.
+``cfg_clk`` enters at the middle of the west edge (y = 74.52 um). A buffered
+trunk on M6 and M7 with a double-width, double-spacing rule runs about 112 um
+to the root in the strip of the centre channel at the core centre, where a
+balanced tree feeds four quadrant taps. The SRAM clock pins hang on the register
+tree, not on a separate macro tree. The farthest sink, at an east corner of the
+core, is about 294 um from the pin along x and y. The insertion budget is the
+same 350 ps as the fabric row controllers' trees, so that the row port
+registers match the fabric, and it is split as below.
 
 ===========================================  ==========  ==========
 Part                                         Insertion   Skew share
@@ -418,8 +464,11 @@ Total                                        330 ps      65 ps
 Limit                                        350 ps      80 ps
 ===========================================  ==========  ==========
 
-These figures are estimates. The per-run table in ``runs/`` replaces them with
-each flop group's and each macro's insertion and skew.
+These figures are estimates made for a trunk of about 100 um, and no clock tree
+has been built yet. The built outline puts the root 112 um from the pin. If the
+trunk's delay grows with its length, it takes about 12 ps more, which leaves
+about 8 ps of the insertion limit. The per-run table in ``runs/`` replaces the
+estimates with each flop group's and each macro's insertion and skew.
 
 6.6 Hold
 --------
@@ -464,39 +513,54 @@ measure them.
 --------------
 
 The power estimate is 60 to 80 mW of logic plus 52 mW of macros at full
-activity, about 4.5 W/mm2 on average and about 7.5 W/mm2 over the cipher logic.
-The grid is sized for the cipher region's density everywhere, at the SS supply
-of 0.63 V, which is stricter than the typical corner at which the drop is
-judged. There, J = 7.5 W/mm2 / 0.63 V = 11.9 uA/um2, and 3% is 18.9 mV for each
-net. The rails and M5 take half of it (9.45 mV), and the mesh above M5 the other
-half.
+activity, about 3.4 to 4.0 W/mm2 averaged over the die and about 7.5 W/mm2 over
+the cipher logic. The grid is sized for the cipher region's density everywhere,
+at the SS supply of 0.63 V. There, J = 7.5 W/mm2 / 0.63 V = 11.9 uA/um2, and the
+3% limit is 18.9 mV for each net. The M9 straps are the block's supply pins, so
+the drop is counted from M9 down.
 
 A strap of resistance r per micrometre that carries a uniform current i per
-micrometre, fed by the layer above at a pitch L, drops r i L²/8 midway. Each
-supply rail (M1 and M2 in parallel, about 28 ohm/um) feeds 0.54 um of cell
-height, so i = 6.4 uA/um. A strap of either net feeds a band as wide as its
-pitch. The grid and its drops are listed below, with pitches per net.
+micrometre, fed by the layer above at a pitch L, drops r i L²/8 midway between
+feeds. A strap of one net feeds a band as wide as its pitch, so i is J times the
+pitch. The resistances are the platform's figures for minimum width, scaled to
+the strap width, with M1 and M2 in parallel for the rails. M8 has no platform
+figure and is taken at 0.7 ohm a square, which errs high. The grid and its
+drops are listed below, with widths and pitches per net.
 
-============  ====  ==========  ==========  ==========  ============  ==========
-Layer         Dir   Width (um)  Pitch (um)  r (ohm/um)  i (uA/um)     Drop
-============  ====  ==========  ==========  ==========  ============  ==========
-M1, M2 rails  H     0.018       0.54        28          6.4           2.6 mV
-V2 to V4      -     -           -           -           69 uA a cut   about 1 mV
-M5            V     0.216       10.8        2.1         128           4.0 mV
-V5 to V7      -     -           -           -           1.4 mA        about 1 mV
-M8            H     1.6         10.8        0.44        128           3.3 mV
-M9            V     1.6         21.6        -           -             block pins
-============  ====  ==========  ==========  ==========  ============  ==========
+============  ===  ==========  ==========  ==========  =========  ======  =========
+Layer         Dir  Width (um)  Pitch (um)  r (ohm/um)  i (uA/um)  L (um)  Drop (mV)
+============  ===  ==========  ==========  ==========  =========  ======  =========
+M1, M2 rails  H    0.018       0.54        28          6.4        10.8    2.6
+V2 to V4                                                                  1.0
+M5            V    0.216       10.8        2.14        128        5.4     1.0
+M6            H    0.288       5.4         1.32        64         10.8    1.2
+M7            V    0.544       10.8        0.74        128        10.8    1.4
+M8            H    1.6         10.8        0.44        128        21.6    3.3
+V5 to V8                                                                  1.5
+M9            V    1.6         21.6                                       pins
+============  ===  ==========  ==========  ==========  =========  ======  =========
 
-The via rows give the current of one crossing, which its cut arrays carry at
-about 1 mV. M8 is taken at 0.7 ohm a square, above the 0.4 ohm a square of the
-extraction rules. The rails and M5 drop 7.6 mV (1.2%), the mesh 4.3 mV (0.7%),
-and the grid 11.9 mV (1.9%) in all, which leaves about 1% of margin. A rail fed
-only at M9 straps 50 um apart would drop over 7% there, which is why M5 feeds
-every rail. The macros have a grid of their own with M5 straps (0.12 um wide)
-every 2.16 um, because the core's 10.8 um pitch can miss an 8.36 um regfile,
-and those straps reach the macros' M4 supply pins. The figures are estimates
-until the sign-off ``ir`` check replaces them.
+The rails, their vias and M5 drop 4.6 mV (0.7%), and M6 to M8 with their vias
+7.4 mV (1.2%). The grid drops 12.0 mV (1.9%) in all, which leaves 1.1% of the
+limit. The via rows are allowances. Charging every cut of the built arrays with
+the platform's resistance for one cut, although V4 and V5 use bar cuts up to
+288 nm long, gives 1.3 mV and 2.4 mV instead, and 13.2 mV (2.1%) in all. M6 and
+M7 carry straps of their own, because a via stack from M5 to M8 leaves M6 pads
+wider than the 640 nm of rule M6.W.2.
+
+Each macro has a grid of its own, M5 straps 0.12 um wide every 2.16 um over the
+macro and 1 um around it, because the core's 10.8 um pitch can miss an 8.36 um
+regfile. These straps reach the macros' M4 supply pins through the project's own
+via (``sram_via45``), whose M4 pad is 72 nm tall inside the 96 nm pin. The
+generated via filled the whole pin height, and an M4 width of four minimum
+widths is flagged by rule M4.W.3. A 256x64 macro draws about 9 uA/um2 (4 mW over
+702 um2), less than the cipher logic. A regfile draws about 17 uA/um2 (3 mW over
+281 um2), which is more, but only over 8.36 um of each strap span. Its excess,
+taken on top of the cipher density, adds about 2 mV on M6 to M8, which the
+margin covers.
+
+No IR analysis has been run. Every drop in this section is derived by hand, and
+the sign-off ``ir`` check will replace them with measured figures.
 
 7. Budgets
 ==========
