@@ -3,24 +3,10 @@
 # Power grid of squall_cfg
 # ============================================================================
 
-# Strap pitches follow from the cipher region, the densest part of the block
-# at about 7.5 W/mm2, or J = 7.5 / 0.63 = 11.9 uA/um2 at SS. The budget is 3%
-# of 0.63 V (18.9 mV) per rail: rails and M5 take half, the mesh the other.
-# Sheet resistances are the platform's per-um figures at minimum width.
-#
-#   layer  width  pitch  current      ohm/um  fed every  drop
-#   M1+M2  0.018   0.54    6.4 uA/um   28.0    10.8 um   2.6 mV, 1.0 in vias
-#   M5     0.216  10.8   128   uA/um    2.14    5.4 um   1.0 mV
-#   M6     0.288   5.4    64   uA/um    1.32   10.8 um   1.2 mV
-#   M7     0.544  10.8   128   uA/um    0.74   10.8 um   1.4 mV
-#   M8     1.6    10.8   128   uA/um    0.44   21.6 um   3.3 mV, 1.5 in vias
-#
-# Rails and M5 take 4.6 mV (0.7%), M6 to M8 7.4 mV (1.2%), 1.9% in all, which
-# leaves room for the die's bumps. The M9 straps are the block's pins. The
-# macros draw less (4 mW per 256x64 over 700 um2, 9 uA/um2), but their M4
-# pins need M5 straps of their own at a finer pitch, since the core pitch can
-# miss a regfile 8.36 um wide. M6 and M7 are real straps rather than via
-# stacks: a stack from M5 to M8 leaves M6 pads taller than the deck's 640 nm.
+# Strap pitches are set by the cipher region, the densest part of the block
+# at about 7.5 W/mm2, so that rails and M5 drop under half of the 3% budget.
+# M6 and M7 are real straps rather than via stacks, because a stack from M5
+# to M8 leaves M6 pads taller than the deck allows.
 
 # ----------------------------------------------------------------------------
 # Supplies
