@@ -57,7 +57,7 @@ the rows that this changes say so. Figures of bench runs come from
      - Utilization is defined on the synthesized cells plus macros, the
        outline comes from the trial synthesis, and the estimates are 46,000
        and 54,000 cells. The trial synthesis then gave 93,884 cells with one
-       engine.
+       engine, and 72,468 with the 16-bit GHASH digit (run 3).
      - Floorplan check in CI
    * - R4
      - Mask frames in a cipher block followed by frames of the same class. The

@@ -34,8 +34,8 @@ Clear load                    96 packet words an uncompressed frame, at most
                               one a cycle (81.6 cycles a frame with zero runs
                               in bench run compress)
 Clocks                        ``cfg_clk`` 1.0 ns, ``scan_clk`` 10 ns (shift only)
-Cells                         93,884 synthesized with one engine (trial
-                              synthesis), ceiling 100,000
+Cells                         72,468 synthesized, 12,289 of them flops
+                              (run 3), ceiling 100,000
 SRAM macros                   7 ``fakeram_256x64``, 8 ``fakeregfile_128x64``
 Outline                       223.56 x 149.04 um, core 219.24 x 144.72 um
                               (section 6.1)
@@ -160,7 +160,8 @@ The requirement gives each cipher engine one 128-bit block every 16 cycles, and
 the plan had two engines. The trial synthesis gave 106,843 cells with two
 engines (13,993 flops, 20,194.5 um2 including 7,019 um2 of macros) and 93,884
 cells with one (18,819.9 um2), both far above the planned 46,000. The engine
-count that comes nearest 50,000 cells is one, so ``CIPHER_ENGINES`` is 1. The
+count that comes nearest 50,000 cells is one, so ``CIPHER_ENGINES`` is 1. With
+one engine GHASH needs only a 16-bit digit, and run 3 synthesized 72,468 cells. The
 rate figures below were measured by ``tb/run_bench.sh`` on commit 85995f2.
 
 A 16-frame block holds 49,152 bits of frame data, which is 384 counter blocks.
@@ -260,8 +261,8 @@ entries hold only data, so their enables carry no reset. With one engine the
 block has 74 clock gates. Port input registers are never gated.
 
 Every flop is a scan flop. Sixteen chains (``scan_in[15:0]`` to
-``scan_out[15:0]``) share the flops, of which the two-engine trial synthesis had
-13,993, so a chain holds fewer than 900. They are stitched by location after
+``scan_out[15:0]``) share the flops, of which run 3 has 12,289, so a chain
+holds at most 769. They are stitched by location after
 placement, and no chain ends on a synchronizer stage. ``scan_out`` is tied to 0
 in the RTL until then.
 
@@ -486,27 +487,27 @@ Endpoints                                            Count       Buffers  um2
 ===================================================  ==========  =======  ========
 Port inputs (8 x 65 readback, 69 packet and key)     589         2,945    172
 Macro inputs (7 x 74, 8 x 80, write mask tied)       1,158       5,790    338
-Scan chain hops, 0.28 a flop                         13,993      3,918    229
-Total (HB1xp67, 0.058 um2 each)                                  12,653   738
+Scan chain hops, 0.28 a flop                         12,289      3,441    200
+Total (HB1xp67, 0.058 um2 each)                                  12,176   706
 ===================================================  ==========  =======  ========
 
-The flop count is that of the two-engine trial synthesis, which bounds the
-one-engine count from above. The one-engine trial synthesis has about 11,800 um2
-of standard cells (18,819.9 um2 less 7,019 um2 of macros), so the hold buffers
-take about 6% of cell area, and less once scan, tree and repair add their own.
+The flop count is that of run 3, which has 9,387 um2 of standard cells, so
+the hold buffers would take about 7.5% of cell area, and less once scan, tree
+and repair add their own.
 The chains are stitched along the clock tree's leaf clusters and the SRAM clock
 pins stay on the register tree, which keeps the hops short. The cell count is
-the tighter limit. The 12,653 buffers of the estimate added to the 93,884
-synthesized cells would pass the ceiling of 100,000 cells.
+the tighter limit. The 12,176 buffers of the estimate added to the 72,468
+synthesized cells give about 84,600 cells, inside the ceiling of 100,000.
 
 6.7 Threshold voltages
 ----------------------
 
 LVT is the default and gives the flops and clock buffers. SLVT is swapped in
 only on paths that miss in LVT, and at most 35% of cells may be SLVT (about
-32,900 of the 93,884 of the trial synthesis). The cipher engine and GHASH take
-about 24,700 cells in unit synthesis, about 26% of that count, so both could go
-to SLVT whole within the limit. These shares are estimates until the routed runs
+25,400 of the 72,468 of run 3). The cipher engine and the 16-bit GHASH take
+about 20,200 cells in unit synthesis, about 28% of that count, so both could go
+to SLVT whole within the limit. Run 3's placed netlist has 3,748 SLVT cells of
+76,945 (4.9%). These shares are estimates until the routed runs
 measure them.
 
 6.8 Power grid
