@@ -73,8 +73,10 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, the unit testbenches, `signoff run signoff/squall_cfg.toml
+their generator, `signoff run signoff/squall_cfg.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. `make place` runs the flow to
-detailed placement, and `make picture` redraws the placement picture.
+detailed placement, `make picture` redraws the placement picture, and
+`make test-units` runs the unit testbenches, which CI leaves out because one
+of them takes over ten minutes to compile.
