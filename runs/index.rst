@@ -55,5 +55,27 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - 9,386
 
+   * - 4
+     - commit e030b13, CI from a clean checkout
+     - global placement
+     - 72,468
+     - +15.2
+     - 0
+     - not run
+     - 0.193 (placer)
+     - not run
+     - 9,387
+   * - 5
+     - commit f7cd499, stock clock tree stage
+     - clock tree (stopped in hold repair)
+     - 72,468 plus repair
+     - -574 (ports)
+     - not reported
+     - -767 (ports)
+     - not run
+     - not run
+     - not reported
+
 The records of the runs are in :doc:`001_trial_synthesis`,
-:doc:`002_one_engine` and :doc:`003_placed`.
+:doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci` and
+:doc:`005_stock_cts`.

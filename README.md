@@ -22,7 +22,9 @@ macros.
 
 The design is **not signed off**. The full RTL passes its own testbench and
 is placed at 1.0 GHz; the clock tree, routing, GDS and the full sign-off
-have not been run yet. The open items are listed in `signoff/pending` and
+have not been run yet. One run of the flow's stock tree stage (run 5)
+stopped in hold repair, because the constraints were not read again after
+the tree; the designed tree is the next step. The open items are listed in `signoff/pending` and
 below.
 
 | Target (specification) | Limit | Measured | Run |
