@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 5: stock clock tree on the placed netlist (failed)
-=====================================================
+======================================================
 
 The flow's stock clock tree stage was run once on run 3's placed database,
 with no hooks of the project's own, to see where the tree and hold repair
