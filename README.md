@@ -78,7 +78,9 @@ It runs the reference model's tests and checks the committed cases against
 their generator, `signoff run signoff/squall_cfg.toml
 --only lock,design,bench,coverage,mutants`, the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` on the placed database. `make place` runs the flow to
+`signoff run --early` on the placed database. On a clean checkout it took
+about 45 minutes (run 4), against the 20 minutes that CI aims at; synthesis,
+global placement and the mutant check take most of it. `make place` runs the flow to
 detailed placement, `make picture` redraws the placement picture, and
 `make test-units` runs the unit testbenches, which CI leaves out because one
 of them takes over ten minutes to compile.
