@@ -21,11 +21,11 @@ macros.
 ## Status
 
 The design is **not signed off**. The full RTL passes its own testbench and
-is placed at 1.0 GHz; the clock tree, routing, GDS and the full sign-off
+is placed at 1.0 GHz. The clock tree, routing, GDS and the full sign-off
 have not been run yet. One run of the flow's stock tree stage (run 5)
 stopped in hold repair, because the constraints were not read again after
-the tree; the designed tree is the next step. The open items are listed in `signoff/pending` and
-below.
+the tree, and the designed tree is the next step. The open items are
+listed in `signoff/pending` and in the table below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,12 +37,12 @@ below.
 | SLVT cells | at most 35% | 4.9% (3,748 of 76,945) placed | run 3 |
 | Starting utilization | 52% | 52.2% | run 3 |
 | Static IR drop per rail | at most 3% | not run | |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench, commit aa2dd76 |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | run 4 (bench run workload) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
 | Cells | about 50,000, ceiling 100,000 | 72,468 synthesized | run 3 |
-| RTL line and branch coverage | 90% | 97.5% lines, 96.3% branches | signoff coverage, commit 85995f2 |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30), pending | signoff mutants, commit aa2dd76 |
-| Mutants caught, control logic | 70% | 90% (18 of 20) | signoff mutants, commit aa2dd76 |
+| RTL line and branch coverage | 90% | 98.0% lines, 96.9% branches | run 4 (signoff coverage) |
+| Mutants caught, all modules | 85% | 76.7% (23 of 30), pending | run 4 (signoff mutants) |
+| Mutants caught, control logic | 70% | 90% (18 of 20) | run 4 (signoff mutants) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
