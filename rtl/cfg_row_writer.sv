@@ -109,6 +109,7 @@ module cfg_row_writer
   logic [1:0]            slot_filled;
   logic [1:0]            slot_written;
   far_t                  slot_far [2];
+  far_t                  verify_far;
   logic                  head_slot;
   logic                  filling;
   logic                  fill_slot;
@@ -401,7 +402,7 @@ module cfg_row_writer
         // moves on while a verify event waits to be taken.
         VERIFY_READBACK: begin
           if (readback_last) begin
-            verify_state     <= readback_scrub ? VERIFY_IDLE : VERIFY_FINISH;
+            verify_state     <= verify_state_t'(readback_scrub ? VERIFY_IDLE : VERIFY_FINISH);
             verify_request_q <= 1'b0;
           end
         end
@@ -642,24 +643,28 @@ module cfg_row_writer
     if (start_scrub_readback) begin
       rb_address <= scrub_address;
     end else if (start_readback) begin
-      rb_address <= far_row_addr(slot_far[verify_slot]);
+      rb_address <= far_row_addr(verify_far);
     end
   end
 
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
+  // Icarus can't select a member of an indexed struct array, so the verified
+  // slot's address is taken out as a whole first.
+  assign verify_far       = slot_far[verify_slot];
+
   assign row_free         = row_free_q;
   assign row_hold_valid   = row_hold_valid_q;
   assign row_hold_address = claim ? scrub_address : far_row_addr(slot_far[head_slot]);
   assign row_idle         = row_idle_q;
   assign verify_request   = verify_request_q;
-  assign verify_class     = slot_far[verify_slot].block_type;
+  assign verify_class     = verify_far.block_type;
   assign mask_credit      = mask_credit_q;
   assign verify_error     = verify_error_q;
   assign event_valid      = (verify_state == VERIFY_FINISH) & mismatch_seen;
   assign event_code       = EV_VERIFY;
-  assign event_far        = slot_far[verify_slot];
+  assign event_far        = verify_far;
   assign scrub_done       = scrub_done_q;
   assign scrub_read_data  = scrub_read_data_q;
 

@@ -58,15 +58,18 @@ module cfg_scrubber
   // data bits that the check word covers in word 47
   localparam logic [63:0] COUNT_FIELD = 64'b11 << COUNT_LSB;
 
-  // bits whose index has bit j set, for the low six check bits
-  localparam logic [63:0] INDEX_COLUMN [6] = '{
-    64'hAAAA_AAAA_AAAA_AAAA,
-    64'hCCCC_CCCC_CCCC_CCCC,
-    64'hF0F0_F0F0_F0F0_F0F0,
-    64'hFF00_FF00_FF00_FF00,
-    64'hFFFF_0000_FFFF_0000,
-    64'hFFFF_FFFF_0000_0000
-  };
+  // Bits whose index has bit j set, for the low six check bits. A function
+  // stands in for a constant array, which Icarus does not support.
+  function automatic logic [63:0] index_column(input logic [2:0] index_bit);
+    case (index_bit)
+      3'd0:    index_column = 64'hAAAA_AAAA_AAAA_AAAA;
+      3'd1:    index_column = 64'hCCCC_CCCC_CCCC_CCCC;
+      3'd2:    index_column = 64'hF0F0_F0F0_F0F0_F0F0;
+      3'd3:    index_column = 64'hFF00_FF00_FF00_FF00;
+      3'd4:    index_column = 64'hFFFF_0000_FFFF_0000;
+      default: index_column = 64'hFFFF_FFFF_0000_0000;
+    endcase
+  endfunction
 
   typedef enum logic [3:0] {
     SCRUB_IDLE,
@@ -254,7 +257,7 @@ module cfg_scrubber
   always_comb begin
     word_parity = ^masked_q;
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
-      index_parity[bit_index] = ^(masked_q & INDEX_COLUMN[bit_index]);
+      index_parity[bit_index] = ^(masked_q & index_column(3'(bit_index)));
     end
   end
 
@@ -294,7 +297,7 @@ module cfg_scrubber
 
   always_comb begin
     if (!total_parity) begin
-      error_kind = (syndrome == '0) ? ERROR_NONE : ERROR_DOUBLE;
+      error_kind = error_kind_t'((syndrome == '0) ? ERROR_NONE : ERROR_DOUBLE);
     end else if (check_match) begin
       error_kind = ERROR_CHECK;
     end else if (|word_match) begin
