@@ -40,7 +40,7 @@ COMMON_INPUTS = flow/config.mk flow/sources.mk
 # Each stage runs again only when the content of one of its inputs changed.
 STAGE = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts route-global route eco final outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -73,8 +73,42 @@ place-global: floorplan
 place: place-global
 	$(STAGE) --stamp $(STAMPS)/place_detail.key \
 	  --inputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(COMMON_INPUTS) flow/place.mk flow/connect.tcl \
+	           flow/detail_place.tcl flow/scan_stitch.tcl \
 	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: place
+	$(STAGE) --stamp $(STAMPS)/cts.key \
+	  --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(COMMON_INPUTS) flow/cts.mk \
+	           flow/clock_tree.tcl flow/clock_post.tcl constraints/func.sdc \
+	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
+	  -- $(ORFS) do-4_1_cts do-4_cts
+
+route-global: cts
+	$(STAGE) --stamp $(STAMPS)/route_global.key \
+	  --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(COMMON_INPUTS) flow/route.mk flow/connect.tcl \
+	  --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc \
+	  -- $(ORFS) do-5_1_grt
+
+route: route-global
+	$(STAGE) --stamp $(STAMPS)/route_detail.key \
+	  --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/route.mk \
+	  --outputs $(RESULTS)/5_3_fillcell.odb \
+	  -- $(ORFS) do-5_2_route do-5_3_fillcell
+
+# The last timing misses are repaired on the routed database, which then
+# becomes the flow's 5_route.
+eco: route
+	$(STAGE) --stamp $(STAMPS)/eco.key \
+	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
+	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+	  -- $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+final: eco
+	$(STAGE) --stamp $(STAMPS)/final.key \
+	  --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) flow/final.mk flow/final_rc.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
+	  -- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Outline for the starting utilization, from the synthesized netlist
 outline: synth

@@ -52,9 +52,15 @@ export GDS_ALLOW_EMPTY = fake.*
 export NUM_CORES ?= 4
 export OR_SEED   ?= 17
 
+# The per-stage metric reports take minutes at this size and are not used.
+export SKIP_REPORT_METRICS = 1
+
 # ----------------------------------------------------------------------------
 # Stage settings
 # ----------------------------------------------------------------------------
 include $(PROJECT_FLOW)/synth.mk
 include $(PROJECT_FLOW)/floorplan.mk
 include $(PROJECT_FLOW)/place.mk
+include $(PROJECT_FLOW)/cts.mk
+include $(PROJECT_FLOW)/route.mk
+include $(PROJECT_FLOW)/final.mk

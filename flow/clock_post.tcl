@@ -1,0 +1,136 @@
+# ============================================================================
+# clock_post.tcl
+# SRAM clock pins onto the tree, constraints again, timing repair
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# A macro's clock pins load a leaf as much as 20 registers do, so each macro
+# gets a buffer of its own in place of a leaf buffer: it is fed from the net
+# that drives the leaf buffer nearest the macro's clock pin, within the
+# macro's own clock (the root or its row's gated clock).
+proc tree_leaf_nets {net} {
+  set leaves  {}
+  set pending [list $net]
+  set seen    {}
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set dbu           [$block getDbUnitsPerMicron]
+set macro_pins    {}
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin net_name
+  dict lappend macro_pins [list $inst_name $net_name] $pin
+}
+
+set index 0
+dict for {key pins} $macro_pins {
+  lassign $key inst_name net_name
+  set inst  [$block findInst $inst_name]
+  set box   [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set feed     [$block findNet $net_name]
+  set distance inf
+  foreach leaf [tree_leaf_nets $feed] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$here < $distance} {
+      set distance $here
+      set feed     [[$driver findITerm A] getNet]
+    }
+  }
+
+  # The buffer stands just outside the macro's pin edge; detailed placement
+  # legalizes it below.
+  set macro_box [$inst getBBox]
+  set side      [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+  set buffer    [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net       [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$pin_x + $side * 3 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkbuf_sram_$index from [$feed getName]"
+  incr index
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, which exists only now.
+# ORFS has unset SDC_FILE by this stage, so the path comes under its own name.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The SRAM inputs and the scan paths need hold delay, which the kit's hold
+# buffers give in a quarter of the area of a buffer chain.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,150 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock trunk, root placement and SRAM pins before CTS
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Clock wire model
+# ----------------------------------------------------------------------------
+# The platform's clock wire estimate is for M2; the tree is built on M4 and
+# up, and M5 is the layer most of it takes.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clock path cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves the mux and the clock gates in RVT at the smallest drive.
+# They sit in every sink's insertion, so they go to LVT and the gates to x2.
+proc swap_clock_cell {inst master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 920 "Cannot swap [$inst getName] to $master_name"
+  }
+}
+
+set gates 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "ICGx1_ASAP7_75t_R"} {
+    swap_clock_cell $inst ICGx2_ASAP7_75t_L
+    incr gates
+  }
+}
+foreach {name master_name} {
+  u_clock_mux.u_mux      AO22x2_ASAP7_75t_L
+  u_clock_mux.u_select   AND2x2_ASAP7_75t_L
+  u_clock_mux.u_select_n INVx2_ASAP7_75t_L
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 921 "Clock mux cell $name not found"
+  }
+  swap_clock_cell $inst $master_name
+}
+utl::info FLW 922 "Clock path: $gates clock gates and the clock mux swapped to LVT"
+
+# ----------------------------------------------------------------------------
+# Root at the core center
+# ----------------------------------------------------------------------------
+# The core center lies in the 6 um strip that the floorplan keeps free in the
+# channel between the first two staging pairs. The mux output is the root of
+# the tree, so the mux goes there.
+set core   [$block getCoreArea]
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set offset 0
+foreach name {u_clock_mux.u_mux u_clock_mux.u_select u_clock_mux.u_select_n} {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$root_x + $offset}] $root_y
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 2 * $dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+# Both clock pins sit at the middle of the west edge. Each trunk is one
+# BUFx24 at the pin driving about 110 um of double-width wire to the mux.
+# Stops would come every 120 um, and one that would land on a macro is pulled
+# west of it, since the wire can cross a macro on M5 and up but a cell can't
+# sit there.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - 3 * $dbu}] [expr {[$box yMin] - 3 * $dbu}] \
+                              [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]]
+  }
+}
+
+proc clear_of_macros {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return [expr {$x0 - 1000}]
+    }
+  }
+  return $x
+}
+
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+
+set ::clock_trunk_nets {}
+foreach port {cfg_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] xMax]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set count [expr {int(ceil(($root_x - $pin_x) / (120.0 * $dbu))) + 1}]
+
+  set stops {}
+  for {set index 1} {$index < $count} {incr index} {
+    set x [expr {$pin_x + 4 * $dbu + ($root_x - $pin_x) * ($index - 1) / ($count - 1)}]
+    lappend stops [clear_of_macros $x $pin_y $macro_boxes]
+  }
+
+  # Buffers go in from the mux back to the pin, each taking the port net's
+  # loads, so the port net ends on the first one.
+  set index [llength $stops]
+  foreach x [lreverse $stops] {
+    incr index -1
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $port \
+      -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_$index
+  }
+  foreach net [$block getNets] {
+    if {[string match "${port}_trunk_*" [$net getName]] || [$net getName] eq $port} {
+      assign_ndr -ndr clock_trunk -net [$net getName]
+      lappend ::clock_trunk_nets [$net getName]
+    }
+  }
+  utl::info FLW 923 "$port trunk: [llength $stops] buffers to the mux at the core center"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would put the macros on a tree of their own, clocked well
+# ahead of the registers. Their clock pins come off now and go onto the
+# register tree once it is built (clock_post.tcl).
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {clk rclk wclk}} {
+      set net [$iterm getNet]
+      lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+utl::info FLW 924 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+detailed_placement
