@@ -3,13 +3,17 @@
 # Build and check targets of squall_cfg
 # ============================================================================
 
+SHELL := /bin/bash
+
 PROJECT_ROOT := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
 PYTHON       ?= python3
 
-# Fixed thread count, so that placement repeats from run to run.
-NUM_CORES ?= 4
+# Fixed thread counts, so that placement and routing repeat from run to run.
+# Detailed routing takes half of the flow's time and gets more threads.
+NUM_CORES   ?= 4
+ROUTE_CORES ?= 8
 
 # The platform's list plus DFFHQx4, which has no scan twin. It must be given
 # on make's command line, because the platform overwrites it otherwise.
@@ -32,13 +36,22 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) \
          DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+               WORK_HOME=$(ORFS_WORK) \
+               RTL_FILE_LIST=$(RTL_FILE_LIST) \
+               NUM_CORES=$(ROUTE_CORES) \
+               DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 RUN_SETTINGS   = $(NUM_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
+ROUTE_SETTINGS = $(ROUTE_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
 
 COMMON_INPUTS = flow/config.mk flow/sources.mk
 
 # Each stage runs again only when the content of one of its inputs changed.
-STAGE = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
+STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
+STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
 .PHONY: netlist synth floorplan place place-global cts route-global route eco final outline flow-ci
 
@@ -85,30 +98,30 @@ cts: place
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
 route-global: cts
-	$(STAGE) --stamp $(STAMPS)/route_global.key \
+	$(STAGE_ROUTE) --stamp $(STAMPS)/route_global.key \
 	  --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(COMMON_INPUTS) flow/route.mk flow/connect.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc \
-	  -- $(ORFS) do-5_1_grt
+	  -- $(ORFS_ROUTE) do-5_1_grt
 
 route: route-global
-	$(STAGE) --stamp $(STAMPS)/route_detail.key \
+	$(STAGE_ROUTE) --stamp $(STAMPS)/route_detail.key \
 	  --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/route.mk \
 	  --outputs $(RESULTS)/5_3_fillcell.odb \
-	  -- $(ORFS) do-5_2_route do-5_3_fillcell
+	  -- $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
 # The last timing misses are repaired on the routed database, which then
 # becomes the flow's 5_route.
 eco: route
-	$(STAGE) --stamp $(STAMPS)/eco.key \
+	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
 	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	  -- $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  -- $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final: eco
-	$(STAGE) --stamp $(STAMPS)/final.key \
+	$(STAGE_ROUTE) --stamp $(STAMPS)/final.key \
 	  --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) flow/final.mk flow/final_rc.tcl \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
-	  -- $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Outline for the starting utilization, from the synthesized netlist
 outline: synth
@@ -137,7 +150,7 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
 
-.PHONY: ci test-model test-units bench signoff-function signoff-early picture
+.PHONY: ci test-model test-units bench signoff-function signoff-early signoff picture
 
 # Reference model tests, and the committed cases against their generator
 test-model:
@@ -160,6 +173,17 @@ signoff-function:
 signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
+
+# Everything from the sources to GDS, the whole sign-off in both modes, and
+# the project's own checks. Both parts always run; the target fails if
+# either does.
+signoff: final
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full \
+	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
+	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
+	@echo "signoff: sign-off command exit $$(cat $(CHECKS)/signoff.status), own checks exit $$(cat $(CHECKS)/own.status)"
+	@test "$$(cat $(CHECKS)/signoff.status)" = 0 && test "$$(cat $(CHECKS)/own.status)" = 0
 
 # Placement picture for the README
 picture: place

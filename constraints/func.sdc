@@ -24,6 +24,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # follow their functional enables.
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan clock is held low. The mux passes only cfg_clk here, and a toggling
+# scan_clk input would otherwise lend its slow trunk slew to the mux output.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------

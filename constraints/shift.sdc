@@ -25,6 +25,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # test enable are timed against scan_clk.
 set_case_analysis 1 [get_pins u_clock_mux.u_select/Y]
 
+# The functional clock is held low while the chains shift. The mux passes
+# only scan_clk here, and a toggling cfg_clk input would otherwise lend its
+# trunk slew to the mux output.
+set_case_analysis 0 [get_ports cfg_clk]
+
 # ----------------------------------------------------------------------------
 # Port electrical
 # ----------------------------------------------------------------------------

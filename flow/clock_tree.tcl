@@ -126,6 +126,74 @@ foreach port {cfg_clk scan_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate cloning
+# ----------------------------------------------------------------------------
+# A gate over several hundred registers needs a subtree of four levels below
+# it, and the whole tree is then balanced to that branch. Such a gate is
+# cloned until each copy clocks at most 96 registers of one compact group,
+# split at the median along the longer side, so that every gated subtree is
+# one or two levels deep. Clones share the gate's enable and test enable.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis [lsort -index 0 $sinks]]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set clones 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *_clone_* [$gate getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks 96]
+  if {[llength $groups] > 1} {
+    set group [lindex $groups 0]
+    set sum_x [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]
+    set sum_y [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]
+    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+    set net   [odb::dbNet_create $block [$gated getName]_clone_$index]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+utl::info FLW 925 "Clock gates: $clones clones added"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well

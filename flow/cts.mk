@@ -17,5 +17,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -distance_between_buffers 100 \
                   -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0

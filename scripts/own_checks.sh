@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# own_checks.sh
+# The project's own checks on the final layout
+# ============================================================================
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+results=${RESULTS:-build/orfs/results/asap7/squall_cfg/base}
+folder=${CHECKS_DIR:-build/checks/own}
+mkdir -p "$folder"
+
+failed=()
+run_check() {
+  local name=$1
+  shift
+  if "$@" > "$folder/$name.log" 2>&1; then
+    echo "own: $name PASS"
+  else
+    echo "own: $name FAIL (log $folder/$name.log)"
+    failed+=("$name")
+  fi
+  grep -E '^(FIGURE|SCAN SHIFT|FOURSTATE|clock_table|cell_report|utilization)' "$folder/$name.log" | tail -12 | sed 's/^/  /'
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+run_check scan_shift env SCAN_SHIFT_DIR="$folder/scan" \
+  bash scripts/scan_shift.sh "$results/6_final.v" "$results/scan_chains.txt"
+
+run_check fourstate env FOURSTATE_DIR="$folder/fourstate" \
+  bash tests/fourstate/run_fourstate.sh
+
+run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
+  SPEF="$results/6_final.spef" OUT="$folder/clock_table.txt" \
+  openroad -no_splash -exit scripts/clock_table.tcl
+
+run_check cell_report env ODB="$results/6_final.odb" \
+  openroad -no_splash -exit scripts/cell_report.tcl
+
+run_check utilization env SYNTH_ODB="$results/1_synth.odb" FLOORPLAN_ODB="$results/2_1_floorplan.odb" \
+  openroad -no_splash -exit scripts/utilization.tcl
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if (( ${#failed[@]} )); then
+  echo "own checks: ${#failed[@]} failed (${failed[*]})"
+  exit 1
+fi
+echo "own checks: all passed"
