@@ -150,7 +150,7 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
 
-.PHONY: ci test-model test-units bench signoff-function signoff-early signoff picture
+.PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture
 
 # Reference model tests, and the committed cases against their generator
 test-model:
@@ -165,6 +165,10 @@ test-units:
 
 bench:
 	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
+
+# Four-state reset run of the RTL: no control output or gated clock unknown
+test-fourstate:
+	FOURSTATE_DIR=$(BUILD_DIR)/fourstate bash tests/fourstate/run_fourstate.sh
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -198,5 +202,5 @@ picture: place
 
 # The unit testbenches are left out: one of them takes over ten minutes to
 # compile, and the top-level bench covers the same units under signoff.
-ci: test-model signoff-function signoff-early
-	@echo "ci: 3 passed, 0 failed"
+ci: test-model test-fourstate signoff-function signoff-early
+	@echo "ci: 4 passed, 0 failed"

@@ -104,3 +104,11 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift"]
 reason = "shift mode holds the reset tree inactive, so the reset pin reaches no chain"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["sts_event_code[3]"]
+reason = "event codes 8 to 15 are reserved by the interface, so the top bit of the code is always 0"
