@@ -198,5 +198,5 @@ the rows that this changes say so. Figures of bench runs come from
      - The device frame table in ``cfg_pkg`` and ``next_far()`` define the next
        address. A frame that does not exist, and FDRI past the end of the
        device, are stream errors.
-     - Bench runs workload and scrub, FDRI past the end of the device
-       (planned)
+     - Bench runs workload and scrub, and stream_errors (FDRI past the end of
+       the device, checked at the error's time by an event check)

@@ -96,6 +96,8 @@ the following.
   (kind 04) while the scrubber has frames to read.
 * Decryption switched with a clear block open, a DESYNC inside a longer CMD
   packet, or an MFWR of a mask frame.
+* An event check (kind 08) less than 64 idle cycles after the last packet or
+  key word, or while a verify result may still be on its way.
 
 After a stream error outside a cipher block each case leaves an idle gap of 64
 cycles before the next sync word, so that the word can't be taken as a header
@@ -115,7 +117,8 @@ File                   Line format
 ``stimulus.hex``       48 bits: kind[47:40], argument[39:32], data[31:0]. Kinds are
                        01 packet word, 02 key word (argument = index), 03 idle, 04 wait
                        for quiet (data = time-out), 05 reset pulse (data = cycles),
-                       06 wait, 07 mark (argument = number), FF end
+                       06 wait, 07 mark (argument = number), 08 event check (data =
+                       number of events listed so far), FF end
 ``masks.hex``          64 bits, 5 x 48 lines: the fabric's mask of classes 0 to 4,
                        words 0 to 47, 1 marks a dynamic bit
 ``expect_frames.hex``  records of 49 lines: a header {31'b0, keepdyn, 5'b0, row[2:0],
@@ -163,9 +166,10 @@ Case               Content                                                      
                    back, one address written twice in a row
 ``reset``          a load, then a block cut by a reset right after its LFRM, a    18      1       000    5,100
                    CBLK without the key, the same load again
-``stream_errors``  mask minor 5 and a good block after it, mask and data frames   4       11      010    6,600
+``stream_errors``  mask minor 5 and a good block after it, mask and data frames   22      12      010    8,600
                    mixed, unknown register, read opcode, a type 2 NOP with count
-                   bit 19, a zero run into a class without a mask, 17 frames in
+                   bit 19, a zero run into a class without a mask, FDRI of 17
+                   frames from 15 frames before the device's last, 17 frames in
                    a cipher block, a cipher block without FAR, a two-word IV, a
                    TAG write of three words, a CRC mismatch
 ``masks_cipher``   five masks in one cipher block under one FAR, frames of every  17      1       000    5,500
@@ -192,5 +196,5 @@ following assumptions.
   on every pass. The list gives it once, so the testbench must accept further
   EV_DOUBLE events with that frame address.
 * The cases do not exercise the points that the model rejects (section 3), nor
-  a header error found in the words after a decompressor error, nor FDRI past
-  the end of the device.
+  a header error found in the words after a decompressor error, nor a zero run
+  or a cipher block that runs past the end of the device.

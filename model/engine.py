@@ -26,6 +26,7 @@ KIND_QUIET = 0x04
 KIND_RESET = 0x05
 KIND_WAIT = 0x06
 KIND_MARK = 0x07
+KIND_CHECK = 0x08
 KIND_END = 0xFF
 
 # A wait this long lets the key store finish H and the tag check finish.
@@ -89,6 +90,7 @@ class Engine:
         self.unsettled = []
         self.unsettled_events = 0
         self.double_reported = set()
+        self.idle_cycles = 0
         self.mask_store = [[0] * device.FRAME_WORDS for _ in range(device.CLASSES)]
         self._reset()
 
@@ -140,7 +142,7 @@ class Engine:
     # ------------------------------------------------------------------------
     def record(self, kind, argument, data, cut_in_flight=False):
         """One stimulus record; cut_in_flight goes with a reset (see reset)."""
-        if kind != KIND_MARK:
+        if kind not in (KIND_MARK, KIND_CHECK):
             self._check_scrub_timing(kind, data)
         if kind == KIND_PACKET:
             self.packet(data)
@@ -154,6 +156,8 @@ class Engine:
             self.reset(cut_in_flight)
         elif kind == KIND_MARK:
             self.mark(argument)
+        elif kind == KIND_CHECK:
+            self.check_events(data)
         elif kind == KIND_END:
             pass
         else:
@@ -164,6 +168,7 @@ class Engine:
             raise ModelError("key word while a cipher block is open (the port would stall the stimulus)")
         if self.cipher_since_wait:
             raise ModelError("key word too soon after a cipher block (tag check in flight)")
+        self.idle_cycles = 0
         self.key_words[index & 7] = data & 0xFFFFFFFF
         if index & 7 == 7:
             key = b"".join(w.to_bytes(4, "big") for w in self.key_words)
@@ -172,6 +177,7 @@ class Engine:
             self.key_settled = False
 
     def wait(self, cycles):
+        self.idle_cycles += cycles
         if cycles >= SETTLE_CYCLES:
             self.key_settled = True
             self.cipher_since_wait = False
@@ -183,6 +189,7 @@ class Engine:
             raise ModelError("quiet wait while the scrubber has frames to read")
         self.key_settled = True
         self.cipher_since_wait = False
+        self.idle_cycles = SETTLE_CYCLES
         self.unsettled = []
         self.unsettled_events = 0
 
@@ -202,6 +209,15 @@ class Engine:
         self.unsettled = []
         self.double_reported = set()
         self._reset()
+
+    def check_events(self, count):
+        """Event check: the engine has raised exactly the first count listed events."""
+        if self.unsettled_events:
+            raise ModelError("event check while a verify result may still be pending")
+        if self.idle_cycles < SETTLE_CYCLES:
+            raise ModelError("event check less than 64 idle cycles after the last packet or key word")
+        if count != len(self.events):
+            raise ModelError(f"event check of {count} events where the model lists {len(self.events)}")
 
     def mark(self, number):
         # An upset on a frame not yet stored waits for that frame's next write.
@@ -239,6 +255,7 @@ class Engine:
     # ------------------------------------------------------------------------
     def packet(self, word):
         word &= 0xFFFFFFFF
+        self.idle_cycles = 0
         if self.cipher is not None:
             cipher = self.cipher
             plain = word ^ cipher.keystream[cipher.index]

@@ -115,6 +115,10 @@ class Case:
     def mark(self, number):
         self.record(engine.KIND_MARK, number, 0)
 
+    def check_events(self):
+        """The testbench must have seen every event listed so far, and no other."""
+        self.record(engine.KIND_CHECK, 0, len(self.engine.events))
+
     def upset(self, phase, address, word, bit):
         self.upsets.append(engine.Upset(phase, address, word, bit))
         self.engine.add_upset(self.upsets[-1])
@@ -468,6 +472,32 @@ def case_stream_errors():
     case.send(packets.far(device.make_far(3, 7, 32, 0)) + packets.write(packets.REG_ZRUN, [3 * device.FRAME_WORDS]))
     case.idle(ERROR_SETTLE)
 
+    # FDRI across the last frame of the device. Its first 16 frames fill a
+    # clear block, which is released after the last frame, so only the 17th
+    # frame is past the end. The LFRM would release that frame, wrapped to
+    # address 0 in row 0, if the error were missed. The section draws its data
+    # from a generator of its own, so that the later sections keep theirs.
+    shared = case.random
+    case.random = random.Random(0xFD21)
+    case.resync()
+    case.send(packets.command(packets.CMD_RCRC) + mask_stream([4]) + packets.command(packets.CMD_LFRM))
+    first = device.make_far(4, 7, 38, 0)
+    last = device.make_far(4, 7, 62, 3)
+    assert len(device.frames_in_order(first, last)) == device.BLOCK_FRAMES
+    assert device.next_far(last) == (0, True)
+    frames = [case.frame() for _ in range(device.BLOCK_FRAMES + 1)]
+    case.send(packets.far(first) + packets.fdri(frames, long_form=True) + packets.command(packets.CMD_LFRM))
+    case.idle(ERROR_SETTLE)
+    case.check_events()
+
+    # recovery: a FAR write makes the first and the last frame legal again
+    case.resync()
+    case.send(packets.command(packets.CMD_RCRC) + frames_stream(case, device.make_far(0, 0, 0, 0), 1)
+              + frames_stream(case, last, 1) + packets.command(packets.CMD_LFRM))
+    case.crc_check()
+    case.finish()
+    case.random = shared
+
     # cipher blocks: seventeen frames, then frames with no FAR
     case.resync()
     case.send(packets.command(packets.CMD_RCRC) + packets.write(packets.REG_CTL, [packets.CTL_DECRYPT]))
@@ -494,7 +524,7 @@ def case_stream_errors():
     case.crc_check(flip=0x00000100)
     case.finish()
     case.quiet()
-    return case, {engine.EV_STREAM: 10, engine.EV_CRC: 1}, 4
+    return case, {engine.EV_STREAM: 11, engine.EV_CRC: 1}, 4 + 16 + 2
 
 
 def case_masks_cipher():

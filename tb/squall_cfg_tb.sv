@@ -36,6 +36,7 @@ module squall_cfg_tb;
   localparam logic [7:0] KIND_RESET  = 8'h05;
   localparam logic [7:0] KIND_WAIT   = 8'h06;
   localparam logic [7:0] KIND_MARK   = 8'h07;
+  localparam logic [7:0] KIND_CHECK  = 8'h08;
   localparam logic [7:0] KIND_END    = 8'hFF;
 
   localparam logic [27:0] EVENT_END = 28'hFFF_FFFF;
@@ -498,6 +499,7 @@ module squall_cfg_tb;
           $display("MARK %0d at cycle %0d", argument, now);
           marks_passed[argument] = 1'b1;
         end
+        KIND_CHECK:  check_events(int'(data), index);
         KIND_END:    return;
         default:     fail($sformatf("stimulus record %0d has unknown kind %h", index, kind));
       endcase
@@ -638,6 +640,7 @@ module squall_cfg_tb;
   // ==========================================================================
   int events_seen    = 0;
   int events_repeated = 0;
+  int events_by_key  [logic [27:0]];
 
   // The scrubber raises EV_DOUBLE on every visit to a frame with a double
   // error, so a listed EV_DOUBLE may come any number of times more.
@@ -648,6 +651,11 @@ module squall_cfg_tb;
     end
     key = {sts_event_code, sts_event_far};
     events_seen++;
+    if (events_by_key.exists(key)) begin
+      events_by_key[key]++;
+    end else begin
+      events_by_key[key] = 1;
+    end
     if (events_expected.exists(key) && events_expected[key] > 0) begin
       events_expected[key]--;
     end else if (events_expected.exists(key) && sts_event_code == EV_DOUBLE) begin
@@ -655,6 +663,58 @@ module squall_cfg_tb;
     end else begin
       fail($sformatf("unexpected event code %0d far %h", sts_event_code, sts_event_far));
     end
+  endfunction
+
+  // An event check in the stimulus pins events to the stimulus before it.
+  // The events seen by then must be the first 'listed' of the list, each as
+  // often as listed, apart from the usual EV_DOUBLE repeats.
+  function automatic void check_events(input int listed, input int record);
+    int    due [logic [27:0]];
+    int    seen;
+    int    wrong;
+    string first;
+
+    if (listed > event_total) begin
+      fail($sformatf("event check at stimulus record %0d names %0d events, the list has %0d", record, listed,
+                     event_total));
+    end
+    for (int index = 0; index < listed; index++) begin
+      if (due.exists(event_list[index])) begin
+        due[event_list[index]]++;
+      end else begin
+        due[event_list[index]] = 1;
+      end
+    end
+
+    wrong = 0;
+    foreach (due[entry]) begin
+      seen = events_by_key.exists(entry) ? events_by_key[entry] : 0;
+      if (seen < due[entry] || (seen > due[entry] && entry[27:24] != EV_DOUBLE)) begin
+        $display("event code %0d far %h seen %0d times by the check, expected %0d", entry[27:24], entry[23:0],
+                 seen, due[entry]);
+        if (wrong == 0) begin
+          first = $sformatf("code %0d far %h seen %0d times, expected %0d", entry[27:24], entry[23:0], seen,
+                            due[entry]);
+        end
+        wrong++;
+      end
+    end
+    foreach (events_by_key[entry]) begin
+      if (!due.exists(entry)) begin
+        $display("event code %0d far %h seen %0d times by the check, expected none yet", entry[27:24],
+                 entry[23:0], events_by_key[entry]);
+        if (wrong == 0) begin
+          first = $sformatf("code %0d far %h seen %0d times, expected none yet", entry[27:24], entry[23:0],
+                            events_by_key[entry]);
+        end
+        wrong++;
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("event check at stimulus record %0d (first %0d listed): %0d differ, %s", record, listed,
+                     wrong, first));
+    end
+    $display("CHECK %0d events at cycle %0d", listed, now);
   endfunction
 
   // ==========================================================================

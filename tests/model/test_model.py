@@ -345,6 +345,36 @@ def test_engine_scrub_corrects_and_counts():
     assert [(w.words[CHECK_WORD] >> 14) & 3 for w in write_backs] == [1, 2, 3, 3]
 
 
+def test_engine_fdri_past_the_last_frame():
+    first = device.make_far(4, 7, 38, 0)
+    last = device.make_far(4, 7, 62, 3)
+    frames = [[(frame << 8) | word for word in range(47)] + [0] for frame in range(17)]
+    stream = [packets.SYNC_WORD] + _mask_load([0, 4]) + packets.far(first) + packets.fdri(frames)
+    stream += packets.command(packets.CMD_LFRM)
+    model = _run(stream)
+    assert [w.far for w in model.writes] == device.frames_in_order(first, last)
+    assert [e[:2] for e in model.events] == [(engine.EV_STREAM, 0)]
+    assert not model.synced
+
+    # a FAR write clears the state, and a write that ends on the last frame is legal
+    stream = [packets.SYNC_WORD] + packets.far(0) + packets.fdri(frames[:1])
+    stream += packets.far(last) + packets.fdri(frames[:1]) + packets.command(packets.CMD_LFRM)
+    for word in stream:
+        model.packet(word)
+    assert [(w.row, w.far) for w in model.writes[16:]] == [(0, 0), (7, last)]
+    assert len(model.events) == 1 and model.synced
+
+
+def test_engine_event_check():
+    model = _run([packets.SYNC_WORD, packets.type1(packets.OP_WRITE, 0x03, 1), 0])
+    with pytest.raises(engine.ModelError):
+        model.record(engine.KIND_CHECK, 0, 1)
+    model.record(engine.KIND_IDLE, 0, engine.SETTLE_CYCLES)
+    with pytest.raises(engine.ModelError):
+        model.record(engine.KIND_CHECK, 0, 0)
+    model.record(engine.KIND_CHECK, 0, 1)
+
+
 def test_engine_refuses_a_timing_dependent_crc():
     stream = [packets.SYNC_WORD] + packets.command(packets.CMD_RCRC) + [packets.type1(packets.OP_WRITE, 0x03, 0)]
     model = _run(stream)
