@@ -78,6 +78,13 @@ set_input_delay  {*}$outside -min 0   $row_inputs
 set_output_delay {*}$outside -max 550 $row_outputs
 set_output_delay {*}$outside -min 0   $row_outputs
 
+# scan chains, quiet in this mode but timed with the side-band budgets so
+# that no path through the chain ends is left unconstrained
+set_input_delay  {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------

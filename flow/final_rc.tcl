@@ -4,5 +4,5 @@
 # ============================================================================
 
 # Values from the kit's extraction rules, in the platform's units.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
