@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # A macro's clock pins load a leaf as much as 20 registers do, so each macro
-# gets a buffer of its own in place of a leaf buffer: it is fed from the net
-# that drives the leaf buffer nearest the macro's clock pin, within the
-# macro's own clock (the root or its row's gated clock).
+# gets a buffer of its own, fed two levels above the leaf nearest its clock
+# pin, within the macro's own clock (the root or its row's gated clock). The
+# macro is then clocked about one level ahead of its registers, which takes
+# most of the hold delay off its inputs, whose hold time is about 50 ps.
 proc tree_leaf_nets {net} {
   set leaves  {}
   set pending [list $net]
@@ -70,7 +71,35 @@ dict for {key pins} $macro_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set feed     [$block findNet $net_name]
+  # The new cell stands just outside the macro's pin edge; detailed placement
+  # legalizes it below.
+  set macro_box [$inst getBBox]
+  set side      [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+  set cell_x    [expr {$pin_x + $side * 3 * $dbu}]
+  set feed      [$block findNet $net_name]
+  set gate      [net_driver $feed]
+
+  # A row macro gets a clone of its row's clock gate beside its clock pins,
+  # fed where the gate is fed, so that it is clocked one gate delay after the
+  # gate's own clock pin and ahead of the row's registers.
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    set clone [odb::dbInst_create $block [$gate getMaster] clkgate_sram_$index]
+    set net   [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $net
+    $clone setLocation $cell_x $pin_y
+    $clone setPlacementStatus PLACED
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $net
+    }
+    utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName]"
+    incr index
+    continue
+  }
+
   set distance inf
   foreach leaf [tree_leaf_nets $feed] {
     set driver [net_driver $leaf]
@@ -84,15 +113,15 @@ dict for {key pins} $macro_pins {
       set feed     [[$driver findITerm A] getNet]
     }
   }
+  set upper [net_driver $feed]
+  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+    set feed [[$upper findITerm A] getNet]
+  }
 
-  # The buffer stands just outside the macro's pin edge; detailed placement
-  # legalizes it below.
-  set macro_box [$inst getBBox]
-  set side      [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
-  set buffer    [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  set net       [odb::dbNet_create $block clknet_sram_$index]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  set net    [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  $buffer setLocation [expr {$pin_x + $side * 3 * $dbu}] $pin_y
+  $buffer setLocation $cell_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
