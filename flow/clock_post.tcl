@@ -9,10 +9,11 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # A macro's clock pins load a leaf as much as 20 registers do, so each macro
-# gets a buffer of its own, fed two levels above the leaf nearest its clock
-# pin, within the macro's own clock (the root or its row's gated clock). The
-# macro is then clocked about one level ahead of its registers, which takes
-# most of the hold delay off its inputs, whose hold time is about 50 ps.
+# gets a cell of its own beside its clock pins, fed two levels above the
+# register tree's leaf nearest the pins: a buffer for a staging or the mask
+# macro, a clone of its row's clock gate for a row macro. The macro is then
+# clocked about one level ahead of its registers, which takes most of the
+# hold delay off its inputs, whose hold time is about 50 ps.
 proc tree_leaf_nets {net} {
   set leaves  {}
   set pending [list $net]
@@ -55,7 +56,33 @@ proc net_driver {net} {
   return NULL
 }
 
+# The net two levels above the tree's leaf buffer nearest a point
+proc early_feed {root x y} {
+  set feed     $root
+  set distance inf
+  foreach leaf [tree_leaf_nets $root] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set here [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$here < $distance} {
+      set distance $here
+      set feed     [[$driver findITerm A] getNet]
+    }
+  }
+  set upper [net_driver $feed]
+  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+    set feed [[$upper findITerm A] getNet]
+  }
+  return $feed
+}
+
+# The two clock pins of a row macro load 50 fF, which an ICGx2 drives with
+# 300 ps of slew.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_master   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set dbu           [$block getDbUnitsPerMicron]
 set macro_pins    {}
 foreach entry $::sram_clock_pins {
@@ -79,44 +106,30 @@ dict for {key pins} $macro_pins {
   set feed      [$block findNet $net_name]
   set gate      [net_driver $feed]
 
-  # A row macro gets a clone of its row's clock gate beside its clock pins,
-  # fed where the gate is fed, so that it is clocked one gate delay after the
-  # gate's own clock pin and ahead of the row's registers.
+  # The row's own gate sits among the row's registers, often far from the
+  # macro, so the clone is fed from the register tree instead.
   if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-    set clone [odb::dbInst_create $block [$gate getMaster] clkgate_sram_$index]
+    set clone [odb::dbInst_create $block $gate_master clkgate_sram_$index]
     set net   [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
+    foreach pin {ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
+    set root [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+    set feed [early_feed $root $pin_x $pin_y]
+    [$clone findITerm CLK] connect $feed
     [$clone findITerm GCLK] connect $net
     $clone setLocation $cell_x $pin_y
     $clone setPlacementStatus PLACED
     foreach pin $pins {
       [$inst findITerm $pin] connect $net
     }
-    utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName]"
+    utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName], from [$feed getName]"
     incr index
     continue
   }
 
-  set distance inf
-  foreach leaf [tree_leaf_nets $feed] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] x y
-    set here [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$here < $distance} {
-      set distance $here
-      set feed     [[$driver findITerm A] getNet]
-    }
-  }
-  set upper [net_driver $feed]
-  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
-    set feed [[$upper findITerm A] getNet]
-  }
+  set feed [early_feed $feed $pin_x $pin_y]
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net    [odb::dbNet_create $block clknet_sram_$index]
