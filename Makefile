@@ -150,7 +150,7 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
 
-.PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture
+.PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator
 test-model:
@@ -189,16 +189,19 @@ signoff: final
 	@echo "signoff: sign-off command exit $$(cat $(CHECKS)/signoff.status), own checks exit $$(cat $(CHECKS)/own.status)"
 	@test "$$(cat $(CHECKS)/signoff.status)" = 0 && test "$$(cat $(CHECKS)/own.status)" = 0
 
-# Placement picture for the README
+# Layout pictures for the README: placement, and the final layout
+PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+               $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
 picture: place
 	@mkdir -p $(CHECKS)
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(CHECKS)/picture.def; exit" > $(CHECKS)/picture.tcl
 	openroad -no_splash -exit $(CHECKS)/picture.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECKS)/picture.def \
-	  --lef $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	        $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	        $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	  --out doc/placement.png
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECKS)/picture.def --lef $(PICTURE_LEFS) --out doc/placement.png
+
+picture-final: final
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(PICTURE_LEFS) --out doc/layout.png
 
 # The unit testbenches are left out: one of them takes over ten minutes to
 # compile, and the top-level bench covers the same units under signoff.
