@@ -13,7 +13,7 @@ PYTHON       ?= python3
 # Fixed thread counts, so that placement and routing repeat from run to run.
 # Detailed routing takes half of the flow's time and gets more threads.
 NUM_CORES   ?= 4
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 
 # The platform's list plus DFFHQx4, which has no scan twin. It must be given
 # on make's command line, because the platform overwrites it otherwise.

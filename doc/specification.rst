@@ -302,6 +302,13 @@ Rounding the height to whole pairs of rows makes the width a multiple of 0.81 um
 the die, whose origin is its south-west corner. The core centre is at (111.78,
 74.52).
 
+The RTL is frozen at commit 1c7d546, with one cipher engine (``CIPHER_ENGINES``
+= 1). Its synthesis in run 7 has 72,406 standard cells (9,374 um2) besides the
+15 macros, and a starting utilization of 52.12% by ``scripts/utilization.tcl``.
+The outline is frozen with it: die 223.56 x 149.04 um, core 219.24 x 144.72
+um, 1.5 to 1. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
 6.2 Regions and macros
 ----------------------
 
@@ -443,33 +450,41 @@ long, and the binding limits at the ports are skew and hold.
 6.5 Clock tree
 --------------
 
-``cfg_clk`` enters at the middle of the west edge (y = 74.52 um). A buffered
-trunk on M6 and M7 with a double-width, double-spacing rule runs about 112 um
-to the root in the strip of the centre channel at the core centre, where a
-balanced tree feeds four quadrant taps. The SRAM clock pins hang on the register
-tree, not on a separate macro tree. The farthest sink, at an east corner of the
-core, is about 294 um from the pin along x and y. The insertion budget is the
-same 350 ps as the fabric row controllers' trees, so that the row port
-registers match the fabric, and it is split as below.
+``cfg_clk`` and ``scan_clk`` enter at the middle of the west edge (y = 74.52
+um). Each pin drives one BUFx24 beside it, and that buffer drives about 108 um
+of double-width, double-spacing wire to the clock multiplexer, which is placed
+in the strip of the centre channel at the core centre. The multiplexer's output
+is the root of the tree. Below it the flow's tree builder uses BUFx16f and
+BUFx24, clusters of up to 40 registers within 80 um and buffers up to 100 um
+apart, with the wire modelled as M5. The multiplexer and all clock gates are
+LVT, the gates at x2.
 
-===========================================  ==========  ==========
-Part                                         Insertion   Skew share
-===========================================  ==========  ==========
-Pin, mux and trunk to the centre             100 ps      
-Centre to the four quadrant taps             70 ps       20 ps
-Quadrant tree to the leaf buffers            100 ps      20 ps
-Leaf buffers and wires                       30 ps       
-Clock gate (free branches matched)           30 ps       15 ps
-SRAM clock pins against flops                            10 ps
-Total                                        330 ps      65 ps
-Limit                                        350 ps      80 ps
-===========================================  ==========  ==========
+Clock gates are cloned before the tree is built, so that no gate clocks more
+than 96 registers (22 clones). The tree builder balances every gated branch to
+the slowest one, and a gate over several hundred registers (GHASH 683, the
+cipher engine 519) needs four levels below it. On run 6's placement the
+cloning moved the estimated insertion from 445 to 520 ps to 375 to 503 ps.
 
-These figures are estimates made for a trunk of about 100 um, and no clock tree
-has been built yet. The built outline puts the root 112 um from the pin. If the
-trunk's delay grows with its length, it takes about 12 ps more, which leaves
-about 8 ps of the insertion limit. The per-run table in ``runs/`` replaces the
-estimates with each flop group's and each macro's insertion and skew.
+The SRAM clock pins are taken off the clock nets before the tree is built and
+put back after, each on a cell of its own beside the pins, fed two levels above
+the register tree's leaf nearest them. A staging macro and the mask macro get a
+BUFx12, and a row macro a clone of its row's clock gate at x8 drive, since its
+two clock pins load 50 fF. The macros are thus clocked ahead of their
+registers, which takes the hold delay off their inputs, whose hold time is
+about 50 ps. In a trial on run 7's placement this clocked the macros at 387 to
+418 ps against 361 to 461 ps at the registers, with 126 ps of hold slack left
+at a row macro's input.
+
+The limits are 350 ps of insertion and 80 ps of skew at SS over every register
+and SRAM clock pin. The built tree misses both, and ``runs/`` gives the
+figures of each run. On run 8's tree database, at SS with placement
+parasitics, a register's insertion is made up of the pin and trunk buffer (44
+ps), the multiplexer with the trunk wire (62 ps), the tree builder's balancing
+buffers at the register tree's root (about 115 ps) and four levels of tree
+with the leaf (about 215 ps). The balancing buffers match the register tree to the gated
+branches, which reach their gates through a separate tree of their own. The
+per-run table of ``scripts/clock_table.tcl`` gives each flop group's and each
+macro's insertion and skew, and ``runs/`` holds it for each run.
 
 6.6 Hold
 --------

@@ -10,43 +10,30 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Placement of run 3](doc/placement.png)
+![Layout of run 8](doc/layout.png)
 
-The placement above is run 3 (commit f7cd499): staging macros in three
-back-to-back pairs in the middle band, row macros on the north and south
-edges with the mask macro between rows 1 and 2, the cipher engine (red)
-and GHASH (orange) in the west region, row writers (olive) beside their
-macros.
+@@PICTURE@@
 
 ## Status
 
-The design is **not signed off**. The full RTL passes its own testbench and
-is placed at 1.0 GHz. The clock tree, routing, GDS and the full sign-off
-have not been run yet. One run of the flow's stock tree stage (run 5)
-stopped in hold repair, because the constraints were not read again after
-the tree, and the designed tree is the next step. The open items are
-listed in `signoff/pending` and in the table below.
+The design is **not signed off**. @@STATUS@@
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +20.6 ps placed, ideal clocks | run 3 |
-| Hold at SS and FF, 8 ps uncertainty | slack not negative | not run (no clock tree yet) | |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | not run | |
-| Clock skew | at most 80 ps | not run | |
-| Hold buffer area | under 10% of cell area | not run | |
-| SLVT cells | at most 35% | 4.9% (3,748 of 76,945) placed | run 3 |
-| Starting utilization | 52% | 52.2% | run 3 |
-| Static IR drop per rail | at most 3% | not run | |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | run 4 (bench run workload) |
-| Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 72,468 synthesized | run 3 |
-| RTL line and branch coverage | 90% | 98.0% lines, 96.9% branches | run 4 (signoff coverage) |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30), pending | run 4 (signoff mutants) |
-| Mutants caught, control logic | 70% | 90% (18 of 20) | run 4 (signoff mutants) |
+@@TABLE@@
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
 106,843 cells and one engine comes nearest the 50,000-cell estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit 1c7d546 with one cipher engine. Its synthesis has
+72,406 standard cells (9,374 um2) besides the 15 macros. The outline is frozen
+with it: die 223.56 x 149.04 um, core 219.24 x 144.72 um (1.5 to 1), at a
+starting utilization of 52.12% (`scripts/utilization.tcl`, run 7). A later RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit.
 
 ## Layout of the repository
 
@@ -75,12 +62,34 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, `signoff run signoff/squall_cfg.toml
---only lock,design,bench,coverage,mutants`, the flow through global
+their generator, the four-state reset run in Icarus, `signoff run
+signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
+is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. On a clean checkout it took
 about 45 minutes (run 4), against the 20 minutes that CI aims at; synthesis,
-global placement and the mutant check take most of it. `make place` runs the flow to
-detailed placement, `make picture` redraws the placement picture, and
+global placement and the mutant check take most of it.
+
+## Full sign-off
+
+    make signoff
+
+It runs the flow from the sources to GDS (synthesis, floorplan, placement
+with the scan chains, the clock tree, global and detailed routing, the ECO
+stage and the final stage), then `signoff run signoff/squall_cfg.toml` with
+every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
+
+| Own check | Script | Limit |
+|---|---|---|
+| Shift through every scan chain on the final netlist | `scripts/scan_shift.sh` | pattern out equals pattern in, chain lengths as stitched |
+| Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
+| Clock insertion and skew per flop group and macro, SS | `scripts/clock_table.tcl` | 350 ps, 80 ps |
+| Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
+| Starting utilization | `scripts/utilization.tcl` | 52% within one point |
+
+Each own check prints its figures and fails on a miss or a missing input. Each
+stage of the flow runs again only when the content of one of its inputs
+changed (`flow/stage.py`). `make place` runs the flow to detailed
+placement, `make picture` and `make picture-final` redraw the pictures, and
 `make test-units` runs the unit testbenches, which CI leaves out because one
 of them takes over ten minutes to compile.
