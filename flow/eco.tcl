@@ -17,16 +17,17 @@ set block [ord::get_db_block]
 proc extract_and_annotate {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
   }
 }
 
 define_process_corner -ext_model_index 0 X
 extract_and_annotate $::env(RESULTS_DIR)/5_4_eco_before.spef
 
-set setup_before [sta::worst_slack_cmd max]
-set hold_before  [sta::worst_slack_cmd min]
+# The timer returns seconds.
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
 utl::info FLW 940 [format "ECO: routed worst setup slack %.1f ps, hold slack %.1f ps" $setup_before $hold_before]
 report_tns
 
@@ -40,6 +41,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
 
   remove_fillers
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing -setup -setup_margin 0 -verbose
@@ -92,7 +94,7 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   extract_and_annotate $::env(RESULTS_DIR)/5_4_eco_after.spef
   utl::info FLW 942 [format "ECO: after, worst setup slack %.1f ps, hold slack %.1f ps" \
-    [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_tns
 } else {
   utl::info FLW 943 "ECO: no timing miss on the routed database, nothing changed"
