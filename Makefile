@@ -100,6 +100,7 @@ cts: place
 route-global: cts
 	$(STAGE_ROUTE) --stamp $(STAMPS)/route_global.key \
 	  --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(COMMON_INPUTS) flow/route.mk flow/connect.tcl \
+	           flow/route_ndr.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc \
 	  -- $(ORFS_ROUTE) do-5_1_grt
 

@@ -4,9 +4,11 @@
 # ============================================================================
 
 # Global routing clears the overflow beside the row macros slowly (1,929
-# congested tiles after 5 extra iterations in run 7, 142 after 25, at about a
-# minute each), so it stops after 15 and the detailed router takes the rest.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 \
+# congested tiles after 5 extra iterations in run 7, 142 after 25, at over a
+# minute each), so it stops after 10 and the detailed router takes the rest.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/route_ndr.tcl
 
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/connect.tcl
