@@ -469,11 +469,14 @@ The SRAM clock pins are taken off the clock nets before the tree is built and
 put back after, each on a cell of its own beside the pins, fed two levels above
 the register tree's leaf nearest them. A staging macro and the mask macro get a
 BUFx12, and a row macro a clone of its row's clock gate at x8 drive, since its
-two clock pins load 50 fF. The macros are thus clocked ahead of their
-registers, which takes the hold delay off their inputs, whose hold time is
-about 50 ps. In a trial on run 7's placement this clocked the macros at 387 to
-418 ps against 361 to 461 ps at the registers, with 126 ps of hold slack left
-at a row macro's input.
+two clock pins load 50 fF. The aim is to clock each macro ahead of its
+registers, since the macros' inputs need about 50 ps of hold. With the wire
+modelled as M5, a trial on run 7's placement clocked the macros at 387 to 418
+ps against 361 to 461 ps at the registers. With the platform's clock wire
+model (51 ohm/um), run 8's tree database gives 449 to 566 ps at the macros
+against 452 to 598 ps at the registers, and its hold buffer count (7,134) is
+no lower than run 7's (7,159). The routed extraction decides between the two
+models.
 
 The limits are 350 ps of insertion and 80 ps of skew at SS over every register
 and SRAM clock pin. The built tree misses both, and ``runs/`` gives the

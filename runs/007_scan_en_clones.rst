@@ -42,9 +42,11 @@ Causes and fixes for run 8.
 
 * The macros were clocked after their registers (row macros up to 559 ps
   against registers from 412 ps), because each hung on the far end of its
-  branch, and their inputs need about 50 ps of hold. Hold buffers gathered at
-  the macros' pin edges, where routing overflowed. Run 8 clocks each macro
+  branch, and their inputs need about 50 ps of hold. Run 8 clocks each macro
   from a cell of its own fed two levels above the nearest register leaf
-  (commits 44a6974, 1ac0bef).
-* Global routing stops after 15 overflow iterations and leaves the rest to
-  the detailed router (commit cd95e43).
+  (commits 44a6974, 1ac0bef). Run 8's hold buffer count (7,134) shows that
+  most hold buffers are not at the macros, so this did not relieve the
+  overflow beside the row macros, whose cause is not yet found.
+* Global routing stops after a fixed number of overflow iterations and
+  leaves the rest to the detailed router (commits b7b9861, cd95e43,
+  59b56f1).

@@ -76,6 +76,38 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - not reported
 
+   * - 6
+     - commit 9642c3b (RTL of 1c7d546), first designed tree
+     - global routing (stopped)
+     - 82,024
+     - not reported
+     - not reported
+     - not reported
+     - overflow, not cleared
+     - not run
+     - 11,667
+   * - 7
+     - commit a3e9269, scan enable buffered, gates cloned
+     - global routing (stopped)
+     - 81,483
+     - +12.5 (tree stage)
+     - 0 (tree stage)
+     - +7.8 (tree stage)
+     - 142 tiles after 25 iterations
+     - not run
+     - 11,696
+   * - 8
+     - commits 2aa2a36 to 59b56f1, make signoff in a clean clone
+     - global routing (stopped in incremental repair)
+     - 81,407
+     - -71.7 (tree stage)
+     - -512.6 (tree stage)
+     - -1.5 (tree stage)
+     - 204 (global route)
+     - not run
+     - 11,682
+
 The records of the runs are in :doc:`001_trial_synthesis`,
-:doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci` and
-:doc:`005_stock_cts`.
+:doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
+:doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`
+and :doc:`008_first_signoff`.

@@ -10,17 +10,44 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Layout of run 8](doc/layout.png)
+![Placement of run 3](doc/placement.png)
 
-@@PICTURE@@
+The picture is run 3's placement (commit f7cd499): staging macros in three
+back-to-back pairs in the middle band, row macros on the north and south
+edges with the mask macro between rows 1 and 2, the cipher engine (red) and
+GHASH (orange) in the west region, row writers (olive) beside their macros.
+No run has reached a final layout yet, so there is no picture of one.
 
 ## Status
 
-The design is **not signed off**. @@STATUS@@
+The design is **not signed off**, and the first full pass has not reached
+GDS. The flow now runs from the sources through scan stitching, the designed
+clock tree and global routing, and `make signoff` adds detailed routing, an
+ECO stage on the routed database, the final stage with the GDS, the whole
+sign-off and the own checks. Run 8, the first `make signoff` from a clean
+clone, was stopped in global routing's incremental repair, so no layout
+check of the sign-off has run. The clock tree misses its insertion and skew
+limits, and setup misses remain at the row readback inputs after the tree
+stage. The open items are listed in `signoff/pending` and below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-@@TABLE@@
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | -71.7 ps after the tree stage (row readback inputs), placement parasitics | run 8 |
+| Hold at SS and FF, 8 ps uncertainty | slack not negative | -1.5 ps after the tree stage, placement parasitics; sign-off not run | run 8 |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 449.1 to 597.7 ps (miss), placement parasitics | run 8 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 148.6 ps (miss) | run 8 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 6.23% (7,134 buffers, 728.0 um2) | run 8 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 5.45% (4,434 of 81,407) | run 8 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 52.12% | run 7 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | not run (estimate 1.9% in the specification) | |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, commit 775c9bc |
+| Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
+| Cells | about 50,000, ceiling 100,000 | 72,406 synthesized (signoff size: pass), 81,407 after the tree | runs 7 and 8 |
+| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | signoff coverage, commit 775c9bc |
+| Mutants caught, all modules | 85% | 76.7% (23 of 30), pending | run 4 (signoff mutants) |
+| Mutants caught, control logic | 70% | 90% (18 of 20) | run 4 (signoff mutants) |
+| Scan shift through all 16 chains | pattern through every chain | pass on run 3's placement stitched by `flow/scan_stitch.tcl` (768 and 769 flops a chain); no final netlist yet | `scripts/scan_shift.sh` |
+| Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
