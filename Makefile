@@ -29,19 +29,15 @@ RESULTS   = $(ORFS_WORK)/results/asap7/squall_cfg/base
 STAMPS    = $(BUILD_DIR)/stamps
 CHECKS    = $(BUILD_DIR)/checks
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-         DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-         WORK_HOME=$(ORFS_WORK) \
-         RTL_FILE_LIST=$(RTL_FILE_LIST) \
-         NUM_CORES=$(NUM_CORES) \
-         DONT_USE_CELLS='$(DONT_USE_CELLS)'
+orfs_with_cores = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+                    WORK_HOME=$(ORFS_WORK) \
+                    RTL_FILE_LIST=$(RTL_FILE_LIST) \
+                    NUM_CORES=$(1) \
+                    DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-ORFS_ROUTE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-               DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
-               WORK_HOME=$(ORFS_WORK) \
-               RTL_FILE_LIST=$(RTL_FILE_LIST) \
-               NUM_CORES=$(ROUTE_CORES) \
-               DONT_USE_CELLS='$(DONT_USE_CELLS)'
+ORFS       = $(call orfs_with_cores,$(NUM_CORES))
+ORFS_ROUTE = $(call orfs_with_cores,$(ROUTE_CORES))
 
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 RUN_SETTINGS   = $(NUM_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
