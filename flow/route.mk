@@ -11,4 +11,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/route_ndr.tcl
 
+# After the resizer's repairs, incremental global routing went back into the
+# congested tiles and had not ended after 35 minutes in run 8. Timing is
+# repaired on the routed database instead (flow/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/connect.tcl
