@@ -44,8 +44,8 @@ stage. The open items are listed in `signoff/pending` and below.
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
 | Cells | about 50,000, ceiling 100,000 | 72,406 synthesized (signoff size: pass), 81,407 after the tree | runs 7 and 8 |
 | RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | signoff coverage, commit 775c9bc |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30), pending | run 4 (signoff mutants) |
-| Mutants caught, control logic | 70% | 90% (18 of 20) | run 4 (signoff mutants) |
+| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending | clean-checkout `.ci/run` of commit 209671f (signoff mutants) |
+| Mutants caught, control logic | 70% | 90% (18 of 20, 1 more proved equivalent) | clean-checkout `.ci/run` of commit 209671f (signoff mutants) |
 | Scan shift through all 16 chains | pattern through every chain | pass on run 3's placement stitched by `flow/scan_stitch.tcl` (768 and 769 flops a chain); no final netlist yet | `scripts/scan_shift.sh` |
 | Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
 
@@ -93,9 +93,10 @@ their generator, the four-state reset run in Icarus, `signoff run
 signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` on the placed database. On a clean checkout it took
-about 45 minutes (run 4), against the 20 minutes that CI aims at; synthesis,
-global placement and the mutant check take most of it.
+`signoff run --early` on the placed database. On a clean checkout of commit
+209671f with an empty home folder, `.ci/run` took 38 minutes and passed,
+against the 20 minutes that CI aims at; synthesis, global placement and the
+mutant check (12 minutes) take most of it.
 
 ## Full sign-off
 
