@@ -21,7 +21,7 @@ run_check() {
     echo "own: $name FAIL (log $folder/$name.log)"
     failed+=("$name")
   fi
-  grep -E '^(FIGURE|SCAN SHIFT|FOURSTATE|clock_table|cell_report|utilization)' "$folder/$name.log" | tail -12 | sed 's/^/  /'
+  grep -E '^(Error|FIGURE|SCAN SHIFT|FOURSTATE|clock_table|cell_report|utilization)' "$folder/$name.log" | tail -12 | sed 's/^/  /'
 }
 
 # ----------------------------------------------------------------------------
