@@ -120,7 +120,8 @@ the rows that this changes say so. Figures of bench runs come from
      - High
      - Every gate enable is ORed with its unit's reset, and ``rst_n`` is held
        low for at least 8 cycles.
-     - Bench run reset, four-state Icarus run (planned)
+     - Bench run reset, four-state Icarus run (``make test-fourstate``, in CI),
+       which also flags any unknown edge on the 74 gated clocks
    * - R11
      - The clock mux switches between running clocks as ``scan_en`` changes,
        and ``scan_en`` was a case constant in both modes, so its paths were
@@ -129,8 +130,9 @@ the rows that this changes say so. Figures of bench runs come from
      - The die's test controller stops both clocks while ``scan_en`` changes,
        with a 20 ns settle time. In shift mode ``scan_en`` is free and timed
        against ``scan_clk``.
-     - Sign-off timing in shift mode, scan shift simulation of every chain
-       (planned)
+     - Sign-off timing in shift mode (planned, no routed run yet), scan shift
+       simulation of every chain (``scripts/scan_shift.sh``, passed on run 3's
+       placement stitched by the flow's script; planned on a final netlist)
    * - R12
      - With 17 frames that have stuck bits, a 16-entry persistence table
        evicts one entry after another and no count passes 1.
