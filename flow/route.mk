@@ -16,4 +16,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/route_ndr.tcl
 # repaired on the routed database instead (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit has no antenna rules and no diode cell. The stage's antenna repair
+# still ran, and the parasitic estimate after it found no global routes
+# (EST-0005 in run 8).
+export SKIP_ANTENNA_REPAIR = 1
+
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/connect.tcl
