@@ -7,7 +7,7 @@ folder, except for the synthesized netlist and its stamp, which the flow kept
 because the RTL and the synthesis settings are those of run 7. The clone was
 brought forward as stages were fixed, and each restart kept the stages whose
 inputs were unchanged: floorplan and placement ran at 2aa2a36, the tree stage
-at 1ac0bef and global routing at 59b56f1. The run had not passed global
+at 1ac0bef and global routing at 59b56f1 and later (below). The run had not passed global
 routing when the session's time ran out, so no sign-off check of the layout
 ran and no figure below is a sign-off result.
 
@@ -55,6 +55,33 @@ and 10 overflow iterations::
     [INFO GRT-0303] Global routing runtime = 00:05:04
 
 With the rules on, the same step had run three rounds of 15 iterations in 40
-minutes, each round ending with one net's rule taken off. The incremental
-routing after the resizer's repairs was still running after 20 minutes when
-the run was stopped.
+minutes, each round ending with one net's rule taken off.
+
+The later restarts of global routing, each at a new commit, ended as below.
+
+* 59b56f1: the incremental route after the resizer's repairs was still
+  running after 35 minutes, and was stopped. Commit e842710 leaves timing
+  repair to the ECO stage.
+* e842710: the incremental route that the stage still runs took the router's
+  default of 50 overflow iterations and stopped on the overflow left::
+
+      [ERROR GRT-0116] Global routing finished with congestion.
+
+  Commit d1ad073 gives the incremental routes the first route's terms.
+* d1ad073: the incremental route ended with a warning, the antenna repair
+  found nothing (the kit has no antenna rules and no diode cell), and the
+  parasitic estimate after it stopped::
+
+      [INFO ANT-0002] Found 0 net violations.
+      [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+  Commit 1b8fcfa skips the antenna repair. Which of the two steps left the
+  router without routes was not found.
+
+The overflow that remains after global routing sits in the channel between
+the staging band and the mask macro (around x 110 um, y 90 to 100 um) and
+beside row 6's macro (x 130 to 140 um, y 0 to 40 um), with cell density
+there under 66%. Most congested tiles carry the row macros' read and write
+data (``u_row_writer_N.sram_read_data``, ``u_row_writer_N.u_sram.write_data``)
+and the encoder's and mask store's buses, which pass the mask macro, whose
+M1 to M4 obstruction leaves only M6 for horizontal wires over it.

@@ -20,15 +20,17 @@ No run has reached a final layout yet, so there is no picture of one.
 
 ## Status
 
-The design is **not signed off**, and the first full pass has not reached
-GDS. The flow now runs from the sources through scan stitching, the designed
-clock tree and global routing, and `make signoff` adds detailed routing, an
-ECO stage on the routed database, the final stage with the GDS, the whole
-sign-off and the own checks. Run 8, the first `make signoff` from a clean
-clone, was stopped in global routing's incremental repair, so no layout
-check of the sign-off has run. The clock tree misses its insertion and skew
-limits, and setup misses remain at the row readback inputs after the tree
-stage. The open items are listed in `signoff/pending` and below.
+The design is **not signed off**, and no run has reached GDS yet. The flow
+runs from the sources through scan stitching, the designed clock tree and
+global routing, and `make signoff` goes on through detailed routing, an ECO
+stage on the routed database and the final stage with the GDS, then runs the
+whole sign-off and the own checks. Run 8, the first `make signoff` from a
+clean clone, was restarted four times in global routing, each time after a
+flow fix (run record 8), and had not reached detailed routing when the session
+ended, so no layout check of the sign-off has run. The clock tree misses its
+insertion and skew limits, and setup misses remain at the row readback inputs
+after the tree stage. The open items are listed in `signoff/pending` and
+below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
