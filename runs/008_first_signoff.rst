@@ -7,9 +7,9 @@ folder, except for the synthesized netlist and its stamp, which the flow kept
 because the RTL and the synthesis settings are those of run 7. The clone was
 brought forward as stages were fixed, and each restart kept the stages whose
 inputs were unchanged: floorplan and placement ran at 2aa2a36, the tree stage
-at 1ac0bef and global routing at 59b56f1 and later (below). The run had not passed global
-routing when the session's time ran out, so no sign-off check of the layout
-ran and no figure below is a sign-off result.
+at 1ac0bef and global routing at 59b56f1 and later (below). The run was in
+detailed routing when the session's time ran out, so no sign-off check of the
+layout ran and no figure below is a sign-off result.
 
 Placement and scan chains::
 
@@ -75,8 +75,17 @@ The later restarts of global routing, each at a new commit, ended as below.
       [INFO ANT-0002] Found 0 net violations.
       [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-  Commit 1b8fcfa skips the antenna repair. Which of the two steps left the
-  router without routes was not found.
+  Commit 1b8fcfa skips the antenna repair.
+* 1b8fcfa: global routing completed in 15.6 minutes (938 s, pin access
+  included), with the same overflow of 204 after the first route, and wrote
+  its database. So the antenna repair had left the router without routes::
+
+      Total          4097549       1166868           28.48%            11 /  6 / 204
+      [INFO GRT-0303] Global routing runtime = 00:06:04
+      5_1_grt                          938           2628 a1b85fe3ea148e02ccf4
+
+  Detailed routing started with 12 threads and was cut short when the
+  session ended.
 
 The overflow that remains after global routing sits in the channel between
 the staging band and the mask macro (around x 110 um, y 90 to 100 um) and

@@ -98,7 +98,7 @@ area the flow reports, without the 7,019 um2 of macros.
      - 11,696
    * - 8
      - commits 2aa2a36 to 1b8fcfa, make signoff in a clean clone
-     - global routing (restarted after each of four flow fixes)
+     - detailed routing (cut short; global routing restarted after each of four flow fixes)
      - 81,407
      - -71.7 (tree stage)
      - -512.6 (tree stage)
