@@ -8,7 +8,7 @@ because the RTL and the synthesis settings are those of run 7. The clone was
 brought forward as stages were fixed, and each restart kept the stages whose
 inputs were unchanged: floorplan and placement ran at 2aa2a36, the tree stage
 at 1ac0bef and global routing at 59b56f1 and later (below). The run was in
-detailed routing when the session's time ran out, so no sign-off check of the
+detailed routing when it was stopped, so no sign-off check of the
 layout ran and no figure below is a sign-off result.
 
 Placement and scan chains::
@@ -84,8 +84,8 @@ The later restarts of global routing, each at a new commit, ended as below.
       [INFO GRT-0303] Global routing runtime = 00:06:04
       5_1_grt                          938           2628 a1b85fe3ea148e02ccf4
 
-  Detailed routing started with 12 threads and was cut short when the
-  session ended.
+  Detailed routing started with 12 threads and was stopped before it
+  finished.
 
 The overflow that remains after global routing sits in the channel between
 the staging band and the mask macro (around x 110 um, y 90 to 100 um) and

@@ -27,8 +27,8 @@ stage on the routed database and the final stage with the GDS, then runs the
 whole sign-off and the own checks. Run 8, the first `make signoff` from a
 clean clone, was restarted four times in global routing, each time after a
 flow fix (run record 8), completed global routing with an overflow of 204
-tiles for the detailed router, and was in detailed routing when the session
-ended, so no layout check of the sign-off has run. The clock tree misses its
+tiles for the detailed router, and was stopped in detailed routing, so no
+layout check of the sign-off has run. The clock tree misses its
 insertion and skew limits, and setup misses remain at the row readback inputs
 after the tree stage. The open items are listed in `signoff/pending` and
 below.
