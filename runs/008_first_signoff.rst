@@ -85,7 +85,12 @@ The later restarts of global routing, each at a new commit, ended as below.
       5_1_grt                          938           2628 a1b85fe3ea148e02ccf4
 
   Detailed routing started with 12 threads and was stopped before it
-  finished.
+  finished. Its first iteration had reached 30% after about 6 minutes, with
+  memory still growing::
+
+      [INFO DRT-0195] Start 0th optimization iteration.
+          Completing 30% with 5590 violations.
+          elapsed time = 00:05:50, memory = 20771.43 (MB).
 
 The overflow that remains after global routing sits in the channel between
 the staging band and the mask macro (around x 110 um, y 90 to 100 um) and
