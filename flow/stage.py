@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import subprocess
 import sys
@@ -20,13 +21,14 @@ def file_digest(path):
 
 
 def stamp_name(path):
-    """Path as keyed: relative inside the checkout, so that a clone elsewhere
-    that shares the build folder finds the same key."""
-    resolved = pathlib.Path(path).resolve()
+    """Path as keyed: relative inside the checkout, without following links,
+    so that another clone, or a build folder linked elsewhere, finds the same
+    key."""
+    absolute = pathlib.Path(os.path.abspath(path))
     try:
-        return str(resolved.relative_to(pathlib.Path.cwd().resolve()))
+        return str(absolute.relative_to(pathlib.Path(os.getcwd())))
     except ValueError:
-        return str(resolved)
+        return str(absolute)
 
 
 def main():
