@@ -81,8 +81,8 @@ proc early_feed {root x y} {
 
 # The two clock pins of a row macro load 50 fF, which an ICGx2 drives with
 # 300 ps of slew.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set gate_master   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set gate_master   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 set dbu           [$block getDbUnitsPerMicron]
 set macro_pins    {}
 foreach entry $::sram_clock_pins {

@@ -17,7 +17,9 @@ set_wire_rc -clock -layer M5
 # Clock path cells
 # ----------------------------------------------------------------------------
 # Synthesis leaves the mux and the clock gates in RVT at the smallest drive.
-# They sit in every sink's insertion, so they go to LVT and the gates to x2.
+# They sit in every sink's insertion, so they go to SLVT and the gates to x2.
+# The whole clock path is SLVT: SLVT alone took about 75 ps off the insertion
+# at SS.
 proc swap_clock_cell {inst master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL" || ![$inst swapMaster $master]} {
@@ -29,14 +31,14 @@ set gates 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name eq "ICGx1_ASAP7_75t_R"} {
-    swap_clock_cell $inst ICGx2_ASAP7_75t_L
+    swap_clock_cell $inst ICGx2_ASAP7_75t_SL
     incr gates
   }
 }
 foreach {name master_name} {
-  u_clock_mux.u_mux      AO22x2_ASAP7_75t_L
-  u_clock_mux.u_select   AND2x2_ASAP7_75t_L
-  u_clock_mux.u_select_n INVx2_ASAP7_75t_L
+  u_clock_mux.u_mux      AO22x2_ASAP7_75t_SL
+  u_clock_mux.u_select   AND2x2_ASAP7_75t_SL
+  u_clock_mux.u_select_n INVx2_ASAP7_75t_SL
 } {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -44,7 +46,7 @@ foreach {name master_name} {
   }
   swap_clock_cell $inst $master_name
 }
-utl::info FLW 922 "Clock path: $gates clock gates and the clock mux swapped to LVT"
+utl::info FLW 922 "Clock path: $gates clock gates and the clock mux swapped to SLVT"
 
 # ----------------------------------------------------------------------------
 # Root at the core center
@@ -112,7 +114,7 @@ foreach port {cfg_clk scan_clk} {
   set index [llength $stops]
   foreach x [lreverse $stops] {
     incr index -1
-    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net $port \
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net $port \
       -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
       -buffer_name ${port}_trunk_$index -net_name ${port}_trunk_$index
   }
@@ -192,6 +194,47 @@ foreach gate [$block getInsts] {
   }
 }
 utl::info FLW 925 "Clock gates: $clones clones added"
+
+# ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+# The registers on the root would get a tree of their own, four levels deep
+# across the whole core, which the tree builder then balances against the
+# gated branches with a chain of delay buffers. They are split the same way
+# as the gates' registers, each group behind one buffer at its center, so
+# that every branch below the root is a gate or a buffer over a group of at
+# most 96 registers.
+set root_net [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+
+set group_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set groups 0
+foreach group [split_sinks $sinks 96] {
+  set buffer [odb::dbInst_create $block $group_master clkbuf_group_$groups]
+  set net    [odb::dbNet_create $block clknet_group_$groups]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $buffer setPlacementStatus PLACED
+  incr groups
+}
+utl::info FLW 926 "Root registers: $groups groups, each behind one buffer"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins

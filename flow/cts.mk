@@ -15,7 +15,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
                   -distance_between_buffers 100 \
-                  -buf_list {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+                  -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
