@@ -96,7 +96,7 @@ cts: place
 route-global: cts
 	$(STAGE_ROUTE) --stamp $(STAMPS)/route_global.key \
 	  --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(COMMON_INPUTS) flow/route.mk flow/connect.tcl \
-	           flow/route_ndr.tcl \
+	           flow/route_ndr.tcl flow/route_layers.tcl \
 	  --outputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc \
 	  -- $(ORFS_ROUTE) do-5_1_grt
 
@@ -110,7 +110,7 @@ route: route-global
 # becomes the flow's 5_route.
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
-	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
+	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl flow/route_layers.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	  -- $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -42,6 +42,7 @@ if {$setup_before < 0 || $hold_before < 0} {
 
   remove_fillers
   source $::env(FASTROUTE_TCL)
+  source $::env(PROJECT_FLOW)/route_layers.tcl
   global_route -start_incremental
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   repair_timing -setup -setup_margin 0 -verbose

@@ -17,6 +17,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 950 "Clock rules: $relaxed tree nets back to the default rule, trunks kept"
 
+source $::env(PROJECT_FLOW)/route_layers.tcl
+
 # The flow's incremental routes after the first one run the router's default
 # of 50 overflow iterations and then stop on any overflow left (GRT-0116 in
 # run 8). They get the first route's terms, and the detailed router clears

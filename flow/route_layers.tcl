@@ -1,0 +1,13 @@
+# ============================================================================
+# route_layers.tcl
+# Global routing capacity by layer
+# ============================================================================
+
+# With the platform's flat 25% reduction, run 8 left M2 and M3 41% used and
+# M7 5%, and overflowed 204 times at the row macros' pin edges and below the
+# mask macro. M2 and M3 also carry the cells' pin access, so more of them is
+# held back and the long wires go up.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.40
+set_global_routing_layer_adjustment M4    0.25
+set_global_routing_layer_adjustment M5-M7 0.10
