@@ -49,7 +49,7 @@ COMMON_INPUTS = flow/config.mk flow/sources.mk
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts route-global route eco final outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts route-global route eco final views outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -120,6 +120,25 @@ final: eco
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
 	  -- $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
+# Hand-off views: GDS, abstract, a timing view for each corner, netlist,
+# parasitics and the constraints of both modes. Each timing view is written
+# in a session that loads only its own corner, since with both loaded the
+# fast view took the slow corner's clock-to-output.
+VIEWS = $(BUILD_DIR)/views
+
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/squall_cfg.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/squall_cfg.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/squall_cfg.spef
+	cp constraints/func.sdc $(VIEWS)/squall_cfg_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/squall_cfg_shift.sdc
+	ls -l $(VIEWS)
+
 # Outline for the starting utilization, from the synthesized netlist
 outline: synth
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/outline.tcl RUN_LOG_NAME_STEM=outline
@@ -146,6 +165,9 @@ SIGNOFF       ?= signoff
 PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
+
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
@@ -178,9 +200,9 @@ signoff-early: flow-ci
 # Everything from the sources to GDS, the whole sign-off in both modes, and
 # the project's own checks. Both parts always run; the target fails if
 # either does.
-signoff: final
+signoff: final views
 	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
 	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
 	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
 	@echo "signoff: sign-off command exit $$(cat $(CHECKS)/signoff.status), own checks exit $$(cat $(CHECKS)/own.status)"
