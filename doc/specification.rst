@@ -454,40 +454,45 @@ long, and the binding limits at the ports are skew and hold.
 um). Each pin drives one BUFx24 beside it, and that buffer drives about 108 um
 of double-width, double-spacing wire to the clock multiplexer, which is placed
 in the strip of the centre channel at the core centre. The multiplexer's output
-is the root of the tree. Below it the flow's tree builder uses BUFx16f and
-BUFx24, clusters of up to 40 registers within 80 um and buffers up to 100 um
-apart, with the wire modelled as M5. The multiplexer and all clock gates are
-LVT, the gates at x2.
+is the root of the tree. Every cell on the clock path is SLVT: the trunk
+buffers, the multiplexer, the clock gates (at x2), the tree buffers (BUFx16f
+and BUFx24) and the macro clock cells. Clock cells are under 2% of all cells,
+so this costs little of the SLVT share (section 6.7).
 
-Clock gates are cloned before the tree is built, so that no gate clocks more
-than 96 registers (22 clones). The tree builder balances every gated branch to
-the slowest one, and a gate over several hundred registers (GHASH 683, the
-cipher engine 519) needs four levels below it. On run 6's placement the
-cloning moved the estimated insertion from 445 to 520 ps to 375 to 503 ps.
+Below the root, every branch has the same form. A clock gate that clocks more
+than 96 registers is cloned, each copy taking a compact group split at the
+median along the longer side (22 clones). The registers that hang on the root
+itself (5,601 in run 9) are split the same way into groups of at most 96, each
+behind one BUFx12f at its centre (64 groups). The root net then carries 160
+branch cells, gates and group buffers alike, and each branch cell drives a
+group of at most 96 registers, for which the tree builder adds two levels
+(clusters of up to 40 registers within 80 um). Without the groups, the root's
+registers got a four-level tree of their own, which the tree builder balanced
+against the gated branches with chains of delay buffers (about 115 ps in run
+8).
 
 The SRAM clock pins are taken off the clock nets before the tree is built and
-put back after, each on a cell of its own beside the pins, fed two levels above
-the register tree's leaf nearest them. A staging macro and the mask macro get a
-BUFx12, and a row macro a clone of its row's clock gate at x8 drive, since its
-two clock pins load 50 fF. The aim is to clock each macro ahead of its
-registers, since the macros' inputs need about 50 ps of hold. With the wire
-modelled as M5, a trial on run 7's placement clocked the macros at 387 to 418
-ps against 361 to 461 ps at the registers. With the platform's clock wire
-model (51 ohm/um), run 8's tree database gives 449 to 566 ps at the macros
-against 452 to 598 ps at the registers, and its hold buffer count (7,134) is
-no lower than run 7's (7,159). The routed extraction decides between the two
-models.
+put back after, each on a cell of its own beside the pins. A staging macro and
+the mask macro get a BUFx12, and a row macro a clone of its row's clock gate at
+x8 drive, since its two clock pins load 50 fF. The cell is fed from the group
+net nearest the pins, so that the macro is clocked about one level ahead of
+its registers, because the macros' inputs need about 50 ps of hold.
 
 The limits are 350 ps of insertion and 80 ps of skew at SS over every register
-and SRAM clock pin. The built tree misses both, and ``runs/`` gives the
-figures of each run. On run 8's tree database, at SS with placement
-parasitics, a register's insertion is made up of the pin and trunk buffer (44
-ps), the multiplexer with the trunk wire (62 ps), the tree builder's balancing
-buffers at the register tree's root (about 115 ps) and four levels of tree
-with the leaf (about 215 ps). The balancing buffers match the register tree to the gated
-branches, which reach their gates through a separate tree of their own. The
-per-run table of ``scripts/clock_table.tcl`` gives each flop group's and each
-macro's insertion and skew, and ``runs/`` holds it for each run.
+and SRAM clock pin. The table below compares the tree-stage databases of runs
+8 and 9, which share one placement, at SS with placement parasitics and the
+platform's clock wire model (51 ohm/um, well above the M4 to M7 that clock
+nets use). ``scripts/clock_table.tcl`` gives each flop group's and each
+macro's figures, and ``runs/`` holds the routed tables.
+
+=====================================  ===============  ===============
+Tree stage, SS                         Run 8            Run 9
+=====================================  ===============  ===============
+Insertion, registers and SRAM pins     449.1-597.7 ps   327.7-406.7 ps
+Skew                                   148.6 ps         79.0 ps
+Hold buffers after repair              7,134            5,963
+Worst setup slack after repair         -71.7 ps         +37.4 ps
+=====================================  ===============  ===============
 
 6.6 Hold
 --------
@@ -520,9 +525,9 @@ synthesized cells give about 84,600 cells, inside the ceiling of 100,000.
 6.7 Threshold voltages
 ----------------------
 
-LVT is the default and gives the flops and clock buffers. SLVT is swapped in
-only on paths that miss in LVT, and at most 35% of cells may be SLVT (about
-25,400 of the 72,468 of run 3). The cipher engine and the 16-bit GHASH take
+LVT is the default and gives the flops. The clock path is SLVT (section 6.5).
+Elsewhere SLVT is swapped in only on paths that miss in LVT, and at most 35%
+of cells may be SLVT (about 25,400 of the 72,468 of run 3). The cipher engine and the 16-bit GHASH take
 about 20,200 cells in unit synthesis, about 28% of that count, so both could go
 to SLVT whole within the limit. Run 3's placed netlist has 3,748 SLVT cells of
 76,945 (4.9%). These shares are estimates until the routed runs

@@ -84,13 +84,17 @@ The later restarts of global routing, each at a new commit, ended as below.
       [INFO GRT-0303] Global routing runtime = 00:06:04
       5_1_grt                          938           2628 a1b85fe3ea148e02ccf4
 
-  Detailed routing started with 12 threads and was stopped before it
-  finished. Its first iteration had reached 30% after about 6 minutes, with
-  memory still growing::
+  Detailed routing ran with 12 threads. Its first iteration ended with
+  29,511 violations after about 20 minutes, and the second had reached 80%
+  with 9,137 after another 20, at 29.4 GB::
 
-      [INFO DRT-0195] Start 0th optimization iteration.
-          Completing 30% with 5590 violations.
-          elapsed time = 00:05:50, memory = 20771.43 (MB).
+      [INFO DRT-0199]   Number of violations = 29511.
+      [INFO DRT-0195] Start 1st optimization iteration.
+          Completing 80% with 9137 violations.
+          elapsed time = 00:20:30, memory = 29341.06 (MB).
+
+  The run was stopped there, because run 9 (the next tree and routing
+  settings on the same placement) needed the memory and the cores.
 
 The overflow that remains after global routing sits in the channel between
 the staging band and the mask macro (around x 110 um, y 90 to 100 um) and
