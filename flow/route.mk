@@ -22,3 +22,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW)/connect.tcl
+
+# Detailed routing stops after 24 iterations. In run 9 the last 20 markers
+# took about 2 minutes an iteration from the fifth on, and the stock limit of
+# 64 would have spent two more hours on them. What is left goes to the ECO
+# stage and is reported by the sign-off's routing check.
+export DETAILED_ROUTE_END_ITERATION = 24

@@ -6,16 +6,30 @@
 # The tree builder gives its nets a double-spacing rule. Where global routing
 # overflows, it takes such a rule off one net at a time and starts its
 # overflow iterations again, which more than doubled its run time. Only the
-# two trunks keep their rule.
+# two trunks keep a rule.
 set relaxed 0
+set trunks  {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [regexp {^(cfg_clk|scan_clk)(_trunk_\d+)?$} [$net getName]]} {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[regexp {^(cfg_clk|scan_clk)(_trunk_\d+)?$} [$net getName]]} {
+    lappend trunks [$net getName]
     continue
   }
   $net setNonDefaultRule NULL
   incr relaxed
 }
-utl::info FLW 950 "Clock rules: $relaxed tree nets back to the default rule, trunks kept"
+
+# The trunks' double width breaks the kit's rect-only rule where they meet
+# the clock pins, the trunk buffers and the mux, and detailed routing kept
+# those 18 markers through its later iterations in run 9. The trunks keep
+# double spacing at the default width.
+create_ndr -name clock_trunk_spacing -spacing {M4:M7 *2} -width {M4:M7 *1}
+foreach name $trunks {
+  assign_ndr -ndr clock_trunk_spacing -net $name
+}
+utl::info FLW 950 "Clock rules: $relaxed tree nets back to the default rule, [llength $trunks] trunk nets at double spacing"
 
 source $::env(PROJECT_FLOW)/route_layers.tcl
 
