@@ -199,8 +199,9 @@ signoff-early: flow-ci
 
 # Everything from the sources to GDS, the whole sign-off in both modes, and
 # the project's own checks. Both parts always run; the target fails if
-# either does.
-signoff: final views
+# either does. The hand-off views are a target of their own (make views),
+# which can run beside it.
+signoff: final
 	@mkdir -p $(CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
 	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
