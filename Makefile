@@ -110,7 +110,7 @@ route: route-global
 # becomes the flow's 5_route.
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
-	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl flow/route_layers.tcl \
+	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	  -- $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -7,8 +7,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
 # Parasitics from the routed wires
 # ----------------------------------------------------------------------------
@@ -34,71 +32,18 @@ report_tns
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-if {$setup_before < 0 || $hold_before < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-
-  remove_fillers
-  source $::env(FASTROUTE_TCL)
-  source $::env(PROJECT_FLOW)/route_layers.tcl
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-  repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
-
-  # Cells that kept their master stay where they are; new and resized cells
-  # are legalized around them.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Every net on a new, resized or moved cell is routed again.
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name  [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-      }
-    }
-  }
-  utl::info FLW 941 "ECO: $touched nets to route again"
-
-  global_connect
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-
-  extract_and_annotate $::env(RESULTS_DIR)/5_4_eco_after.spef
+# Setup misses are repaired by threshold swaps only, which keep every
+# footprint and wire. In run 9 a round with hold buffers, an incremental
+# global route and the detailed router had 1,034,867 markers at 30% of its
+# first iteration, as if it routed the whole block again, so hold misses are
+# reported and left to the next placement.
+if {$setup_before < 0} {
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -verbose
   utl::info FLW 942 [format "ECO: after, worst setup slack %.1f ps, hold slack %.1f ps" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_tns
 } else {
-  utl::info FLW 943 "ECO: no timing miss on the routed database, nothing changed"
+  utl::info FLW 943 "ECO: no setup miss on the routed database, nothing changed"
 }
 
 write_db  $::env(RESULTS_DIR)/5_route.odb
