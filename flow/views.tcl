@@ -3,6 +3,7 @@
 # Hand-off timing view and abstract for one corner
 # ============================================================================
 
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
