@@ -111,8 +111,10 @@ route: route-global
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
 	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
+	           flow/eco_extract.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	  -- $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  -- bash -c "$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	              && $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
 
 final: eco
 	$(STAGE_ROUTE) --stamp $(STAMPS)/final.key \

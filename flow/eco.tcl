@@ -10,18 +10,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics from the routed wires
 # ----------------------------------------------------------------------------
-# One SPEF is read for each corner: read once, the fast corner kept the slow
-# corner's annotation.
-proc extract_and_annotate {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $spef
-  }
+# flow/eco_extract.tcl wrote them in a session of its own, because extraction
+# drops the detailed router's patches. One SPEF is read for each corner: read
+# once, the fast corner kept the slow corner's annotation.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
-
-define_process_corner -ext_model_index 0 X
-extract_and_annotate $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # The timer returns seconds.
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
