@@ -134,7 +134,8 @@ the cipher logic near the west edge.
 8. Hand-off views
 =================
 
-The Makefile builds the views below from the routed database.
+``make views`` builds the views below from the routed database into
+``build/views/``. Run 9 is the first run that built them.
 
 =================  ==========================================================================
 View               Content
@@ -142,9 +143,9 @@ View               Content
 GDS                the routed block, with the SRAM macros as references
 LEF                the abstract, with signal pins on their edges and the M9 supply straps
 Liberty            a timing model for the SS and the FF corner, each written in a session of
-                   its own, from an SDC without a driving cell on the clock port
+                   its own, from the final SDC without its port drivers
 Netlist            the final Verilog netlist with the scan chains stitched
-SPEF               parasitics for each corner
+SPEF               the extracted parasitics, one file, since the kit has one set of rules
 SDC                the ``func`` and ``shift`` constraints
 Macro power        the figures above, for the die's power and IR analysis
 =================  ==========================================================================

@@ -494,6 +494,13 @@ Hold buffers after repair              7,134            5,963
 Worst setup slack after repair         -71.7 ps         +37.4 ps
 =====================================  ===============  ===============
 
+With extracted parasitics, run 9's routed block is clocked between 277.4 and
+397.1 ps at SS (mean 319.4 ps, skew 119.7 ps), so both limits are still
+missed. Most units lie under 350 ps with under 45 ps of skew. The late
+registers are in row writers 0, 1, 2, 4 and 5 (up to 397.1 ps in row writer
+1), and the staging macros, which are clocked ahead of their registers, open
+the window at 277 ps.
+
 6.6 Hold
 --------
 

@@ -107,7 +107,18 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - 11,682
 
+   * - 9
+     - commits 62be291 to f21045f (RTL of 1c7d546), run 8's placement, make signoff
+     - final, GDS and sign-off
+     - 81,129
+     - pass (sign-off, all modes and corners)
+     - 0
+     - -57.6 (sign-off, FF)
+     - 1 (global route)
+     - fail (router's patches lost in the ECO stage)
+     - 11,808
+
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
-:doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`
-and :doc:`008_first_signoff`.
+:doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
+:doc:`008_first_signoff` and :doc:`009_grouped_tree`.

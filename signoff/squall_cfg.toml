@@ -37,6 +37,17 @@ output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
+# In the functional mode the scan ports are quiet. The SDC still times them
+# with the side-band budgets (500 ps in, 400 ps out), so that no path
+# through a chain end is left unconstrained.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
 [[timing.port]]
 name      = "pkt_*"
 modes     = ["shift"]

@@ -10,47 +10,49 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Placement of run 3](doc/placement.png)
+![Final layout of run 9](doc/layout.png)
 
-The picture is run 3's placement (commit f7cd499): staging macros in three
-back-to-back pairs in the middle band, row macros on the north and south
-edges with the mask macro between rows 1 and 2, the cipher engine (red) and
-GHASH (orange) in the west region, row writers (olive) beside their macros.
-No run has reached a final layout yet, so there is no picture of one.
+The picture is run 9's final layout (cells by unit, wires left out):
+staging macros in three back-to-back pairs in the middle band, row macros on
+the north and south edges with the mask macro between rows 1 and 2, the
+cipher engine (red) and GHASH (orange) in the west region, row writers
+(olive) beside their macros.
 
 ## Status
 
-The design is **not signed off**, and no run has reached GDS yet. The flow
-runs from the sources through scan stitching, the designed clock tree and
-global routing, and `make signoff` goes on through detailed routing, an ECO
-stage on the routed database and the final stage with the GDS, then runs the
-whole sign-off and the own checks. Run 8, the first `make signoff` from a
-clean clone, was restarted four times in global routing, each time after a
-flow fix (run record 8), completed global routing with an overflow of 204
-tiles for the detailed router, and was stopped in detailed routing, so no
-layout check of the sign-off has run. The clock tree misses its
-insertion and skew limits, and setup misses remain at the row readback inputs
-after the tree stage. The open items are listed in `signoff/pending` and
-below.
+The design is **not signed off**. Run 9 is the first run to reach GDS: `make
+signoff` ran the flow through detailed routing (no marker left), the ECO stage
+and the final stage, then the whole sign-off and the own checks, and `make
+views` wrote the hand-off views. The sign-off ended `SIGNOFF FAIL` with 19
+checks passed, among them setup in every mode and corner, power, IR drop,
+gate-level simulation and equivalence. Hold misses on scan hops (-57.6 ps at
+FF), slew, clock-pin slew and the RTL comparison fail, and the routing, DRC
+and LVS failures come from the ECO stage, which dropped the detailed router's
+patches (fixed since: LVS passes on the final stage built again, and routing
+and DRC have not yet run on it). The clock tree misses its insertion and skew
+limits, though by far less than in run 8. The open items are listed in
+`signoff/pending` and below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | -71.7 ps after the tree stage (row readback inputs), placement parasitics | run 8 |
-| Hold at SS and FF, 8 ps uncertainty | slack not negative | -1.5 ps after the tree stage, placement parasitics; sign-off not run | run 8 |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 449.1 to 597.7 ps (miss), placement parasitics | run 8 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 148.6 ps (miss) | run 8 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 6.23% (7,134 buffers, 728.0 um2) | run 8 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 5.45% (4,434 of 81,407) | run 8 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 52.12% | run 7 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | not run (estimate 1.9% in the specification) | |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | pass in both modes at SS, TT and FF, worst +9.8 ps (sign-off, extracted) | run 9 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | -37.5 ps at SS, -48.3 ps at TT, -57.6 ps at FF on scan hops into row writer 1 (142 endpoints at FF in the functional mode), pending | run 9 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 277.4 to 397.1 ps (miss), extracted | run 9 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 119.7 ps (miss), extracted | run 9 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 5.15% (5,963 buffers, 608.6 um2) | run 9 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 7.79% (6,321 of 81,129) | run 9 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 52.12% | run 9 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.37% on VDD, 2.17% on VSS at TT, on the workload's 112 mW | run 9 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, commit 775c9bc |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 72,406 synthesized (signoff size: pass), 81,407 after the tree | runs 7 and 8 |
-| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | signoff coverage, commit 775c9bc |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending | clean-checkout `.ci/run` of commit 209671f (signoff mutants) |
-| Mutants caught, control logic | 70% | 90% (18 of 20, 1 more proved equivalent) | clean-checkout `.ci/run` of commit 209671f (signoff mutants) |
-| Scan shift through all 16 chains | pattern through every chain | pass on run 3's placement stitched by `flow/scan_stitch.tcl` (768 and 769 flops a chain); no final netlist yet | `scripts/scan_shift.sh` |
+| Cells | about 50,000, ceiling 100,000 | 72,406 synthesized (signoff size: pass), 81,129 routed | run 9 |
+| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 9 (sign-off) |
+| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 9 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 833 cycles | run 9 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | fail: corner-spacing and via-enclosure markers, because the ECO stage dropped the router's patches (fixed in the flow, record of run 9); six M2 shapes missing from the GDS | run 9 (sign-off) |
+| Slew | Liberty's limit (320 ps) | 66 pins over at SS, worst 462 ps, pending | run 9 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 80.9 ps, 39 pins over, pending | run 9 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -99,7 +101,9 @@ placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. On a clean checkout of commit
 209671f with an empty home folder, `.ci/run` took 38 minutes and passed,
 against the 20 minutes that CI aims at; synthesis, global placement and the
-mutant check (12 minutes) take most of it.
+mutant check (12 minutes) take most of it. A clean clone of commit c0d91a3
+with an empty home folder also passed `make ci` at 2 threads (NUM_CORES=2,
+SIGNOFF_CORES=2), in about an hour beside a routing run.
 
 ## Full sign-off
 
@@ -118,7 +122,12 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
 | Starting utilization | `scripts/utilization.tcl` | 52% within one point |
 
-Each own check prints its figures and fails on a miss or a missing input. Each
+Each own check prints its figures and fails on a miss or a missing input.
+`make views` writes the hand-off views into `build/views/`: the GDS, the
+abstract LEF, a Liberty timing view for SS and one for FF (each written in a
+session with only its own corner loaded, from the final constraints without
+the port drivers), the netlist, the SPEF and both modes' constraints.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 stage of the flow runs again only when the content of one of its inputs
 changed (`flow/stage.py`). `make place` runs the flow to detailed
 placement, `make picture` and `make picture-final` redraw the pictures, and
