@@ -150,6 +150,21 @@ proc split_sinks {sinks limit} {
                  [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# Moves a group of sinks onto a net and places its driver at their center
+proc drive_group {driver net group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $net
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $driver setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $driver setPlacementStatus PLACED
+}
+
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]] || [string match *_clone_* [$gate getName]]} {
@@ -179,17 +194,7 @@ foreach gate [$block getInsts] {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     [$clone findITerm GCLK] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $clone setPlacementStatus PLACED
+    drive_group $clone $net $group
     incr clones
   }
 }
@@ -221,17 +226,7 @@ foreach group [split_sinks $sinks 96] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $root_net
   [$buffer findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $group {
-    lassign $sink iterm x y
-    $iterm disconnect
-    $iterm connect $net
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  $buffer setPlacementStatus PLACED
+  drive_group $buffer $net $group
   incr groups
 }
 utl::info FLW 926 "Root registers: $groups groups, each behind one buffer"
