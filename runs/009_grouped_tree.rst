@@ -246,13 +246,13 @@ none. Commit c2c41fd extracts in a session of its own. On run 9's routed
 database the new ECO stage keeps all 147,076 patches and makes the same
 seven swaps. The final stage was then built again from it in a scratch
 folder (GDS 110 MB against 100 MB), and ``signoff run --only
-routing,drc,lvs`` on that result passed routing and lvs::
+routing,drc,lvs`` on that result passed all three::
 
     PASS  lvs          7 of 7 items passed, 250 s
     PASS  routing      5 of 5 items passed, 867 s
+    PASS  drc          3 of 3 items passed, 1126 s
 
-Its drc check had not finished when this record was written, so the fix is
-not yet shown to clear the DRC markers.
+The full sign-off has not yet run on a final stage with the fixed ECO.
 
 The scan ports' functional budgets were missing from the sign-off
 configuration only (the SDC has them). The configuration now has them, and

@@ -28,10 +28,9 @@ checks passed, among them setup in every mode and corner, power, IR drop,
 gate-level simulation and equivalence. Hold misses on scan hops (-57.6 ps at
 FF), slew, clock-pin slew and the RTL comparison fail, and the routing, DRC
 and LVS failures come from the ECO stage, which dropped the detailed router's
-patches (fixed since: routing and LVS pass on the final stage built again, and
-DRC had not finished on it). The clock tree misses its insertion and skew
-limits, though by far less than in run 8. The open items are listed in
-`signoff/pending` and below.
+patches (fixed since: routing, DRC and LVS pass on the final stage built
+again). The clock tree misses its insertion and skew limits, though by far
+less than in run 8. The open items are listed in `signoff/pending` and below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +49,7 @@ limits, though by far less than in run 8. The open items are listed in
 | Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 9 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 833 cycles | run 9 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | fail in the full run: corner-spacing and via-enclosure markers, because the ECO stage dropped the router's patches; with the fixed ECO stage routing and LVS pass, DRC not finished (record of run 9) | run 9 (sign-off) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | fail in the full run, because the ECO stage dropped the router's patches; with the fixed ECO stage, routing, DRC and LVS pass (`signoff run --only routing,drc,lvs`, record of run 9) | run 9 (sign-off) |
 | Slew | Liberty's limit (320 ps) | 66 pins over at SS, worst 462 ps, pending | run 9 (sign-off) |
 | Clock pin slew at TT | at most 60 ps | 80.9 ps, 39 pins over, pending | run 9 (sign-off) |
 
