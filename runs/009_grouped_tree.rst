@@ -255,5 +255,6 @@ routing,drc,lvs`` on that result passed all three::
 The full sign-off has not yet run on a final stage with the fixed ECO.
 
 The scan ports' functional budgets were missing from the sign-off
-configuration only (the SDC has them). The configuration now has them, and
-no sign-off run has read it yet.
+configuration only (the SDC has them). With them added, ``signoff run
+--early`` on a placed database of the same netlist passed its sdc check (21
+of 21 items).
