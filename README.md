@@ -29,8 +29,11 @@ gate-level simulation and equivalence. Hold misses on scan hops (-57.6 ps at
 FF), slew, clock-pin slew and the RTL comparison fail, and the routing, DRC
 and LVS failures come from the ECO stage, which dropped the detailed router's
 patches (fixed since: routing, DRC and LVS pass on the final stage built
-again). The clock tree misses its insertion and skew limits, though by far
-less than in run 8. The open items are listed in `signoff/pending` and below.
+again). The sdc check failed because the sign-off configuration lacked the
+scan ports' functional budgets, which are added since (the early sign-off's
+sdc check passes). The clock tree misses its insertion and skew limits, though
+by far less than in run 8. The open items are listed in `signoff/pending` and
+below.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
