@@ -11,3 +11,11 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.40
 set_global_routing_layer_adjustment M4    0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# Clock layers
+# The stock scripts never apply MIN_CLK_ROUTING_LAYER, and run 9 routed 62%
+# of its clock wire on M2 and M3, which have about twice the resistance of
+# the M5 model that the tree was built and balanced with. Its latest leaves
+# came out 50 ps later than the model gave.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
