@@ -53,7 +53,7 @@ STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
-	  --inputs $(RTL_FILE_LIST) $(RTL_FILES) $(COMMON_INPUTS) flow/synth.mk \
+	  --inputs $(RTL_FILE_LIST) $(RTL_FILES) $(COMMON_INPUTS) flow/synth.mk flow/synth_memory.tcl \
 	  --outputs $(RESULTS)/1_2_yosys.v \
 	  -- $(ORFS) do-yosys-canonicalize do-yosys
 

@@ -344,6 +344,7 @@ module cfg_scrubber
       scrub_valid_q      <= 1'b0;
       read_valid_q       <= 1'b0;
       event_valid_q      <= 1'b0;
+      event_code_q       <= 4'd0;
       pending_double     <= 1'b0;
       pending_corrected  <= 1'b0;
       pending_persistent <= 1'b0;
