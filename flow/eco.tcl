@@ -1,11 +1,17 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed database
+# Timing and slew ECO on the routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc report_slack {id label} {
+  utl::info FLW $id [format "ECO: %s worst setup slack %.1f ps, hold slack %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics from the routed wires
@@ -17,45 +23,198 @@ foreach corner [sta::scenes] {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
-# The timer returns seconds.
-set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_before  [expr {[sta::worst_slack_cmd min] * 1e12}]
-utl::info FLW 940 [format "ECO: routed worst setup slack %.1f ps, hold slack %.1f ps" $setup_before $hold_before]
+# ----------------------------------------------------------------------------
+# Constraints again
+# ----------------------------------------------------------------------------
+# The database's constraints set the port budgets from the mean clock arrival
+# of the tree stage's estimate. Read again here, they count from the routed
+# arrivals, as the sign-off's do.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+report_slack 940 "routed"
 report_tns
+
+# ----------------------------------------------------------------------------
+# Setup by threshold swaps
+# ----------------------------------------------------------------------------
+# The cells of each failing setup path go to SLVT, which keeps every
+# footprint, pin and wire.
+proc swap_to_slvt {} {
+  set swapped 0
+  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set before $swapped
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set inst     [sta::sta_to_db_inst [[get_property $point pin] instance]]
+        set old_name [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $old_name -> cell]} {
+          continue
+        }
+        set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+        if {$master ne "NULL" && [$inst swapMaster $master]} {
+          incr swapped
+        }
+      }
+    }
+    if {$swapped == $before} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set swapped [swap_to_slvt]
+report_slack 941 "$swapped cells swapped to SLVT,"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup misses are repaired by swapping the cells of each failing path to
-# SLVT, which keeps every footprint and wire. The resizer can't do it here:
-# its swaps mark the nets for incremental global routing, which takes their
-# wires off. In run 9 a round with hold buffers, an incremental global route
-# and the detailed router had 1,034,867 markers at 30% of the router's first
-# iteration, so hold misses are reported and left to the next placement.
-set swapped 0
-for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set before $swapped
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set inst [[get_property $point pin] instance]
-      set odb_inst [sta::sta_to_db_inst $inst]
-      set master_name [[$odb_inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> cell]} {
-        continue
-      }
-      set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-      if {$master ne "NULL" && [$odb_inst swapMaster $master]} {
-        incr swapped
-      }
-    }
+remove_fillers
+
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_FLOW)/route_layers.tcl
+global_route -start_incremental
+
+# With extracted parasitics loaded, the resizer gives each new net no wire
+# (EST-0027, the kit has no wire load model) and keeps the extracted load of
+# the nets it splits, so new cells are judged without their wires. The hold
+# margin covers that.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -verbose
+
+# Hold delay comes from the kit's hold cells, as in the clock tree stage.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# The functional mode holds scan_en at 0, which hides the hold paths from it
+# to the flops' and clock gates' SE pins that the shift mode times. They are
+# repaired with that case lifted.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+set_case_analysis 0 [get_ports scan_en]
+
+incr swapped [swap_to_slvt]
+report_slack 942 "repaired, $swapped cells on SLVT,"
+report_tns
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+# A threshold swap keeps the footprint, so such a cell stays where it is with
+# its wires.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} cell
+  return $cell
+}
+
+set movable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lappend movable $inst
+    continue
   }
-  if {$swapped == $before} {
-    break
+  lassign [dict get $placed $name] master_name
+  if {[footprint $master_name] ne [footprint [[$inst getMaster] getName]]} {
+    lappend movable $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 942 [format "ECO: %d cells swapped to SLVT, worst setup slack %.1f ps, hold slack %.1f ps" \
-  $swapped [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_tns
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    continue
+  }
+  lassign [dict get $placed $name] master_name status location
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus $status
+  } elseif {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+check_placement -verbose
+utl::info FLW 943 "ECO: [expr {[llength $movable] - $moved}] new cells, $moved resized cells moved"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+set changed {}
+foreach inst $movable {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set destroyed [destroy_wires [dict values $changed]]
+utl::info FLW 944 "ECO: [dict size $changed] nets changed, $destroyed old wires removed"
+
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+                     -or_seed $::env(OR_SEED) \
+                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+                     -verbose 1 -drc_report_iter_step 5]
+
+# The router can stop with DRT-1231 on a pin without an access point, on nets
+# the ECO did not touch. Those nets lose their wires too, and it runs again.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set stuck {}
+  foreach {- inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stuck [$iterm getNet]
+    }
+  }
+  if {![llength $stuck]} {
+    error $message
+  }
+  utl::warn FLW 945 "ECO: detailed routing stopped on [llength $stuck] pins, their nets are routed again"
+  global_route -start_incremental
+  destroy_wires $stuck
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+}
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
 
 write_db  $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
