@@ -184,26 +184,37 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
                      -verbose 1 -drc_report_iter_step 5]
 
 # The router can stop with DRT-1231 on a pin without an access point, on nets
-# the ECO did not touch. Those nets lose their wires too, and it runs again.
-for {set attempt 0} {$attempt < 3} {incr attempt} {
+# the ECO did not touch. Its error names no pin, so the pins are read from
+# this session's log. Those nets lose their wires too, and it runs again.
+proc stuck_nets {block} {
+  set nets {}
+  foreach log [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
+    set stream [open $log r]
+    set text   [read $stream]
+    close $stream
+    foreach {- inst_name term_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm $term_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+for {set attempt 0} {$attempt < 4} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
-  set stuck {}
-  foreach {- inst_name term_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend stuck [$iterm getNet]
-    }
-  }
-  if {![llength $stuck]} {
+  set stuck [stuck_nets $block]
+  if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
     error $message
   }
-  utl::warn FLW 945 "ECO: detailed routing stopped on [llength $stuck] pins, their nets are routed again"
+  utl::warn FLW 945 "ECO: detailed routing stopped on pins of [llength $stuck] nets, which are routed again"
   global_route -start_incremental
   destroy_wires $stuck
   global_route -end_incremental -allow_congestion -congestion_iterations 10
