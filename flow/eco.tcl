@@ -171,8 +171,39 @@ foreach inst $movable {
     }
   }
 }
+
+# Neighbours of new cells
+# In run 10 the router stopped with DRT-1231 on pins of untouched cells
+# beside the new ones. The signal nets of every cell that abuts a new or
+# resized cell are routed again too, clock nets aside.
+set rows {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $movable {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max other
+    if {$other eq $inst || $x_max < [$box xMin] || $x_min > [$box xMax]} {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+
 set destroyed [destroy_wires [dict values $changed]]
-utl::info FLW 944 "ECO: [dict size $changed] nets changed, $destroyed old wires removed"
+utl::info FLW 944 "ECO: [dict size $changed] nets changed or beside a new cell ($neighbours neighbours), $destroyed old wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
