@@ -158,6 +158,11 @@ source $::env(FUNC_SDC_FILE)
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# The gate clones share their gate's enable net, which nothing has buffered
+# since placement. In run 10 those nets reached the clones with up to 458 ps
+# of slew at SS, against the 320 ps limit.
+repair_design
+
 # The SRAM inputs and the scan paths need hold delay, which the kit's hold
 # buffers give in a quarter of the area of a buffer chain.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
