@@ -13,9 +13,8 @@ set_global_routing_layer_adjustment M4    0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # Clock layers
-# The stock scripts never apply MIN_CLK_ROUTING_LAYER, and run 9 routed 62%
-# of its clock wire on M2 and M3, which have about twice the resistance of
-# the M5 model that the tree was built and balanced with. Its latest leaves
-# came out 50 ps later than the model gave.
+# The platform sets MIN_CLK_ROUTING_LAYER, but the stock scripts never apply
+# it. The tree is built and balanced with an M5 wire model, so its nets are
+# held to M4 and up, apart from the pin connections.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
