@@ -215,33 +215,33 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
                      -verbose 1 -drc_report_iter_step 5]
 
 # The router can stop with DRT-1231 on a pin without an access point, on nets
-# the ECO did not touch. Its error names no pin, so the pins are read from
-# this session's log. Those nets lose their wires too, and it runs again.
-proc stuck_nets {block} {
+# the ECO did not touch. Its error names no pin, but the message before it
+# does, so the router's messages are kept in a string. Those nets lose their
+# wires too, and it runs again.
+proc stuck_nets {block text} {
   set nets {}
-  foreach log [glob -nocomplain $::env(LOG_DIR)/5_4_eco*.log] {
-    set stream [open $log r]
-    set text   [read $stream]
-    close $stream
-    foreach {- inst_name term_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set iterm [$inst findITerm $term_name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
-      }
+  foreach {- inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} {
+      utl::warn FLW 946 "ECO: no instance $inst_name for a pin without access point"
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
     }
   }
   return [dict values $nets]
 }
 
 for {set attempt 0} {$attempt < 4} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  set stuck [stuck_nets $block]
+  set stuck [stuck_nets $block $text]
   if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
     error $message
   }
