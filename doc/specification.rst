@@ -309,6 +309,15 @@ The outline is frozen with it: die 223.56 x 149.04 um, core 219.24 x 144.72
 um, 1.5 to 1. A later RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
 
+One RTL change has been made since. Commit 8bf80f2 resets the scrubber's
+event code register, because the sign-off's rtl check found that synthesis
+had tied its bit 2 to 1, as the register had no reset and every load sets
+that bit (run record of run 10, section 'RTL comparison'). The same commit maps arrays to
+flops ahead of synthesis and keeps the state machines' encoding, so that
+every register keeps its RTL name and meaning. Synthesis of that commit has
+72,513 standard cells besides the macros, 107 more than before, and 43 um2
+more cell area.
+
 6.2 Regions and macros
 ----------------------
 

@@ -118,7 +118,19 @@ area the flow reports, without the 7,019 um2 of macros.
      - fail (router's patches lost in the ECO stage)
      - 11,808
 
+   * - 10
+     - commit 7995be5 (RTL of 1c7d546), make signoff in a clean clone
+     - final, GDS and sign-off (machine shut down during sign-off)
+     - not kept
+     - pass (sign-off, all modes and corners)
+     - 0
+     - -36.1 (sign-off, FF)
+     - 0 (global route)
+     - not reached (sign-off cut off)
+     - not kept
+
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
-:doc:`008_first_signoff` and :doc:`009_grouped_tree`.
+:doc:`008_first_signoff`, :doc:`009_grouped_tree` and
+:doc:`010_routed_repair`.
