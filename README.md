@@ -20,27 +20,30 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **not signed off**. Run 9 is the first run to reach GDS: `make
-signoff` ran the flow through detailed routing (no marker left), the ECO stage
-and the final stage, then the whole sign-off and the own checks, and `make
-views` wrote the hand-off views. The sign-off ended `SIGNOFF FAIL` with 19
-checks passed, among them setup in every mode and corner, power, IR drop,
-gate-level simulation and equivalence. Hold misses on scan hops (-57.6 ps at
-FF), slew, clock-pin slew and the RTL comparison fail, and the routing, DRC
-and LVS failures come from the ECO stage, which dropped the detailed router's
-patches (fixed since: routing, DRC and LVS pass on the final stage built
-again). The sdc check failed because the sign-off configuration lacked the
-scan ports' functional budgets, which are added since (the early sign-off's
-sdc check passes). The clock tree misses its insertion and skew limits, though
-by far less than in run 8. The open items are listed in `signoff/pending` and
-below.
+The design is **not signed off**. Run 9 was the first run to reach GDS and
+through the whole sign-off, which ended `SIGNOFF FAIL` with 19 checks passed,
+among them setup in every mode and corner, power, IR drop, gate-level
+simulation and equivalence. Run 10 (commit 7995be5, a clean clone) added the
+scan port buffers and reached GDS again; its sign-off had passed 14 checks,
+routing and LVS among them, failed electrical on slew and left hold open when
+the machine that held it was shut down, and its reports were lost with it
+(run record of run 10). The misses are hold on scan hops between row writers
+(-36.1 ps at FF), slew on the clock gates' enable nets, clock-pin slew, the
+clock tree's insertion and skew, and the RTL comparison. The open items are
+listed in `signoff/pending` and below.
+
+Since run 10, the flow keeps register names and meanings through synthesis
+and one RTL line changed (see RTL freeze), the tree stage repairs slew before
+timing, and the ECO stage repairs slew and hold on the routed database. No
+whole run has yet been made with those changes, so the table below still
+gives runs 9 and 10.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | pass in both modes at SS, TT and FF, worst +9.8 ps (sign-off, extracted) | run 9 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | -37.5 ps at SS, -48.3 ps at TT, -57.6 ps at FF on scan hops into row writer 1 (142 endpoints at FF in the functional mode), pending | run 9 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 277.4 to 397.1 ps (miss), extracted | run 9 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 119.7 ps (miss), extracted | run 9 (`scripts/clock_table.tcl`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | pass in both modes at SS, TT and FF (sign-off, extracted) | run 10 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | -28.9 ps at SS, -32.5 ps at TT, -36.1 ps at FF on scan hops between row writers (68 endpoints at FF in the functional mode, 86 in shift), pending | run 10 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.8 to 376.2 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 97.4 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
 | Hold buffer area | under 10% of cell area | 5.15% (5,963 buffers, 608.6 um2) | run 9 (`scripts/cell_report.tcl`) |
 | SLVT cells | at most 35% | 7.79% (6,321 of 81,129) | run 9 (`scripts/cell_report.tcl`) |
 | Starting utilization | 52% | 52.12% | run 9 (`scripts/utilization.tcl`) |
@@ -52,8 +55,8 @@ below.
 | Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 9 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 833 cycles | run 9 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | fail in the full run, because the ECO stage dropped the router's patches; with the fixed ECO stage, routing, DRC and LVS pass (`signoff run --only routing,drc,lvs`, record of run 9) | run 9 (sign-off) |
-| Slew | Liberty's limit (320 ps) | 66 pins over at SS, worst 462 ps, pending | run 9 (sign-off) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | routing and LVS pass in run 10; DRC passed on run 9 with the fixed ECO stage (`signoff run --only routing,drc,lvs`) and was not reached in run 10 | runs 9 and 10 (sign-off) |
+| Slew | Liberty's limit (320 ps) | 123 pins over at SS, worst 458 ps on a clock gate's enable, pending | run 10 (sign-off) |
 | Clock pin slew at TT | at most 60 ps | 80.9 ps, 39 pins over, pending | run 9 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
@@ -68,6 +71,13 @@ with it: die 223.56 x 149.04 um, core 219.24 x 144.72 um (1.5 to 1), at a
 starting utilization of 52.12% (`scripts/utilization.tcl`, run 7). A later RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit.
+
+One RTL change has been made since: commit 8bf80f2 resets the scrubber's
+event code register, because the sign-off's rtl check found that synthesis
+had tied its bit 2 to 1 (the register had no reset and every load sets that
+bit). The same commit maps arrays to flops ahead of synthesis and keeps the
+state machines' encoding, so that registers keep their RTL names and meanings.
+Its synthesis has 72,513 standard cells, 107 more than at the freeze.
 
 ## Layout of the repository
 
@@ -120,7 +130,7 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 |---|---|---|
 | Shift through every scan chain on the final netlist | `scripts/scan_shift.sh` | pattern out equals pattern in, chain lengths as stitched |
 | Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
-| Clock insertion and skew per flop group and macro, SS | `scripts/clock_table.tcl` | 350 ps, 80 ps |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.8 to 376.2 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
 | Starting utilization | `scripts/utilization.tcl` | 52% within one point |
 
