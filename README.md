@@ -111,11 +111,9 @@ signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. On a clean checkout of commit
-209671f with an empty home folder, `.ci/run` took 38 minutes and passed,
-against the 20 minutes that CI aims at; synthesis, global placement and the
-mutant check (12 minutes) take most of it. A clean clone of commit c0d91a3
-with an empty home folder also passed `make ci` at 2 threads (NUM_CORES=2,
-SIGNOFF_CORES=2), in about an hour beside a routing run.
+ac3b856 with an empty home folder, `.ci/run` took 18.7 minutes and passed,
+within the 20 minutes that CI aims at; the mutant check (7.3 minutes) and
+synthesis take most of it. The mutant check ends open on the pending list.
 
 ## Full sign-off
 
