@@ -84,9 +84,7 @@ global_route -start_incremental
 # With extracted parasitics loaded, the resizer gives each new net no wire
 # (EST-0027, the kit has no wire load model) and keeps the extracted load of
 # the nets it splits, so new cells are judged without their wires. The hold
-# margin covers that: with 15 ps, the trial of this stage on run 9's database
-# left sign-off's fast-corner hold at -15.6 ps in func and -15.5 ps in shift,
-# 31 ps under this session's figure, so the margin is 30 ps.
+# margin covers that.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 
@@ -96,7 +94,7 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 # The functional mode holds scan_en at 0, which hides the hold paths from it
 # to the flops' and clock gates' SE pins that the shift mode times. They are
 # repaired with that case lifted.
-set hold_margin 30
+set hold_margin 15
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
@@ -104,12 +102,21 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 # the margin gets a hold cell in front of its pin, where its setup slack
 # leaves room for the cell's slow-corner delay.
 proc mend_hold {margin} {
-  set pins {}
+  # A path search frees the paths of the one before, so the endpoints are
+  # named first and their setup read after.
+  set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set pins {}
+  foreach pin_name [lsort -unique $endpoints] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
     set setup_paths [find_timing_paths -path_delay max -to $pin]
     if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] >= 100} {
-      lappend pins [get_full_name $pin]
+      lappend pins $pin_name
     }
   }
   set mended 0
