@@ -258,7 +258,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 proc stuck_nets {block text} {
   set nets {}
   foreach {- inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    # The database keeps the escapes of bus brackets in instance names.
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       utl::warn FLW 946 "ECO: no instance $inst_name for a pin without access point"
       continue
