@@ -93,9 +93,12 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 
 # The functional mode holds scan_en at 0, which hides the hold paths from it
 # to the flops' and clock gates' SE pins that the shift mode times. They are
-# repaired with that case lifted.
+# repaired with that case lifted and with the shift mode's hold budget on the
+# port (it may change at the mean clock arrival). Without the budget the
+# port was unconstrained here, and run 11 left -20.8 ps on those paths.
 set hold_margin 15
 unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
 # The resizer gives up on some endpoints (RSZ-0064). Each that is still under
@@ -164,9 +167,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# New cells keep a site from their neighbours. Abutting a flop, a hold cell
+# took the access to its SI pin, and the router stopped with DRT-1231 in
+# run 11.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -instances [lmap inst $movable {$inst getName}] -left 1 -right 1
 detailed_placement
 
 set moved 0
@@ -255,8 +260,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 # the ECO did not touch. Its error names no pin, but the message before it
 # does, so the router's messages are kept in a string. Those nets lose their
 # wires too, and it runs again.
-proc stuck_nets {block text} {
-  set nets {}
+proc stuck_pins {block text} {
+  set iterms {}
   foreach {- inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
     # The database keeps the escapes of bus brackets in instance names.
     set inst [$block findInst $inst_name]
@@ -269,28 +274,115 @@ proc stuck_nets {block text} {
     }
     set iterm [$inst findITerm $term_name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      lappend iterms $iterm
     }
   }
-  return [dict values $nets]
+  return $iterms
 }
 
-for {set attempt 0} {$attempt < 4} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
+# New cells in a stuck pin's row within two sites of its cell move off, with
+# every other cell locked.
+proc clear_stuck_cells {block iterms movable} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set near {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    foreach inst $movable {
+      set other [$inst getBBox]
+      if {[$other yMin] == [$box yMin] && [$other xMax] >= [$box xMin] - 2 * $site &&
+          [$other xMin] <= [$box xMax] + 2 * $site} {
+        dict set near [$inst getName] $inst
+      }
+    }
+  }
+  if {![dict size $near]} {
+    return {}
+  }
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $near [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set statuses [$inst getName] $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set_placement_padding -instances [dict keys $near] -left 3 -right 3
+  detailed_placement
+  foreach inst [dict values $statuses] {
+    $inst setPlacementStatus PLACED
+  }
+  return [dict values $near]
+}
+
+proc route_changed {block movable route_args} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set stuck [stuck_pins $block $text]
+    if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
+      error $message
+    }
+    global_route -start_incremental
+    set cleared [clear_stuck_cells $block $stuck $movable]
+    set nets {}
+    foreach iterm $stuck {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    foreach inst $cleared {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    utl::warn FLW 945 "ECO: detailed routing stopped on [llength $stuck] pins; [llength $cleared] new cells beside them moved, [dict size $nets] nets routed again"
+    destroy_wires [dict values $nets]
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+  }
+}
+
+route_changed $block $movable $route_args
+
+# Markers left
+# In run 11 the router held 235 markers from its 10th to its 24th iteration,
+# on nets that the ECO had added or split. The signal nets named in the
+# markers lose their wires and are routed again, twice at most.
+proc marker_nets {block report} {
+  if {![file exists $report]} {
+    utl::warn FLW 952 "ECO: the router wrote no marker report, $report"
+    return [list 0 {}]
+  }
+  set stream [open $report r]
+  set text   [read $stream]
+  close $stream
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  return [list [regexp -all {violation type} $text] [dict values $nets]]
+}
+
+set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+for {set round 0} {$round < 2} {incr round} {
+  lassign [marker_nets $block $report] markers nets
+  if {!$markers} {
     break
   }
-  set stuck [stuck_nets $block $text]
-  if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
-    error $message
-  }
-  utl::warn FLW 945 "ECO: detailed routing stopped on pins of [llength $stuck] nets, which are routed again"
+  utl::warn FLW 949 "ECO: $markers markers left, [llength $nets] nets on them routed again"
   global_route -start_incremental
-  destroy_wires $stuck
+  destroy_wires $nets
   global_route -end_incremental -allow_congestion -congestion_iterations 10
+  route_changed $block $movable $route_args
 }
+lassign [marker_nets $block $report] markers nets
+utl::info FLW 951 "ECO: $markers routing markers left"
 
 # ----------------------------------------------------------------------------
 # Fill and write
