@@ -129,8 +129,19 @@ area the flow reports, without the 7,019 um2 of macros.
      - not reached (sign-off cut off)
      - not kept
 
+   * - 11
+     - commits ac3b856 to b92348b (RTL of 8bf80f2), make signoff in a clean clone
+     - final, GDS and sign-off
+     - 81,539
+     - +20.8 (sign-off, SS)
+     - 0
+     - -20.8 (sign-off, FF)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 11,905
+
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
-:doc:`008_first_signoff`, :doc:`009_grouped_tree` and
-:doc:`010_routed_repair`.
+:doc:`008_first_signoff`, :doc:`009_grouped_tree`,
+:doc:`010_routed_repair` and :doc:`011_routed_hold`.

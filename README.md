@@ -10,9 +10,9 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 9](doc/layout.png)
+![Final layout of run 11](doc/layout.png)
 
-The picture is run 9's final layout (cells by unit, wires left out):
+The picture is run 11's final layout (cells by unit, wires left out):
 staging macros in three back-to-back pairs in the middle band, row macros on
 the north and south edges with the mask macro between rows 1 and 2, the
 cipher engine (red) and GHASH (orange) in the west region, row writers
@@ -20,44 +20,46 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **not signed off**. Run 9 was the first run to reach GDS and
-through the whole sign-off, which ended `SIGNOFF FAIL` with 19 checks passed,
-among them setup in every mode and corner, power, IR drop, gate-level
-simulation and equivalence. Run 10 (commit 7995be5, a clean clone) added the
-scan port buffers and reached GDS again; its sign-off had passed 14 checks,
-routing and LVS among them, failed electrical on slew and left hold open when
-the machine that held it was shut down, and its reports were lost with it
-(run record of run 10). The misses are hold on scan hops between row writers
-(-36.1 ps at FF), slew on the clock gates' enable nets, clock-pin slew, the
-clock tree's insertion and skew, and the RTL comparison. The open items are
-listed in `signoff/pending` and below.
+The design is **not signed off**. Run 11 (`make signoff` in a clean clone of
+commit ac3b856, with the ECO stage fixed twice during the run, up to commit
+b92348b) went from the sources through GDS and the whole sign-off in both
+modes at SS, TT and FF. It ended `SIGNOFF FAIL` with 23 checks passed, among
+them setup in every mode and corner, routing, DRC, LVS, equivalence,
+gate-level simulation, power and IR drop. The rtl and slack checks failed
+only because four pending rows had stopped failing (the RTL comparison now
+passes in full, and so does hold in the functional mode at SS and TT); those
+rows are gone. Open are hold at FF (-8.5 ps on one endpoint) and on the
+scan enable's paths in the shift mode (-20.8 ps), slew on 49 pins, clock-pin
+slew on 18 pins of row writer 1, the mutant score, and the clock table, which
+misses on row writer 1 alone (394.9 ps).
 
-Since run 10, the flow keeps register names and meanings through synthesis
-and one RTL line changed (see RTL freeze), the tree stage repairs slew before
-timing, and the ECO stage repairs slew and hold on the routed database. No
-whole run has yet been made with those changes, so the table below still
-gives runs 9 and 10.
+The ECO stage of commit 470a129 ran on run 11's routed database in a copy of
+its build folder. Its sign-off, as far as it had run, shows hold in the shift
+mode and slew nearly closed (below). The one hold miss left at FF comes from
+the ECO stage's own timing: when hold cells split a net, the driver keeps its
+extracted load, so the flop that drives it is timed slower than it is.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | pass in both modes at SS, TT and FF (sign-off, extracted) | run 10 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | -28.9 ps at SS, -32.5 ps at TT, -36.1 ps at FF on scan hops between row writers (68 endpoints at FF in the functional mode, 86 in shift), pending | run 10 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.8 to 376.2 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 97.4 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 5.15% (5,963 buffers, 608.6 um2) | run 9 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 7.79% (6,321 of 81,129) | run 9 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 52.12% | run 9 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.37% on VDD, 2.17% on VSS at TT, on the workload's 112 mW | run 9 (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, commit 775c9bc |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +20.8 ps at SS, pass in both modes at SS, TT and FF (sign-off, extracted) | run 11 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | functional +14.6 / +2.4 / -8.5 ps (1 endpoint), shift -16.7 / -20.8 / -20.8 ps on scan_en paths, pending; with the ECO stage of 470a129: functional -8.0 ps at FF (the same endpoint), shift +13.0 / +3.1 / -8.0 ps | run 11 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 258.7 to 394.9 ps (miss, row writer 1 only), extracted | run 11 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 136.1 ps (miss), extracted | run 11 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 6.28% (7,331 buffers, 748.1 um2) | run 11 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 8.27% (6,746 of 81,539) | run 11 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 52.26% | run 11 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.77% on VDD, 2.25% on VSS at TT, on the workload's 111.9 mW | run 11 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 11 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 72,406 synthesized (signoff size: pass), 81,129 routed | run 9 |
-| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 9 (sign-off) |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 9 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 833 cycles | run 9 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output unknown after reset | pass, in CI | `tests/fourstate/run_fourstate.sh` |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | routing and LVS pass in run 10; DRC passed on run 9 with the fixed ECO stage (`signoff run --only routing,drc,lvs`) and was not reached in run 10 | runs 9 and 10 (sign-off) |
-| Slew | Liberty's limit (320 ps) | 123 pins over at SS, worst 458 ps on a clock gate's enable, pending | run 10 (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 80.9 ps, 39 pins over, pending | run 9 (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 72,513 synthesized (65,812 logic cells in sign-off's count), 81,539 routed | run 11 |
+| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 11 (sign-off) |
+| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 11 (sign-off) |
+| RTL against final netlist | every register and output equal | pass (12,385 of 12,433 registers proved, 64 random runs) | run 11 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 831 cycles | run 11 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output unknown after reset | pass, in CI and in run 11 | `tests/fourstate/run_fourstate.sh` |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass | run 11 (sign-off) |
+| Slew | Liberty's limit (320 ps) | 49 pins over at SS, worst 363.7 ps, pending; with the ECO stage of 470a129: 2 pins at SS, none at TT and FF | run 11 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 95.1 ps, 18 pins over (row writer 1), pending | run 11 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
