@@ -107,14 +107,20 @@ route: route-global
 	  -- $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
 # The last timing misses are repaired on the routed database, which then
-# becomes the flow's 5_route.
+# becomes the flow's 5_route. A second round repairs what the first one's
+# stale parasitics hid: a net that hold cells split keeps its extracted load
+# there, so its driver was timed slower than it is (run 11).
+eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl \
+              RUN_LOG_NAME_STEM=$(3)_eco_extract \
+            && ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+              RUN_LOG_NAME_STEM=$(3)_eco
+
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
 	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
 	           flow/eco_extract.tcl \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	  -- bash -c "$(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	              && $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco"
+	  -- bash -c "$(call eco_round,5_3_fillcell,5_4_eco,5_4) && $(call eco_round,5_4_eco,5_route,5_5)"
 
 final: eco
 	$(STAGE_ROUTE) --stamp $(STAMPS)/final.key \

@@ -4,7 +4,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -20,7 +20,7 @@ proc report_slack {id label} {
 # drops the detailed router's patches. One SPEF is read for each corner: read
 # once, the fast corner kept the slow corner's annotation.
 foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 }
 
 # ----------------------------------------------------------------------------
@@ -250,8 +250,8 @@ utl::info FLW 944 "ECO: [dict size $changed] nets changed or beside a new cell (
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                     -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/maze_$::env(ECO_OUTPUT).log \
                      -or_seed $::env(OR_SEED) \
                      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
                      -verbose 1 -drc_report_iter_step 5]
@@ -369,7 +369,7 @@ proc marker_nets {block report} {
   return [list [regexp -all {violation type} $text] [dict values $nets]]
 }
 
-set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set report $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt
 for {set round 0} {$round < 2} {incr round} {
   lassign [marker_nets $block $report] markers nets
   if {!$markers} {
@@ -391,5 +391,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-write_db  $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db  $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
