@@ -178,3 +178,60 @@ router ran without a stop and ended clean::
     [INFO DRT-0199]   Number of violations = 29.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-0951] ECO: 0 routing markers left
+
+``make signoff`` then ran the final stage and the sign-off on it in the same
+copy. As far as it had run when this record was written, every check passed
+except these (the rtl check was still running):
+
+=====================================  ======================  ======================
+Figure                                 Run 11                  Fixed ECO stage
+=====================================  ======================  ======================
+Hold, functional, SS / TT / FF         +14.6 / +2.4 / -8.5     +12.9 / +3.1 / -8.0
+Hold, shift, SS / TT / FF              -16.7 / -20.8 / -20.8   +13.0 / +3.1 / -8.0
+Pins over the slew limit, SS / TT      49 / 34                 2 / 0
+Routing, DRC, LVS                      pass                    pass
+=====================================  ======================  ======================
+
+Figures are in ps. The electrical and slack checks fail there on pending rows
+of that checkout that no longer fail, and clocks and mutants are open on
+theirs.
+
+The hold miss left is one scan hop at FF, ``u_row_writer_5.mask_read_pointer[1]``
+QN straight into ``u_row_writer_5.wr_data[0]`` SI, 0.2 ps of wire, with the
+capture clock 46 ps after the launch. Before the ECO stage, the same path
+had +25.8 ps, because the flop's QN drove a net with many loads (64 ps from
+clock to QN). The stage put hold cells in front of other loads of that net,
+which cut the flop's delay to 38 ps, but its session kept the net's extracted
+parasitics and went on timing the flop at 64 ps.
+
+Second ECO round
+================
+
+Commit 0501101 runs the ECO stage twice, the second time on the first one's
+routed output, extracted afresh. Tried on the fixed stage's output above, in
+a scratch folder at 12 threads, the second round saw the miss and mended it::
+
+    [INFO FLW-0940] ECO: routed worst setup slack 21.8 ps, hold slack -8.0 ps
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    [INFO FLW-0948] ECO: 1 hold cells put in by hand at endpoints the resizer left
+    [INFO FLW-0942] ECO: repaired, 0 cells on SLVT, worst setup slack 21.8 ps, hold slack 5.9 ps
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its output, extracted again and timed in a session of one mode and one corner
+each (the same script gives -8.0 ps at FF on the fixed stage's final
+database, as the sign-off does), has hold slack +35.3 ps at SS and +15.0 ps at
+FF in both modes, setup +21.8 ps at SS, and two pins over the slew limit at
+SS (``_103659_/B`` at 362 ps, the end of a 112 um net from a NAND2x1, and
+``_103829_/B`` at 322 ps), which the stage's repair_design does not take up.
+This is not a sign-off result; no whole run has yet been made with the two
+rounds.
+
+Not done
+========
+
+- The tree fix for row writer 1 (above) is open, and with it the clock table,
+  the 18 clock pins over the slew limit at TT, and the skew that the staging
+  macros' early clocks add (86 ps without row writer 1).
+- Two slew misses remain after the ECO stage's repair_design, for a reason not
+  yet found.
+- The mutant score is unchanged at 76.7%.
