@@ -35,9 +35,14 @@ misses on row writer 1 alone (394.9 ps).
 
 The ECO stage of commit 470a129 ran on run 11's routed database in a copy of
 its build folder. Its sign-off, as far as it had run, shows hold in the shift
-mode and slew nearly closed (below). The one hold miss left at FF comes from
-the ECO stage's own timing: when hold cells split a net, the driver keeps its
-extracted load, so the flop that drives it is timed slower than it is.
+mode and slew nearly closed (below). The one hold miss left at FF came from
+the ECO stage's own timing: when hold cells split a net, the driver kept its
+extracted load, so the flop that drives it was timed slower than it is.
+Commit 0501101 runs the ECO stage in a second round on the first one's
+extracted output; tried on the same database, it mended that endpoint (+15.0
+ps of hold at FF in both modes in a session of one corner, not in sign-off).
+No whole run has yet been made with the ECO stage of commit 470a129 or with
+the second round, and `make views` has not been run on run 11.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -122,8 +127,8 @@ synthesis take most of it. The mutant check ends open on the pending list.
     make signoff
 
 It runs the flow from the sources to GDS (synthesis, floorplan, placement
-with the scan chains, the clock tree, global and detailed routing, the ECO
-stage and the final stage), then `signoff run signoff/squall_cfg.toml` with
+with the scan chains, the clock tree, global and detailed routing, the two
+rounds of the ECO stage and the final stage), then `signoff run signoff/squall_cfg.toml` with
 every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 
 | Own check | Script | Limit |
