@@ -312,11 +312,11 @@ failing test, written in its commit.
 One RTL change has been made since. Commit 8bf80f2 resets the scrubber's
 event code register, because the sign-off's rtl check found that synthesis
 had tied its bit 2 to 1, as the register had no reset and every load sets
-that bit (run record of run 10, section 'RTL comparison'). The same commit maps arrays to
-flops ahead of synthesis and keeps the state machines' encoding, so that
-every register keeps its RTL name and meaning. Synthesis of that commit has
-72,513 standard cells besides the macros, 107 more than before, and 43 um2
-more cell area.
+that bit (run record of run 10, section 'RTL comparison'). The same commit
+maps arrays to flops ahead of synthesis and keeps the state machines'
+encoding, so that every register keeps its RTL name and meaning. Synthesis of
+that commit has 72,513 standard cells besides the macros, 107 more than
+before, and 43 um2 more cell area. Run 11's rtl check passes on it.
 
 6.2 Regions and macros
 ----------------------
@@ -503,12 +503,14 @@ Hold buffers after repair              7,134            5,963
 Worst setup slack after repair         -71.7 ps         +37.4 ps
 =====================================  ===============  ===============
 
-With extracted parasitics, run 9's routed block is clocked between 277.4 and
-397.1 ps at SS (mean 319.4 ps, skew 119.7 ps), so both limits are still
-missed. Most units lie under 350 ps with under 45 ps of skew. The late
-registers are in row writers 0, 1, 2, 4 and 5 (up to 397.1 ps in row writer
-1), and the staging macros, which are clocked ahead of their registers, open
-the window at 277 ps.
+With extracted parasitics, run 11's routed block is clocked between 258.7 and
+394.9 ps at SS (skew 136.1 ps), so both limits are still missed. Every group
+but row writer 1 lies under 350 ps (up to 344.7 ps). Row writer 1's gated
+group lies on both sides of the mask macro, and the wires from its gate to
+its first buffer, and from one leaf buffer to its registers, go round the
+macro (95 um for a 23 um gap), which puts its latest registers at 394.9 ps.
+The staging macros, clocked ahead of their registers for their inputs' hold,
+open the window at 258.7 ps.
 
 6.6 Hold
 --------
