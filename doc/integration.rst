@@ -135,7 +135,8 @@ the cipher logic near the west edge.
 =================
 
 ``make views`` builds the views below from the routed database into
-``build/views/``. Run 9 is the first run that built them.
+``build/views/``. Run 9 is the first run that built them, and run 11's
+were built at commit b92348b.
 
 =================  ==========================================================================
 View               Content

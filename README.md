@@ -42,7 +42,7 @@ Commit 0501101 runs the ECO stage in a second round on the first one's
 extracted output; tried on the same database, it mended that endpoint (+15.0
 ps of hold at FF in both modes in a session of one corner, not in sign-off).
 No whole run has yet been made with the ECO stage of commit 470a129 or with
-the second round, and `make views` has not been run on run 11.
+the second round. `make views` wrote run 11's hand-off views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
