@@ -30,8 +30,9 @@ only because four pending rows had stopped failing (the RTL comparison now
 passes in full, and so does hold in the functional mode at SS and TT); those
 rows are gone. Open are hold at FF (-8.5 ps on one endpoint) and on the
 scan enable's paths in the shift mode (-20.8 ps), slew on 49 pins, clock-pin
-slew on 18 pins of row writer 1, the mutant score, and the clock table, which
-misses on row writer 1 alone (394.9 ps).
+slew on 18 pins of row writer 1, the mutant score, and the clock table
+(insertion over 350 ps in row writer 1 alone, up to 394.9 ps, and 136.1 ps of
+skew, 86 ps without row writer 1).
 
 The ECO stage of commit 470a129 ran on run 11's routed database in a copy of
 its build folder. Its sign-off, as far as it had run, shows hold in the shift
