@@ -121,7 +121,9 @@ placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. On a clean checkout of commit
 ac3b856 with an empty home folder, `.ci/run` took 18.7 minutes and passed,
 within the 20 minutes that CI aims at; the mutant check (7.3 minutes) and
-synthesis take most of it. The mutant check ends open on the pending list.
+synthesis take most of it. A clean checkout of commit 0501101 passed too, in
+22.7 minutes beside a sign-off run. The mutant check ends open on the pending
+list.
 
 ## Full sign-off
 
