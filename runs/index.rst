@@ -140,8 +140,20 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (sign-off)
      - 11,905
 
+   * - 12
+     - commit 470a129, make signoff in a copy of run 11's build folder
+     - final, GDS and sign-off (ECO stage and after)
+     - 81,540
+     - +21.8 (sign-off, SS)
+     - 0
+     - -8.0 (sign-off, FF)
+     - 0 (global route, run 11)
+     - 0 (sign-off)
+     - 11,905
+
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
-:doc:`010_routed_repair` and :doc:`011_routed_hold`.
+:doc:`010_routed_repair`, :doc:`011_routed_hold` and
+:doc:`012_eco_fixed`.

@@ -34,38 +34,40 @@ slew on 18 pins of row writer 1, the mutant score, and the clock table
 (insertion over 350 ps in row writer 1 alone, up to 394.9 ps, and 136.1 ps of
 skew, 86 ps without row writer 1).
 
-The ECO stage of commit 470a129 ran on run 11's routed database in a copy of
-its build folder. Its sign-off, as far as it had run, shows hold in the shift
-mode and slew nearly closed (below). The one hold miss left at FF came from
-the ECO stage's own timing: when hold cells split a net, the driver kept its
-extracted load, so the flop that drives it was timed slower than it is.
-Commit 0501101 runs the ECO stage in a second round on the first one's
-extracted output; tried on the same database, it mended that endpoint (+15.0
-ps of hold at FF in both modes in a session of one corner, not in sign-off).
-No whole run has yet been made with the ECO stage of commit 470a129 or with
-the second round. `make views` wrote run 11's hand-off views.
+Run 12 (`make signoff` at commit 470a129 in a copy of run 11's build folder,
+which kept the stages up to detailed routing by their content keys) ran the
+fixed ECO stage, the final stage and the whole sign-off again. It ended
+`SIGNOFF FAIL` with 23 checks passed; hold in the shift mode now passes at SS
+and TT, and only two slew misses are left. The one hold miss left, at FF in
+both modes on a scan hop in row writer 5 (-8.0 ps), came from the ECO stage's
+own timing: when hold cells split a net, the driver kept its extracted load,
+so the flop that drives it was timed slower than it is. Commit 0501101 runs
+the ECO stage in a second round on the first one's extracted output; tried on
+run 12's database, it mended that endpoint (+15.0 ps of hold at FF in both
+modes in a session of one corner, not in sign-off). No whole run has yet been
+made with the second round. `make views` wrote run 11's hand-off views.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +20.8 ps at SS, pass in both modes at SS, TT and FF (sign-off, extracted) | run 11 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | functional +14.6 / +2.4 / -8.5 ps (1 endpoint), shift -16.7 / -20.8 / -20.8 ps on scan_en paths, pending; with the ECO stage of 470a129: functional -8.0 ps at FF (the same endpoint), shift +13.0 / +3.1 / -8.0 ps | run 11 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 258.7 to 394.9 ps (miss, row writer 1 only), extracted | run 11 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 136.1 ps (miss), extracted | run 11 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 6.28% (7,331 buffers, 748.1 um2) | run 11 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 8.27% (6,746 of 81,539) | run 11 (`scripts/cell_report.tcl`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +21.8 ps at SS, pass in both modes at SS, TT and FF (sign-off, extracted) | run 12 |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +12.9 / +3.1 / -8.0 ps at SS / TT / FF in both modes, 1 endpoint at FF, pending (run 11: shift -20.8 ps on scan_en paths) | run 12 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 258.7 to 394.9 ps (miss, row writer 1 only), extracted | runs 11 and 12 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 136.3 ps (miss), extracted | run 12 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 6.29% (7,332 buffers, 748.2 um2) | run 12 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 8.27% (6,746 of 81,540) | run 12 (`scripts/cell_report.tcl`) |
 | Starting utilization | 52% | 52.26% | run 11 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.77% on VDD, 2.25% on VSS at TT, on the workload's 111.9 mW | run 11 (sign-off) |
+| Static IR drop per rail | at most 3% | 1.90% on VDD, 2.57% on VSS at TT, on the workload's 111.9 mW | run 12 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 11 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 72,513 synthesized (65,812 logic cells in sign-off's count), 81,539 routed | run 11 |
+| Cells | about 50,000, ceiling 100,000 | 72,513 synthesized (65,812 logic cells in sign-off's count), 81,540 routed | run 12 |
 | RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 11 (sign-off) |
 | Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 11 (sign-off) |
-| RTL against final netlist | every register and output equal | pass (12,385 of 12,433 registers proved, 64 random runs) | run 11 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 831 cycles | run 11 (`scripts/scan_shift.sh`) |
+| RTL against final netlist | every register and output equal | pass (12,385 of 12,433 registers proved, 64 random runs) | runs 11 and 12 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 831 cycles | runs 11 and 12 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | pass, in CI and in run 11 | `tests/fourstate/run_fourstate.sh` |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass | run 11 (sign-off) |
-| Slew | Liberty's limit (320 ps) | 49 pins over at SS, worst 363.7 ps, pending; with the ECO stage of 470a129: 2 pins at SS, none at TT and FF | run 11 (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 95.1 ps, 18 pins over (row writer 1), pending | run 11 (sign-off) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass | runs 11 and 12 (sign-off) |
+| Slew | Liberty's limit (320 ps) | 2 pins over at SS (worst 362.2 ps), none at TT and FF, pending (run 11: 49 pins) | run 12 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 95.6 ps, 18 pins over (row writer 1), pending | run 12 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -138,7 +140,7 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 |---|---|---|
 | Shift through every scan chain on the final netlist | `scripts/scan_shift.sh` | pattern out equals pattern in, chain lengths as stitched |
 | Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.8 to 376.2 ps (miss), extracted | run 10 (`scripts/clock_table.tcl`) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 258.7 to 394.9 ps (miss, row writer 1 only), extracted | runs 11 and 12 (`scripts/clock_table.tcl`) |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
 | Starting utilization | `scripts/utilization.tcl` | 52% within one point |
 
