@@ -65,3 +65,9 @@ load_ff = 4
 figure = "frame_cycles_per_engine"
 value = "bench_frame_interval * bench_cipher_engines"
 max = 384
+
+# Outline frozen with the RTL: die 223.56 x 149.04 um (1.5 to 1)
+[[goal]]
+figure = "die_area_um2"
+min = 33319
+max = 33320
