@@ -81,10 +81,8 @@ A row's pins lie up to half a die away, so its inputs and outputs have 550 ps
 budgets. The fabric must meet the rules below.
 
 * Take every frame as 48 words marked by ``rowN_wr_valid``, restart its word
-  count on ``rowN_wr_first`` and drop a frame that was cut short. A reset can
-  cut a frame short. Staging sends a frame without gaps, but should it pause
-  inside a frame, the row cuts that frame short as well and sends it again
-  whole.
+  count on ``rowN_wr_first`` and drop a frame that was cut short. Only a reset
+  cuts a frame short, because staging sends a frame without gaps.
 * Keep its own dynamic bits of a frame written with ``rowN_wr_keepdyn`` = 1.
 * Answer every ``rowN_rb_req`` with exactly 48 words of the frame named on
   ``rowN_rb_addr``, in order, with gaps allowed. The row takes words from the

@@ -400,11 +400,8 @@ with ``rowN_wr_valid``, ``rowN_wr_first`` with word 0, the frame's address on
 frame.
 
 A row passes words from staging to its pins as they arrive, and staging sends
-the 48 words of a frame on consecutive cycles. Should staging ever pause inside
-a frame, the row stops driving that frame, keeps the rest in its macro, and
-later drives the whole frame again from word 0, with ``rowN_wr_first``, on
-consecutive cycles. The fabric then sees an incomplete frame followed by the
-complete one, and drops the first. A reset can also cut a frame short.
+the 48 words of a frame on consecutive cycles, so a load frame is driven once.
+Only a reset can cut a frame short.
 
 11.2 Readback and verify
 ------------------------

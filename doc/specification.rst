@@ -132,8 +132,8 @@ go to the fabric and into the macro at once. The write bus and the readback bus
 each carry their own address (``rowN_addr`` and ``rowN_rb_addr``), so the write
 of one frame overlaps the readback of the previous one. ``rowN_wr_first`` marks
 word 0 of every frame, so that the fabric restarts its word count and drops a
-frame that was cut short, by a reset or by a gap in the staging bus after which
-the row sends the frame again whole.
+frame that a reset cut short. Staging sends a frame's words on consecutive
+cycles, so a row never sends a load frame twice.
 
 Rows verify one at a time. A row requests a readback only once the mask store
 has granted it and its mask FIFO is full, and it keeps the grant until the 48th

@@ -33,116 +33,36 @@ module cfg_decomp
 );
 
   // ==========================================================================
-  // Column maps
-  // ==========================================================================
-  // columns that hold frames of a block type
-  function automatic logic [63:0] type_columns(input logic [2:0] block_type);
-    logic [63:0] map;
-    for (int column = 0; column < COLUMNS; column++) begin
-      map[column] = column_frames(block_type, 8'(column)) != 8'd0;
-    end
-    return map;
-  endfunction
-
-  // lowest set bit of a 64-bit map, as a balanced tree
-  function automatic logic [6:0] lowest_column(input logic [63:0] map);
-    logic [6:0] level [0:63];
-    logic [6:0] merged [0:31];
-    int         width;
-    for (int column = 0; column < 64; column++) begin
-      level[column] = {map[column], 6'd0};
-    end
-    width = 64;
-    for (int stage = 0; stage < 6; stage++) begin
-      for (int pair = 0; pair < width / 2; pair++) begin
-        if (level[2 * pair][6]) begin
-          merged[pair] = level[2 * pair];
-        end else begin
-          merged[pair] = level[2 * pair + 1];
-          merged[pair][stage] = 1'b1;
-        end
-        merged[pair][6] = level[2 * pair][6] | level[2 * pair + 1][6];
-      end
-      width = width / 2;
-      for (int pair = 0; pair < width; pair++) begin
-        level[pair] = merged[pair];
-      end
-    end
-    return level[0];
-  endfunction
-
-  // ==========================================================================
   // Frame address and its successor
   // ==========================================================================
-  // The successor is built in two register stages from far_q, and far_age_q
-  // counts the cycles since far_q changed. Existence is known from 1 and the
-  // successor from 2. A frame takes at least 48 cycles, so waits are rare.
+  // next_far() is a long search over the column table, so its result has a
+  // register stage, and far_settled_q is set from the cycle after far_q
+  // changes. A frame takes at least 48 cycles, so waits are rare.
   far_t        far_q;
-  logic [1:0]  far_age_q;
+  logic        far_settled_q;
   logic        far_exists_q;
   logic        far_written_q;
   logic        far_end_q;
-
-  logic [63:0] next_columns_q;
-  logic        minor_last_q;
-  far_t        far_stage_q;
   far_t        next_far_q;
   logic        next_last_q;
+  far_t        next_value;
+  logic        next_last;
 
-  logic [6:0]  next_column;
-  logic [3:0]  next_writer;
-  logic [2:0]  next_block_type;
-  far_t        next_far_d;
-  logic        next_last_d;
-
-  logic [63:0] columns_above;
-
+  // A mask frame's successor is the next class, one minor up.
   always_comb begin
-    for (int column = 0; column < COLUMNS; column++) begin
-      columns_above[column] = 8'(column) > far_q.column;
+    next_value = next_far(far_q);
+    next_last  = far_is_last(far_q);
+    if (far_q.block_type == BLOCK_TYPE_MASK) begin
+      next_value       = far_q;
+      next_value.minor = far_q.minor + 7'd1;
+      next_last        = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    far_exists_q   <= far_exists(far_q);
-    next_columns_q <= type_columns(far_q.block_type) & columns_above;
-    minor_last_q   <= ({1'b0, far_q.minor} + 8'd1) >= column_frames(far_q.block_type, far_q.column);
-    far_stage_q    <= far_q;
-  end
-
-  assign next_column = lowest_column(next_columns_q);
-  assign next_writer = {1'b0, far_stage_q.bottom, far_stage_q.row[1:0]} + 4'd1;
-
-  always_comb begin
-    next_far_d      = far_stage_q;
-    next_last_d     = 1'b0;
-    next_block_type = far_stage_q.block_type;
-    if (far_stage_q.block_type == BLOCK_TYPE_MASK) begin
-      next_far_d.minor = far_stage_q.minor + 7'd1;
-    end else if (!minor_last_q) begin
-      next_far_d.minor = far_stage_q.minor + 7'd1;
-    end else if (next_column[6] && (far_stage_q.column[7:6] == 2'd0)) begin
-      next_far_d.minor  = 7'd0;
-      next_far_d.column = {2'd0, next_column[5:0]};
-    end else begin
-      if (next_writer[3]) begin
-        next_block_type = far_stage_q.block_type + 3'd1;
-      end
-      if (next_block_type > 3'd4) begin
-        next_last_d     = 1'b1;
-        next_block_type = 3'd0;
-      end
-      next_far_d.minor      = 7'd0;
-      next_far_d.block_type = next_block_type;
-      next_far_d.bottom     = next_writer[2];
-      next_far_d.row        = {3'd0, next_writer[1:0]};
-      next_far_d.column     = first_column(next_block_type, 8'd0, 1'b1);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    next_far_q  <= next_far_d;
-    next_last_q <= next_last_d;
+    far_exists_q <= far_exists(far_q);
+    next_far_q   <= next_value;
+    next_last_q  <= next_last;
   end
 
   // ==========================================================================
@@ -260,13 +180,13 @@ module cfg_decomp
       end
     end else if (zrun_active_q) begin
       if (index_q == 6'd0) begin
-        if (far_age_q != 2'd0) begin
+        if (far_settled_q) begin
           error       = start_error;
           take        = start_error;
           frame_begin = !start_error && out_free;
           zrun_step   = !start_error && out_free;
         end
-      end else if ((index_q != 6'd47) || (far_age_q == 2'd2)) begin
+      end else if ((index_q != 6'd47) || far_settled_q) begin
         zrun_step = out_free;
       end
       if (zrun_step) begin
@@ -302,13 +222,13 @@ module cfg_decomp
               if (index_q != 6'd0) begin
                 take     = 1'b1;
                 low_load = 1'b1;
-              end else if (far_age_q != 2'd0) begin
+              end else if (far_settled_q) begin
                 take        = 1'b1;
                 error       = start_error;
                 low_load    = !start_error;
                 frame_begin = !start_error;
               end
-            end else if (((index_q != 6'd47) || (far_age_q == 2'd2)) && out_free) begin
+            end else if (((index_q != 6'd47) || far_settled_q) && out_free) begin
               take      = 1'b1;
               emit      = 1'b1;
               emit_data = word_data;
@@ -397,7 +317,7 @@ module cfg_decomp
   always_ff @(posedge clk) begin
     if (rst) begin
       far_q           <= '0;
-      far_age_q       <= 2'd0;
+      far_settled_q   <= 1'b0;
       far_written_q   <= 1'b0;
       far_end_q       <= 1'b0;
       drop_q          <= 1'b0;
@@ -420,9 +340,7 @@ module cfg_decomp
       error_q <= error;
       peek_q  <= cmd_valid && !take && !zrun_active_q;
 
-      if (far_age_q != 2'd2) begin
-        far_age_q <= far_age_q + 2'd1;
-      end
+      far_settled_q <= 1'b1;
 
       if (error) begin
         drop_q        <= 1'b1;
@@ -432,7 +350,7 @@ module cfg_decomp
       // frame address register
       if (far_load) begin
         far_q         <= far_t'(cmd_data[23:0]);
-        far_age_q     <= 2'd0;
+        far_settled_q <= 1'b0;
         far_written_q <= 1'b1;
         far_end_q     <= 1'b0;
       end
@@ -480,7 +398,7 @@ module cfg_decomp
         index_q      <= 6'd0;
         far_q        <= next_far_q;
         far_end_q    <= next_last_q;
-        far_age_q    <= 2'd0;
+        far_settled_q <= 1'b0;
         last_valid_q <= 1'b1;
         last_type_q  <= far_q.block_type;
       end

@@ -16,7 +16,6 @@ package cfg_pkg;
   parameter int COLUMNS        = 64;
   parameter int RB_LATENCY     = 32;
   parameter int RB_DRAIN       = 256;
-  parameter int EVENT_DEPTH    = 8;
 
   // --------------------------------------------------------------------------
   // Stream words

@@ -100,21 +100,17 @@ module cfg_row_writer
   logic                  bus_hit;
   logic                  mask_hit;
   logic                  scrub_hit;
-  logic                  bus_to_pins;
   logic                  bus_last;
   logic                  allocate_slot;
   logic                  bus_slot;
 
   logic [1:0]            slot_used;
-  logic [1:0]            slot_filled;
   logic [1:0]            slot_written;
   far_t                  slot_far [2];
   far_t                  verify_far;
   logic                  head_slot;
   logic                  filling;
   logic                  fill_slot;
-  logic                  live;
-  logic [1:0]            replay_needed;
 
   verify_state_t         verify_state;
   logic                  verify_slot;
@@ -133,22 +129,16 @@ module cfg_row_writer
 
   logic                  start_verify;
   logic                  start_scrub_readback;
-  logic                  start_replay;
   logic                  start_writeback;
   logic                  start_readback;
 
-  logic                  replay_active;
-  logic                  replay_slot;
-  logic                  replay_scrub;
-  logic [5:0]            replay_index;
+  logic                  writeback_active;
+  logic [5:0]            writeback_index;
   logic                  stream_valid;
-  logic                  stream_slot;
-  logic                  stream_scrub;
   logic [5:0]            stream_index;
   logic                  stream_last;
   logic [63:0]           stream_flip;
   logic [63:0]           stream_word;
-  logic [17:0]           stream_address;
 
   logic [63:0]           mask_fifo [MASK_DEPTH];
   logic [MASK_DEPTH-1:0] mask_entry_clk;
@@ -189,7 +179,7 @@ module cfg_row_writer
                       | claim
                       | (verify_state != VERIFY_IDLE)
                       | readback_open
-                      | replay_active
+                      | writeback_active
                       | stream_valid
                       | scrub_readback_pending
                       | writeback_pending
@@ -228,11 +218,7 @@ module cfg_row_writer
   assign allocate_slot = slot_used[0];
   assign bus_slot      = bus_first ? allocate_slot : fill_slot;
 
-  // A frame goes through to the pins while its words arrive back to back.
-  // After a gap the rest is only stored, and the frame is sent again whole.
-  assign bus_to_pins   = bus_hit & (bus_first | live);
-  assign bus_last      = bus_hit & (bus_index == LAST_WORD);
-  assign replay_needed = slot_used & slot_filled & ~slot_written;
+  assign bus_last = bus_hit & (bus_index == LAST_WORD);
 
   assign readback_hit   = readback_valid_q & readback_open;
   assign readback_last  = readback_hit & (readback_count == LAST_WORD);
@@ -246,29 +232,22 @@ module cfg_row_writer
   // --------------------------------------------------------------------------
   // Work selection
   // --------------------------------------------------------------------------
-  // The macro has one read port, so a replay or write-back starts only
-  // while no readback is being verified, and a verify waits for them.
+  // The macro has one read port, so a write-back starts only while no
+  // readback is being verified, and a verify waits for it.
   assign start_writeback = writeback_pending
                          & (verify_state == VERIFY_IDLE)
-                         & ~replay_active;
-
-  assign start_replay = (|replay_needed)
-                      & (verify_state == VERIFY_IDLE)
-                      & ~replay_active
-                      & ~stream_valid
-                      & ~writeback_pending;
+                         & ~writeback_active;
 
   assign start_scrub_readback = scrub_readback_pending
                               & (verify_state == VERIFY_IDLE)
                               & drain_done
-                              & ~replay_active;
+                              & ~writeback_active;
 
   assign start_verify = (verify_state == VERIFY_IDLE)
                       & drain_done
                       & slot_used[head_slot]
                       & slot_written[head_slot]
-                      & ~(|replay_needed)
-                      & ~replay_active
+                      & ~writeback_active
                       & ~stream_valid
                       & ~claim;
 
@@ -278,18 +257,19 @@ module cfg_row_writer
   // --------------------------------------------------------------------------
   // Frame macro
   // --------------------------------------------------------------------------
-  // Slot 0 is addresses 0 to 47 and slot 1 is 64 to 111.
+  // Slot 0 is addresses 0 to 47 and slot 1 is 64 to 111. Scrub reads and
+  // write-backs use slot 0.
   always_comb begin
     if (verify_reading) begin
       read_address = {verify_slot, readback_count + 6'(readback_hit)};
-    end else if (replay_active) begin
-      read_address = {replay_slot, replay_index};
+    end else if (writeback_active) begin
+      read_address = {1'b0, writeback_index};
     end else begin
       read_address = {1'b0, scrub_read_index};
     end
   end
 
-  assign read_enable = verify_reading | replay_active | scrub_read_hit;
+  assign read_enable = verify_reading | writeback_active | scrub_read_hit;
 
   assign write_enable  = bus_hit | (readback_hit & readback_scrub);
   assign write_address = bus_hit ? {bus_slot, bus_index} : {1'b0, readback_count};
@@ -311,34 +291,23 @@ module cfg_row_writer
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       slot_used    <= '0;
-      slot_filled  <= '0;
       slot_written <= '0;
       head_slot    <= 1'b0;
       filling      <= 1'b0;
       fill_slot    <= 1'b0;
-      live         <= 1'b0;
     end else begin
       // frame start
       if (bus_hit & bus_first) begin
         slot_used[allocate_slot]    <= 1'b1;
-        slot_filled[allocate_slot]  <= 1'b0;
         slot_written[allocate_slot] <= 1'b0;
         fill_slot                   <= allocate_slot;
         filling                     <= 1'b1;
       end
 
-      live <= bus_to_pins & ~bus_last;
-
-      // frame complete in the macro
+      // frame complete at the pins and in the macro
       if (bus_last) begin
         filling                 <= 1'b0;
-        slot_filled[fill_slot]  <= 1'b1;
-        slot_written[fill_slot] <= live;
-      end
-
-      // replay complete at the pins
-      if (stream_last & ~stream_scrub) begin
-        slot_written[stream_slot] <= 1'b1;
+        slot_written[fill_slot] <= 1'b1;
       end
 
       // verified frame leaves, the other slot becomes the oldest
@@ -490,62 +459,52 @@ module cfg_row_writer
   end
 
   // --------------------------------------------------------------------------
-  // Replay and scrub write-back
+  // Scrub write-back
   // --------------------------------------------------------------------------
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      replay_active <= 1'b0;
-      stream_valid  <= 1'b0;
+      writeback_active <= 1'b0;
+      stream_valid     <= 1'b0;
     end else begin
-      if (start_writeback | start_replay) begin
-        replay_active <= 1'b1;
-      end else if (replay_active & (replay_index == LAST_WORD)) begin
-        replay_active <= 1'b0;
+      if (start_writeback) begin
+        writeback_active <= 1'b1;
+      end else if (writeback_active & (writeback_index == LAST_WORD)) begin
+        writeback_active <= 1'b0;
       end
 
-      stream_valid <= replay_active;
+      stream_valid <= writeback_active;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (start_writeback) begin
-      replay_slot  <= 1'b0;
-      replay_scrub <= 1'b1;
-      replay_index <= '0;
-    end else if (start_replay) begin
-      replay_slot  <= replay_needed[1];
-      replay_scrub <= 1'b0;
-      replay_index <= '0;
-    end else if (replay_active) begin
-      replay_index <= replay_index + 1'b1;
+      writeback_index <= '0;
+    end else if (writeback_active) begin
+      writeback_index <= writeback_index + 1'b1;
     end
 
-    stream_slot  <= replay_slot;
-    stream_scrub <= replay_scrub;
-    stream_index <= replay_index;
+    stream_index <= writeback_index;
   end
 
   assign stream_last   = stream_valid & (stream_index == LAST_WORD);
-  assign writeback_end = stream_last & stream_scrub;
+  assign writeback_end = stream_last;
 
   // The scrubber holds its command fields until its next command, so the
   // write-back takes the address, the flip and word 47 straight from them.
   always_comb begin
     stream_flip = '0;
-    if (stream_scrub & scrub_flip_valid & (stream_index == scrub_flip_index)) begin
+    if (scrub_flip_valid & (stream_index == scrub_flip_index)) begin
       stream_flip[scrub_flip_bit] = 1'b1;
     end
   end
 
   always_comb begin
-    if (stream_scrub & (stream_index == LAST_WORD)) begin
+    if (stream_index == LAST_WORD) begin
       stream_word = 64'(scrub_word47[CHECK_FIELD-1:0]);
     end else begin
       stream_word = sram_read_data ^ stream_flip;
     end
   end
-
-  assign stream_address = stream_scrub ? scrub_address : far_row_addr(slot_far[stream_slot]);
 
   // --------------------------------------------------------------------------
   // Scrub access
@@ -605,8 +564,7 @@ module cfg_row_writer
     end else begin
       row_free_q       <= ~(&slot_used)
                         & ~filling
-                        & ~(|replay_needed)
-                        & ~replay_active
+                        & ~writeback_active
                         & ~stream_valid
                         & ~claim;
       row_hold_valid_q <= claim | (|slot_used);
@@ -624,19 +582,19 @@ module cfg_row_writer
       wr_keepdyn <= 1'b0;
       rb_req     <= 1'b0;
     end else begin
-      wr_valid   <= bus_to_pins | stream_valid;
-      wr_first   <= bus_to_pins ? bus_first : (stream_valid & (stream_index == '0));
-      wr_keepdyn <= ~bus_to_pins & stream_valid & stream_scrub;
+      wr_valid   <= bus_hit | stream_valid;
+      wr_first   <= bus_hit ? bus_first : (stream_valid & (stream_index == '0));
+      wr_keepdyn <= ~bus_hit & stream_valid;
       rb_req     <= start_readback;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bus_to_pins) begin
+    if (bus_hit) begin
       wr_address <= far_row_addr(far_t'(bus_far));
       wr_data    <= bus_data;
     end else if (stream_valid) begin
-      wr_address <= stream_address;
+      wr_address <= scrub_address;
       wr_data    <= stream_word;
     end
 

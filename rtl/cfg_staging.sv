@@ -38,11 +38,6 @@ module cfg_staging
   localparam int MACROS = 3;
   localparam int MASK_DEPTH = 2;
 
-  // A row's free flag is trusted again only 4 cycles after the frame's last
-  // word leaves the bus registers. The word is issued 2 cycles before that,
-  // and the count runs out one cycle after it reaches zero.
-  localparam logic [2:0] ROW_GAP = 3'd5;
-
   // ==========================================================================
   // Block state and descriptors
   // ==========================================================================
@@ -121,7 +116,6 @@ module cfg_staging
   logic [9:0]     read_address_q;
   logic [7:0]     mask_address_q;
   logic [5:0]     word_q;
-  logic [2:0]     row_timer_q [ROWS];
 
   logic           release_mask_q;
   logic           last_desc_q;
@@ -142,7 +136,7 @@ module cfg_staging
   assign current_row     = far_row_writer(current_far_q);
   assign current_address = far_row_addr(current_far_q);
   assign hold_address    = row_hold_address[current_row * 18 +: 18];
-  assign row_ready       = row_free[current_row] && (row_timer_q[current_row] == 3'd0) &&
+  assign row_ready       = row_free[current_row] &&
                            !(row_hold_valid[current_row] && (hold_address == current_address));
 
   // the mask FIFO must hold every word already on its way
@@ -210,19 +204,6 @@ module cfg_staging
     end else if (issue) begin
       read_address_q <= read_address_q + 10'd1;
       mask_address_q <= mask_address_q + 8'd1;
-    end
-  end
-
-  // wait after each frame sent to a row
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < ROWS; row++) begin
-      if (rst) begin
-        row_timer_q[row] <= 3'd0;
-      end else if (issue_last && !release_mask_q && (current_row == 3'(row))) begin
-        row_timer_q[row] <= ROW_GAP;
-      end else if (row_timer_q[row] != 3'd0) begin
-        row_timer_q[row] <= row_timer_q[row] - 3'd1;
-      end
     end
   end
 
@@ -468,19 +449,8 @@ module cfg_staging
   // ==========================================================================
   // Empty
   // ==========================================================================
-  logic rows_settled;
-
-  always_comb begin
-    rows_settled = 1'b1;
-    for (int row = 0; row < ROWS; row++) begin
-      if (row_timer_q[row] != 3'd0) begin
-        rows_settled = 1'b0;
-      end
-    end
-  end
-
   assign staging_empty = (closed_q == '0) && (frames_q[fill_q] == 5'd0) && !fill_open_q &&
                          (release_state_q == REL_IDLE) && !pipe_valid_q && !bus_valid_q &&
-                         (mask_count_q == 3'd0) && rows_settled;
+                         (mask_count_q == 3'd0);
 
 endmodule
