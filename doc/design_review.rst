@@ -14,7 +14,8 @@ security gap, medium for a missed target or rate, and low for errors of detail.
 Each finding is listed below with the run that covers it. A run marked planned
 does not exist yet. The trial synthesis later set the engine count to one, and
 the rows that this changes say so. Figures of bench runs come from
-``tb/run_bench.sh`` on commit 85995f2.
+``tb/run_bench.sh`` on commit 85995f2. Case K1 was added with the key port's
+guard, after the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,17 @@ the rows that this changes say so. Figures of bench runs come from
        device, are stream errors.
      - Bench runs workload and scrub, and stream_errors (FDRI past the end of
        the device, checked at the error's time by an event check)
+   * - K1
+     - A key word that the port takes at the edge before the parser takes a
+       CBLK data word, at that edge or at the next, is written after the key
+       check and becomes part of the new block's key. The port accepts the
+       word but its outcome rested on a usage rule of 64 cycles.
+     - High
+     - The parser holds ``key_ready`` at 0 from a CBLK header at its head
+       register until the block's tag result, and takes the CBLK data word
+       only while no key word is in the key port's pin register. A key word
+       taken before the CBLK data word is written before the check, so one
+       taken from 14 edges before the CBLK word's transfer on makes the CBLK
+       a stream error, and a later one waits for the block's outcome
+       (:doc:`interface`, section 8.1).
+     - Bench run key_after_cblk (planned)

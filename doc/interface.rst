@@ -52,7 +52,8 @@ Port                    Dir   Width  Budget  Meaning
 ``sts_verify_error``    out   1      400 ps  sticky, a readback mismatched under the mask
 ``sts_crc_error``       out   1      400 ps  sticky, a CRC register write mismatched
 ``sts_auth_error``      out   1      400 ps  sticky, a GCM tag mismatched
-``sts_event_valid``     out   1      400 ps  an event this cycle, no back-pressure
+``sts_event_valid``     out   1      400 ps  an event this cycle, no back-pressure, units in
+                                                 any order (section 13)
 ``sts_event_code``      out   4      400 ps  event code, with ``sts_event_valid``
 ``sts_event_far``       out   24     400 ps  frame address of the event, 0 where none applies
 ======================  ====  =====  ======  =================================================
@@ -271,30 +272,46 @@ a class until its mask is loaded.
 The key store writes the 256-bit AES key as eight words, ``key_index`` 0 being
 bits 255:224. Each index keeps the last word written to it, and a word that has
 not been written since reset is zero. ``key_ready`` is 1 at most every other
-cycle, so the port takes at most one word in two cycles. Every word taken clears
-the key's loaded state. A word to index 7 also starts the computation of the
-hash key H = E_K(0^128), and the key counts as loaded from the 17th edge after
-index 7 transfers, one cycle after H reaches GHASH. A new key is written in
-full, ending with index 7.
+cycle, so the port takes at most one word in two cycles. A word that transfers
+at edge K is held in the pin register and written to the key store at K+1.
+Every word taken clears the key's loaded state. A word to index 7 also starts
+the computation of the hash key H = E_K(0^128), and the key counts as loaded
+from the 17th edge after index 7 transfers, one cycle after H reaches GHASH. A
+new key is written in full, ending with index 7.
 
 ``key_ready`` is 0 during reset, for 18 cycles after index 7 transfers, and
-while the keystream of a cipher block is in use. That lasts from the second edge
-after the parser takes the CBLK data word until the parser has taken the block's
-last word.
+while the parser holds the port for a cipher block. The hold starts in the
+cycle in which a CBLK header reaches the parser's head register and lasts
+until the parser acts on the block's tag result, so it covers the block's
+keystream and the end of its GHASH. The parser takes a CBLK data word only in a cycle in which
+``key_ready`` is 0 and no key word is in the pin register, and it checks the
+key's loaded state as it takes the word. Every key word that the port takes
+before the CBLK data word is therefore written before that check, and none is
+taken after it until the block's outcome.
 
-With the packet port otherwise idle, the parser takes a word at the third edge
-after the word transfers, and it checks the key when it takes a CBLK data word.
-A CBLK word that transfers less than 15 cycles after index 7 therefore finds no
-key loaded and is a stream error. A key word that transfers at the edge before
-the parser takes a CBLK word, at that edge or at the next passes ``key_ready``
-and becomes part of the key of the block that the CBLK opens. ``key_ready``
-alone therefore does not keep a key apart from the blocks, and the sources keep
-the two rules below, with margin over these figures.
+Let P be the edge at which the CBLK data word transfers on the packet port.
+With the packet port otherwise idle, the parser takes the CBLK header by P+2
+and the data word at P+3, or at P+4 when a key word transfers at P+2. The
+outcomes are listed below.
 
-* A CBLK comes at least 64 cycles after index 7 is taken.
-* A key word comes at least 64 cycles after the TAG packet of the last cipher
-  block, so that it can neither enter that block nor change H while GHASH
-  finishes it.
+==========================================  ==============================================
+Key transfer                                Outcome
+==========================================  ==============================================
+Index 7 at P-15 or earlier as the last      the CBLK finds the key loaded and the block
+key word up to P+2                          uses that key
+Any key word from P-14 to P+2               the CBLK finds no key loaded and is a stream
+                                            error
+A key word offered from P+3 on              ``key_ready`` is 0 from edge P+2 at the latest,
+                                            so the word waits until the block's outcome
+                                            and then belongs to the next key
+==========================================  ==============================================
+
+When earlier words hold the parser up, ``key_ready`` falls later, at the
+first edge after the CBLK header reaches the head register, and the same rule
+holds. A key word either transfers before the CBLK data word is taken, and
+then decides the CBLK's key check, or waits for the block's outcome. A source
+that loads a key and then opens a block therefore sends the CBLK data word at
+least 15 cycles after index 7 transfers.
 
 8.2 Cipher block
 ----------------
@@ -632,9 +649,9 @@ Scrub range written               The range can only change during a load, while
                                   changed range restarts the walk at SCRUB0.
 Mask write against held frames    A frame of class c leaves the encoder only after word 47 of c's mask is
                                   written.
-Key write against a cipher block  ``key_ready`` is 0 while a block's keystream is in use, except at the
-                                  three edges around the CBLK's take, where a key word enters the new block
-                                  (section 8.1). The sources keep key words and blocks apart.
+Key write against a cipher block  The port closes when a CBLK header reaches the parser and opens after
+                                  the block's outcome. A key word taken before the CBLK data word is written
+                                  before the key check, and a later one waits (section 8.1).
 CBLK against an open block        The parser takes a CBLK data word only once the previous block's keystream
                                   is complete.
 RCRC against errors in flight     RCRC clears the CRC at the first edge after the parser takes it and the

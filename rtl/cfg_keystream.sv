@@ -19,6 +19,8 @@ module cfg_keystream
   input  logic         block_start,
   input  logic [15:0]  block_words,
   output logic         key_loaded,
+  input  logic         key_hold,
+  output logic         key_quiet,
   output logic         block_open,
   output logic         stream_valid,
   output logic [31:0]  stream_word,
@@ -79,14 +81,18 @@ module cfg_keystream
   // The pin registers delay a word by one cycle, so key_ready can't react to
   // the word in the cycle after it. It is therefore raised at most every
   // other cycle, which lets the last word stop the port before another
-  // word is taken.
+  // word is taken. The parser's hold covers a cipher block from its CBLK
+  // header to its outcome, so no key word enters an open block.
   always_ff @(posedge clk) begin
     if (rst) begin
       key_ready <= 1'b0;
     end else begin
-      key_ready <= ~key_ready & ~key_complete & ~hash_pending & ~hash_busy & ~block_open & ~block_start;
+      key_ready <= ~key_ready & ~key_complete & ~hash_pending & ~hash_busy & ~key_hold;
     end
   end
+
+  // no key word can still reach the key store
+  assign key_quiet = ~key_ready & ~key_write;
 
   // A word that was never written since reset stays zero, so index 7 alone
   // completes a key with zero in the missing words.

@@ -21,6 +21,8 @@ module cfg_pkt_proc
   output logic        block_start,
   output logic [15:0] block_words,
   input  logic        key_loaded,
+  output logic        key_hold,
+  input  logic        key_quiet,
   input  logic        block_open,
   input  logic        stream_valid,
   input  logic [31:0] stream_word,
@@ -404,7 +406,7 @@ module cfg_pkt_proc
         end else if (reg_frame_q) begin
           take = word_gate && cmd_space;
         end else if (reg_address_q == REG_CBLK) begin
-          take = word_gate && cmd_empty && !event_valid && !block_open;
+          take = word_gate && cmd_empty && !event_valid && !block_open && key_quiet;
         end else begin
           take = word_gate && cmd_empty && !event_valid;
         end
@@ -715,6 +717,22 @@ module cfg_pkt_proc
       end
     end
   end
+
+  // ==========================================================================
+  // Key port hold
+  // ==========================================================================
+  // The key port closes as soon as a CBLK header is at the head, one edge
+  // before its data word can be taken, and stays closed until the block's
+  // outcome, so that GHASH finishes under the hash key of the block. The
+  // header is decoded from the raw word, because inside a block cipher_q
+  // holds the port anyway.
+  logic [4:0] head_address;
+
+  assign head_address = (head_data[31:29] == HDR_TYPE1) ? head_data[17:13] : type1_address_q;
+
+  assign key_hold = cipher_q ||
+                    ((state_q == ST_DATA) && (reg_address_q == REG_CBLK)) ||
+                    (head_valid && (state_q == ST_HEADER) && (head_address == REG_CBLK));
 
   assign ctl_scrub   = ctl_q[CTL_SCRUB];
   assign scrub_first = scrub_first_q;

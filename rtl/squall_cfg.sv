@@ -211,6 +211,8 @@ module squall_cfg
   logic         block_start;
   logic [15:0]  block_words;
   logic         key_loaded;
+  logic         key_hold;
+  logic         key_quiet;
   logic         block_open;
   logic         stream_valid;
   logic [31:0]  stream_word;
@@ -338,6 +340,8 @@ module squall_cfg
     .block_start       (block_start),
     .block_words       (block_words),
     .key_loaded        (key_loaded),
+    .key_hold          (key_hold),
+    .key_quiet         (key_quiet),
     .block_open        (block_open),
     .stream_valid      (stream_valid),
     .stream_word       (stream_word),
@@ -393,6 +397,8 @@ module squall_cfg
     .block_start    (block_start),
     .block_words    (block_words),
     .key_loaded     (key_loaded),
+    .key_hold       (key_hold),
+    .key_quiet      (key_quiet),
     .block_open     (block_open),
     .stream_valid   (stream_valid),
     .stream_word    (stream_word),

@@ -89,6 +89,12 @@ bit). The same commit maps arrays to flops ahead of synthesis and keeps the
 state machines' encoding, so that registers keep their RTL names and meanings.
 Its synthesis has 72,513 standard cells, 107 more than at the freeze.
 
+Two later changes answer the design review. The first takes out logic that
+could not act or repeated other logic: the row writer's frame replay, the
+staging row timer, the decompressor's own copy of `next_far()` and an unused
+package constant. The second guards the key port against a cipher block (case
+K1 of the design review). Neither has yet been through the flow's synthesis.
+
 ## Layout of the repository
 
 | Folder | Contents |
