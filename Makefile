@@ -49,7 +49,7 @@ COMMON_INPUTS = flow/config.mk flow/sources.mk
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts route-global route eco final views outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -93,7 +93,17 @@ cts: place
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
-route-global: cts
+# Clock groups beside the wide macros, on the built tree. The floorplan
+# check's other figures are taken again on the same database.
+tree-check: cts
+	@mkdir -p $(CHECKS)/tree
+	CHECK_MODE=func CHECK_ODB=$(RESULTS)/4_cts.odb CHECK_DIR=$(CHECKS)/tree \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check_tree
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECKS)/tree/placed.def --tree \
+	  --netlist $(RESULTS)/1_2_yosys.v --settings $(CHECKS)/tree/settings.txt \
+	  | tee $(CHECKS)/tree/check_floorplan.txt; exit $${PIPESTATUS[0]}
+
+route-global: tree-check
 	$(STAGE_ROUTE) --stamp $(STAMPS)/route_global.key \
 	  --inputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(COMMON_INPUTS) flow/route.mk flow/connect.tcl \
 	           flow/route_ndr.tcl flow/route_layers.tcl \

@@ -9,11 +9,13 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # A macro's clock pins load a leaf as much as 20 registers do, so each macro
-# gets a cell of its own beside its clock pins, fed two levels above the
-# register tree's leaf nearest the pins: a buffer for a staging or the mask
-# macro, a clone of its row's clock gate for a row macro. The macro is then
-# clocked about one level ahead of its registers, which takes most of the
-# hold delay off its inputs, whose hold time is about 50 ps.
+# gets a cell of its own beside its clock pins. A staging or the mask macro
+# gets a buffer fed from the net that feeds the register tree's leaf buffer
+# nearest the pins. A row macro gets a clone of its row's clock gate, whose
+# delay is about a buffer level more, fed one level higher. Each macro is then
+# clocked within its registers' window, and hold repair gives its inputs the
+# delay for their 50 ps hold time. With every macro fed one level higher (run
+# 11), the staging macros came 86 ps ahead of the latest registers.
 proc tree_leaf_nets {net} {
   set leaves  {}
   set pending [list $net]
@@ -56,8 +58,9 @@ proc net_driver {net} {
   return NULL
 }
 
-# The net two levels above the tree's leaf buffer nearest a point
-proc early_feed {root x y} {
+# The net that feeds the tree's leaf buffer nearest a point, or the net
+# one level higher
+proc early_feed {root x y levels} {
   set feed     $root
   set distance inf
   foreach leaf [tree_leaf_nets $root] {
@@ -72,9 +75,11 @@ proc early_feed {root x y} {
       set feed     [[$driver findITerm A] getNet]
     }
   }
-  set upper [net_driver $feed]
-  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
-    set feed [[$upper findITerm A] getNet]
+  if {$levels > 1} {
+    set upper [net_driver $feed]
+    if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+      set feed [[$upper findITerm A] getNet]
+    }
   }
   return $feed
 }
@@ -116,7 +121,7 @@ dict for {key pins} $macro_pins {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
     set root [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
-    set feed [early_feed $root $pin_x $pin_y]
+    set feed [early_feed $root $pin_x $pin_y 2]
     [$clone findITerm CLK] connect $feed
     [$clone findITerm GCLK] connect $net
     $clone setLocation $cell_x $pin_y
@@ -129,7 +134,7 @@ dict for {key pins} $macro_pins {
     continue
   }
 
-  set feed [early_feed $feed $pin_x $pin_y]
+  set feed [early_feed $feed $pin_x $pin_y 1]
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
   set net    [odb::dbNet_create $block clknet_sram_$index]

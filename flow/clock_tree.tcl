@@ -9,9 +9,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Clock wire model
 # ----------------------------------------------------------------------------
-# The platform's clock wire estimate is for M2; the tree is built on M4 and
-# up, and M5 is the layer most of it takes.
-set_wire_rc -clock -layer M5
+# The platform's clock wire estimate is for M2; the tree is routed on M4 to
+# M7. Against run 11's routed and extracted clock, an M5 model put every
+# group 20 to 25 ps late, and an M6 model put group minimum and maximum
+# within 10 ps, apart from groups whose wires went round a macro.
+set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
 # Clock path cells
@@ -150,6 +152,69 @@ proc split_sinks {sinks limit} {
                  [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# A group with registers on both sides of a wide macro gets its gate or
+# buffer on one side and its subtree's first buffer on the other, and the
+# router took that wire round the macro (row writer 1 in run 11: 95 um for a
+# 23 um gap, 46 ps late). Such a group is split at the macro's middle, in x
+# or in y. The row macros (8.4 um wide) are left out, since the 46 groups that
+# span them arrived within the model's usual offset after routing.
+set ::wide_macro_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box getDX] >= 12 * $dbu} {
+    lappend ::wide_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc split_at_macros {groups} {
+  set result {}
+  while {[llength $groups]} {
+    set group  [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    set split  {}
+    foreach box $::wide_macro_boxes {
+      foreach axis {1 2} {
+        set low  [lindex $box [expr {$axis - 1}]]
+        set high [lindex $box [expr {$axis + 1}]]
+        set across_low  [lindex $box [expr {2 - $axis}]]
+        set across_high [lindex $box [expr {4 - $axis}]]
+        set across [lmap sink $group {lindex $sink [expr {3 - $axis}]}]
+        if {[tcl::mathfunc::min {*}$across] >= $across_high || [tcl::mathfunc::max {*}$across] <= $across_low} {
+          continue
+        }
+        set middle [expr {($low + $high) / 2}]
+        set before {}
+        set after  {}
+        set outside_before 0
+        set outside_after  0
+        foreach sink $group {
+          set value [lindex $sink $axis]
+          if {$value < $middle} {
+            lappend before $sink
+            incr outside_before [expr {$value < $low}]
+          } else {
+            lappend after $sink
+            incr outside_after [expr {$value > $high}]
+          }
+        }
+        if {$outside_before && $outside_after} {
+          set split [list $before $after]
+          break
+        }
+      }
+      if {[llength $split]} {
+        break
+      }
+    }
+    if {[llength $split]} {
+      lappend groups {*}$split
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
 # Moves a group of sinks onto a net and places its driver at their center
 proc drive_group {driver net group} {
   set sum_x 0
@@ -178,7 +243,7 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set groups [split_sinks $sinks 96]
+  set groups [split_at_macros [split_sinks $sinks 96]]
   if {[llength $groups] > 1} {
     set group [lindex $groups 0]
     set sum_x [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]
@@ -220,7 +285,7 @@ foreach iterm [$root_net getITerms] {
 
 set group_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set groups 0
-foreach group [split_sinks $sinks 96] {
+foreach group [split_at_macros [split_sinks $sinks 96]] {
   set buffer [odb::dbInst_create $block $group_master clkbuf_group_$groups]
   set net    [odb::dbNet_create $block clknet_group_$groups]
   $net setSigType CLOCK

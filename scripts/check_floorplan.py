@@ -20,6 +20,8 @@ STAGING_PATTERN = re.compile(r"^u_staging[./]u_sram_[ab]\d[./]u_macro$")
 ROW_MACRO_PATTERN = re.compile(r"^u_row_writer_(\d)[./]")
 WEST_PATTERN = re.compile(r"^(pkt_|key_|sts_|scan_|cfg_clk$|rst_n$)")
 ROW_PIN_PATTERN = re.compile(r"^row(\d)_")
+WIDE_MACRO_UM = 12.0
+TREE_CELL_PATTERN = re.compile(r"^(BUF|CKINV|INV|HB)")
 
 
 class Report:
@@ -110,6 +112,49 @@ def read_def(path):
     return die, components, pins, rows, blockages
 
 
+def read_nets(path):
+    """Pins of each net, as (instance, pin) pairs, from a DEF's NETS section."""
+    with open(path) as handle:
+        text = handle.read()
+    nets = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
+        nets[match.group(1)] = [(instance.replace("\\", ""), pin) for instance, pin in pins]
+    return nets
+
+
+def gated_groups(components, nets):
+    """Each clock gate and root group buffer, with the tree cells and
+    registers that its output clocks."""
+    by_name = {c[0]: c for c in components}
+    driven = {}
+    for pins in nets.values():
+        for instance, pin in pins:
+            if pin in ("GCLK", "Y") and instance in by_name:
+                driven[(instance, pin)] = pins
+    groups = []
+    for component in components:
+        name, master = component[0], component[1]
+        if master.startswith("ICG"):
+            pin = "GCLK"
+        elif name.startswith("clkbuf_group_"):
+            pin = "Y"
+        else:
+            continue
+        members = [component]
+        pending = [(name, pin)]
+        while pending:
+            for instance, sink_pin in driven.get(pending.pop(), []):
+                if instance == "PIN" or instance not in by_name or sink_pin in ("GCLK", "Y"):
+                    continue
+                sink = by_name[instance]
+                members.append(sink)
+                if TREE_CELL_PATTERN.match(sink[1]):
+                    pending.append((instance, "Y"))
+        groups.append((name, members))
+    return groups
+
+
 def macro_box(component, lef_macros):
     name, master, status, x, y, orientation = component
     width, height, _ = lef_macros[master]
@@ -128,6 +173,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", required=True, help="synthesized netlist (before scan, tree and repair)")
     parser.add_argument("--settings", required=True, help="KEY=VALUE flow settings of the run")
+    parser.add_argument("--tree", action="store_true", help="the DEF holds the clock tree: check the gated groups too")
     args = parser.parse_args()
 
     try:
@@ -295,6 +341,33 @@ def main():
                   len(flops) > 0 and not plain, "all flops")
     for component in plain[:10]:
         print(f"     {component[0]} ({component[1]})")
+
+    # ------------------------------------------------------------------------
+    # Gated groups beside wide macros
+    # ------------------------------------------------------------------------
+    # A group's gate, tree and registers stay on one side of a macro at least
+    # WIDE_MACRO_UM wide, since a clock wire across it was routed round it.
+    if args.tree:
+        try:
+            groups = gated_groups(components, read_nets(args.def_file))
+        except (OSError, AttributeError) as error:
+            print(f"MISS tree input: {error}")
+            return 1
+        wide = {name: box for name, box in boxes.items() if box[2] - box[0] >= WIDE_MACRO_UM}
+        straddling = []
+        for name, members in groups:
+            xs = [member[3] for member in members]
+            ys = [member[4] for member in members]
+            for macro, box in wide.items():
+                across_x = min(xs) < box[0] and max(xs) > box[2] and min(ys) < box[3] and max(ys) > box[1]
+                across_y = min(ys) < box[1] and max(ys) > box[3] and min(xs) < box[2] and max(xs) > box[0]
+                if across_x or across_y:
+                    straddling.append(f"{name} ({len(members)} cells, x {min(xs):.1f} to {max(xs):.1f}) across {macro}")
+        report.figure("clock groups found", f"{len(groups)}", len(groups) > 0, "> 0")
+        report.figure("clock groups across a wide macro", f"{len(straddling)}", not straddling,
+                      f"0 (macros {WIDE_MACRO_UM:g} um wide and more)")
+        for line in straddling[:10]:
+            print(f"     {line}")
 
     print(f"check_floorplan: {report.misses} misses")
     return 1 if report.misses else 0

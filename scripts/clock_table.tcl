@@ -62,9 +62,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
            ([lrange $missing 0 9]), and $partial more are partly annotated"
   }
 } else {
+  # Clock wires take the tree stage's M6 model, which met run 11's routed
+  # group figures within 10 ps where no wire went round a macro.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M6
   estimate_parasitics -placement
-  set parasitics "estimated from placement (setRC.tcl)"
+  set parasitics "estimated from placement (setRC.tcl, clock wires as M6)"
 }
 
 # Every figure below is in ps.
