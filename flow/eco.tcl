@@ -88,6 +88,58 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 
+# The resizer judges a new buffer by a straight wire, so a net that the
+# router took round a macro keeps its slew miss (run 12: 112 um of wire for
+# a 36 um gap from a NAND2x1). Each such net gets a strong buffer beside its
+# driver, which then drives the routed wire.
+proc slew_miss_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin ne ""} {
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc mend_slew {block} {
+  set mended 0
+  foreach net_name [slew_miss_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set dbu  [$block getDbUnitsPerMicron]
+    set name eco_slew_mend_$mended
+    if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name \
+                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                  -buffer_name $name -net_name ${name}_net} message]} {
+      utl::warn FLW 953 "ECO: no buffer on $net_name: $message"
+      continue
+    }
+    incr mended
+  }
+  return $mended
+}
+utl::info FLW 954 "ECO: [mend_slew $block] nets buffered at their driver for slew"
+
 # Hold delay comes from the kit's hold cells, as in the clock tree stage.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
