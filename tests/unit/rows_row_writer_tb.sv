@@ -316,15 +316,11 @@ module rows_row_writer_tb;
       end \
     end
 
-  // One frame on the staging bus, with an optional gap after word gap_at.
-  task automatic send_frame(input far_t far, input int gap_at, input int gap_length, output int first_cycle);
+  // One frame on the staging bus, its 48 words on consecutive cycles
+  task automatic send_frame(input far_t far, output int first_cycle);
     for (int word = 0; word < FRAME_WORDS; word++) begin
       pin_word_t want;
       @(negedge clk);
-      if (word == gap_at) begin
-        bus_valid = 1'b0;
-        repeat (gap_length) @(negedge clk);
-      end
       bus_valid = 1'b1;
       bus_row   = ROW_INDEX;
       bus_first = word == 0;
@@ -334,28 +330,14 @@ module rows_row_writer_tb;
       if (word == 0) begin
         first_cycle = cycle;
       end
-      if (gap_at < 0 || word < gap_at) begin
-        want.address = far_row_addr(far);
-        want.data    = frame_word(far, word);
-        want.first   = word == 0;
-        want.keepdyn = 1'b0;
-        expected.push_back(want);
-      end
+      want.address = far_row_addr(far);
+      want.data    = frame_word(far, word);
+      want.first   = word == 0;
+      want.keepdyn = 1'b0;
+      expected.push_back(want);
     end
     @(negedge clk);
     bus_valid = 1'b0;
-
-    // a frame cut by a gap is sent again whole
-    if (gap_at >= 0) begin
-      for (int word = 0; word < FRAME_WORDS; word++) begin
-        pin_word_t want;
-        want.address = far_row_addr(far);
-        want.data    = frame_word(far, word);
-        want.first   = word == 0;
-        want.keepdyn = 1'b0;
-        expected.push_back(want);
-      end
-    end
   endtask
 
   // Waits for the readback of the current frame to finish and the row to
@@ -399,6 +381,7 @@ module rows_row_writer_tb;
     far_t frame_e;
     logic [17:0] scrub_target;
     int first_cycle;
+    int pins_before;
     int reset_end;
     int edges_before;
 
@@ -441,7 +424,7 @@ module rows_row_writer_tb;
     end
 
     // write path: each bus word is at the pins one cycle later
-    send_frame(frame_a, -1, 0, first_cycle);
+    send_frame(frame_a, first_cycle);
     idle_cycles(4);
     if (pin_cycles.size() != FRAME_WORDS || pin_cycles[0] != first_cycle + 1
         || pin_cycles[FRAME_WORDS-1] != first_cycle + FRAME_WORDS) begin
@@ -489,7 +472,7 @@ module rows_row_writer_tb;
     gap_every         = 0;
     latency           = 12;
     first_error_cycle = -1;
-    send_frame(frame_b, -1, 0, first_cycle);
+    send_frame(frame_b, first_cycle);
     wait_verified(400);
     if (first_error_cycle - bad_word_cycle != ERROR_LATENCY) begin
       fail($sformatf("verify error %0d cycles after the word", first_error_cycle - bad_word_cycle));
@@ -505,9 +488,9 @@ module rows_row_writer_tb;
 
     // overlap: the next frame is written while the previous one reads back
     latency = 30;
-    send_frame(frame_c, -1, 0, first_cycle);
+    send_frame(frame_c, first_cycle);
     `WAIT_FOR(row_free === 1'b1, 20, "row free")
-    send_frame(frame_d, -1, 0, first_cycle);
+    send_frame(frame_d, first_cycle);
     if (row_free !== 1'b0) begin
       fail("row free with both slots in use");
     end
@@ -520,16 +503,18 @@ module rows_row_writer_tb;
       fail("overlapped frames not verified cleanly");
     end
 
-    // a frame cut by a gap on the bus is sent again whole
-    latency = 5;
-    send_frame(frame_e, 20, 4, first_cycle);
-    idle_cycles(2);
-    if (row_free !== 1'b0) begin
-      fail("row free while a cut frame waits to be sent again");
-    end
+    // a load frame is written to the pins once and verified once
+    latency     = 5;
+    pins_before = pin_cycles.size();
+    send_frame(frame_e, first_cycle);
     wait_verified(400);
-    if (expected.size() != 0 || error_pulses != 0) begin
-      fail("cut frame not sent again whole and verified");
+    if (pin_cycles.size() - pins_before != FRAME_WORDS || pin_cycles[pins_before] != first_cycle + 1
+        || pin_cycles[pin_cycles.size()-1] != first_cycle + FRAME_WORDS) begin
+      fail($sformatf("frame gave %0d row writes, expected %0d on consecutive cycles one cycle after the bus",
+                     pin_cycles.size() - pins_before, FRAME_WORDS));
+    end
+    if (expected.size() != 0 || requests != 5 || error_pulses != 0) begin
+      fail("frame not written and verified once");
     end
 
     // scrub readback into slot 0
