@@ -480,37 +480,60 @@ registers got a four-level tree of their own, which the tree builder balanced
 against the gated branches with chains of delay buffers (about 115 ps in run
 8).
 
+A clock gate's or root group's registers that lie on both sides of a macro at
+least 12 um wide (a staging or the mask macro) are split at the macro's middle
+before the tree is built, so that the gate or group buffer, its subtree and its
+registers keep to one side. In run 11, row writer 1's gate stood east of the
+mask macro and its first buffer west of it, and the routed wire went round the
+macro (95 um for a 23 um gap, 46 ps late). The row macros (8.4 um wide) are
+exempt, since the 46 groups that span them arrived after routing within the
+model's spread. The floorplan check holds the tree stage's database to this
+rule before global routing.
+
 The SRAM clock pins are taken off the clock nets before the tree is built and
 put back after, each on a cell of its own beside the pins. A staging macro and
-the mask macro get a BUFx12, and a row macro a clone of its row's clock gate at
-x8 drive, since its two clock pins load 50 fF. The cell is fed from the group
-net nearest the pins, so that the macro is clocked about one level ahead of
-its registers, because the macros' inputs need about 50 ps of hold.
+the mask macro get a BUFx12 fed from the net that feeds the nearest leaf
+buffer, so that the macro is clocked with its registers. A row macro gets a
+clone of its row's clock gate at x8 drive, since its two clock pins load 50 fF,
+and the clone, about one buffer stage slower than a leaf buffer, is fed one
+level higher.
+
+All registers and SRAM clock pins share one window of 80 ps at SS, limited to
+350 ps, so a macro clocked early for its inputs' hold may lead the latest
+register by at most 80 ps. The registers alone spread over about 50 ps at the
+tree stage, and the routed clock adds up to 10 ps at either end (see below),
+so a macro may lead the mean register arrival by at most about 80 - 25 - 10 =
+45 ps, and by less where its own group is late. One level of lead (a BUFx24
+stage and its leaf wire, 25 to 35 ps) fits that bound only where the macro's
+nearest leaf is itself at the mean. The staging macros lie near the root, and
+their leaves were early already, so one level put them 86 ps ahead of the
+latest register in run 11. The macros therefore take no lead. Their inputs'
+hold time (about 50 ps at every corner) is met by hold repair with data-path
+delay, which the hold budget of section 6.6 already counts.
 
 The limits are 350 ps of insertion and 80 ps of skew at SS over every register
-and SRAM clock pin. The table below compares the tree-stage databases of runs
-8 and 9, which share one placement, at SS with placement parasitics and the
-platform's clock wire model (51 ohm/um, well above the M4 to M7 that clock
-nets use). ``scripts/clock_table.tcl`` gives each flop group's and each
-macro's figures, and ``runs/`` holds the routed tables.
+and SRAM clock pin. The tree stage estimates clock wires with the M6 layer's
+resistance and capacitance. Against run 11's routed and extracted clock, an M5
+model put every group 20 to 25 ps late, and the M6 model put each group's
+earliest and latest register within 10 ps of the extracted figure, apart from
+groups whose wires went round a macro. ``scripts/clock_table.tcl`` gives each
+flop group's and each macro's figures, with the M6 model before routing and
+extracted parasitics after, and ``runs/`` holds the tables of each run. The
+table below compares run 11's tree stage with the trial of the rules above on
+the same placement, both with the M6 model.
 
 =====================================  ===============  ===============
-Tree stage, SS                         Run 8            Run 9
+Tree stage, SS, M6 clock wire model    Run 11           Trial (a0fccc0)
 =====================================  ===============  ===============
-Insertion, registers and SRAM pins     449.1-597.7 ps   327.7-406.7 ps
-Skew                                   148.6 ps         79.0 ps
-Hold buffers after repair              7,134            5,963
-Worst setup slack after repair         -71.7 ps         +37.4 ps
+Insertion, registers and SRAM pins     264.5-332.1 ps   286.8-332.8 ps
+Skew                                   67.6 ps          46.0 ps
+Hold buffers after repair              5,830            5,820
 =====================================  ===============  ===============
 
-With extracted parasitics, run 11's routed block is clocked between 258.7 and
-394.9 ps at SS (skew 136.1 ps), so both limits are still missed. Every group
-but row writer 1 lies under 350 ps (up to 344.7 ps). Row writer 1's gated
-group lies on both sides of the mask macro, and the wires from its gate to
-its first buffer, and from one leaf buffer to its registers, go round the
-macro (95 um for a 23 um gap), which puts its latest registers at 394.9 ps.
-The staging macros, clocked ahead of their registers for their inputs' hold,
-open the window at 258.7 ps.
+Run 11's routed block was clocked between 258.7 and 394.9 ps at SS with
+extracted parasitics (skew 136.1 ps). Row writer 1's registers reached 394.9 ps
+through the wire round the mask macro, and the staging macros opened the window
+at 258.7 ps.
 
 6.6 Hold
 --------
