@@ -20,17 +20,20 @@ fi
 # ============================================================================
 # Build
 # ============================================================================
-# Kit cell models are read from the platform, never copied.
+# Kit cell models are read from the platform, never copied. The bench is
+# built under squall_cfg_gate_tb, which adds the unit clock gate checks. They
+# reach inside the design, which the sign-off's bench may not, so sign-off
+# builds squall_cfg_tb alone.
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  --top-module squall_cfg_tb --Mdir "$folder/obj" -o bench -j 2 \
+  --top-module squall_cfg_gate_tb --Mdir "$folder/obj" -o bench -j 2 \
   $(cat rtl/files.f) \
   sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv \
   "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
   "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
-  tb/fabric_row.sv tb/squall_cfg_tb.sv \
+  tb/fabric_row.sv tb/squall_cfg_tb.sv tb/squall_cfg_gate_tb.sv \
   > "$folder/build.log" 2>&1 || { grep -m 5 '%Error' "$folder/build.log"; exit 1; }
 
 # ============================================================================

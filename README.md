@@ -127,6 +127,14 @@ synthesis take most of it. A clean checkout of commit 0501101 passed too, in
 22.7 minutes beside a sign-off run. The mutant check ends open on the pending
 list.
 
+`make bench` builds the same bench under `tb/squall_cfg_gate_tb.sv` and runs
+its twelve runs. That top adds checks on the clock gates of the row writers
+and the cipher engine. A unit's gated clock must give an edge at every reset
+edge and for every word or operation the unit handles, and it must be still
+when the unit has had no work for 8 cycles on either side. The checks look
+inside the design, which the sign-off's bench may not, so the sign-off runs
+the bench without them and CI does not run them.
+
 ## Full sign-off
 
     make signoff
