@@ -21,6 +21,7 @@ module squall_cfg_gate_tb;
   localparam int OPERATION_EDGES = 15;
   localparam int KEY_LOADED_EDGE = 17;
   localparam int PARSER_AHEAD    = 3;
+  localparam int CBLK_WORDS      = 2;
   localparam int BLOCK_LEAD      = 2;
 
   // ==========================================================================
@@ -263,8 +264,11 @@ module squall_cfg_gate_tb;
   endfunction
 
   // A block's tag mask and keystream are computed after its CBLK is taken,
-  // one operation for the mask and one for every four words. The parser
-  // runs up to PARSER_AHEAD words ahead of the words it has taken.
+  // one operation for the mask and one for every four words. The port hold
+  // lasts to the tag result and may join consecutive blocks, and a block of
+  // N words comes with 7 clear words, so a window of w words needs at least
+  // 5w/32 operations. The parser runs up to PARSER_AHEAD words ahead of the
+  // words it has taken, and a rejected CBLK needs none.
   function automatic void check_block(input bit ran);
     longint needed;
     if (bench.pkt_valid && bench.pkt_ready && block_open) begin
@@ -279,11 +283,12 @@ module squall_cfg_gate_tb;
     end else if (block_open && (bench.key_ready || in_reset())) begin
       block_open = 1'b0;
       if (!block_keyed && !in_reset()) begin
-        needed = OPERATION_EDGES * (1 + (((block_words > PARSER_AHEAD) ? block_words - PARSER_AHEAD : 0) + 3) / 4);
+        needed = OPERATION_EDGES * (5 * ((block_words > CBLK_WORDS + PARSER_AHEAD) ?
+                                         block_words - CBLK_WORDS - PARSER_AHEAD : 0) / 32);
         blocks_checked++;
         if (edges[ROWS] - block_edges_from + BLOCK_LEAD < needed) begin
-          fail($sformatf("cipher engine gated clock gave %0d edges in a block of at least %0d words from cycle %0d, %0d needed",
-                         edges[ROWS] - block_edges_from + BLOCK_LEAD, block_words - PARSER_AHEAD,
+          fail($sformatf("cipher engine gated clock gave %0d edges over %0d packet words of cipher blocks from cycle %0d, %0d needed",
+                         edges[ROWS] - block_edges_from + BLOCK_LEAD, block_words,
                          block_start - sample + bench.now, needed));
         end
       end
