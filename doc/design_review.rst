@@ -216,4 +216,4 @@ guard, after the RTL freeze.
        taken from 14 edges before the CBLK word's transfer on makes the CBLK
        a stream error, and a later one waits for the block's outcome
        (:doc:`interface`, section 8.1).
-     - Bench run key_after_cblk (planned)
+     - Bench run key_after_cblk

@@ -118,7 +118,10 @@ File                   Line format
                        01 packet word, 02 key word (argument = index), 03 idle, 04 wait
                        for quiet (data = time-out), 05 reset pulse (data = cycles),
                        06 wait, 07 mark (argument = number), 08 event check (data =
-                       number of events listed so far), FF end
+                       number of events listed so far), 09 key word offered beside the
+                       packet stream some cycles after the next packet word, a CBLK
+                       data word, transfers (argument = {1'b0, transfers before the
+                       CBLK's key check, cycles[2:0], index[2:0]}), FF end
 ``masks.hex``          64 bits, 5 x 48 lines: the fabric's mask of classes 0 to 4,
                        words 0 to 47, 1 marks a dynamic bit
 ``expect_frames.hex``  records of 49 lines: a header {31'b0, keepdyn, 5'b0, row[2:0],

@@ -27,6 +27,10 @@ KIND_RESET = 0x05
 KIND_WAIT = 0x06
 KIND_MARK = 0x07
 KIND_CHECK = 0x08
+KIND_KEY_AFTER = 0x09
+
+# argument bit of KIND_KEY_AFTER: the word transfers before the CBLK's key check
+KEY_BEFORE_CHECK = 0x40
 KIND_END = 0xFF
 
 # A wait this long lets the key store finish H and the tag check finish.
@@ -107,6 +111,7 @@ class Engine:
         self.key_loaded = False
         self.gcm = None
         self.key_settled = True
+        self.key_later = None
         self.cipher_since_wait = False
         self.iv = 0
         self.iv_count = 0
@@ -148,6 +153,8 @@ class Engine:
             self.packet(data)
         elif kind == KIND_KEY:
             self.key(argument, data)
+        elif kind == KIND_KEY_AFTER:
+            self.key_after(argument, data)
         elif kind in (KIND_IDLE, KIND_WAIT):
             self.wait(data)
         elif kind == KIND_QUIET:
@@ -168,7 +175,23 @@ class Engine:
             raise ModelError("key word while a cipher block is open (the port would stall the stimulus)")
         if self.cipher_since_wait:
             raise ModelError("key word too soon after a cipher block (tag check in flight)")
+        self._key_word(index, data)
+
+    def key_after(self, argument, data):
+        """A key word offered just after the next packet word, a CBLK data word.
+
+        Bit 6 of argument says that it transfers before the parser takes the
+        CBLK word, and so before its key check. Otherwise it waits for the
+        block's outcome.
+        """
+        if argument & KEY_BEFORE_CHECK:
+            self._key_word(argument, data)
+        else:
+            self.key_later = (argument, data)
+
+    def _key_word(self, index, data):
         self.idle_cycles = 0
+        self.key_loaded = False
         self.key_words[index & 7] = data & 0xFFFFFFFF
         if index & 7 == 7:
             key = b"".join(w.to_bytes(4, "big") for w in self.key_words)
@@ -421,6 +444,9 @@ class Engine:
             if len(self.tag_words) == 4:
                 self.awaiting_tag = None
                 self._tag_result(cipher)
+                if self.key_later is not None:
+                    self._key_word(*self.key_later)
+                    self.key_later = None
             return
 
         self._add_crc(register, data)

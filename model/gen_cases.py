@@ -25,6 +25,10 @@ GENERATOR = "model/gen_cases.py"
 RESET_CYCLES = 20
 QUIET_TIMEOUT = 60000
 KEY_SETTLE = 100
+
+# (cycles after the CBLK word's transfer at which a key word is offered, and
+# whether it then transfers before the CBLK's key check)
+KEY_AFTER_PHASES = ((1, True), (2, False), (3, False))
 ERROR_SETTLE = 64
 SCRUB_WAIT = 6000
 SCRUB_WAIT_MIN = 4000
@@ -142,13 +146,16 @@ class Case:
         self.iv_count = 0
         self.send(packets.iv_write(iv))
 
-    def cipher(self, plaintext, tamper=None, tag_flip=0, tag_words=4):
+    def cipher(self, plaintext, tamper=None, tag_flip=0, tag_words=4, key_after=None):
+        """One cipher block; key_after = (argument, word) offers a key word after its CBLK word."""
         iv = ((int.from_bytes(self.iv, "big") + self.iv_count) % (1 << 96)).to_bytes(12, "big")
         self.iv_count += 1
         words = packets.cipher_block(self.gcm, iv, plaintext, tamper, tag_flip)
         if tag_words != 4:
             words = words[:-5] + packets.write(packets.REG_TAG, words[-4:][:tag_words])
-        for word in words:
+        for number, word in enumerate(words):
+            if number == 1 and key_after is not None:
+                self.record(engine.KIND_KEY_AFTER, *key_after)
             self.record(engine.KIND_PACKET, 0, word)
         # two cycles per ciphertext word at 16 bits a cycle
         self.cycles += len(words) + len(plaintext)
@@ -594,8 +601,47 @@ def case_key_reload():
     return case, {}, 11
 
 
+def case_key_after_cblk():
+    """A key word offered 1, 2 and 3 cycles after a CBLK word transfers.
+
+    One taken by the edge two after the CBLK word makes the CBLK a stream
+    error, and a later one waits for the block's outcome. Which of the two a
+    word offered after 1 or 2 cycles meets rests on the cycle in which
+    key_ready was last 1, so the bench checks the transfer edge that each
+    sub-case is built for.
+    """
+    case = Case("key_after_cblk", 112, (16, 10, 0, 0))
+    case.key(case.random.randbytes(32))
+    case.start(packets.CTL_DECRYPT)
+    case.set_iv(case.random.randbytes(12))
+    case.cipher(mask_stream([0]))
+    case.finish()
+    case.quiet()
+    case.check_events()
+    case.start(packets.CTL_DECRYPT)
+
+    for writer, (delay, before_check) in enumerate(KEY_AFTER_PHASES):
+        argument = (engine.KEY_BEFORE_CHECK if before_check else 0) | (delay << 3) | writer
+        case.set_iv(case.random.randbytes(12))
+        case.cipher(frames_stream(case, case.address(0, writer, span=2), 2),
+                    key_after=(argument, case.random.getrandbits(32)))
+        case.finish()
+        case.quiet()
+        case.check_events()
+        case.key(case.random.randbytes(32))
+        case.start(packets.CTL_DECRYPT)
+
+    case.set_iv(case.random.randbytes(12))
+    case.cipher(frames_stream(case, case.address(0, 7, span=2), 2))
+    case.crc_check()
+    case.finish()
+    case.quiet()
+    return case, {engine.EV_STREAM: sum(before for _, before in KEY_AFTER_PHASES)}, \
+        2 * sum(not before for _, before in KEY_AFTER_PHASES) + 2
+
+
 CASES = [case_workload, case_auth_fail, case_compress, case_scrub, case_verify_fail,
-         case_reset, case_stream_errors, case_masks_cipher, case_one_row, case_key_reload]
+         case_reset, case_stream_errors, case_masks_cipher, case_one_row, case_key_reload, case_key_after_cblk]
 
 
 # ----------------------------------------------------------------------------

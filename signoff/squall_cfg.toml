@@ -117,6 +117,17 @@ modes  = ["shift"]
 reason = "shift mode holds the reset tree inactive, so the reset pin reaches no chain"
 
 # ============================================================================
+# More bench runs
+# ============================================================================
+# design.json lists the twelve runs that the sign-off allows a bench, so
+# further runs of the same bench stand here.
+[[extra_bench]]
+top       = "squall_cfg_tb"
+files     = ["tb/fabric_row.sv", "tb/squall_cfg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=key_after_cblk"]
+
+# ============================================================================
 # Structure
 # ============================================================================
 [[allow]]

@@ -39,12 +39,17 @@ verilator --binary --timing --timescale 1ns/1ps \
 # ============================================================================
 # Runs
 # ============================================================================
-# The runs and the clock period are those of design.json, as sign-off uses them.
+# The runs and the clock period are those of design.json, as sign-off uses
+# them, followed by the runs of the extra benches of the same top.
 mapfile -t runs < <(python3 -c '
-import json, sys
+import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
+extra = tomllib.load(open(sys.argv[2], "rb")).get("extra_bench", [])
 print(design["clocks"][0]["period_ns"])
-print("\n".join(design["bench"]["plusargs"]))' "$design")
+print("\n".join(design["bench"]["plusargs"]))
+for bench in extra:
+    if bench["top"] == design["bench"]["top"]:
+        print("\n".join(bench["plusargs"]))' "$design" "${SIGNOFF_CONFIG:-signoff/squall_cfg.toml}")
 period=${runs[0]}
 failed=0
 total=0

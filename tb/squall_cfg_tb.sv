@@ -26,18 +26,21 @@ module squall_cfg_tb;
   localparam int EVENT_FLUSH    = 64;
   localparam int DRAIN_LIMIT    = 30000;
   localparam int BLOCK_SPAN     = 3;
+  localparam int KEY_CHECK_EDGE = 2;
+  localparam int TAG_WORDS      = 5;
 
   localparam real THROTTLE_SHARE = 0.95;
 
-  localparam logic [7:0] KIND_PACKET = 8'h01;
-  localparam logic [7:0] KIND_KEY    = 8'h02;
-  localparam logic [7:0] KIND_IDLE   = 8'h03;
-  localparam logic [7:0] KIND_QUIET  = 8'h04;
-  localparam logic [7:0] KIND_RESET  = 8'h05;
-  localparam logic [7:0] KIND_WAIT   = 8'h06;
-  localparam logic [7:0] KIND_MARK   = 8'h07;
-  localparam logic [7:0] KIND_CHECK  = 8'h08;
-  localparam logic [7:0] KIND_END    = 8'hFF;
+  localparam logic [7:0] KIND_PACKET    = 8'h01;
+  localparam logic [7:0] KIND_KEY       = 8'h02;
+  localparam logic [7:0] KIND_IDLE      = 8'h03;
+  localparam logic [7:0] KIND_QUIET     = 8'h04;
+  localparam logic [7:0] KIND_RESET     = 8'h05;
+  localparam logic [7:0] KIND_WAIT      = 8'h06;
+  localparam logic [7:0] KIND_MARK      = 8'h07;
+  localparam logic [7:0] KIND_CHECK     = 8'h08;
+  localparam logic [7:0] KIND_KEY_AFTER = 8'h09;
+  localparam logic [7:0] KIND_END       = 8'hFF;
 
   localparam logic [27:0] EVENT_END = 28'hFFF_FFFF;
 
@@ -387,6 +390,9 @@ module squall_cfg_tb;
   // Stimulus
   // ==========================================================================
   longint next_packet_cycle = 0;
+  longint packet_edges [$];
+  logic [31:0] packet_sent [$];
+  bit     key_after_busy    = 1'b0;
   int     write_depth [ROWS];
   bit     key_busy          = 1'b0;
   longint key_busy_since    = 0;
@@ -408,6 +414,8 @@ module squall_cfg_tb;
         fail($sformatf("packet word %h not taken within %0d cycles", word, stall_limit));
       end
     end while (!ready);
+    packet_edges.push_back(now);
+    packet_sent.push_back(word);
     pkt_valid = 1'b0;
     pkt_data  = $urandom();
     next_packet_cycle = now + throttle - 1;
@@ -416,6 +424,9 @@ module squall_cfg_tb;
   task automatic send_key(input logic [2:0] index, input logic [31:0] word);
     longint offered;
     bit     ready;
+    while (key_after_busy) begin
+      @(negedge cfg_clk);
+    end
     offered = now;
     key_valid = 1'b1;
     key_index = index;
@@ -434,6 +445,64 @@ module squall_cfg_tb;
       key_busy_since = now;
       key_busy       = 1'b1;
     end
+  endtask
+
+  // A key word offered 'delay' cycles after the CBLK word P transfers may
+  // transfer by edge P+2, before the parser's key check, or must wait for
+  // the block's outcome. The record says which of the two the case's
+  // expectations are built for, and the word's transfer edge is checked
+  // against it. The offer runs beside the packet stream, which it must not
+  // hold up.
+  task automatic offer_key_after(input logic [7:0] argument, input logic [31:0] word);
+    int     cblk;
+    longint cblk_edge;
+    int     tag_last;
+    longint transfer;
+    bit     ready;
+    int     delay;
+    bit     before_check;
+
+    delay        = int'(argument[5:3]);
+    before_check = argument[6];
+    cblk         = packet_edges.size();
+    while (packet_edges.size() == cblk) begin
+      @(negedge cfg_clk);
+    end
+    cblk_edge = packet_edges[cblk];
+    tag_last  = cblk + int'(packet_sent[cblk][11:0]) + TAG_WORDS;
+    while (now < cblk_edge + delay - 1) begin
+      @(negedge cfg_clk);
+    end
+
+    key_valid = 1'b1;
+    key_index = argument[2:0];
+    key_data  = word;
+    do begin
+      ready = key_ready;
+      @(negedge cfg_clk);
+      if (now - cblk_edge > stall_limit) begin
+        fail($sformatf("key word offered %0d cycles after a CBLK not taken within %0d cycles", delay, stall_limit));
+      end
+    end while (!ready);
+    transfer  = now;
+    key_valid = 1'b0;
+    key_index = 3'($urandom());
+    key_data  = $urandom();
+
+    $display("key word offered %0d cycles after the CBLK word transferred at edge P+%0d", delay, transfer - cblk_edge);
+    if (before_check && transfer - cblk_edge > KEY_CHECK_EDGE) begin
+      fail($sformatf("key word offered %0d cycles after a CBLK transferred at P+%0d, the case expects it by P+%0d", delay,
+                     transfer - cblk_edge, KEY_CHECK_EDGE));
+    end
+    if (!before_check && transfer - cblk_edge <= KEY_CHECK_EDGE) begin
+      fail($sformatf("key word offered %0d cycles after a CBLK transferred at P+%0d, before the CBLK's key check",
+                     delay, transfer - cblk_edge));
+    end
+    if (!before_check && (packet_edges.size() <= tag_last || packet_edges[tag_last] >= transfer)) begin
+      fail($sformatf("key word offered %0d cycles after a CBLK transferred at P+%0d, before the block's TAG", delay,
+                     transfer - cblk_edge));
+    end
+    key_after_busy = 1'b0;
   endtask
 
   task automatic wait_quiet(input longint limit);
@@ -500,6 +569,12 @@ module squall_cfg_tb;
           marks_passed[argument] = 1'b1;
         end
         KIND_CHECK:  check_events(int'(data), index);
+        KIND_KEY_AFTER: begin
+          key_after_busy = 1'b1;
+          fork
+            offer_key_after(argument, data);
+          join_none
+        end
         KIND_END:    return;
         default:     fail($sformatf("stimulus record %0d has unknown kind %h", index, kind));
       endcase
@@ -875,6 +950,9 @@ module squall_cfg_tb;
     int     missing;
     int     waiting;
 
+    if (key_after_busy) begin
+      fail("key word offered after a CBLK still not taken at the end of the stimulus");
+    end
     start = now;
     while (!rows_drained()) begin
       @(negedge cfg_clk);

@@ -134,7 +134,9 @@ synthesis take most of it. A clean checkout of commit 0501101 passed too, in
 list.
 
 `make bench` builds the same bench under `tb/squall_cfg_gate_tb.sv` and runs
-its twelve runs. That top adds checks on the clock gates of the row writers
+the twelve runs of `design.json` and the run key_after_cblk. The sign-off
+allows a bench twelve runs, so key_after_cblk stands in `signoff/squall_cfg.toml`
+as a second bench of the same top, which counts for coverage and mutants. That top adds checks on the clock gates of the row writers
 and the cipher engine. A unit's gated clock must give an edge at every reset
 edge and for every word or operation the unit handles, and it must be still
 when the unit has had no work for 8 cycles on either side. The checks look
