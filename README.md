@@ -61,7 +61,7 @@ made with the second round. `make views` wrote run 11's hand-off views.
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
 | Cells | about 50,000, ceiling 100,000 | 72,513 synthesized (65,812 logic cells in sign-off's count), 81,540 routed | run 12 |
 | RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 11 (sign-off) |
-| Mutants caught, all modules | 85% | 76.7% (23 of 30, 2 more proved equivalent), pending; no test can catch the other seven under the specification (`signoff/pending`) | run 11 (sign-off) |
+| Mutants caught, all modules | 85% | 86.7% (26 of 30, 3 more proved equivalent), and 19 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench` | sign-off's function checks after the key guard |
 | RTL against final netlist | every register and output equal | pass (12,385 of 12,433 registers proved, 64 random runs) | runs 11 and 12 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 831 cycles | runs 11 and 12 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | pass, in CI and in run 11 | `tests/fourstate/run_fourstate.sh` |
@@ -130,18 +130,19 @@ placement with its constraint, macro, supply and floorplan checks, and
 ac3b856 with an empty home folder, `.ci/run` took 18.7 minutes and passed,
 within the 20 minutes that CI aims at; the mutant check (7.3 minutes) and
 synthesis take most of it. A clean checkout of commit 0501101 passed too, in
-22.7 minutes beside a sign-off run. The mutant check ends open on the pending
-list.
+22.7 minutes beside a sign-off run. Since the key guard's RTL change the mutant
+check passes.
 
 `make bench` builds the same bench under `tb/squall_cfg_gate_tb.sv` and runs
 the twelve runs of `design.json` and the run key_after_cblk. The sign-off
-allows a bench twelve runs, so key_after_cblk stands in `signoff/squall_cfg.toml`
-as a second bench of the same top, which counts for coverage and mutants. That top adds checks on the clock gates of the row writers
-and the cipher engine. A unit's gated clock must give an edge at every reset
-edge and for every word or operation the unit handles, and it must be still
-when the unit has had no work for 8 cycles on either side. The checks look
-inside the design, which the sign-off's bench may not, so the sign-off runs
-the bench without them and CI does not run them.
+allows a bench twelve runs, so key_after_cblk stands in
+`signoff/squall_cfg.toml` as a second bench of the same top, which counts for
+coverage and mutants. The top of `make bench` adds checks on the clock gates
+of the row writers and the cipher engine. A unit's gated clock must give an
+edge at every reset edge and for every word or operation the unit handles,
+and it must be still when the unit has had no work for 8 cycles on either
+side. The checks look inside the design, which the sign-off's bench may not,
+so the sign-off runs the bench without them and CI does not run them.
 
 ## Full sign-off
 
