@@ -242,6 +242,8 @@ picture-final: final
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(PICTURE_LEFS) --out doc/layout.png
 
 # The unit testbenches are left out: one of them takes over ten minutes to
-# compile, and the top-level bench covers the same units under signoff.
-ci: test-model test-fourstate signoff-function signoff-early
-	@echo "ci: 4 passed, 0 failed"
+# compile, and the top-level bench covers the same units under signoff. The
+# bench runs here as well, since its clock gate checks reach into the units,
+# which the sign-off's own bench build does not allow.
+ci: test-model test-fourstate bench signoff-function signoff-early
+	@echo "ci: 5 passed, 0 failed"

@@ -122,7 +122,8 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, the four-state reset run in Icarus, `signoff run
+their generator, the four-state reset run in Icarus, the bench with its clock
+gate checks (`make bench`, which reach into the units), `signoff run
 signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
