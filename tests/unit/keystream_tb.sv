@@ -47,6 +47,8 @@ module keystream_tb;
   logic         block_start;
   logic [15:0]  block_words;
   logic         key_loaded;
+  logic         key_hold;
+  logic         key_quiet;
   logic         block_open;
   logic         stream_valid;
   logic [31:0]  stream_word;
@@ -85,6 +87,8 @@ module keystream_tb;
     .block_start    (block_start),
     .block_words    (block_words),
     .key_loaded     (key_loaded),
+    .key_hold       (key_hold),
+    .key_quiet      (key_quiet),
     .block_open     (block_open),
     .stream_valid   (stream_valid),
     .stream_word    (stream_word),
@@ -146,6 +150,7 @@ module keystream_tb;
   int           key_transfers = 0;
   logic [127:0] last_hash_key;
   logic         key_ready_before = 1'b0;
+  logic         key_taken = 1'b0;
 
   task automatic check(input string name, input logic [127:0] actual, input logic [127:0] expected);
     checks++;
@@ -177,6 +182,16 @@ module keystream_tb;
       $display("FAIL key_ready high in reset at %0t", $time);
     end
     key_ready_before = key_ready;
+    if (key_quiet !== (!key_ready && !key_taken)) begin
+      errors++;
+      $display("FAIL key_quiet %b with key_ready %b and a word taken %b at %0t", key_quiet, key_ready, key_taken,
+               $time);
+    end
+  end
+
+  // a word taken at an edge is in the pin register for the next cycle
+  always @(posedge clk) begin
+    key_taken <= key_valid === 1'b1 && key_ready === 1'b1;
   end
 
   // ==========================================================================
@@ -277,10 +292,24 @@ module keystream_tb;
   // One cipher block: take the keystream as the packet processor would,
   // stalling on a pattern and while GHASH is busy, and hash plain xor
   // keystream. Returns the cycles from block_start to the last word taken.
+  // The hold follows the parser: it rises with the CBLK header at the head,
+  // the data word is taken once the port is quiet, and it falls after the
+  // parser acts on the tag result.
   task automatic run_block(input string name, input int count, input int stall, input logic [127:0] expected_mask,
                            input logic [127:0] tag_value, input logic expected_ok, output int elapsed);
     int taken;
     int waited;
+    key_hold = 1'b1;
+    cycles(1);
+    waited = 0;
+    while (!key_quiet && waited < 4) begin
+      cycles(1);
+      waited++;
+    end
+    check({name, " key_quiet after the hold"}, 128'(waited <= 1), 128'(1));
+    check({name, " key_ready at the CBLK"}, 128'(key_ready), 128'(0));
+    cycles(1);
+
     block_start = 1'b1;
     block_words = 16'(count);
     cycles(1);
@@ -311,6 +340,7 @@ module keystream_tb;
     waited = 0;
     while (block_open && waited < 2 * LATENCY) begin
       check({name, " no word past the block"}, 128'(stream_valid), 128'(0));
+      check({name, " key_ready until the outcome"}, 128'(key_ready), 128'(0));
       cycles(1);
       waited++;
     end
@@ -324,6 +354,7 @@ module keystream_tb;
     cycles(1);
     finish = 1'b0;
     for (int i = 0; i < 4; i++) begin
+      check({name, " key_ready until the outcome"}, 128'(key_ready), 128'(0));
       tag_valid = 1'b1;
       tag_index = 2'(i);
       tag_word = tag_value[127 - 32 * i -: 32];
@@ -332,12 +363,15 @@ module keystream_tb;
     tag_valid = 1'b0;
     waited = 0;
     while (!result_valid && waited < 16) begin
+      check({name, " key_ready until the outcome"}, 128'(key_ready), 128'(0));
       cycles(1);
       waited++;
     end
     check({name, " result"}, 128'(result_valid), 128'(1));
     check({name, " tag"}, 128'(result_ok), 128'(expected_ok));
+    check({name, " key_ready at the outcome"}, 128'(key_ready), 128'(0));
     cycles(1);
+    key_hold = 1'b0;
   endtask
 
   // ==========================================================================
@@ -353,6 +387,7 @@ module keystream_tb;
     int           loads;
 
     rst = 1'b1;
+    key_hold = 1'b0;
     key_valid = 1'b0;
     key_index = '0;
     key_data = '0;
@@ -459,6 +494,9 @@ module keystream_tb;
       end
     join
     check("key word after block", 128'(key_transfers - transfers), 128'(1));
+
+    // the word is written an edge after its transfer
+    cycles(1);
     check("key_loaded after partial write", 128'(key_loaded), 128'(0));
     loads = hash_loads;
     write_key_word(3'd7, TC15_KEY[31:0]);
@@ -467,6 +505,34 @@ module keystream_tb;
     end
     check("hash key after index 7 alone", last_hash_key, TC15_HASH_KEY);
     check("one hash key load", 128'(hash_loads - loads), 128'(1));
+
+    // a word taken in the cycle the hold rises is written a cycle later, and
+    // the port is quiet only from then on
+    key_valid = 1'b1;
+    key_index = 3'd0;
+    key_data = TC15_KEY[255:224];
+    while (!key_ready) begin
+      cycles(1);
+    end
+    key_hold = 1'b1;
+    cycles(1);
+    key_valid = 1'b0;
+    key_index = 3'hx;
+    key_data = 32'hx;
+    check("word taken as the hold rises", 128'(key_taken), 128'(1));
+    check("key_quiet with a word in the pin register", 128'(key_quiet), 128'(0));
+    check("key_loaded with a word in the pin register", 128'(key_loaded), 128'(1));
+    cycles(1);
+    check("key_quiet once the word is written", 128'(key_quiet), 128'(1));
+    check("key_loaded once the word is written", 128'(key_loaded), 128'(0));
+    for (int i = 0; i < 8; i++) begin
+      check("key_ready under the hold", 128'(key_ready), 128'(0));
+      check("key_quiet under the hold", 128'(key_quiet), 128'(1));
+      cycles(1);
+    end
+    key_hold = 1'b0;
+    cycles(1);
+    check("key_ready after the hold", 128'(key_ready), 128'(1));
 
     // only index 7 after reset: the other words are zero
     rst = 1'b1;
@@ -484,6 +550,8 @@ module keystream_tb;
     // ------------------------------------------------------------------------
     load_key("TC15 key before reset", TC15_KEY, TC15_HASH_KEY);
     write_iv(TC15_IV);
+    key_hold = 1'b1;
+    cycles(2);
     block_start = 1'b1;
     block_words = 16'd400;
     cycles(1);
@@ -494,6 +562,7 @@ module keystream_tb;
     end
     stream_take = 1'b0;
     rst = 1'b1;
+    key_hold = 1'b0;
     key_valid = 1'b1;
     key_index = 3'd0;
     key_data = TC15_KEY[255:224];

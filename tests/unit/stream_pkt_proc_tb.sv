@@ -19,6 +19,8 @@ module stream_pkt_proc_tb;
   logic        block_start;
   logic [15:0] block_words;
   logic        key_loaded;
+  logic        key_hold;
+  logic        key_quiet;
   logic        block_open;
   logic        stream_valid;
   logic [31:0] stream_word;
@@ -81,6 +83,8 @@ module stream_pkt_proc_tb;
   logic [31:0] packets [$];
   logic        steady;
   int          words_taken = 0;
+  int          watch_word = -1;
+  realtime     watch_time;
 
   always @(negedge clk) begin
     if (!rst && packets.size() != 0 && (steady || ($urandom % 4) != 0)) begin
@@ -94,6 +98,9 @@ module stream_pkt_proc_tb;
 
   always @(posedge clk) begin
     if (pkt_valid && pkt_ready) begin
+      if (words_taken == watch_word) begin
+        watch_time = $realtime;
+      end
       void'(packets.pop_front());
       words_taken++;
     end
@@ -297,6 +304,105 @@ module stream_pkt_proc_tb;
   end
 
   // ==========================================================================
+  // Key port
+  // ==========================================================================
+  // key port model: key_ready as the keystream raises it, at most every other
+  // cycle and never under the parser's hold, and the pin register that keeps
+  // a taken word for a cycle before it clears the loaded key. No word here
+  // completes a key, so the hash key terms of key_ready are left out.
+  logic    key_valid = 1'b0;
+  logic    key_ready;
+  logic    key_write;
+  realtime key_time;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      key_ready <= 1'b0;
+      key_write <= 1'b0;
+    end else begin
+      key_ready <= !key_ready && !key_hold;
+      key_write <= key_valid && key_ready;
+      if (key_valid && key_ready) begin
+        key_time = $realtime;
+      end
+      if (key_write) begin
+        key_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign key_quiet = !key_ready && !key_write;
+
+  // Each CBLK header that the parser reads as a header is recorded with its
+  // packet word index. The hold must cover every cycle from the header's
+  // arrival at the head register to the block's outcome, and be gone at the
+  // outcome unless the next CBLK header is already at the head. The outcome
+  // is the stream error of a refused CBLK, or else the first CLOSE or ABORT
+  // after the block's OPEN; that command shows a cycle after the hold falls.
+  // The head register is read inside the parser.
+  typedef struct packed {
+    logic refused;
+    int   word;
+  } cblk_t;
+
+  cblk_t   cblk_headers [$];
+  cblk_t   hold_blocks [$];
+  int      head_loads;
+  logic    block_opened;
+  logic    hold_fell;
+  logic    event_before;
+  logic    outcome;
+  realtime outcome_time;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_loads   = 0;
+      block_opened = 1'b0;
+      hold_fell    = 1'b0;
+      event_before = 1'b0;
+    end else begin
+      if (dut.head_valid && cblk_headers.size() != 0 && cblk_headers[0].word == head_loads - 1) begin
+        hold_blocks.push_back(cblk_headers.pop_front());
+      end
+
+      outcome = 1'b0;
+      if (hold_blocks.size() != 0) begin
+        if (hold_blocks[0].refused) begin
+          outcome = event_valid && !event_before;
+        end else if (!block_opened) begin
+          block_opened = cmd_valid && (cmd_op == CMD_OP_OPEN);
+        end else begin
+          outcome = cmd_valid && (cmd_op == CMD_OP_CLOSE || cmd_op == CMD_OP_ABORT);
+        end
+      end
+
+      if (hold_blocks.size() == 0) begin
+        if (key_hold) begin
+          fail("key_hold without a CBLK");
+        end
+      end else if (outcome) begin
+        if (key_hold && hold_blocks.size() == 1) begin
+          fail("key_hold still high at the block's outcome");
+        end
+        void'(hold_blocks.pop_front());
+        outcome_time = $realtime;
+        block_opened = 1'b0;
+        hold_fell    = 1'b0;
+      end else begin
+        if (hold_fell) begin
+          fail("key_hold low before the block's outcome");
+        end
+        hold_fell = !key_hold;
+      end
+
+      event_before = event_valid;
+      if (dut.head_load) begin
+        head_loads++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Stream helpers
   // ==========================================================================
   task automatic expect_command(input logic [2:0] op, input logic [31:0] data);
@@ -314,9 +420,15 @@ module stream_pkt_proc_tb;
     expect_crc(CRC_ADD, address, data);
   endtask
 
+  // a CBLK header that the parser reads as a header
+  task automatic cblk_header(input logic refused);
+    cblk_headers.push_back('{refused: refused, word: words_taken + packets.size()});
+    packets.push_back(type1(OP_WRITE, REG_CBLK, 1));
+  endtask
+
   // a cipher block with its tag; the plaintext words are given
   task automatic cipher_block(input logic [31:0] plain [$], input logic good_tag);
-    packets.push_back(type1(OP_WRITE, REG_CBLK, 1));
+    cblk_header(1'b0);
     packets.push_back(32'(plain.size()));
     expect_command(CMD_OP_OPEN, 32'd1);
     for (int index = 0; index < plain.size(); index++) begin
@@ -492,7 +604,7 @@ module stream_pkt_proc_tb;
     // bad headers and register words in clear mode
     packets.push_back(type1(OP_WRITE, REG_IV, 2));
     packets.push_back(SYNC_WORD);
-    packets.push_back(type1(OP_WRITE, REG_CBLK, 1));
+    cblk_header(1'b1);
     packets.push_back(32'd4);
     packets.push_back(SYNC_WORD);
     packets.push_back(type1(OP_WRITE, REG_SCRUB0, 1));
@@ -592,10 +704,67 @@ module stream_pkt_proc_tb;
     settle("error at END");
     fail_end = 1'b0;
 
+    // A key word taken two edges after the CBLK data word's transfer is in
+    // the pin register when the data word reaches the head. The parser waits
+    // for it to be written, so the CBLK finds no key loaded. The words are
+    // queued at the end of a cycle with key_ready high, so that key_ready is
+    // high again in the cycle before that edge.
+    steady = 1'b1;
+    do begin
+      @(negedge clk);
+    end while (!key_ready);
+    @(posedge clk);
+    cblk_header(1'b1);
+    watch_word = words_taken + packets.size();
+    packets.push_back(32'd1);
+    packets.push_back(SYNC_WORD);
+    expect_command(CMD_OP_ABORT, 32'd0);
+    want_events.push_back(EV_STREAM);
+    wait (words_taken > watch_word);
+    repeat (2) @(negedge clk);
+    key_valid = 1'b1;
+    @(negedge clk);
+    key_valid = 1'b0;
+    settle("key word two edges after the CBLK");
+    steady = 1'b0;
+    if (key_time - watch_time != 2.0) begin
+      fail($sformatf("key word taken %0.1f edges after the CBLK data word, not 2", key_time - watch_time));
+    end
+
+    // a key word offered from the third edge after the CBLK data word waits
+    // for the block's outcome, and the block runs under the loaded key
+    key_loaded = 1'b1;
+    watch_word = words_taken + packets.size() + 1;
+    plain = {type1(OP_WRITE, REG_ZRUN, 1), 32'd16, type1(OP_NOP, 5'd0, 0)};
+    expect_crc(CRC_ADD, REG_CBLK, 32'd3);
+    cipher_block(plain, 1'b1);
+    expect_command(CMD_OP_ZRUN, 32'd16);
+    expect_crc(CRC_ADD, REG_ZRUN, 32'd16);
+    expect_command(CMD_OP_END, 32'd0);
+    for (int word = 0; word < 4; word++) begin
+      expect_crc(CRC_ADD, REG_TAG, tag_value(word));
+    end
+    expect_command(CMD_OP_CLOSE, 32'd0);
+    wait (words_taken > watch_word);
+    repeat (3) @(negedge clk);
+    key_valid = 1'b1;
+    start_cycle = cycle;
+    while (key_time < watch_time && cycle - start_cycle < 1000) begin
+      @(negedge clk);
+    end
+    key_valid = 1'b0;
+    settle("key word after the CBLK");
+    if (key_time < outcome_time) begin
+      fail("key word taken before the block's outcome");
+    end
+
+    // a complete key loaded again
+    key_loaded = 1'b1;
+
     // missing TAG write: stream error, unsynced, ghash still finished
     plain = {type1(OP_NOP, 5'd0, 0)};
     expect_crc(CRC_ADD, REG_CBLK, 32'd1);
-    packets.push_back(type1(OP_WRITE, REG_CBLK, 1));
+    cblk_header(1'b0);
     packets.push_back(32'd1);
     expect_command(CMD_OP_OPEN, 32'd1);
     packets.push_back(plain[0] ^ keystream(0));
@@ -638,6 +807,9 @@ module stream_pkt_proc_tb;
     release cmd_ready;
     steady = 1'b0;
     settle("clear rate");
+    if (cblk_headers.size() != 0 || hold_blocks.size() != 0) begin
+      fail("CBLK header without an outcome");
+    end
 
     if (errors == 0) begin
       $display("PASS stream_pkt_proc_tb");
