@@ -49,7 +49,7 @@ COMMON_INPUTS = flow/config.mk flow/sources.mk
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views view-table outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -141,21 +141,33 @@ final: eco
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist,
 # parasitics and the constraints of both modes. Each timing view is written
 # in a session that loads only its own corner, since with both loaded the
-# fast view took the slow corner's clock-to-output.
-VIEWS = $(BUILD_DIR)/views
+# fast view took the slow corner's clock-to-output. The typical corner's
+# libraries are named here, because the flow itself times only slow and fast.
+VIEWS         = $(BUILD_DIR)/views
+VIEW_CORNERS  = slow typical fast
+SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
 
 views: final
 	@mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    && test -s $(VIEWS)/squall_cfg_$$corner.lib || exit 1; \
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/squall_cfg.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/squall_cfg.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/squall_cfg.spef
+	for corner in SS TT FF; do \
+	  if [ -f $(SIGNOFF_SPEFS)/$$corner.spef ]; then cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef; fi; \
+	done
 	cp constraints/func.sdc $(VIEWS)/squall_cfg_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/squall_cfg_shift.sdc
+	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef
 	ls -l $(VIEWS)
+
+# Port timing of each interface in the Liberty views, against its budget
+view-table:
+	$(PYTHON) scripts/view_table.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/squall_cfg_$(corner).lib)
 
 # Outline for the starting utilization, from the synthesized netlist
 outline: synth
