@@ -49,7 +49,7 @@ COMMON_INPUTS = flow/config.mk flow/sources.mk
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views view-table outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views view-table power-modes outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -168,6 +168,11 @@ views: final
 # Port timing of each interface in the Liberty views, against its budget
 view-table:
 	$(PYTHON) scripts/view_table.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/squall_cfg_$(corner).lib)
+
+# Power of the final database while loading, scrubbing and idle, at TT with
+# its extracted parasitics, and leakage at each corner
+power-modes: final
+	BUILD_DIR=$(BUILD_DIR) POWER_THREADS=$(NUM_CORES) bash scripts/power_modes.sh
 
 # Outline for the starting utilization, from the synthesized netlist
 outline: synth
