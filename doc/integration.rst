@@ -121,32 +121,108 @@ back-pressure, so the multiplexer must take one every cycle.
 7. Power
 ========
 
-The block's supply pins are its M9 straps, 1.6 um wide at a pitch of 21.6 um
-for each net. The block's static drop is at most 3% from those pins down, at the
-macro power of 4 mW for each 256x64 and 3 mW for each 128x64 macro at full
-activity (estimates). The die's grid from its bumps to the block's pins adds its
-own drop, so the die's IR budget must leave 3% to the block. The block's power
-is estimated at 110 to 130 mW, about 4.5 W/mm2 on average and 7.5 W/mm2 over
-the cipher logic near the west edge.
+The block's supply pins are its M9 straps, where the die's grid connects them.
+They are 1.6 um wide at a pitch of 21.6 um for each net, with VDD and VSS 10.8
+um apart. The abstract also gives the M8 straps below them as pins, 1.6 um wide
+at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
+those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
+128x64 macro at full activity (estimates). The die's grid from its bumps to the
+block's pins adds its own drop, so the die's IR budget must leave 3% to the
+block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
+average and 7.5 W/mm2 over the cipher logic near the west edge.
+
+``make power-modes`` times the final database at TT with its extracted
+parasitics, on the activity of the top-level bench run on the final netlist.
+The workload is the bench's workload case. Scrubbing is the scrub case between
+its second and third marks, where the scrubber alone runs. Idle is a case
+without input after reset, in which no clock gate of the cipher engine, GHASH
+or the row writers runs. Leakage is taken at each corner without activity.
+The figures of run 12 are listed below in mW. They will be replaced by those of
+the release run.
+
+==========================================  =====  ======  ========  ======  =====
+Figure                                      Cells  Macros  Estimate  Total   SRAM
+==========================================  =====  ======  ========  ======  =====
+Workload, sign-off's activity               37.27  22.55   52.0      111.82  66.7%
+Workload, bench run on the final netlist    37.17  22.60   52.0      111.77  66.7%
+Scrubbing only, 6,000 cycles                25.81  26.05   52.0      103.86  75.2%
+Idle with the units gated, 4,000 cycles     24.67  20.76   52.0      97.43   74.7%
+Leakage at SS                               1.76   1.93    none      3.70    52.3%
+Leakage at TT                               0.24   1.93    none      2.18    88.8%
+Leakage at FF                               0.15   1.93    none      2.08    92.8%
+==========================================  =====  ======  ========  ======  =====
+
+Macros are the macros' own Liberty figures, and Estimate adds the macro power
+above to each macro, 52 mW for the 15 macros, as sign-off does. The SRAM share
+is the macros' part of the total with that estimate, so it rests on the
+estimate. The estimate is for full activity and is added in the idle and
+scrubbing rows too, so those rows overstate the macros. The macros' Liberty
+views are typical only, so their leakage is the same at every corner. Without
+the estimate the block takes 59.8 mW on the workload and 45.4 mW idle, with no
+clock gate of those units running.
 
 8. Hand-off views
 =================
 
 ``make views`` builds the views below from the routed database into
-``build/views/``. Run 9 is the first run that built them, and run 11's
-were built at commit b92348b.
+``build/views/``. Run 9 is the first run that built them, run 11's were built at
+commit b92348b, and run 12's with the typical view and the supply pins on M8
+and M9.
 
 =================  ==========================================================================
 View               Content
 =================  ==========================================================================
 GDS                the routed block, with the SRAM macros as references
-LEF                the abstract, with signal pins on their edges and the M9 supply straps
-Liberty            a timing model for the SS and the FF corner, each written in a session of
-                   its own, from the final SDC without its port drivers
+LEF                the abstract, with signal pins on their edges, VDD and VSS on the M8 and
+                   M9 straps, and obstructions on M1 to M7 over the whole block
+Liberty            a timing model for the SS, the TT and the FF corner, each written in a
+                   session of its own, from the final SDC without its port drivers
 Netlist            the final Verilog netlist with the scan chains stitched
-SPEF               the extracted parasitics, one file, since the kit has one set of rules
+SPEF               the flow's extraction, and sign-off's extraction for SS, TT and FF when
+                   sign-off has run, which are the same since the kit has one set of rules
 SDC                the ``func`` and ``shift`` constraints
-Macro power        the figures above, for the die's power and IR analysis
+Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-Figures that rest on the macros' typical-only views are estimates.
+The abstract of run 12 has 676 signal pins on the north edge (rows 0 to 3), 676
+on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
+clock, reset and scan), and none on the east edge. The block routes nothing on
+M8 and M9 besides the supply straps, so the abstract leaves those layers open
+between its pins.
+
+9. Port timing
+==============
+
+``make view-table`` reads the Liberty views and gives each interface's worst
+port timing against its budget at the 4 fF load of the budgets. Budgets are
+counted from the midpoint of the view's clock tree paths, which stands for the
+registers' mean clock arrival that the budgets use. A late margin is what is
+left of the cycle after the budget, the setup or the clock-to-output. An early
+margin is what is left after hold or before the earliest output change. The
+figures of run 12's views are listed below in ps, late at SS and early at FF,
+with the worst row of each direction named.
+
+======================  ======  ================  =========  ================  ==========
+Interface               Budget  Setup or latest   Late       Hold or earliest  Early
+                                output at SS      margin SS  output at FF      margin FF
+======================  ======  ================  =========  ================  ==========
+Packet in               350     -0.7              359.6      144.8             62.4
+``pkt_ready``           400     414.8             476.3      272.9             65.7
+Key in                  500     -4.5              213.4      143.7             63.5
+``key_ready``           400     459.2             431.9      285.8             78.6
+Status out              400     463.3             427.7      265.0             57.7
+Row readback in         550     25.5 (row 1)      133.4      147.4 (row 2)     59.8
+Row outputs             550     586.9 (row 0)     154.2      239.2 (row 1)     32.0
+``scan_in``             500     -19.5             228.4      154.2             53.0
+``scan_out``            400     606.3             284.8      265.0             57.8
+======================  ======  ================  =========  ================  ==========
+
+Every interface meets its budget at SS, TT and FF. The clock insertion at
+``cfg_clk`` that the views carry is 221.8 to 360.4 ps at SS, 180.1 to 290.3 ps
+at TT and 158.5 to 256.0 ps at FF, so the slow view exceeds the 350 ps limit by
+10.4 ps. The scan ports are timed against the side-band budgets that the
+functional constraints give them. Every port has a register at its pin
+(:doc:`interface`, section 2), so by design no path in the table passes through
+an SRAM macro, and the figures do not rest on the macros' typical-only views.
+This has not been checked path by path, and a path that did meet a macro would
+be an estimate at SS and FF.

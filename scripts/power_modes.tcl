@@ -3,9 +3,9 @@
 # Power of the final database at one corner on one activity
 # ============================================================================
 
-set corner    $::env(POWER_CORNER)
+set corner        $::env(POWER_CORNER)
 set activity_file $::env(POWER_ACTIVITY)
-set libraries $::env(POWER_LIBS)
+set libraries     $::env(POWER_LIBS)
 
 foreach library $libraries {
   read_liberty $library
