@@ -120,10 +120,17 @@ route: route-global
 # becomes the flow's 5_route. A second round repairs what the first one's
 # stale parasitics hid: a net that hold cells split keeps its extracted load
 # there, so its driver was timed slower than it is (run 11).
-eco_round = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl \
+eco_try   = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
+              RUN_LOG_NAME_STEM=$(3)
+
+# A try that stops on a pin without access point (DRT-1231) lists the pin's
+# cell, and the round starts again from its input, twice at most.
+eco_round = rm -f $(RESULTS)/$(2).stuck \
+            && ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_extract.tcl \
               RUN_LOG_NAME_STEM=$(3)_eco_extract \
-            && ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
-              RUN_LOG_NAME_STEM=$(3)_eco
+            && { $(call eco_try,$(1),$(2),$(3)_eco) \
+                 || { test -s $(RESULTS)/$(2).stuck && $(call eco_try,$(1),$(2),$(3)_eco_retry1); } \
+                 || { test -s $(RESULTS)/$(2).stuck && $(call eco_try,$(1),$(2),$(3)_eco_retry2); }; }
 
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \

@@ -224,7 +224,44 @@ foreach inst [$block getInsts] {
 # run 11.
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -instances [lmap inst $movable {$inst getName}] -left 1 -right 1
+
+# A cell whose pin stopped the router (DRT-1231) in an earlier try of this
+# round keeps new cells three sites and one row off. The round starts again
+# from its input in that case, because a router stopped in mid-route leaves
+# partial wires that a second call in the same session could not clear (run
+# 13: 1,036 markers held for 24 iterations).
+set stuck_file $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).stuck
+set keep_outs  {}
+set stuck_boxes {}
+if {[file exists $stuck_file]} {
+  set site   [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set stream [open $stuck_file]
+  foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
+    # The database keeps the escapes of bus brackets in instance names.
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 957 "ECO: no instance $name from the stuck pin list"
+      continue
+    }
+    set box   [$inst getBBox]
+    set outer [list [expr {[$box xMin] - 3 * $site}] [expr {[$box yMin] - $height}] \
+                    [expr {[$box xMax] + 3 * $site}] [expr {[$box yMax] + $height}]]
+    lappend stuck_boxes $outer
+    lappend keep_outs [odb::dbBlockage_create $block {*}$outer]
+  }
+  close $stream
+  utl::info FLW 955 "ECO: new cells kept off [llength $keep_outs] cells whose pins stopped the router"
+}
+
 detailed_placement
+
+foreach blockage $keep_outs {
+  odb::dbBlockage_destroy $blockage
+}
 
 set moved 0
 foreach inst [$block getInsts] {
@@ -296,6 +333,32 @@ foreach inst $movable {
   }
 }
 
+# Cells around a stuck pin
+# In run 13 the pin of an untouched flop had lost its access points to the
+# kept wires of its neighbours' nets, with no new cell near it. On a try after
+# such a stop, the signal nets of every cell inside the keep-out around the
+# pin's cell are routed again too.
+set around 0
+foreach outer $stuck_boxes {
+  lassign $outer x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+      continue
+    }
+    incr around
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+}
+if {[llength $stuck_boxes]} {
+  utl::info FLW 958 "ECO: nets of $around cells around [llength $stuck_boxes] stuck pins routed again"
+}
+
 set destroyed [destroy_wires [dict values $changed]]
 utl::info FLW 944 "ECO: [dict size $changed] nets changed or beside a new cell ($neighbours neighbours), $destroyed old wires removed"
 
@@ -310,94 +373,28 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt 
 
 # The router can stop with DRT-1231 on a pin without an access point, on nets
 # the ECO did not touch. Its error names no pin, but the message before it
-# does, so the router's messages are kept in a string. Those nets lose their
-# wires too, and it runs again.
-proc stuck_pins {block text} {
-  set iterms {}
-  foreach {- inst_name term_name} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
-    # The database keeps the escapes of bus brackets in instance names.
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      utl::warn FLW 946 "ECO: no instance $inst_name for a pin without access point"
-      continue
-    }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend iterms $iterm
-    }
+# does, so the router's messages are kept in a string. The pins' cells go to
+# the stuck list that the next try of the round reads.
+proc route_changed {route_args stuck_file} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
-  return $iterms
+  set names [lsort -unique [lmap {- inst_name -} [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text] {
+    set inst_name
+  }]]
+  if {[string match *DRT-1231* $message] && [llength $names]} {
+    set stream [open $stuck_file a]
+    puts $stream [join $names "\n"]
+    close $stream
+    utl::error FLW 956 "ECO: detailed routing stopped on pins of [join $names {, }]; the round must start again"
+  }
+  error $message
 }
 
-# New cells in a stuck pin's row within two sites of its cell move off, with
-# every other cell locked.
-proc clear_stuck_cells {block iterms movable} {
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set near {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    foreach inst $movable {
-      set other [$inst getBBox]
-      if {[$other yMin] == [$box yMin] && [$other xMax] >= [$box xMin] - 2 * $site &&
-          [$other xMin] <= [$box xMax] + 2 * $site} {
-        dict set near [$inst getName] $inst
-      }
-    }
-  }
-  if {![dict size $near]} {
-    return {}
-  }
-  set statuses {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $near [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      dict set statuses [$inst getName] $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  set_placement_padding -instances [dict keys $near] -left 3 -right 3
-  detailed_placement
-  foreach inst [dict values $statuses] {
-    $inst setPlacementStatus PLACED
-  }
-  return [dict values $near]
-}
-
-proc route_changed {block movable route_args} {
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set stuck [stuck_pins $block $text]
-    if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
-      error $message
-    }
-    global_route -start_incremental
-    set cleared [clear_stuck_cells $block $stuck $movable]
-    set nets {}
-    foreach iterm $stuck {
-      dict set nets [[$iterm getNet] getName] [$iterm getNet]
-    }
-    foreach inst $cleared {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    utl::warn FLW 945 "ECO: detailed routing stopped on [llength $stuck] pins; [llength $cleared] new cells beside them moved, [dict size $nets] nets routed again"
-    destroy_wires [dict values $nets]
-    global_route -end_incremental -allow_congestion -congestion_iterations 10
-  }
-}
-
-route_changed $block $movable $route_args
+route_changed $route_args $stuck_file
 
 # Markers left
 # In run 11 the router held 235 markers from its 10th to its 24th iteration,
@@ -431,7 +428,7 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   destroy_wires $nets
   global_route -end_incremental -allow_congestion -congestion_iterations 10
-  route_changed $block $movable $route_args
+  route_changed $route_args $stuck_file
 }
 lassign [marker_nets $block $report] markers nets
 utl::info FLW 951 "ECO: $markers routing markers left"
