@@ -14,4 +14,5 @@ documents below describe it.
    interface
    integration
    design_review
+   release
    model

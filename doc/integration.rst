@@ -137,20 +137,23 @@ The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
 without input after reset, in which no clock gate of the cipher engine, GHASH
 or the row writers runs. Leakage is taken at each corner without activity.
-The figures of run 12 are listed below in mW. They will be replaced by those of
-the release run.
+The figures of run 13, the release run, are listed below in mW, on the flow's
+extraction of the final database.
 
 ==========================================  =====  ======  ========  ======  =====
 Figure                                      Cells  Macros  Estimate  Total   SRAM
 ==========================================  =====  ======  ========  ======  =====
-Workload, sign-off's activity               37.27  22.55   52.0      111.82  66.7%
-Workload, bench run on the final netlist    37.17  22.60   52.0      111.77  66.7%
-Scrubbing only, 6,000 cycles                25.81  26.05   52.0      103.86  75.2%
-Idle with the units gated, 4,000 cycles     24.67  20.76   52.0      97.43   74.7%
-Leakage at SS                               1.76   1.93    none      3.70    52.3%
-Leakage at TT                               0.24   1.93    none      2.18    88.8%
+Workload, bench run on the final netlist    37.09  22.61   52.0      111.70  66.8%
+Scrubbing only, 6,000 cycles                25.63  26.05   52.0      103.69  75.3%
+Idle with the units gated, 4,000 cycles     24.46  20.76   52.0      97.22   74.8%
+Leakage at SS                               1.77   1.93    none      3.70    52.2%
+Leakage at TT                               0.25   1.93    none      2.18    88.7%
 Leakage at FF                               0.15   1.93    none      2.08    92.8%
 ==========================================  =====  ======  ========  ======  =====
+
+The sign-off's own power figure for run 13 is SIGNOFF_POWER mW on the workload.
+In the idle case none of the 118 clock gates of the cipher engine, GHASH and
+the row writers runs.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
 above to each macro, 52 mW for the 15 macros, as sign-off does. The SRAM share
@@ -158,15 +161,15 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 59.8 mW on the workload and 45.4 mW idle, with no
+the estimate the block takes 59.7 mW on the workload and 45.2 mW idle, with no
 clock gate of those units running.
 
 8. Hand-off views
 =================
 
 ``make views`` builds the views below from the routed database into
-``build/views/``. Run 9 is the first run that built them, run 11's were built at
-commit b92348b, and run 12's with the typical view and the supply pins on M8
+``build/views/``. Release 1.0's views were built from run 13's final database
+(flow inputs of commit 6a581f2), with the typical view and the supply pins on M8
 and M9.
 
 =================  ==========================================================================
@@ -184,7 +187,7 @@ SDC                the ``func`` and ``shift`` constraints
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 12 has 676 signal pins on the north edge (rows 0 to 3), 676
+The abstract of run 13 has 676 signal pins on the north edge (rows 0 to 3), 676
 on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
 clock, reset and scan), and none on the east edge. The block routes nothing on
 M8 and M9 besides the supply straps, so the abstract leaves those layers open
@@ -199,28 +202,30 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 12's views are listed below in ps, late at SS and early at FF,
+figures of run 13's views are listed below in ps, late at SS and early at FF,
 with the worst row of each direction named.
 
 ======================  ======  ================  =========  ================  ==========
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     -0.7              359.6      144.8             62.4
-``pkt_ready``           400     414.8             476.3      272.9             65.7
-Key in                  500     -4.5              213.4      143.7             63.5
-``key_ready``           400     459.2             431.9      285.8             78.6
-Status out              400     463.3             427.7      265.0             57.7
-Row readback in         550     25.5 (row 1)      133.4      147.4 (row 2)     59.8
-Row outputs             550     586.9 (row 0)     154.2      239.2 (row 1)     32.0
-``scan_in``             500     -19.5             228.4      154.2             53.0
-``scan_out``            400     606.3             284.8      265.0             57.8
+Packet in               350     -6.2              364.1      144.0             61.4
+``pkt_ready``           400     386.5             505.6      254.4             49.1
+Key in                  500     -7.9              215.8      143.7             61.7
+``key_ready``           400     477.5             414.6      306.4             101.0
+Status out              400     507.3             384.8      268.0             62.6
+Row readback in         550     13.8 (row 1)      144.1      145.9 (row 7)     59.5
+Row outputs             550     534.3 (row 4)     207.9      244.3 (row 2)     39.0
+``scan_in``             500     -51.0             258.9      137.6             67.7
+``scan_out``            400     614.3             277.8      246.2             40.8
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views carry is 221.8 to 360.4 ps at SS, 180.1 to 290.3 ps
-at TT and 158.5 to 256.0 ps at FF, so the slow view exceeds the 350 ps limit by
-10.4 ps. The scan ports are timed against the side-band budgets that the
+``cfg_clk`` that the views carry is 241.1 to 343.1 ps at SS, 194.1 to 271.5 ps
+at TT and 170.1 to 240.7 ps at FF, within the 350 ps limit. These figures
+leave out the 5% late derate of the sign-off's clock window, with which the
+latest register of run 13 is clocked at 376.9 ps (:doc:`release`, section 1.3).
+The scan ports are timed against the side-band budgets that the
 functional constraints give them. Every port has a register at its pin
 (:doc:`interface`, section 2), so by design no path in the table passes through
 an SRAM macro, and the figures do not rest on the macros' typical-only views.

@@ -535,6 +535,16 @@ extracted parasitics (skew 136.1 ps). Row writer 1's registers reached 394.9 ps
 through the wire round the mask macro, and the staging macros opened the window
 at 258.7 ps.
 
+Run 13, with both rules, was clocked between 279.5 and 337.1 ps (57.6 ps) at
+its tree stage and between 280.8 and 376.9 ps (96.0 ps) once routed and
+extracted. The staging macros now lie inside the window, and every group's
+earliest register came within 10 ps of the model. The latest registers of row
+writers 1, 5, 6 and 7 and of the scrubber came 18 to 43 ps later than the
+model, at the south row macros above all. These row writers' groups span
+their own row macros, which the rule exempts. Whether their wires go round
+those macros has not yet been checked, so the exemption is in doubt, and both
+limits are still missed (:doc:`release`, section 1.3).
+
 6.6 Hold
 --------
 

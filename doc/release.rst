@@ -1,0 +1,78 @@
+===========================
+Squall-CFG release notes
+===========================
+
+1. Release 1.0
+==============
+
+Release 1.0 hands the block over to the die integration from run 13, whose
+flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
+sign-off ended ``SIGNOFF_VERDICT``, and three items stay open with the figures
+and causes given in section 1.3.
+
+1.1 Views
+---------
+
+``make views`` wrote the views below from run 13's final database into
+``build/views/``. They are generated and are not part of the repository.
+
+======================================  ==============================================
+File                                    Content
+======================================  ==============================================
+``squall_cfg.gds``                      layout, SRAM macros as references
+``squall_cfg.lef``                      abstract, signal pins on their edges, VDD and
+                                        VSS on the M8 and M9 straps, M1 to M7 blocked
+``squall_cfg_slow.lib``                 port timing model at SS
+``squall_cfg_typical.lib``              port timing model at TT
+``squall_cfg_fast.lib``                 port timing model at FF
+``squall_cfg.v``                        final netlist with the scan chains
+``squall_cfg.spef``                     the flow's extraction
+``squall_cfg_SS.spef`` to ``_FF.spef``  the sign-off's extraction of each corner
+``squall_cfg_func.sdc``                 constraints of the ``func`` mode
+``squall_cfg_shift.sdc``                constraints of the ``shift`` mode
+======================================  ==============================================
+
+The port timing of these views, against the budgets, and the power figures
+are in :doc:`integration`, sections 7 and 9.
+
+1.2 Sign-off
+------------
+
+The table below gives run 13's sign-off checks.
+
+SIGNOFF_TABLE
+
+1.3 Open items
+--------------
+
+The items below are on the pending list of the release.
+
+=============================  ==================================  ==============================================
+Item                           Figure (run 13)                     Cause
+=============================  ==================================  ==============================================
+Slew on scan enable branches   64 pins over 320 ps at SS, worst    the ECO stage repairs slew with ``scan_en`` held
+                               591.7 ps; 64 at TT, 55 at FF        at its mode's constant, so those nets are left
+                                                                   out, and its hold repair adds cells on them
+Clock window                   insertion 280.8 to 376.9 ps         row writers 5 and 6 came 32 and 43 ps later
+                               (limit 350), skew 96.0 ps           than the tree stage's model; their groups span
+                               (limit 80)                          their row macros, not yet shown to be the cause
+Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   the same late row writer leaves
+=============================  ==================================  ==============================================
+
+1.4 Known limits
+----------------
+
+- The SRAM macros have typical-only timing and power views. Their timing carries
+  a 10% derate (specification, section 4), and their power is the
+  estimate of 4 mW for each 256x64 and 3 mW for each 128x64 macro.
+- Setup at SS has little margin after the ECO stage (+1.0 ps in the stage's own
+  timing), because the stage swaps cells to SLVT only until the worst path
+  passes.
+- The clock gate checks of the bench reach into the units and therefore run in
+  ``make bench`` (and CI) but not in the sign-off's mutant runs, so row writer
+  1's gate enable term survives there.
+- ``stream_chain_tb``, a unit bench, leaves the parser's ``key_quiet`` input low,
+  which is harmless only because it sends no cipher block.
+- A key word that a source sends before a block's TAG and then waits for will
+  wait until the tag result, since the key port stays closed from the CBLK
+  header to the block's outcome (:doc:`interface`, section 8.1).

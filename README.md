@@ -10,9 +10,9 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 11](doc/layout.png)
+![Final layout of run 13](doc/layout.png)
 
-The picture is run 11's final layout (cells by unit, wires left out):
+The picture is run 13's final layout (cells by unit, wires left out):
 staging macros in three back-to-back pairs in the middle band, row macros on
 the north and south edges with the mask macro between rows 1 and 2, the
 cipher engine (red) and GHASH (orange) in the west region, row writers
@@ -20,54 +20,56 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **not signed off**. Run 11 (`make signoff` in a clean clone of
-commit ac3b856, with the ECO stage fixed twice during the run, up to commit
-b92348b) went from the sources through GDS and the whole sign-off in both
-modes at SS, TT and FF. It ended `SIGNOFF FAIL` with 23 checks passed, among
-them setup in every mode and corner, routing, DRC, LVS, equivalence,
-gate-level simulation, power and IR drop. The rtl and slack checks failed
-only because four pending rows had stopped failing (the RTL comparison now
-passes in full, and so does hold in the functional mode at SS and TT); those
-rows are gone. Open are hold at FF (-8.5 ps on one endpoint) and on the
-scan enable's paths in the shift mode (-20.8 ps), slew on 49 pins, clock-pin
-slew on 18 pins of row writer 1, the mutant score, and the clock table
-(insertion over 350 ps in row writer 1 alone, up to 394.9 ps, and 136.1 ps of
-skew, 86 ps without row writer 1).
+Release 1.0 is commit RELEASE_COMMIT. The design is **not signed off**. Run 13
+(`make signoff SIGNOFF_FLAGS=--record`, from a clean clone with an empty
+build folder, its last stages at commit 6a581f2, see `runs/013_release.rst`)
+went from the sources through GDS and the whole sign-off in both modes at SS,
+TT and FF, and ended `SIGNOFF_VERDICT`. SIGNOFF_SUMMARY
 
-Run 12 (`make signoff` at commit 470a129 in a copy of run 11's build folder,
-which kept the stages up to detailed routing by their content keys) ran the
-fixed ECO stage, the final stage and the whole sign-off again. It ended
-`SIGNOFF FAIL` with 23 checks passed; hold in the shift mode now passes at SS
-and TT, and only two slew misses are left. The one hold miss left, at FF in
-both modes on a scan hop in row writer 5 (-8.0 ps), came from the ECO stage's
-own timing: when hold cells split a net, the driver kept its extracted load,
-so the flop that drives it was timed slower than it is. Commit 0501101 runs
-the ECO stage in a second round on the first one's extracted output; tried on
-run 12's database, it mended that endpoint (+15.0 ps of hold at FF in both
-modes in a session of one corner, not in sign-off). No whole run has yet been
-made with the second round. `make views` wrote run 11's hand-off views.
+Three items hold the block from sign-off, each listed in `signoff/pending`
+with its figure and cause:
+
+- Slew on the scan enable's branches: 64 pins over the 320 ps limit at SS
+  (worst 591.7 ps, own session), 62 of them SE pins of flops and clock gate
+  clones. The ECO stage repairs slew with `scan_en` held at its mode's
+  constant, which leaves those nets out of repair, while its hold repair,
+  with the case lifted, adds hold cells on them.
+- The clock window: insertion up to 376.9 ps against 350 ps and 96.0 ps of
+  skew against 80 ps at SS, extracted (`scripts/clock_table.tcl`). The
+  latest registers of row writers 5 and 6 came out 32 and 43 ps later than
+  the tree stage's model. Their clock groups span their own row macros, which
+  the macro-side rule exempts; whether their wires go round those macros is
+  not yet checked.
+- Clock pin slew at TT: 36 register clock pins over 60 ps, worst 76.3 ps, in
+  the same late row writer groups.
+
+Hold at FF, which run 12 missed by 8.0 ps, passes since the ECO stage runs in
+two rounds; run 12's two slew pins are mended by the ECO's driver buffers;
+the staging macros now sit inside the clock window; and the mutant score
+passes (86.7%). The release's views, power figures and port timing are in
+`doc/integration.rst`, and the release note is `doc/release.rst`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +21.8 ps at SS, pass in both modes at SS, TT and FF (sign-off, extracted) | run 12 |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +12.9 / +3.1 / -8.0 ps at SS / TT / FF in both modes, 1 endpoint at FF, pending (run 11: shift -20.8 ps on scan_en paths) | run 12 (sign-off) |
-| Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | at most 350 ps of insertion and 80 ps of skew at SS, extracted |
-| Clock skew | at most 80 ps | 136.3 ps (miss), extracted | run 12 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 6.29% (7,332 buffers, 748.2 um2) | run 12 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 8.27% (6,746 of 81,540) | run 12 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 52.26% | run 11 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.90% on VDD, 2.57% on VSS at TT, on the workload's 111.9 mW | run 12 (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 11 (sign-off) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | SETUP_FIGURE | run 13 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | HOLD_FIGURE | run 13 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 280.8 to 376.9 ps, miss (row writers 1, 5 and 6), extracted | run 13 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 96.0 ps, miss, extracted | run 13 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | HB_FIGURE | run 13 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | SLVT_FIGURE | run 13 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | UTIL_FIGURE | run 13 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | IR_FIGURE | run 13 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 13 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 72,513 synthesized (65,812 logic cells in sign-off's count), 81,540 routed | run 12 |
-| RTL line and branch coverage | 90% | 98.2% lines, 97.2% branches | run 11 (sign-off) |
-| Mutants caught, all modules | 85% | 86.7% (26 of 30, 3 more proved equivalent), and 19 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench` | sign-off's function checks after the key guard |
-| RTL against final netlist | every register and output equal | pass (12,385 of 12,433 registers proved, 64 random runs) | runs 11 and 12 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 831 cycles | runs 11 and 12 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output unknown after reset | pass, in CI and in run 11 | `tests/fourstate/run_fourstate.sh` |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass | runs 11 and 12 (sign-off) |
-| Slew | Liberty's limit (320 ps) | 2 pins over at SS (worst 362.2 ps), none at TT and FF, pending (run 11: 49 pins) | run 12 (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 95.6 ps, 18 pins over (row writer 1), pending | run 12 (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, CELLS_ROUTED routed | run 13 |
+| RTL line and branch coverage | 90% | COVERAGE_FIGURE | run 13 (sign-off) |
+| Mutants caught, all modules | 85% | MUTANT_FIGURE; row writer 1's gate enable term is caught only by `make bench` | run 13 (sign-off) |
+| RTL against final netlist | every register and output equal | RTL_FIGURE | run 13 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | SCAN_FIGURE | run 13 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output unknown after reset | FOURSTATE_FIGURE | run 13 (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | ROUTING_FIGURE | run 13 (sign-off) |
+| Slew | Liberty's limit (320 ps) | 64 pins over at SS (worst 591.7 ps), 64 at TT, 55 at FF, pending | run 13 (own session; sign-off electrical open) |
+| Clock pin slew at TT | at most 60 ps | 76.3 ps, 36 pins over, pending | run 13 (own session; sign-off clocks CLOCKS_VERDICT) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -89,11 +91,12 @@ bit). The same commit maps arrays to flops ahead of synthesis and keeps the
 state machines' encoding, so that registers keep their RTL names and meanings.
 Its synthesis has 72,513 standard cells, 107 more than at the freeze.
 
-Two later changes answer the design review. The first takes out logic that
-could not act or repeated other logic: the row writer's frame replay, the
-staging row timer, the decompressor's own copy of `next_far()` and an unused
-package constant. The second guards the key port against a cipher block (case
-K1 of the design review). Neither has yet been through the flow's synthesis.
+Two later changes answer the design review. The first (commit 219f69c)
+takes out logic that could not act or repeated other logic: the row writer's
+frame replay, the staging row timer, the decompressor's own copy of
+`next_far()` and an unused package constant. The second (commit 4170180)
+guards the key port against a cipher block (case K1 of the design review).
+Run 13's synthesis of both has 71,931 standard cells, 582 fewer than run 11.
 
 ## Layout of the repository
 
@@ -158,15 +161,23 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 |---|---|---|
 | Shift through every scan chain on the final netlist | `scripts/scan_shift.sh` | pattern out equals pattern in, chain lengths as stitched |
 | Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 258.7 to 394.9 ps (miss, row writer 1 only), extracted | runs 11 and 12 (`scripts/clock_table.tcl`) |
+| Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | at most 350 ps of insertion and 80 ps of skew at SS, extracted |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
 | Starting utilization | `scripts/utilization.tcl` | 52% within one point |
 
 Each own check prints its figures and fails on a miss or a missing input.
+Before global routing, `make tree-check` holds the tree stage's database to
+the floorplan check, with the rule that no clock gate's or root group's
+registers lie on both sides of a staging or the mask macro.
+
 `make views` writes the hand-off views into `build/views/`: the GDS, the
-abstract LEF, a Liberty timing view for SS and one for FF (each written in a
-session with only its own corner loaded, from the final constraints without
-the port drivers), the netlist, the SPEF and both modes' constraints.
+abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
+for SS, TT and FF (each written in a session with only its own corner
+loaded, from the final constraints without the port drivers), the netlist,
+the flow's SPEF and the sign-off's for each corner, and both modes'
+constraints. `make view-table` gives each interface's port timing from the
+Liberty views against its budget, and `make power-modes` the power while
+loading, scrubbing and idle, and the leakage at each corner.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 stage of the flow runs again only when the content of one of its inputs
 changed (`flow/stage.py`). `make place` runs the flow to detailed
