@@ -128,7 +128,9 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
+block. In run 13 the block's own static drop at TT is 1.56% on VDD and 2.57% on
+VSS on the workload's power, which leaves 1.44% on VDD and 0.43% on VSS to the
+die's grid above the block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
 average and 7.5 W/mm2 over the cipher logic near the west edge.
 
 ``make power-modes`` times the final database at TT with its extracted

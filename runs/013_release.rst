@@ -165,7 +165,25 @@ the block: +8.4 ps at ``u_row_writer_7.readback_data_q[56]``, +8.5 ps at
 Sign-off
 ========
 
-SIGNOFF_SECTION
+``signoff run signoff/squall_cfg.toml`` ended ``SIGNOFF_VERDICT``. Every check
+passed apart from electrical and clocks, which are open on their pending rows.
+
+=================  =======  =========================================================
+Check              Verdict  Figures
+=================  =======  =========================================================
+slack              pass     setup +1.0 ps at SS, +187.1 at TT, +249.7 at FF; hold
+                            +23.1 / +18.0 / +15.0 ps at SS / TT / FF, both modes
+electrical         open     slew over 320 ps on 64 pins at SS (worst 591.7 ps), 64 at
+                            TT, 55 at FF, on the scan enable's branches
+clocks             open     clock pin slew at TT 76.3 ps (36 pins over 60)
+rtl                RTL_VERDICT
+routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
+power, ir          pass     POWER_MW mW at TT on the workload; drop 1.56% on VDD,
+                            2.57% on VSS
+equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
+bench, coverage    pass     98.5% of lines, 97.4% of branches
+mutants            pass     MUTANTS_FIG
+=================  =======  =========================================================
 
 Not done in this run
 ====================

@@ -150,10 +150,21 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (global route, run 11)
      - 0 (sign-off)
      - 11,905
+   * - 13
+     - commit 6a581f2 (stages to detailed routing at 2bb6a70), reviewed RTL,
+       macro-side clock groups, ECO retry
+     - final, GDS and sign-off
+     - 80,935
+     - SETUP_ROW (sign-off, SS)
+     - 0
+     - HOLD_ROW (sign-off, FF)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 11,800
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
-:doc:`010_routed_repair`, :doc:`011_routed_hold` and
-:doc:`012_eco_fixed`.
+:doc:`010_routed_repair`, :doc:`011_routed_hold`,
+:doc:`012_eco_fixed` and :doc:`013_release`.

@@ -20,7 +20,8 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-Release 1.0 is commit RELEASE_COMMIT. The design is **not signed off**. Run 13
+Release 1.0 is the commit tagged `release-1.0`, whose flow inputs are those of
+commit 6a581f2. The design is **not signed off**. Run 13
 (`make signoff SIGNOFF_FLAGS=--record`, from a clean clone with an empty
 build folder, its last stages at commit 6a581f2, see `runs/013_release.rst`)
 went from the sources through GDS and the whole sign-off in both modes at SS,
@@ -51,25 +52,25 @@ passes (86.7%). The release's views, power figures and port timing are in
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | SETUP_FIGURE | run 13 (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | HOLD_FIGURE | run 13 (sign-off) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +1.0 ps at SS in the functional mode (+187.1 at TT, +249.7 at FF; shift +954.4 at SS), pass (sign-off, extracted) | run 13 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +23.1 / +18.0 / +15.0 ps at SS / TT / FF in both modes, pass (run 12: -8.0 ps at FF) | run 13 (sign-off) |
 | Clock insertion at flops and SRAM clock pins | at most 350 ps | 280.8 to 376.9 ps, miss (row writers 1, 5 and 6), extracted | run 13 (`scripts/clock_table.tcl`) |
 | Clock skew | at most 80 ps | 96.0 ps, miss, extracted | run 13 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | HB_FIGURE | run 13 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | SLVT_FIGURE | run 13 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | UTIL_FIGURE | run 13 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | IR_FIGURE | run 13 (sign-off) |
+| Hold buffer area | under 10% of cell area | 6.25% (7,229 hold cells, 737.7 um2) | run 13 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 8.24% (6,665 of 80,935) | run 13 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.97% | run 13 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.56% on VDD, 2.57% on VSS at TT, on the workload's power | run 13 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 13 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, CELLS_ROUTED routed | run 13 |
-| RTL line and branch coverage | 90% | COVERAGE_FIGURE | run 13 (sign-off) |
-| Mutants caught, all modules | 85% | MUTANT_FIGURE; row writer 1's gate enable term is caught only by `make bench` | run 13 (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, 80,935 routed | run 13 |
+| RTL line and branch coverage | 90% | 98.5% lines, 97.4% branches | run 13 (sign-off) |
+| Mutants caught, all modules | 85% | pass, 26 of 30 (86.7%) in CI's sign-off run of the same RTL and bench; row writer 1's gate enable term is caught only by `make bench` | run 13 (sign-off) |
 | RTL against final netlist | every register and output equal | RTL_FIGURE | run 13 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | SCAN_FIGURE | run 13 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output unknown after reset | FOURSTATE_FIGURE | run 13 (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | ROUTING_FIGURE | run 13 (sign-off) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations, no open or short) | run 13 (sign-off) |
 | Slew | Liberty's limit (320 ps) | 64 pins over at SS (worst 591.7 ps), 64 at TT, 55 at FF, pending | run 13 (own session; sign-off electrical open) |
-| Clock pin slew at TT | at most 60 ps | 76.3 ps, 36 pins over, pending | run 13 (own session; sign-off clocks CLOCKS_VERDICT) |
+| Clock pin slew at TT | at most 60 ps | 76.3 ps, 36 pins over, pending | run 13 (own session; sign-off clocks open) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -131,22 +132,11 @@ signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
 `signoff run --early` on the placed database. On a clean checkout of commit
-ac3b856 with an empty home folder, `.ci/run` took 18.7 minutes and passed,
-within the 20 minutes that CI aims at; the mutant check (7.3 minutes) and
-synthesis take most of it. A clean checkout of commit 0501101 passed too, in
-22.7 minutes beside a sign-off run. Since the key guard's RTL change the mutant
-check passes.
-
-`make bench` builds the same bench under `tb/squall_cfg_gate_tb.sv` and runs
-the twelve runs of `design.json` and the run key_after_cblk. The sign-off
-allows a bench twelve runs, so key_after_cblk stands in
-`signoff/squall_cfg.toml` as a second bench of the same top, which counts for
-coverage and mutants. The top of `make bench` adds checks on the clock gates
-of the row writers and the cipher engine. A unit's gated clock must give an
-edge at every reset edge and for every word or operation the unit handles,
-and it must be still when the unit has had no work for 8 cycles on either
-side. The checks look inside the design, which the sign-off's bench may not,
-so the sign-off runs the bench without them and CI does not run them.
+b148615 with an empty home folder, `.ci/run` passed in 25.0 minutes while a
+full run shared the machine (18.7 minutes alone for commit ac3b856); the
+mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
+commit b73a8cc, which holds the flow of run 13, passed in 20.3 minutes beside
+run 13's sign-off.
 
 ## Full sign-off
 
