@@ -153,7 +153,7 @@ Leakage at TT                               0.25   1.93    none      2.18    88.
 Leakage at FF                               0.15   1.93    none      2.08    92.8%
 ==========================================  =====  ======  ========  ======  =====
 
-The sign-off's own power figure for run 13 is SIGNOFF_POWER mW on the workload.
+The sign-off's own power figure for run 13 is 111.8 mW on the workload.
 In the idle case none of the 118 clock gates of the cipher engine, GHASH and
 the row writers runs.
 

@@ -7,7 +7,7 @@ Squall-CFG release notes
 
 Release 1.0 hands the block over to the die integration from run 13, whose
 flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
-sign-off ended ``SIGNOFF_VERDICT``, and three items stay open with the figures
+sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
 and causes given in section 1.3.
 
 1.1 Views
@@ -48,13 +48,14 @@ slack              pass     setup +1.0 ps at SS, +187.1 at TT, +249.7 at FF; hol
 electrical         open     slew over 320 ps on 64 pins at SS (worst 591.7 ps), 64 at
                             TT, 55 at FF, on the scan enable's branches
 clocks             open     clock pin slew at TT 76.3 ps (36 pins over 60)
-rtl                RTL_VERDICT
+rtl                pass     12,217 of 12,264 registers' next states and all 867
+                            outputs proved equal to the RTL
 routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
-power, ir          pass     POWER_MW mW at TT on the workload; drop 1.56% on VDD,
+power, ir          pass     111.8 mW at TT on the workload; drop 1.56% on VDD,
                             2.57% on VSS
 equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
 bench, coverage    pass     98.5% of lines, 97.4% of branches
-mutants            pass     MUTANTS_FIG
+mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
 1.3 Open items

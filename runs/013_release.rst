@@ -165,7 +165,7 @@ the block: +8.4 ps at ``u_row_writer_7.readback_data_q[56]``, +8.5 ps at
 Sign-off
 ========
 
-``signoff run signoff/squall_cfg.toml`` ended ``SIGNOFF_VERDICT``. Every check
+``signoff run signoff/squall_cfg.toml`` ended ``SIGNOFF OPEN``. Every check
 passed apart from electrical and clocks, which are open on their pending rows.
 
 =================  =======  =========================================================
@@ -176,14 +176,24 @@ slack              pass     setup +1.0 ps at SS, +187.1 at TT, +249.7 at FF; hol
 electrical         open     slew over 320 ps on 64 pins at SS (worst 591.7 ps), 64 at
                             TT, 55 at FF, on the scan enable's branches
 clocks             open     clock pin slew at TT 76.3 ps (36 pins over 60)
-rtl                RTL_VERDICT
+rtl                pass     12,217 of 12,264 registers' next states and all 867
+                            outputs proved equal to the RTL
 routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
-power, ir          pass     POWER_MW mW at TT on the workload; drop 1.56% on VDD,
+power, ir          pass     111.8 mW at TT on the workload; drop 1.56% on VDD,
                             2.57% on VSS
 equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
 bench, coverage    pass     98.5% of lines, 97.4% of branches
-mutants            pass     MUTANTS_FIG
+mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
+
+The own checks then ran on the final database: scan shift passed (16 chains,
+820 cycles), the four-state run passed, the cell report passed (80,935 cells,
+SLVT 8.24%, 7,229 hold cells at 6.25% of cell area), starting utilization
+passed (51.97%), and the clock table failed at 376.9 ps and 96.0 ps, so
+``make signoff`` ended with exit 1::
+
+    own checks: 1 failed (clock_table)
+    signoff: sign-off command exit 0, own checks exit 1
 
 Not done in this run
 ====================

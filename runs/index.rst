@@ -155,9 +155,9 @@ area the flow reports, without the 7,019 um2 of macros.
        macro-side clock groups, ECO retry
      - final, GDS and sign-off
      - 80,935
-     - SETUP_ROW (sign-off, SS)
+     - +1.0 (sign-off, SS)
      - 0
-     - HOLD_ROW (sign-off, FF)
+     - +15.0 (sign-off, FF)
      - 0 (global route)
      - 0 (sign-off)
      - 11,800
