@@ -72,7 +72,8 @@ Slew on scan enable branches   64 pins over 320 ps at SS, worst    the ECO stage
 Clock window                   insertion 280.8 to 376.9 ps         row writers 5 and 6 came 32 and 43 ps later
                                (limit 350), skew 96.0 ps           than the tree stage's model; their groups span
                                (limit 80)                          their row macros, not yet shown to be the cause
-Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   the same late row writer leaves
+Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer leaves, worst in row writer 2;
+                                                                   cause not yet found
 =============================  ==================================  ==============================================
 
 1.4 Known limits

@@ -31,7 +31,7 @@ Three items hold the block from sign-off, each listed in `signoff/pending`
 with its figure and cause:
 
 - Slew on the scan enable's branches: 64 pins over the 320 ps limit at SS
-  (worst 591.7 ps, own session), 62 of them SE pins of flops and clock gate
+  (worst 591.7 ps in the sign-off), 62 of them SE pins of flops and clock gate
   clones. The ECO stage repairs slew with `scan_en` held at its mode's
   constant, which leaves those nets out of repair, while its hold repair,
   with the case lifted, adds hold cells on them.
@@ -41,8 +41,9 @@ with its figure and cause:
   the tree stage's model. Their clock groups span their own row macros, which
   the macro-side rule exempts; whether their wires go round those macros is
   not yet checked.
-- Clock pin slew at TT: 36 register clock pins over 60 ps, worst 76.3 ps, in
-  the same late row writer groups.
+- Clock pin slew at TT: 36 register clock pins over 60 ps, worst 76.3 ps at
+  `u_row_writer_2.readback_count[4]`, on row writer leaves whose cause is not
+  yet found.
 
 Hold at FF, which run 12 missed by 8.0 ps, passes since the ECO stage runs in
 two rounds; run 12's two slew pins are mended by the ECO's driver buffers;
