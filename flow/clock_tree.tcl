@@ -152,18 +152,36 @@ proc split_sinks {sinks limit} {
                  [split_sinks [lrange $sorted $half end] $limit]]
 }
 
-# A group with registers on both sides of a wide macro gets its gate or
-# buffer on one side and its subtree's first buffer on the other, and the
-# router took that wire round the macro (row writer 1 in run 11: 95 um for a
-# 23 um gap, 46 ps late). Such a group is split at the macro's middle, in x
-# or in y. The row macros (8.4 um wide) are left out, since the 46 groups that
-# span them arrived within the model's usual offset after routing.
-set ::wide_macro_boxes {}
+# A group with registers on both sides of a macro gets its gate or buffer on
+# one side and its subtree's first buffer on the other, and the router takes
+# that wire round the macro, whose obstructions reach M4 (row writer 1 in run
+# 11: 95 um for a 23 um gap, 46 ps late). Such a group is split at the
+# macro's middle, in x or in y. Run 13 left the row macros (8.4 um wide) out
+# and was late by the same cause there: row writer 6's gate to its first
+# buffer was routed over 60 um round its own row macro for a 14 um gap (43 ps
+# late at SS), and row writers 1 and 5 by 18 and 32 ps. Every macro counts
+# now.
+set ::macro_boxes {}
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box getDX] >= 12 * $dbu} {
-    lappend ::wide_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+
+# Whether a macro stands between two points, in x or in y
+proc apart_by_macro {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set across_x [expr {min($x0, $x1) < $left && max($x0, $x1) > $right \
+                        && min($y0, $y1) < $top && max($y0, $y1) > $bottom}]
+    set across_y [expr {min($y0, $y1) < $bottom && max($y0, $y1) > $top \
+                        && min($x0, $x1) < $right && max($x0, $x1) > $left}]
+    if {$across_x || $across_y} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc split_at_macros {groups} {
@@ -172,7 +190,7 @@ proc split_at_macros {groups} {
     set group  [lindex $groups 0]
     set groups [lrange $groups 1 end]
     set split  {}
-    foreach box $::wide_macro_boxes {
+    foreach box $::macro_boxes {
       foreach axis {1 2} {
         set low  [lindex $box [expr {$axis - 1}]]
         set high [lindex $box [expr {$axis + 1}]]
@@ -243,12 +261,18 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
+  if {![llength $sinks]} {
+    continue
+  }
   set groups [split_at_macros [split_sinks $sinks 96]]
-  if {[llength $groups] > 1} {
-    set group [lindex $groups 0]
-    set sum_x [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]]
-    set sum_y [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]]
-    $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  # The gate moves to its first group's center when the group was split, or
+  # when a macro stands between the gate and its registers.
+  set group [lindex $groups 0]
+  set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+  set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+  lassign [$gate getLocation] gate_x gate_y
+  if {[llength $groups] > 1 || [apart_by_macro $gate_x $gate_y $center_x $center_y]} {
+    $gate setLocation $center_x $center_y
   }
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]

@@ -38,13 +38,16 @@ report_tns
 # ----------------------------------------------------------------------------
 # Setup by threshold swaps
 # ----------------------------------------------------------------------------
-# The cells of each failing setup path go to SLVT, which keeps every
-# footprint, pin and wire.
+# The cells of each setup path under the margin go to SLVT, which keeps
+# every footprint, pin and wire. Run 13 swapped only failing paths and left
+# +1.0 ps at SS; the margin covers the second round's and the sign-off's
+# differences in extraction. Margins are in ps, the constraints' unit.
+set ::setup_margin 5.0
 proc swap_to_slvt {} {
   set swapped 0
-  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] * 1e12 < $::setup_margin} {incr round} {
     set before $swapped
-    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 200 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set inst     [sta::sta_to_db_inst [[get_property $point pin] instance]]
         set old_name [[$inst getMaster] getName]
@@ -80,6 +83,16 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_FLOW)/route_layers.tcl
 global_route -start_incremental
+
+# The functional mode holds scan_en at 0, and the resizer leaves a net with a
+# constant on it alone, though its slew counts in every mode. Run 13 kept 62
+# slew misses on the scan enable's branches so. The case is lifted for the
+# whole repair, with the shift mode's hold budget on the port (it may change
+# at the mean clock arrival). Without the budget the port was unconstrained
+# in hold repair, and run 11 left -20.8 ps on the paths from it to the flops'
+# and clock gates' SE pins, which the shift mode times.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports scan_en]
 
 # With extracted parasitics loaded, the resizer gives each new net no wire
 # (EST-0027, the kit has no wire load model) and keeps the extracted load of
@@ -125,6 +138,13 @@ proc mend_slew {block} {
     if {$driver eq "NULL"} {
       continue
     }
+    # A buffer at least as strong as the inserted one gains nothing from it:
+    # in run 13 a BUFx4f took all 64 loads of a BUFx24 on the scan enable,
+    # twice, and left them at 580 ps. Such a net is the resizer's.
+    if {[regexp {^(BUF|INV|CKINV)x(\d+)} [[$driver getMaster] getName] -> - strength] && $strength >= 4} {
+      utl::warn FLW 959 "ECO: $net_name keeps its slew miss behind [[$driver getMaster] getName]"
+      continue
+    }
     lassign [$driver getLocation] x y
     set dbu  [$block getDbUnitsPerMicron]
     set name eco_slew_mend_$mended
@@ -143,14 +163,7 @@ utl::info FLW 954 "ECO: [mend_slew $block] nets buffered at their driver for sle
 # Hold delay comes from the kit's hold cells, as in the clock tree stage.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
-# The functional mode holds scan_en at 0, which hides the hold paths from it
-# to the flops' and clock gates' SE pins that the shift mode times. They are
-# repaired with that case lifted and with the shift mode's hold budget on the
-# port (it may change at the mean clock arrival). Without the budget the
-# port was unconstrained here, and run 11 left -20.8 ps on those paths.
 set hold_margin 15
-unset_case_analysis [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
 
 # The resizer gives up on some endpoints (RSZ-0064). Each that is still under

@@ -20,7 +20,6 @@ STAGING_PATTERN = re.compile(r"^u_staging[./]u_sram_[ab]\d[./]u_macro$")
 ROW_MACRO_PATTERN = re.compile(r"^u_row_writer_(\d)[./]")
 WEST_PATTERN = re.compile(r"^(pkt_|key_|sts_|scan_|cfg_clk$|rst_n$)")
 ROW_PIN_PATTERN = re.compile(r"^row(\d)_")
-WIDE_MACRO_UM = 12.0
 TREE_CELL_PATTERN = re.compile(r"^(BUF|CKINV|INV|HB)")
 
 
@@ -343,29 +342,28 @@ def main():
         print(f"     {component[0]} ({component[1]})")
 
     # ------------------------------------------------------------------------
-    # Gated groups beside wide macros
+    # Gated groups beside macros
     # ------------------------------------------------------------------------
-    # A group's gate, tree and registers stay on one side of a macro at least
-    # WIDE_MACRO_UM wide, since a clock wire across it was routed round it.
+    # A group's gate, tree and registers stay on one side of every macro,
+    # since a clock wire across one was routed round it (run 11 at the mask
+    # macro, run 13 at the row macros).
     if args.tree:
         try:
             groups = gated_groups(components, read_nets(args.def_file))
         except (OSError, AttributeError) as error:
             print(f"MISS tree input: {error}")
             return 1
-        wide = {name: box for name, box in boxes.items() if box[2] - box[0] >= WIDE_MACRO_UM}
         straddling = []
         for name, members in groups:
             xs = [member[3] for member in members]
             ys = [member[4] for member in members]
-            for macro, box in wide.items():
+            for macro, box in boxes.items():
                 across_x = min(xs) < box[0] and max(xs) > box[2] and min(ys) < box[3] and max(ys) > box[1]
                 across_y = min(ys) < box[1] and max(ys) > box[3] and min(xs) < box[2] and max(xs) > box[0]
                 if across_x or across_y:
                     straddling.append(f"{name} ({len(members)} cells, x {min(xs):.1f} to {max(xs):.1f}) across {macro}")
         report.figure("clock groups found", f"{len(groups)}", len(groups) > 0, "> 0")
-        report.figure("clock groups across a wide macro", f"{len(straddling)}", not straddling,
-                      f"0 (macros {WIDE_MACRO_UM:g} um wide and more)")
+        report.figure("clock groups across a macro", f"{len(straddling)}", not straddling, "0")
         for line in straddling[:10]:
             print(f"     {line}")
 
