@@ -470,25 +470,32 @@ so this costs little of the SLVT share (section 6.7).
 
 Below the root, every branch has the same form. A clock gate that clocks more
 than 96 registers is cloned, each copy taking a compact group split at the
-median along the longer side (22 clones). The registers that hang on the root
-itself (5,601 in run 9) are split the same way into groups of at most 96, each
-behind one BUFx12f at its centre (64 groups). The root net then carries 160
-branch cells, gates and group buffers alike, and each branch cell drives a
-group of at most 96 registers, for which the tree builder adds two levels
-(clusters of up to 40 registers within 80 um). Without the groups, the root's
-registers got a four-level tree of their own, which the tree builder balanced
-against the gated branches with chains of delay buffers (about 115 ps in run
-8).
+median along the longer side. The registers that hang on the root itself
+(5,601 in run 9) are split the same way into groups of at most 96, each behind
+one BUFx12f at its centre. Each branch cell, gate or group buffer, drives a
+group of at most 96 registers, for which the tree builder adds two levels.
+Without the groups, the root's registers got a four-level tree of their own,
+which the tree builder balanced against the gated branches with chains of
+delay buffers (about 115 ps in run 8).
 
-A clock gate's or root group's registers that lie on both sides of a macro at
-least 12 um wide (a staging or the mask macro) are split at the macro's middle
-before the tree is built, so that the gate or group buffer, its subtree and its
-registers keep to one side. In run 11, row writer 1's gate stood east of the
-mask macro and its first buffer west of it, and the routed wire went round the
-macro (95 um for a 23 um gap, 46 ps late). The row macros (8.4 um wide) are
-exempt, since the 46 groups that span them arrived after routing within the
-model's spread. The floorplan check holds the tree stage's database to this
-rule before global routing.
+A clock gate's or root group's registers that lie on both sides of a macro are
+split at the macro's middle before the tree is built, so that the gate or group
+buffer, its subtree and its registers keep to one side; a gate that a macro
+parts from its registers moves to their centre. Every macro's obstructions
+reach M4, and a clock wire across one was routed round it. In run 11, row
+writer 1's gate stood east of the mask macro and its first buffer west of it
+(95 um of wire for a 23 um gap, 46 ps late). Run 13 applied the rule to macros
+at least 12 um wide only, and its row writers came late at their own row
+macros (8.4 um wide): row writer 6's gate drove its first buffer across its
+row macro through 60 um of wire round the macro's end for a 14 um gap, 43 ps
+later than the model. The rule therefore covers every macro. It raises the
+gates and group buffers on the root net from 183 (run 13) to 259 (107 gate
+clones, 78 root groups, on run 13's placement). The tree builder is given no
+sink clustering: up to run 13 no net was large enough for it to apply, and on
+the 259 branch cells it built nine leaf buffers that each drove up to 28 gates
+over 90 to 117 um, about 40 ps more insertion than a plain H-tree. The
+floorplan check holds the tree stage's database to the rule before global
+routing; on run 13's tree it finds 76 groups across a macro.
 
 The SRAM clock pins are taken off the clock nets before the tree is built and
 put back after, each on a cell of its own beside the pins. A staging macro and
@@ -519,31 +526,35 @@ earliest and latest register within 10 ps of the extracted figure, apart from
 groups whose wires went round a macro. ``scripts/clock_table.tcl`` gives each
 flop group's and each macro's figures, with the M6 model before routing and
 extracted parasitics after, and ``runs/`` holds the tables of each run. The
-table below compares run 11's tree stage with the trial of the rules above on
-the same placement, both with the M6 model.
+table below compares run 11's tree stage with the trial of the wide-macro rule
+on the same placement, and run 13's tree stage with the trial of the rule over
+every macro (114c5d4) on run 13's placement, all with the M6 model.
 
-=====================================  ===============  ===============
-Tree stage, SS, M6 clock wire model    Run 11           Trial (a0fccc0)
-=====================================  ===============  ===============
-Insertion, registers and SRAM pins     264.5-332.1 ps   286.8-332.8 ps
-Skew                                   67.6 ps          46.0 ps
-Hold buffers after repair              5,830            5,820
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============  ===============
+Tree stage, SS, M6 clock wire model    Run 11           Trial (a0fccc0)  Run 13           Trial (114c5d4)
+=====================================  ===============  ===============  ===============  ===============
+Insertion, registers and SRAM pins     264.5-332.1 ps   286.8-332.8 ps   279.5-337.1 ps   281.4-323.1 ps
+Skew                                   67.6 ps          46.0 ps          57.6 ps          41.8 ps
+Hold buffers after repair              5,830            5,820            not taken        not taken
+=====================================  ===============  ===============  ===============  ===============
 
 Run 11's routed block was clocked between 258.7 and 394.9 ps at SS with
 extracted parasitics (skew 136.1 ps). Row writer 1's registers reached 394.9 ps
 through the wire round the mask macro, and the staging macros opened the window
 at 258.7 ps.
 
-Run 13, with both rules, was clocked between 279.5 and 337.1 ps (57.6 ps) at
-its tree stage and between 280.8 and 376.9 ps (96.0 ps) once routed and
-extracted. The staging macros now lie inside the window, and every group's
-earliest register came within 10 ps of the model. The latest registers of row
-writers 1, 5, 6 and 7 and of the scrubber came 18 to 43 ps later than the
-model, at the south row macros above all. These row writers' groups span
-their own row macros, which the rule exempts. Whether their wires go round
-those macros has not yet been checked, so the exemption is in doubt, and both
-limits are still missed (:doc:`release`, section 1.3).
+Run 13, with the wide-macro rule, was clocked between 279.5 and 337.1 ps
+(57.6 ps) at its tree stage and between 280.8 and 376.9 ps (96.0 ps) once
+routed and extracted. The staging macros lay inside the window, and every
+group's earliest register came within 10 ps of the model. The latest registers
+of row writers 1, 5, 6 and 7 and of the scrubber came 18 to 43 ps later than
+the model. A trace of each one's clock path, tree stage against extracted,
+found the cause: row writer 6's gate to its first buffer (13.9 um apart,
+either side of the row macro) was routed up to y = 51 um and back, past the
+macro's end, and reached the buffer 32 ps late with 94 ps of slew; row writers
+5 and 1 had the same crossing at their mask-entry gates, and the scrubber's
+group buffer hung on a tree net that crossed row writer 6's macro. Hence the
+rule over every macro above.
 
 6.6 Hold
 --------
