@@ -69,6 +69,7 @@ module stream_chain_tb;
     .block_start       (),
     .block_words       (),
     .key_loaded        (1'b0),
+    .key_quiet         (1'b1),
     .block_open        (1'b0),
     .stream_valid      (1'b0),
     .stream_word       (32'd0),
