@@ -128,9 +128,9 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. In run 13 the block's own static drop at TT is 1.56% on VDD and 2.57% on
-VSS on the workload's power, which leaves 1.44% on VDD and 0.43% on VSS to the
-die's grid above the block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
+block. In run 14 the block's own static drop at TT is 1.52% on VDD and 2.44% on
+VSS on the workload's power, which leaves 1.48% on VDD and 0.56% on VSS to the die's grid above the
+block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
 average and 7.5 W/mm2 over the cipher logic near the west edge.
 
 ``make power-modes`` times the final database at TT with its extracted
@@ -139,23 +139,24 @@ The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
 without input after reset, in which no clock gate of the cipher engine, GHASH
 or the row writers runs. Leakage is taken at each corner without activity.
-The figures of run 13, the release run, are listed below in mW, on the flow's
-extraction of the final database.
+The figures of run 14 are listed below in mW, on the sign-off's TT extraction
+of the final database.
 
 ==========================================  =====  ======  ========  ======  =====
 Figure                                      Cells  Macros  Estimate  Total   SRAM
 ==========================================  =====  ======  ========  ======  =====
-Workload, bench run on the final netlist    37.09  22.61   52.0      111.70  66.8%
-Scrubbing only, 6,000 cycles                25.63  26.05   52.0      103.69  75.3%
-Idle with the units gated, 4,000 cycles     24.46  20.76   52.0      97.22   74.8%
-Leakage at SS                               1.77   1.93    none      3.70    52.2%
-Leakage at TT                               0.25   1.93    none      2.18    88.7%
-Leakage at FF                               0.15   1.93    none      2.08    92.8%
+Workload, bench run on the final netlist    38.40  22.57   52.0      112.97  66.0%
+Scrubbing only, 6,000 cycles                26.96  26.05   52.0      105.01  74.3%
+Idle with the units gated, 4,000 cycles     25.79  20.76   52.0      98.56   73.8%
+Leakage at SS                               1.85   1.93    none      3.79    51.1%
+Leakage at TT                               0.26   1.93    none      2.19    88.2%
+Leakage at FF                               0.16   1.93    none      2.09    92.5%
 ==========================================  =====  ======  ========  ======  =====
 
-The sign-off's own power figure for run 13 is 111.8 mW on the workload.
-In the idle case none of the 118 clock gates of the cipher engine, GHASH and
-the row writers runs.
+On the sign-off's own activity of the workload the same session gives
+113.08 mW, and the sign-off's power figure for run 14 is 113.1 mW. In the
+idle case none of the 181 clock gates of the cipher engine, GHASH and the row
+writers (clones included) runs.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
 above to each macro, 52 mW for the 15 macros, as sign-off does. The SRAM share
@@ -163,7 +164,7 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 59.7 mW on the workload and 45.2 mW idle, with no
+the estimate the block takes 61.0 mW on the workload and 46.6 mW idle, with no
 clock gate of those units running.
 
 8. Hand-off views
@@ -171,8 +172,9 @@ clock gate of those units running.
 
 ``make views`` builds the views below from the routed database into
 ``build/views/``. Release 1.0's views were built from run 13's final database
-(flow inputs of commit 6a581f2), with the typical view and the supply pins on M8
-and M9.
+(flow inputs of commit 6a581f2). The views of run 14 (flow inputs of commit
+114c5d4) were built the same way, with the typical view and the supply pins on
+M8 and M9, and ``scripts/check_abstract.py`` passed on their abstract.
 
 =================  ==========================================================================
 View               Content
@@ -189,7 +191,7 @@ SDC                the ``func`` and ``shift`` constraints
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 13 has 676 signal pins on the north edge (rows 0 to 3), 676
+The abstract of run 14, like run 13's, has 676 signal pins on the north edge (rows 0 to 3), 676
 on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
 clock, reset and scan), and none on the east edge. The block routes nothing on
 M8 and M9 besides the supply straps, so the abstract leaves those layers open
@@ -204,29 +206,30 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 13's views are listed below in ps, late at SS and early at FF,
+figures of run 14's views are listed below in ps, late at SS and early at FF,
 with the worst row of each direction named.
 
 ======================  ======  ================  =========  ================  ==========
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     -6.2              364.1      144.0             61.4
-``pkt_ready``           400     386.5             505.6      254.4             49.1
-Key in                  500     -7.9              215.8      143.7             61.7
-``key_ready``           400     477.5             414.6      306.4             101.0
-Status out              400     507.3             384.8      268.0             62.6
-Row readback in         550     13.8 (row 1)      144.1      145.9 (row 7)     59.5
-Row outputs             550     534.3 (row 4)     207.9      244.3 (row 2)     39.0
-``scan_in``             500     -51.0             258.9      137.6             67.7
-``scan_out``            400     614.3             277.8      246.2             40.8
+Packet in               350     -85.6             464.1      138.1             52.2
+``pkt_ready``           400     395.0             476.4      260.0             69.7
+Key in                  500     -0.2              228.7      135.6             54.7
+``key_ready``           400     474.1             397.4      304.7             114.4
+Status out              400     455.3             416.2      246.5             56.2
+Row readback in         550     26.2 (row 6)      152.3      140.8 (row 5)     49.5
+Row outputs             550     525.2 (row 1)     196.2      236.8 (row 6)     46.5
+``scan_in``             500     2.7               225.8      138.2             52.1
+``scan_out``            400     597.7             273.8      251.7             61.4
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views carry is 241.1 to 343.1 ps at SS, 194.1 to 271.5 ps
-at TT and 170.1 to 240.7 ps at FF, within the 350 ps limit. These figures
+``cfg_clk`` that the views carry is 237.6 to 305.3 ps at SS, 189.4 to 246.5 ps
+at TT and 164.3 to 216.3 ps at FF, within the 350 ps limit. These figures
 leave out the 5% late derate of the sign-off's clock window, with which the
-latest register of run 13 is clocked at 376.9 ps (:doc:`release`, section 1.3).
+latest register of run 14 is clocked at 337.2 ps (``scripts/clock_table.tcl``,
+run record of run 14).
 The scan ports are timed against the side-band budgets that the
 functional constraints give them. Every port has a register at its pin
 (:doc:`interface`, section 2), so by design no path in the table passes through

@@ -2,7 +2,89 @@
 Squall-CFG release notes
 ===========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 hands the block over to the die integration from run 14, whose
+flow inputs are those of commit 114c5d4. The block is signed off: run 14's
+sign-off ended ``SIGNOFF PASS`` with 28 checks passed and an empty pending
+list, and every own check passed. The run and its figures are recorded in
+``runs/014_clock_groups.rst``.
+
+Changes from release 1.0, all in the flow (the RTL and the constraints are
+unchanged):
+
+- Clock gate and root register groups are split at every macro, the row
+  macros included, and the tree builder clusters no sinks. The clock window at
+  SS, extracted, went from 280.8 to 376.9 ps (skew 96.0 ps) to 277.7 to
+  337.2 ps (59.5 ps), and the worst register clock pin slew at TT from 76.3 ps
+  to 38.1 ps.
+- The ECO stage repairs slew with the scan enable's case lifted and puts no
+  driver buffer behind a strong one. Run 13's 64 slew misses at SS on the scan
+  enable's branches are gone.
+- The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
+  +8.4 ps (run 13: +1.0 ps).
+
+1.1 Views
+---------
+
+``make views`` wrote the files of section 2.1 from run 14's final database into
+``build/views/``, with the sign-off's extraction of each corner, and
+``scripts/check_abstract.py`` passed on the abstract. ``make view-table`` found
+every interface within its budget at SS, TT and FF, and ``make power-modes``
+gave the power of each mode of use. Both are in :doc:`integration`, sections 7
+and 9.
+
+1.2 Sign-off
+------------
+
+The table below gives run 14's sign-off checks.
+
+=================  =======  =========================================================
+Check              Verdict  Figures
+=================  =======  =========================================================
+slack              pass     setup +8.4 ps at SS, +186.2 at TT, +251.0 at FF; hold
+                            +18.3 / +16.7 / +14.8 ps at SS / TT / FF, both modes
+electrical         pass     no pin over the slew or capacitance limit at any corner;
+                            worst slew 317.5 ps at SS (limit 320)
+clocks             pass     register clock pin slew 28.7 ps at TT (limit 60)
+rtl                pass     12,217 of 12,264 registers' next states and all 867
+                            outputs proved equal to the RTL; 47 compare points
+                            rest on 20,000 random cycles
+routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
+power, ir          pass     113.1 mW at TT on the workload; drop 1.52% on VDD,
+                            2.44% on VSS
+equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
+bench, coverage    pass     98.5% of lines, 97.4% of branches
+mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
+=================  =======  =========================================================
+
+The own checks passed: scan shift (16 chains, 820 cycles), the four-state
+run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
+cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
+utilization (51.97%).
+
+1.3 Known limits
+----------------
+
+- The SRAM macros have typical-only timing and power views. Their timing carries
+  a 10% derate (specification, section 4), and their power is the
+  estimate of 4 mW for each 256x64 and 3 mW for each 128x64 macro.
+- The sign-off compares the netlist with the RTL in the functional mode only
+  (``scan_en`` and ``scan_mode`` at 0); the scan chains are checked by the own
+  scan shift run.
+- The clock gate checks of the bench reach into the units and therefore run in
+  ``make bench`` (and CI) but not in the sign-off's mutant runs, so row writer
+  1's gate enable term survives there.
+- A key word that a source sends before a block's TAG and then waits for will
+  wait until the tag result, since the key port stays closed from the CBLK
+  header to the block's outcome (:doc:`interface`, section 8.1).
+- Thin margins: setup at SS is +8.4 ps, the worst slew at SS is 317.5 ps
+  against 320 ps (``_101356_/B``), and the clock window ends 12.8 ps under
+  350 ps at row writer 3, whose latest register came 18.7 ps later than the
+  tree stage's model.
+
+2. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
@@ -10,7 +92,7 @@ flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
 and causes given in section 1.3.
 
-1.1 Views
+2.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -35,7 +117,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -58,7 +140,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -76,7 +158,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-1.4 Known limits
+2.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries

@@ -556,6 +556,13 @@ macro's end, and reached the buffer 32 ps late with 94 ps of slew; row writers
 group buffer hung on a tree net that crossed row writer 6's macro. Hence the
 rule over every macro above.
 
+Run 14, with the rule over every macro, was clocked between 281.3 and
+322.9 ps (41.7 ps) at its tree stage and between 277.7 and 337.2 ps (59.5 ps)
+once routed and extracted, inside both limits. Every group's latest register
+came within 10 ps of the model apart from row writers 3 (+18.7 ps) and 2
+(+11.4 ps) and row 5's port registers (+16.8 ps); the run record holds the
+group table.
+
 6.6 Hold
 --------
 

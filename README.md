@@ -10,9 +10,9 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 13](doc/layout.png)
+![Final layout of run 14](doc/layout.png)
 
-The picture is run 13's final layout (cells by unit, wires left out):
+The picture is run 14's final layout (cells by unit, wires left out):
 staging macros in three back-to-back pairs in the middle band, row macros on
 the north and south edges with the mask macro between rows 1 and 2, the
 cipher engine (red) and GHASH (orange) in the west region, row writers
@@ -20,58 +20,57 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-Release 1.0 is the commit tagged `release-1.0`, whose flow inputs are those of
-commit 6a581f2. The design is **not signed off**. Run 13
-(`make signoff SIGNOFF_FLAGS=--record`, from a clean clone with an empty
-build folder, its last stages at commit 6a581f2, see `runs/013_release.rst`)
-went from the sources through GDS and the whole sign-off in both modes at SS,
-TT and FF, and ended `SIGNOFF OPEN`. 26 checks passed, among them setup and hold in every mode and corner, routing, DRC, LVS, equivalence, the RTL comparison, gate-level simulation, coverage, mutants, power (111.8 mW on the workload at TT) and IR drop; electrical and clocks are open on their pending rows.
+The design is **signed off**. Run 14 (`make place`, `make final` and `make
+signoff SIGNOFF_FLAGS=--record` in a clone with an empty build folder; flow
+stages at commit 114c5d4, sign-off at commit 789ab3a; see
+`runs/014_clock_groups.rst`) went from the sources through GDS and the whole
+sign-off in both modes at SS, TT and FF, and ended `SIGNOFF PASS` with 28
+checks passed and an empty pending list. Every own check passed. Release 1.1
+is taken from this run (`doc/release.rst`); release 1.0 (run 13, tag
+`release-1.0`) was not signed off.
 
-Three items hold the block from sign-off, each listed in `signoff/pending`
-with its figure and cause:
+Run 14 closed run 13's three open items in the flow, each at its cause:
 
-- Slew on the scan enable's branches: 64 pins over the 320 ps limit at SS
-  (worst 591.7 ps in the sign-off), 62 of them SE pins of flops and clock gate
-  clones. The ECO stage repairs slew with `scan_en` held at its mode's
-  constant, which leaves those nets out of repair, while its hold repair,
-  with the case lifted, adds hold cells on them.
-- The clock window: insertion up to 376.9 ps against 350 ps and 96.0 ps of
-  skew against 80 ps at SS, extracted (`scripts/clock_table.tcl`). The
-  latest registers of row writers 5 and 6 came out 32 and 43 ps later than
-  the tree stage's model. Their clock groups span their own row macros, which
-  the macro-side rule exempts; whether their wires go round those macros is
-  not yet checked.
-- Clock pin slew at TT: 36 register clock pins over 60 ps, worst 76.3 ps at
-  `u_row_writer_2.readback_count[4]`, on row writer leaves whose cause is not
-  yet found.
+- The clock window: run 13's late row writers had their gate-to-first-buffer
+  wires routed round their own row macros, which the clock group rule had
+  left out. Clock groups are now split at every macro, and the tree builder
+  clusters no sinks. Insertion went from 280.8-376.9 ps to 277.7-337.2 ps and
+  skew from 96.0 to 59.5 ps at SS, extracted (`scripts/clock_table.tcl`).
+- Slew on the scan enable's branches: in each ECO round the stage's driver
+  buffers had put a BUFx4f behind a BUFx24 of the scan enable's tree, which
+  left two weak buffers in series driving 63 loads, and `repair_design`, run
+  with `scan_en` held constant, left those nets alone. The ECO stage now
+  lifts the case for `repair_design` and buffers no strong driver. No pin is
+  over the slew limit at any corner.
+- Clock pin slew at TT: 28.7 ps in the sign-off (limit 60; run 13: 76.3 ps),
+  with the same clock group change.
 
-Hold at FF, which run 12 missed by 8.0 ps, passes since the ECO stage runs in
-two rounds; run 12's two slew pins are mended by the ECO's driver buffers;
-the staging macros now sit inside the clock window; and the mutant score
-passes (86.7%). The release's views, power figures and port timing are in
-`doc/integration.rst`, and the release note is `doc/release.rst`.
+The release's views, power figures and port timing are in
+`doc/integration.rst`. Thin margins remain, listed in the release note:
+setup at SS is +8.4 ps, the worst slew at SS is 317.5 ps against 320 ps, and
+the clock window ends 12.8 ps under its limit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +1.0 ps at SS in the functional mode (+187.1 at TT, +249.7 at FF; shift +954.4 at SS), pass (sign-off, extracted) | run 13 (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +23.1 / +18.0 / +15.0 ps at SS / TT / FF in both modes, pass (run 12: -8.0 ps at FF) | run 13 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 280.8 to 376.9 ps, miss (row writers 1, 5 and 6), extracted | run 13 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 96.0 ps, miss, extracted | run 13 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 6.25% (7,229 hold cells, 737.7 um2) | run 13 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 8.24% (6,665 of 80,935) | run 13 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.97% | run 13 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.56% on VDD, 2.57% on VSS at TT, on the workload's power | run 13 (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 13 (sign-off) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +8.4 ps at SS in the functional mode (+186.2 at TT, +251.0 at FF; shift +954.0 at SS), pass (sign-off, extracted) | run 14 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +18.3 / +16.7 / +14.8 ps at SS / TT / FF in both modes, pass | run 14 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 277.7 to 337.2 ps, pass, extracted | run 14 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 59.5 ps, pass, extracted | run 14 (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 5.99% (6,939 hold cells, 708.2 um2) | run 14 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 8.43% (6,811 of 80,768) | run 14 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.97% | run 14 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.52% on VDD, 2.44% on VSS at TT, on the workload's power | run 14 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 14 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, 80,935 routed | run 13 |
-| RTL line and branch coverage | 90% | 98.5% lines, 97.4% branches | run 13 (sign-off) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 19 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench` | run 13 (sign-off) |
-| RTL against final netlist | every register and output equal | pass (12,217 of 12,264 registers proved, all 867 outputs) | run 13 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 13 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output unknown after reset | pass, in CI and in run 13 | run 13 (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations, no open or short) | run 13 (sign-off) |
-| Slew | Liberty's limit (320 ps) | 64 pins over at SS (worst 591.7 ps), 64 at TT, 55 at FF, pending | run 13 (own session; sign-off electrical open) |
-| Clock pin slew at TT | at most 60 ps | 76.3 ps, 36 pins over, pending | run 13 (own session; sign-off clocks open) |
+| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, 80,768 routed | run 14 |
+| RTL line and branch coverage | 90% | 98.5% lines, 97.4% branches | run 14 (sign-off) |
+| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 19 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench` | run 14 (sign-off) |
+| RTL against final netlist | every register and output equal | pass (12,217 of 12,264 registers proved, 47 compare points on 20,000 random cycles; all 867 outputs) | run 14 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 14 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output unknown after reset | pass, in CI and in run 14 | run 14 (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations, no open or short) | run 14 (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 317.5 ps at SS | run 14 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 28.7 ps, no pin over | run 14 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -98,7 +97,8 @@ takes out logic that could not act or repeated other logic: the row writer's
 frame replay, the staging row timer, the decompressor's own copy of
 `next_far()` and an unused package constant. The second (commit 4170180)
 guards the key port against a cipher block (case K1 of the design review).
-Run 13's synthesis of both has 71,931 standard cells, 582 fewer than run 11.
+Run 13's synthesis of both has 71,931 standard cells, 582 fewer than run 11,
+and run 14's is the same.
 
 ## Layout of the repository
 
@@ -136,8 +136,8 @@ placement with its constraint, macro, supply and floorplan checks, and
 b148615 with an empty home folder, `.ci/run` passed in 25.0 minutes while a
 full run shared the machine (18.7 minutes alone for commit ac3b856); the
 mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
-commit b73a8cc, which holds the flow of run 13, passed in 20.3 minutes beside
-run 13's sign-off.
+commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
+run 14's detailed routing.
 
 ## Full sign-off
 
@@ -159,7 +159,7 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 Each own check prints its figures and fails on a miss or a missing input.
 Before global routing, `make tree-check` holds the tree stage's database to
 the floorplan check, with the rule that no clock gate's or root group's
-registers lie on both sides of a staging or the mask macro.
+registers lie on both sides of a macro.
 
 `make views` writes the hand-off views into `build/views/`: the GDS, the
 abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
