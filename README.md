@@ -137,7 +137,8 @@ b148615 with an empty home folder, `.ci/run` passed in 25.0 minutes while a
 full run shared the machine (18.7 minutes alone for commit ac3b856); the
 mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
 commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
-run 14's detailed routing.
+run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
+the empty pending list, in 20.8 minutes on its own.
 
 ## Full sign-off
 
