@@ -14,7 +14,7 @@ package cfg_pkg;
   parameter int BLOCK_FRAMES   = 16;
   parameter int CLASSES        = 5;
   parameter int COLUMNS        = 64;
-  parameter int RB_LATENCY     = 32;
+  parameter int RB_LATENCY     = 32;   // fabric readback bound, used by the testbench
   parameter int RB_DRAIN       = 256;
 
   // --------------------------------------------------------------------------
@@ -26,7 +26,6 @@ package cfg_pkg;
   parameter logic [2:0] HDR_TYPE2 = 3'b010;
 
   parameter logic [1:0] OP_NOP   = 2'b00;
-  parameter logic [1:0] OP_READ  = 2'b01;
   parameter logic [1:0] OP_WRITE = 2'b10;
 
   // register addresses
@@ -240,7 +239,6 @@ package cfg_pkg;
   parameter logic [2:0] CMD_OP_ABORT = 3'd7;
 
   // stream limits
-  parameter int CBLK_MAX_WORDS = 4095;
   parameter int ZRUN_MAX_WORDS = 768;
 
   // frame word kinds

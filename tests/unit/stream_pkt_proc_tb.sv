@@ -65,6 +65,9 @@ module stream_pkt_proc_tb;
   localparam logic [31:0] BAD_WORD  = 32'hBADB_AD00;
   localparam logic [31:0] BAD_STALL = 32'hBADB_AD01;
 
+  // The engine takes any opcode but NOP and WRITE as a stream error.
+  localparam logic [1:0] OP_READ = 2'b01;
+
   int errors = 0;
   int cycle  = 0;
 
