@@ -39,17 +39,25 @@ orfs_with_cores = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS       = $(call orfs_with_cores,$(NUM_CORES))
 ORFS_ROUTE = $(call orfs_with_cores,$(ROUTE_CORES))
 
+# The flow scripts and the platform of the ORFS install count as settings,
+# since a stage reads them as much as its own files.
 TOOL_VERSIONS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
-RUN_SETTINGS   = $(NUM_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
-ROUTE_SETTINGS = $(ROUTE_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS)
+ORFS_DIGEST   := $(shell cat $(sort $(wildcard $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
+                   $(FLOW_HOME)/scripts/*.py $(FLOW_HOME)/util/*.py $(FLOW_HOME)/platforms/asap7/*.mk \
+                   $(FLOW_HOME)/platforms/asap7/*.tcl $(FLOW_HOME)/platforms/asap7/*.cfg)) | sha256sum | cut -c1-16)
+RUN_SETTINGS   = $(NUM_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS) | $(ORFS_DIGEST)
+ROUTE_SETTINGS = $(ROUTE_CORES) | $(DONT_USE_CELLS) | $(TOOL_VERSIONS) | $(ORFS_DIGEST)
 
-COMMON_INPUTS = flow/config.mk flow/sources.mk
+# config.mk includes every stage's settings, and the constraints source the
+# sign-off tool's port budget procedures, so every stage keys on all of them.
+SDC_SOURCES   := $(shell awk '$$1 == "source" {print $$2}' constraints/func.sdc constraints/shift.sdc | sort -u)
+COMMON_INPUTS = $(wildcard flow/*.mk) constraints/func.sdc $(SDC_SOURCES)
 
 # Each stage runs again only when the content of one of its inputs changed.
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final views view-table power-modes outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final stage-sums views view-table power-modes outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -93,6 +101,11 @@ cts: place
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
+# The tree stage's clock window must leave room for routing, which added up
+# to 14.3 ps of insertion and 17.8 ps of skew in run 14 (specification 6.5).
+TREE_INSERTION_TARGET = 330
+TREE_SKEW_TARGET      = 60
+
 # Clock groups beside the wide macros, on the built tree. The floorplan
 # check's other figures are taken again on the same database.
 tree-check: cts
@@ -102,6 +115,11 @@ tree-check: cts
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECKS)/tree/placed.def --tree \
 	  --netlist $(RESULTS)/1_2_yosys.v --settings $(CHECKS)/tree/settings.txt \
 	  | tee $(CHECKS)/tree/check_floorplan.txt; exit $${PIPESTATUS[0]}
+	ODB=$(RESULTS)/4_cts.odb SDC=constraints/func.sdc OUT=$(CHECKS)/tree/clock_table.txt \
+	  INSERTION_LIMIT=$(TREE_INSERTION_TARGET) SKEW_LIMIT=$(TREE_SKEW_TARGET) \
+	  openroad -no_splash -exit scripts/clock_table.tcl > $(CHECKS)/tree/clock_table.log 2>&1 \
+	  || { tail -5 $(CHECKS)/tree/clock_table.log; exit 1; }
+	grep '^clock_table:' $(CHECKS)/tree/clock_table.log
 
 route-global: tree-check
 	$(STAGE_ROUTE) --stamp $(STAMPS)/route_global.key \
@@ -112,7 +130,7 @@ route-global: tree-check
 
 route: route-global
 	$(STAGE_ROUTE) --stamp $(STAMPS)/route_detail.key \
-	  --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/route.mk \
+	  --inputs $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/route.mk flow/route_layers.tcl \
 	  --outputs $(RESULTS)/5_3_fillcell.odb \
 	  -- $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
@@ -122,6 +140,8 @@ route: route-global
 # there, so its driver was timed slower than it is (run 11).
 eco_try   = ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl \
               RUN_LOG_NAME_STEM=$(3)
+
+eco_session = ECO_INPUT=$(1) $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(3)
 
 # A try that stops on a pin without access point (DRT-1231) lists the pin's
 # cell, and the round starts again from its input, twice at most.
@@ -135,15 +155,25 @@ eco_round = rm -f $(RESULTS)/$(2).stuck \
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
 	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
-	           flow/eco_extract.tcl \
-	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	  -- bash -c "$(call eco_round,5_3_fillcell,5_4_eco,5_4) && $(call eco_round,5_4_eco,5_route,5_5)"
+	           flow/eco_extract.tcl flow/eco_check.tcl flow/route_layers.tcl \
+	  --outputs $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+	  -- bash -c "$(call eco_round,5_3_fillcell,5_4_eco,5_4) && $(call eco_round,5_4_eco,5_route,5_5) \
+	              && $(call eco_session,5_route,eco_extract,5_6_eco_extract) && $(call eco_session,5_route,eco_check,5_6_eco_check)"
 
 final: eco
 	$(STAGE_ROUTE) --stamp $(STAMPS)/final.key \
 	  --inputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) flow/final.mk flow/final_rc.tcl \
-	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.def \
 	  -- $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Each stage's key and output checksums, in flow order, for comparing two
+# builds of one commit
+STAGE_ORDER = netlist synth floorplan place_global place_detail cts route_global route_detail eco final
+
+stage-sums:
+	@for stage in $(STAGE_ORDER); do \
+	  if [ -f $(STAMPS)/$$stage.sums ]; then cat $(STAMPS)/$$stage.sums; else echo "$$stage missing"; fi; \
+	done
 
 # Hand-off views: GDS, abstract, a timing view for each corner, netlist,
 # parasitics and the constraints of both modes. Each timing view is written

@@ -31,6 +31,36 @@ def stamp_name(path):
         return str(absolute)
 
 
+def gds_digest(path):
+    """GDS digest with the library's and cells' dates zeroed, since the
+    writer stamps the time of the run into them."""
+    digest = hashlib.sha256()
+    data = pathlib.Path(path).read_bytes()
+    offset = 0
+    while offset + 4 <= len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        if length < 4:
+            raise ValueError(f"{path}: bad record length {length} at byte {offset}")
+        record = data[offset:offset + length]
+        if record[2] in (0x01, 0x05):
+            record = record[:4] + bytes(length - 4)
+        digest.update(record)
+        offset += length
+        if record[2] == 0x04:
+            return digest.hexdigest()
+    raise ValueError(f"{path}: no end of library record")
+
+
+def write_sums(stamp, key, outputs):
+    """Checksums of the stage's outputs beside its stamp, so that two builds
+    of one commit can be compared stage by stage."""
+    lines = [f"{stamp.stem} key {key}"]
+    for path in outputs:
+        digest = gds_digest(path) if path.endswith(".gds") else file_digest(path)
+        lines.append(f"{stamp.stem} {pathlib.Path(path).name} {digest}")
+    stamp.with_suffix(".sums").write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run a stage unless the content of its inputs is unchanged.")
     parser.add_argument("--stamp", required=True, help="stamp file that holds the key of the last good run")
@@ -56,6 +86,7 @@ def main():
     outputs_present = all(pathlib.Path(path).is_file() for path in args.outputs)
     if stamp.is_file() and stamp.read_text().strip() == key and outputs_present:
         print(f"{name}: inputs unchanged, keeping the saved database")
+        write_sums(stamp, key, args.outputs)
         return 0
 
     # A failed or interrupted run must never leave a stamp that matches.
@@ -71,6 +102,7 @@ def main():
         print(f"{name}: finished without {' '.join(missing)}", file=sys.stderr)
         return 1
     stamp.write_text(key + "\n")
+    write_sums(stamp, key, args.outputs)
     return 0
 
 
