@@ -15,3 +15,7 @@ export SYNTH_ARGS     = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_FLOW)/synth_memory.tcl
 
 export SYNTH_HIERARCHICAL = 0
+
+# Source locations name the checkout's folder, so two clones of one commit
+# gave netlists that differed in their attributes alone.
+export SYNTH_REPEATABLE_BUILD = 1
