@@ -166,7 +166,7 @@ source $::env(FUNC_SDC_FILE)
 # The gate clones share their gate's enable net, which nothing has buffered
 # since placement. In run 10 those nets reached the clones with up to 458 ps
 # of slew at SS, against the 320 ps limit.
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # The SRAM inputs and the scan paths need hold delay, which the kit's hold
 # buffers give in a quarter of the area of a buffer chain.

@@ -51,7 +51,7 @@ utl::info FLW 970 "Scan ports: $port_buffers buffers added"
 # these nets are buffered, and set again after.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -32,6 +32,12 @@ foreach corner [sta::scenes] {
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 
+# The flow's slew target is 90% of the Liberty limit (320 ps), so that the
+# sign-off's own extraction and the spread between builds keep every pin
+# under the limit. The design limit binds wherever it is the tighter one.
+set ::slew_target 288
+set_max_transition $::slew_target [current_design]
+
 report_slack 940 "routed"
 report_tns
 
@@ -103,8 +109,12 @@ repair_design -verbose
 
 # The resizer judges a new buffer by a straight wire, so a net that the
 # router took round a macro keeps its slew miss (run 12: 112 um of wire for
-# a 36 um gap from a NAND2x1). Each such net gets a strong buffer beside its
-# driver, which then drives the routed wire.
+# a 36 um gap from a NAND2x1). A weak driver gets a strong buffer beside it.
+# A strong one gains nothing from that (run 13: a BUFx4f behind a BUFx24 of
+# the scan enable), so its wire gets one halfway to its loads instead. A
+# net with many loads is a select line spread over a wide multiplexer, so
+# its loads are split by location into groups with a buffer each (run 15:
+# one BUFx5 from placement kept 41 loads at 340 ps).
 proc slew_miss_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -122,6 +132,39 @@ proc slew_miss_nets {} {
   return [lsort -unique $nets]
 }
 
+proc cell_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Loads as {pin x y}, halved along the wider side until each group is small
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $size] [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc centre {loads} {
+  set count [llength $loads]
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1] / $count}]
+    set y [expr {$y + [lindex $load 2] / $count}]
+  }
+  return [list $x $y]
+}
+
+set ::split_size 8
 proc mend_slew {block} {
   set mended 0
   foreach net_name [slew_miss_nets] {
@@ -135,30 +178,53 @@ proc mend_slew {block} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL"} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+      lappend loads [list $pin {*}[cell_centre [[sta::sta_to_db_pin $pin] getInst]]]
+    }
+    if {$driver eq "NULL" || ![llength $loads]} {
       continue
     }
-    # A buffer at least as strong as the inserted one gains nothing from it:
-    # in run 13 a BUFx4f took all 64 loads of a BUFx24 on the scan enable,
-    # twice, and left them at 580 ps. Such a net is the resizer's.
-    if {[regexp {^(BUF|INV|CKINV)x(\d+)} [[$driver getMaster] getName] -> - strength] && $strength >= 4} {
-      utl::warn FLW 959 "ECO: $net_name keeps its slew miss behind [[$driver getMaster] getName]"
-      continue
+    set strength 0
+    regexp {^(?:BUF|INV|CKINV)x(\d+)} [[$driver getMaster] getName] -> strength
+    set strong [expr {$strength >= 4}]
+    if {[llength $loads] > $::split_size} {
+      set groups [split_loads $loads $::split_size]
+    } elseif {$strong} {
+      set groups [list $loads]
+    } else {
+      set groups {}
     }
-    lassign [$driver getLocation] x y
-    set dbu  [$block getDbUnitsPerMicron]
-    set name eco_slew_mend_$mended
-    if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name \
-                  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                  -buffer_name $name -net_name ${name}_net} message]} {
-      utl::warn FLW 953 "ECO: no buffer on $net_name: $message"
-      continue
+    foreach group $groups {
+      set location [centre $group]
+      if {[llength $groups] == 1} {
+        lassign [cell_centre $driver] x y
+        set location [list [expr {($x + [lindex $location 0]) / 2}] [expr {($y + [lindex $location 1]) / 2}]]
+      }
+      set name eco_slew_mend_$mended
+      if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [lmap load $group {lindex $load 0}] \
+                    -location $location -buffer_name $name -net_name ${name}_net} message]} {
+        utl::warn FLW 953 "ECO: no buffer on $net_name: $message"
+        continue
+      }
+      incr mended
     }
-    incr mended
+    if {!$strong} {
+      set name eco_slew_mend_$mended
+      if {[catch {insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net_name -location [cell_centre $driver] \
+                    -buffer_name $name -net_name ${name}_net} message]} {
+        utl::warn FLW 953 "ECO: no buffer on $net_name: $message"
+        continue
+      }
+      incr mended
+    }
+    if {[llength $groups] > 1} {
+      utl::info FLW 960 "ECO: [llength $loads] loads of $net_name split into [llength $groups] groups by location"
+    }
   }
   return $mended
 }
-utl::info FLW 954 "ECO: [mend_slew $block] nets buffered at their driver for slew"
+utl::info FLW 954 "ECO: [mend_slew $block] buffers put in for slew"
 
 # Hold delay comes from the kit's hold cells, as in the clock tree stage.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
@@ -306,74 +372,45 @@ proc destroy_wires {nets} {
   return $count
 }
 
-set changed {}
-foreach inst $movable {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-
-# Neighbours of new cells
-# In run 10 the router stopped with DRT-1231 on pins of untouched cells
-# beside the new ones. The signal nets of every cell that abuts a new or
-# resized cell are routed again too, clock nets aside.
-set rows {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach inst $movable {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$other eq $inst || $x_max < [$box xMin] || $x_min > [$box xMax]} {
-      continue
-    }
-    incr neighbours
-    foreach iterm [$other getITerms] {
+proc nets_of {insts clocks} {
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-        dict set changed [$net getName] $net
+      if {$net ne "NULL" && ![$net isSpecial] && ($clocks || [$net getSigType] ne "CLOCK")} {
+        dict set nets [$net getName] $net
       }
     }
   }
+  return $nets
 }
+
+# New cells keep a free site on each side (the padding above), so no cell
+# abuts one and their neighbours' wires stay as they are.
+set changed [nets_of $movable 1]
 
 # Cells around a stuck pin
 # In run 13 the pin of an untouched flop had lost its access points to the
 # kept wires of its neighbours' nets, with no new cell near it. On a try after
-# such a stop, the signal nets of every cell inside the keep-out around the
-# pin's cell are routed again too.
-set around 0
+# such a stop, the nets of every cell inside the keep-out around the pin's
+# cell are routed again too, clock nets aside.
+set around {}
 foreach outer $stuck_boxes {
   lassign $outer x0 y0 x1 y1
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
-      continue
-    }
-    incr around
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-        dict set changed [$net getName] $net
-      }
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend around $inst
     }
   }
 }
 if {[llength $stuck_boxes]} {
-  utl::info FLW 958 "ECO: nets of $around cells around [llength $stuck_boxes] stuck pins routed again"
+  set changed [dict merge $changed [nets_of $around 0]]
+  utl::info FLW 958 "ECO: nets of [llength $around] cells around [llength $stuck_boxes] stuck pins routed again"
 }
 
 set destroyed [destroy_wires [dict values $changed]]
-utl::info FLW 944 "ECO: [dict size $changed] nets changed or beside a new cell ($neighbours neighbours), $destroyed old wires removed"
+utl::info FLW 944 "ECO: [dict size $changed] nets changed, $destroyed old wires removed"
 
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

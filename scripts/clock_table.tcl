@@ -3,8 +3,15 @@
 # Clock insertion and skew per flop group and macro
 # ============================================================================
 
+# The specification's limits, or the flow's tighter targets for the tree stage
 set insertion_limit 350.0
 set skew_limit      80.0
+if {[info exists ::env(INSERTION_LIMIT)]} {
+  set insertion_limit [expr {double($::env(INSERTION_LIMIT))}]
+}
+if {[info exists ::env(SKEW_LIMIT)]} {
+  set skew_limit [expr {double($::env(SKEW_LIMIT))}]
+}
 
 foreach name {ODB SDC OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
