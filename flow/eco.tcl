@@ -45,10 +45,11 @@ report_tns
 # Setup by threshold swaps
 # ----------------------------------------------------------------------------
 # The cells of each setup path under the margin go to SLVT, which keeps
-# every footprint, pin and wire. Run 13 swapped only failing paths and left
-# +1.0 ps at SS; the margin covers the second round's and the sign-off's
-# differences in extraction. Margins are in ps, the constraints' unit.
-set ::setup_margin 5.0
+# every footprint, pin and wire. The margin (specification 7.1) covers the
+# sign-off's extraction, the spread between builds and the new cells that
+# the last round times without wires. Margins are in ps, the constraints'
+# unit.
+set ::setup_margin 10.0
 proc swap_to_slvt {} {
   set swapped 0
   for {set round 0} {$round < 10 && [sta::worst_slack_cmd max] * 1e12 < $::setup_margin} {incr round} {
