@@ -152,34 +152,37 @@ from one fixed seed for the device. The cases are listed below. Cycle counts are
 the generator's estimate of the time to offer the stimulus, without the final
 drain.
 
-=================  =============================================================  ======  ======  =====  =======
-Case               Content                                                        Frames  Events  Flags  Cycles
-=================  =============================================================  ======  ======  =====  =======
-``workload``       key, IV, one cipher block of all five masks, four cipher       64      0       000    14,500
-                   blocks of 16 frames in runs of four, every row twice
-``auth_fail``      a block altered in flight (EV_AUTH), a block that opens with   6       3       001    3,000
-                   MFWR (EV_STREAM), a good block with copies, a wrong tag
-``compress``       clear load with zero runs inside and across frames, whole      54      0       000    3,500
-                   zero frames and MFWR copies to random rows
-``scrub``          16 frames of class 3 over all rows, single upsets in data,     16+7    9       000    25,700
-                   check bits 3 and 12 and a count bit, a double upset, a
-                   dynamic bit, one frame corrected three times, then a reset
-                   and a pass without masks
-``verify_fail``    a frame stored with a static bit flipped, two rows back to     17      1       100    3,000
-                   back, one address written twice in a row
-``reset``          a load, then a block cut by a reset right after its LFRM, a    18      1       000    5,100
-                   CBLK without the key, the same load again
-``stream_errors``  mask minor 5 and a good block after it, mask and data frames   22      12      010    8,600
-                   mixed, unknown register, read opcode, a type 2 NOP with count
-                   bit 19, a zero run into a class without a mask, FDRI of 17
-                   frames from 15 frames before the device's last, 17 frames in
-                   a cipher block, a cipher block without FAR, a two-word IV, a
-                   TAG write of three words, a CRC mismatch
-``masks_cipher``   five masks in one cipher block under one FAR, frames of every  17      1       000    5,500
-                   class in the next block, a second load of a loaded class
-``one_row``        two cipher blocks of 16 frames, all to row 6                   32      0       000    7,500
-``key_reload``     blocks under one key, a second key between blocks, a new IV    11      0       000    3,900
-=================  =============================================================  ======  ======  =====  =======
+=====================  =============================================================  ======  ======  =====  =======
+Case                   Content                                                        Frames  Events  Flags  Cycles
+=====================  =============================================================  ======  ======  =====  =======
+``workload``           key, IV, one cipher block of all five masks, four cipher       64      0       000    14,500
+                       blocks of 16 frames in runs of four, every row twice
+``auth_fail``          a block altered in flight (EV_AUTH), a block that opens with   6       3       001    3,000
+                       MFWR (EV_STREAM), a good block with copies, a wrong tag
+``compress``           clear load with zero runs inside and across frames, whole      54      0       000    3,500
+                       zero frames and MFWR copies to random rows
+``scrub``              16 frames of class 3 over all rows, single upsets in data,     16+7    9       000    25,700
+                       check bits 3 and 12 and a count bit, a double upset, a
+                       dynamic bit, one frame corrected three times, then a reset
+                       and a pass without masks
+``verify_fail``        a frame stored with a static bit flipped, two rows back to     17      1       100    3,000
+                       back, one address written twice in a row
+``reset``              a load, then a block cut by a reset right after its LFRM, a    18      1       000    5,100
+                       CBLK without the key, the same load again
+``stream_errors``      mask minor 5 and a good block after it, mask and data frames   22      12      010    8,600
+                       mixed, unknown register, read opcode, a type 2 NOP with count
+                       bit 19, a zero run into a class without a mask, FDRI of 17
+                       frames from 15 frames before the device's last, 17 frames in
+                       a cipher block, a cipher block without FAR, a two-word IV, a
+                       TAG write of three words, a CRC mismatch
+``masks_cipher``       five masks in one cipher block under one FAR, frames of every  17      1       000    5,500
+                       class in the next block, a second load of a loaded class
+``one_row``            two cipher blocks of 16 frames, all to row 6                   32      0       000    7,500
+``key_reload``         blocks under one key, a second key between blocks, a new IV    11      0       000    3,900
+``scrub_after_reset``  a frame in each row, then for each row an upset, a reset,     8+8     8       000    59,100
+                       one mask and at once a scrub of that row's frame, which is
+                       ready before the row's drain after the reset ends
+=====================  =============================================================  ======  ======  =====  =======
 
 The reset case needs the reset to reach the engine before the first frame of
 the cut block has been written in full. The pulse follows the LFRM word at once,

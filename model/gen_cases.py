@@ -640,8 +640,51 @@ def case_key_after_cblk():
         2 * sum(not before for _, before in KEY_AFTER_PHASES) + 2
 
 
+def case_scrub_after_reset():
+    """Scrubs that are ready before the rows' drain after a reset ends.
+
+    A reset clears the loaded masks, so the stream after each reset reloads
+    one mask and starts the scrubber at once on a frame of one row. The
+    scrubber then waits only for that row's drain, and its readback request
+    shows where the drain ends. Each row takes a turn.
+    """
+    case = Case("scrub_after_reset", 113, (32, 10, 1, 0))
+    case.start(0)
+    case.send(mask_stream([0]) + packets.command(packets.CMD_LFRM))
+    frames = [case.address(0, writer) for writer in range(device.ROWS)]
+    stream = []
+    for frame in frames:
+        stream += frames_stream(case, frame, 1)
+    case.send(stream + packets.command(packets.CMD_LFRM))
+    case.crc_check()
+    case.finish()
+    case.quiet()
+
+    for writer, frame in enumerate(frames):
+        word = case.random.randrange(47)
+        case.upset(writer + 1, frame, word, case.static_bit(0, word))
+        case.mark(writer + 1)
+        case.reset()
+
+        # mask first, so that its write to the mask store overlaps the scrub setup
+        case.resync()
+        case.send(mask_stream([0]) + packets.command(packets.CMD_LFRM)
+                  + packets.write(packets.REG_SCRUB0, [frame]) + packets.write(packets.REG_SCRUB1, [frame])
+                  + packets.write(packets.REG_CTL, [packets.CTL_SCRUB]))
+        case.finish()
+        case.wait(SCRUB_WAIT)
+
+        # scrubbing off again, so that the engine falls quiet
+        case.resync()
+        case.send(packets.write(packets.REG_CTL, [0]))
+        case.finish()
+        case.quiet()
+    return case, {engine.EV_CORRECTED: device.ROWS}, 2 * device.ROWS
+
+
 CASES = [case_workload, case_auth_fail, case_compress, case_scrub, case_verify_fail,
-         case_reset, case_stream_errors, case_masks_cipher, case_one_row, case_key_reload, case_key_after_cblk]
+         case_reset, case_stream_errors, case_masks_cipher, case_one_row, case_key_reload, case_key_after_cblk,
+         case_scrub_after_reset]
 
 
 # ----------------------------------------------------------------------------
@@ -720,7 +763,7 @@ def main():
         counts = write_case(case, arguments.out / name)
         model = case.engine
         keepdyn = sum(1 for w in model.writes if w.keepdyn)
-        print(f"{name:14s} frames {len(model.writes):3d} ({keepdyn:d} write-back)"
+        print(f"{name:17s} frames {len(model.writes):3d} ({keepdyn:d} write-back)"
               f"  events {len(model.events):2d}  flags {model.flags():03b}"
               f"  about {case.cycles:6d} cycles  lines "
               + " ".join(f"{file.split('.')[0]}={count}" for file, count in counts.items()))

@@ -125,7 +125,7 @@ reason = "shift mode holds the reset tree inactive, so the reset pin reaches no 
 top       = "squall_cfg_tb"
 files     = ["tb/fabric_row.sv", "tb/squall_cfg_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+case=key_after_cblk"]
+plusargs  = ["+case=key_after_cblk", "+case=scrub_after_reset"]
 
 # ============================================================================
 # Structure
