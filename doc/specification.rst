@@ -677,3 +677,34 @@ Readback word to ``sts_verify_error``               at most 5 cycles            
 Frame interval x engine count                       at most 384 cycles                 signoff goal
 Cells                                               about 50,000 (ceiling 100,000)     signoff
 ==================================================  =================================  ========================
+
+8. Verification
+===============
+
+The sign-off's bench sees the block only at its ports, with cases that the
+reference model generates (:doc:`model`, section 5). The clock gate checks of
+``make bench`` reach into the units, so they stay out of the sign-off's runs.
+
+Some mutants of the sign-off's mutant check change nothing that this
+specification lets a port show, so the bench has no check for them. They are
+listed below with the reason.
+
+=========================================================  ==============================================================
+Mutant                                                     Reason
+=========================================================  ==============================================================
+``zrun_active_q`` at 0 in ``u_decomp.block_close``         A ZRUN stays at the head of the decompressor's command queue
+                                                           until its last zero word, so a block close never meets an
+                                                           active run, and every later word follows the run in stream
+                                                           order (:doc:`interface`, section 7.1).
+``u_scrubber.row_q[1]`` at 1 on the return to idle         The scrubber takes the row from each frame's address again
+                                                           before that frame's readback (:doc:`interface`, section 12),
+                                                           so the value held between frames reaches no port.
+Bit 0 of ``u_status.pick_index`` at 0                      The event arbiter then records some odd sources as the even
+                                                           source below, which changes only which of the sources waiting
+                                                           at once is served first. Events of different units may leave
+                                                           in any order (:doc:`interface`, sections 13 and 16).
+``mask_count[3]`` inverted in row writer 1's gate enable   The gate then stays open while the row writer has no work,
+                                                           which costs power and changes no port, since section 5 sets no
+                                                           time at which a unit's gate must close. The gate checks of
+                                                           ``make bench`` catch it.
+=========================================================  ==============================================================
