@@ -678,6 +678,42 @@ Frame interval x engine count                       at most 384 cycles          
 Cells                                               about 50,000 (ceiling 100,000)     signoff
 ==================================================  =================================  ========================
 
+7.1 Flow margins
+----------------
+
+The flow closes to targets tighter than the budgets above, so that the
+sign-off's own extraction and the spread between two builds cannot turn a
+pass into a miss. Each margin is derived from the largest difference seen
+between the flow's figure and the sign-off's, or between two builds of the
+same sources, in runs 13 to 15. The tree check stops the flow on a clock
+window over its targets, and the ECO stage's last session stops it on a slew
+over its target. The setup and hold targets are the repair margins of the ECO
+stage, and its last session reports both figures.
+
+=====================  ============  ===========  ==========  =================================================
+Figure                 Stage         Budget       Target      Largest difference seen
+=====================  ============  ===========  ==========  =================================================
+Slew                   placement,    320 ps       256 ps      a net that placement left under the limit
+                       tree                                   reached 340.4 ps routed (run 15)
+Slew                   ECO, last     320 ps       288 ps      sign-off's worst pin 317.5 ps in run 14 and
+                       round                                  340.4 ps in run 15, from the same sources
+Setup at SS            ECO           0            +10 ps      flow against sign-off 0.0 ps (runs 13 and 14),
+                                                              build against build 0.6 ps (runs 14 and 15)
+Hold at SS and FF      ECO           0            +15 ps      the flow's FF session read 3.6 ps under the
+                                                              sign-off (run 14)
+Clock insertion        tree          350 ps       330 ps      routing added 14.3 ps (run 14)
+Clock skew             tree          80 ps        60 ps       routing added 17.8 ps (run 14)
+=====================  ============  ===========  ==========  =================================================
+
+The slew targets are 80% and 90% of the Liberty limit. The placement and tree
+stages repair to 80%, because a routed wire runs longer than its placement
+estimate. The ECO stage repairs to 90% on extracted parasitics, and its last
+session extracts the result again and fails on any pin over 288 ps at SS or
+FF. The setup target is twice the 5 ps of release 1.1, since the last ECO
+round times its new cells without their wires. The tree targets leave 20 ps
+of each window to routing. Run 13's routing added 39.8 ps of insertion, but
+that was before clock groups were split at every macro (section 6.5).
+
 8. Verification
 ===============
 
@@ -699,10 +735,11 @@ Mutant                                                     Reason
 ``u_scrubber.row_q[1]`` at 1 on the return to idle         The scrubber takes the row from each frame's address again
                                                            before that frame's readback (:doc:`interface`, section 12),
                                                            so the value held between frames reaches no port.
-Bit 0 of ``u_status.pick_index`` at 0                      The event arbiter then records some odd sources as the even
-                                                           source below, which changes only which of the sources waiting
-                                                           at once is served first. Events of different units may leave
-                                                           in any order (:doc:`interface`, sections 13 and 16).
+Bit 0 of ``u_status.pick_index`` at 0                      The arbiter then keeps an odd source as the even one below it
+                                                           for its round-robin pointer. The event itself comes from the
+                                                           one-hot grant, so only the order of sources waiting at once
+                                                           changes, and events of different units may leave in any
+                                                           order (:doc:`interface`, sections 13 and 16).
 ``mask_count[3]`` inverted in row writer 1's gate enable   The gate then stays open while the row writer has no work,
                                                            which costs power and changes no port, since section 5 sets no
                                                            time at which a unit's gate must close. The gate checks of
