@@ -9,7 +9,15 @@ Release 1.1 hands the block over to the die integration from run 14, whose
 flow inputs are those of commit 114c5d4. The block is signed off: run 14's
 sign-off ended ``SIGNOFF PASS`` with 28 checks passed and an empty pending
 list, and every own check passed. The run and its figures are recorded in
-``runs/014_clock_groups.rst``.
+``runs/014_clock_groups.rst``. The release's documents are those of commit
+8b7cb42.
+
+The sign-off did not repeat from a clean checkout. Run 15, one ``make
+signoff`` of commit 163b0dc in a fresh clone with an empty build folder,
+ended ``SIGNOFF FAIL`` on the electrical check: three pins were over the
+320 ps slew limit at SS, TT and FF, the worst ``place11631/A`` at 340.4 ps at
+SS. Setup was +9.0 ps at SS, hold +33.0 / +22.1 / +14.8 ps at SS / TT / FF,
+and the own checks passed.
 
 Changes from release 1.0, all in the flow (the RTL and the constraints are
 unchanged):

@@ -20,14 +20,20 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **signed off**. Run 14 (`make place`, `make final` and `make
-signoff SIGNOFF_FLAGS=--record` in a clone with an empty build folder; flow
-stages at commit 114c5d4, sign-off at commit 789ab3a; see
-`runs/014_clock_groups.rst`) went from the sources through GDS and the whole
-sign-off in both modes at SS, TT and FF, and ended `SIGNOFF PASS` with 28
-checks passed and an empty pending list. Every own check passed. Release 1.1
-is taken from this run (`doc/release.rst`); release 1.0 (run 13, tag
-`release-1.0`) was not signed off.
+The design is **not signed off from a clean build**. Run 14 (`make place`,
+`make final` and `make signoff SIGNOFF_FLAGS=--record` in a clone with an
+empty build folder; flow stages at commit 114c5d4, sign-off at commit 789ab3a;
+see `runs/014_clock_groups.rst`) ended `SIGNOFF PASS` with 28 checks passed,
+and release 1.1 was taken from it (documents at commit 8b7cb42). Run 15, one
+`make signoff` from a clean checkout of commit 163b0dc, did not repeat it: it
+ended `SIGNOFF FAIL` on the electrical check, with three pins over the 320 ps
+slew limit at SS, TT and FF (worst `place11631/A`, 340.4 ps at SS), setup
++9.0 ps at SS and hold +14.8 ps at FF. Release 1.1's sign-off therefore did
+not repeat from a clean checkout. The flow now repairs slew, setup and the
+clock window to margins inside the specification's limits (specification,
+section 7.1), and each stage records its outputs' checksums so that two builds
+of one commit can be compared. Release 1.0 (run 13, flow inputs of commit
+6a581f2) was not signed off.
 
 Run 14 closed run 13's three open items in the flow, each at its cause:
 
