@@ -172,10 +172,21 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (global route)
      - 0 (sign-off)
      - 11,830
+   * - 15
+     - commit 163b0dc, clean rebuild of release 1.1
+     - final, GDS and sign-off (SIGNOFF FAIL, three slew misses)
+     - 80,776
+     - +9.0 (sign-off, SS)
+     - 0
+     - +14.8 (sign-off, FF)
+     - not reported
+     - 0 (sign-off)
+     - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
-:doc:`012_eco_fixed`, :doc:`013_release` and :doc:`014_clock_groups`.
+:doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups` and
+:doc:`015_rebuild`.
