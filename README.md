@@ -164,9 +164,18 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 | Starting utilization | `scripts/utilization.tcl` | 52% within one point |
 
 Each own check prints its figures and fails on a miss or a missing input.
-Before global routing, `make tree-check` holds the tree stage's database to
-the floorplan check, with the rule that no clock gate's or root group's
-registers lie on both sides of a macro.
+The flow closes to margins inside the specification's limits (specification,
+section 7.1) and stops where it misses them. Before global routing, `make
+tree-check` holds the tree stage's database to the floorplan check, with the
+rule that no clock gate's or root group's registers lie on both sides of a
+macro, and to the tree stage's clock window targets of 330 ps and 60 ps. The
+ECO stage ends with `flow/eco_check.tcl`, which extracts its output and fails
+on any pin over the flow's slew target of 288 ps.
+
+Each stage writes the checksums of its outputs beside its stamp, and `make
+stage-sums` lists them in flow order with each stage's key, so that two builds
+of one commit can be compared stage by stage. The GDS checksum is taken with
+the writer's dates zeroed.
 
 `make views` writes the hand-off views into `build/views/`: the GDS, the
 abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
