@@ -146,7 +146,11 @@ proc split_sinks {sinks limit} {
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis   [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $axis [lsort -index 0 $sinks]]
+
+  # Ties are broken by pin name. Sorted by the handle, they followed the
+  # memory addresses, and two builds of one commit split groups differently.
+  set named  [lsort -index 0 [lmap sink $sinks {list [[lindex $sink 0] getName] $sink}]]
+  set sorted [lsort -integer -index $axis [lmap pair $named {lindex $pair 1}]]
   set half   [expr {[llength $sorted] / 2}]
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
                  [split_sinks [lrange $sorted $half end] $limit]]

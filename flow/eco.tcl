@@ -220,7 +220,7 @@ proc mend_slew {block} {
       incr mended
     }
     if {[llength $groups] > 1} {
-      utl::info FLW 960 "ECO: [llength $loads] loads of $net_name split into [llength $groups] groups by location"
+      utl::info FLW 980 "ECO: [llength $loads] loads of $net_name split into [llength $groups] groups by location"
     }
   }
   return $mended

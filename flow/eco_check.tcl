@@ -17,7 +17,7 @@ source $::env(FUNC_SDC_FILE)
 set_max_transition 288 [current_design]
 unset_case_analysis [get_ports scan_en]
 
-utl::info FLW 961 [format "ECO check: setup slack %.1f ps, hold slack %.1f ps" \
+utl::info FLW 981 [format "ECO check: setup slack %.1f ps, hold slack %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
 sta::redirect_string_begin
@@ -26,6 +26,6 @@ set text [sta::redirect_string_end]
 set misses [regexp -all {\(VIOLATED\)} $text]
 if {$misses} {
   puts $text
-  utl::error FLW 962 "ECO check: $misses pins over the flow's slew or capacitance target after the last round"
+  utl::error FLW 982 "ECO check: $misses pins over the flow's slew or capacitance target after the last round"
 }
-utl::info FLW 963 "ECO check: no pin over the slew target of 288 ps or the capacitance limit"
+utl::info FLW 983 "ECO check: no pin over the slew target of 288 ps or the capacitance limit"
