@@ -55,6 +55,18 @@ colours = {
 other_colour = 0xb0b0b0
 macro_colour = 0x303030
 
+# Synthesis keeps the unit in the names of registers, clock gates and ties
+# only. Its logic cells (_069614_) and the buffers that the flow adds (place,
+# input, output, clock tree and hold buffers) carry no unit and are grey.
+legend = [
+    ("u_keystream", "Keystream and cipher engine"), ("u_ghash", "GHASH"),
+    ("u_pkt_proc", "Packet processor"), ("u_decomp", "Decompressor"), ("u_encoder", "Encoder"),
+    ("u_staging", "Staging"), ("u_row_writer", "Row writers"), ("u_mask_store", "Mask store"),
+    ("u_scrubber", "Scrubber"), ("u_status", "Status"), ("macro", "SRAM macros"),
+    ("other", "Logic and buffers without a unit"),
+]
+legend_note = "Colours mark the registers, clock gates and ties of each unit."
+
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
@@ -85,6 +97,32 @@ for name, master, x, y, orient in placed:
     top.shapes(layer_for(key)).insert(box)
 
 # ----------------------------------------------------------------------------
+# Legend
+# ----------------------------------------------------------------------------
+# The legend sits under the die in three columns. Its text is KLayout's
+# bitmap font, which keeps its size in pixels, so the spacing is set in
+# pixels and turned into microns at the picture's scale.
+scale = arguments.width / (die[2] - die[0] + 4)
+row_height = 18 / scale
+swatch = 10 / scale
+columns = 3
+rows = -(-len(legend) // columns)
+column_width = (die[2] - die[0]) / columns
+legend_top = die[1] - 2 - 6 / scale
+legend_bottom = legend_top - (rows + 1) * row_height
+
+for number, (key, label) in enumerate(legend):
+    left = die[0] + (number // rows) * column_width
+    middle = legend_top - (number % rows + 0.5) * row_height
+    top.shapes(layer_for(key)).insert(db.DBox(left, middle - swatch / 2, left + swatch, middle + swatch / 2))
+    text = db.DText(label, db.DTrans(db.DVector(left + swatch + 6 / scale, middle)))
+    text.valign = db.VAlign.VAlignCenter
+    top.shapes(layer_for("legend")).insert(text)
+note = db.DText(legend_note, db.DTrans(db.DVector(die[0], legend_bottom + row_height / 2)))
+note.valign = db.VAlign.VAlignCenter
+top.shapes(layer_for("legend")).insert(note)
+
+# ----------------------------------------------------------------------------
 # Render
 # ----------------------------------------------------------------------------
 view = lay.LayoutView()
@@ -102,6 +140,10 @@ for name, layer_index in layers.items():
     if name == "die":
         properties.frame_color = 0x000000
         properties.dither_pattern = 1
+    elif name == "legend":
+        # At frame width 0 KLayout draws the text without a dot at its origin.
+        properties.frame_color = 0x000000
+        properties.width = 0
     else:
         colour = macro_colour if name == "macro" else colours.get(name, other_colour)
         properties.fill_color = colour
@@ -109,8 +151,8 @@ for name, layer_index in layers.items():
         properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_box(db.DBox(die[0] - 2, die[1] - 2, die[2] + 2, die[3] + 2))
+view.zoom_box(db.DBox(die[0] - 2, legend_bottom - 4 / scale, die[2] + 2, die[3] + 2))
 
-height = int(arguments.width * (die[3] - die[1] + 4) / (die[2] - die[0] + 4))
+height = int(scale * (die[3] + 2 - legend_bottom + 4 / scale))
 view.save_image(arguments.out, arguments.width, height)
 print(f"wrote {arguments.out} ({arguments.width} x {height}), {len(placed)} components")
