@@ -150,6 +150,9 @@ final: eco
 # in a session that loads only its own corner, since with both loaded the
 # fast view took the slow corner's clock-to-output. The typical corner's
 # libraries are named here, because the flow itself times only slow and fast.
+# The constraints are written again from the final database, because the
+# committed ones take the sign-off's procedures and the layout's clock
+# arrivals, which the integrator's timer has neither of.
 VIEWS         = $(BUILD_DIR)/views
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
@@ -167,8 +170,13 @@ views: final
 	for corner in SS TT FF; do \
 	  if [ -f $(SIGNOFF_SPEFS)/$$corner.spef ]; then cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef; fi; \
 	done
-	cp constraints/func.sdc $(VIEWS)/squall_cfg_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/squall_cfg_shift.sdc
+	for mode in func shift; do \
+	  rm -f $(VIEWS)/squall_cfg_$$mode.sdc; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) \
+	    && test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
+	done
+	$(PYTHON) scripts/check_sdc.py $(VIEWS)/squall_cfg_func.sdc $(VIEWS)/squall_cfg_shift.sdc
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef
 	ls -l $(VIEWS)
 

@@ -187,7 +187,8 @@ Liberty            a timing model for the SS, the TT and the FF corner, each wri
 Netlist            the final Verilog netlist with the scan chains stitched
 SPEF               the flow's extraction, and sign-off's extraction for SS, TT and FF when
                    sign-off has run, which are the same since the kit has one set of rules
-SDC                the ``func`` and ``shift`` constraints
+SDC                the ``func`` and ``shift`` constraints in plain SDC, written from the final
+                   database with every port delay as a number
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
@@ -196,6 +197,13 @@ on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
 clock, reset and scan), and none on the east edge. The block routes nothing on
 M8 and M9 besides the supply straps, so the abstract leaves those layers open
 between its pins.
+
+Each port delay of the hand-off SDC holds the registers' clock arrival that
+the committed constraints count their budgets from, the late arrival at SS in
+a late delay and the early one at FF in an early delay, so that setup at SS
+and hold at FF see the sign-off's port delays. At the other corner inputs are
+timed tighter and outputs looser by the change of the clock arrival between
+corners.
 
 9. Port timing
 ==============

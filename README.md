@@ -167,9 +167,14 @@ abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
 for SS, TT and FF (each written in a session with only its own corner
 loaded, from the final constraints without the port drivers), the netlist,
 the flow's SPEF and the sign-off's for each corner, and both modes'
-constraints. `make view-table` gives each interface's port timing from the
-Liberty views against its budget, and `make power-modes` the power while
-loading, scrubbing and idle, and the leakage at each corner.
+constraints. The constraints are written from the final database
+(`flow/views_sdc.tcl`) with each port delay a plain number that holds the
+registers' clock arrival, late at SS and early at FF, and
+`scripts/check_sdc.py` stops the target on a constraint file that sources
+another file or uses a Tcl variable or procedure. `make view-table` gives
+each interface's port timing from the Liberty views against its budget,
+and `make power-modes` the power while loading, scrubbing and idle, and the
+leakage at each corner.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 stage of the flow runs again only when the content of one of its inputs
 changed (`flow/stage.py`). `make place` runs the flow to detailed
