@@ -182,11 +182,22 @@ area the flow reports, without the 7,019 um2 of macros.
      - not reported
      - 0 (sign-off)
      - not reported
+   * - 16
+     - commit c14e3e8, two clean builds for repeatability (stopped with the
+       session in the ECO stage and in detailed routing)
+     - ECO stage (first round)
+     - not reported
+     - +10.6 (ECO's own session, first round)
+     - not reported
+     - -20.8 (routed, before hold repair)
+     - 0 (global route)
+     - 0 (router)
+     - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
 :doc:`005_stock_cts`, :doc:`006_designed_tree`, :doc:`007_scan_en_clones`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
-:doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups` and
-:doc:`015_rebuild`.
+:doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
+:doc:`015_rebuild` and :doc:`016_repeatable`.

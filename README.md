@@ -32,7 +32,11 @@ slew limit at SS, TT and FF (worst `place11631/A`, 340.4 ps at SS), setup
 not repeat from a clean checkout. The flow now repairs slew, setup and the
 clock window to margins inside the specification's limits (specification,
 section 7.1), and each stage records its outputs' checksums so that two builds
-of one commit can be compared. Release 1.0 (run 13, flow inputs of commit
+of one commit can be compared. Run 16 (`runs/016_repeatable.rst`) found the
+tree stage's tie order among clock sinks to follow memory addresses, fixed it
+at commit c14e3e8, and two builds of those flow inputs are equal through global
+routing. Neither build has reached the final database yet, so release 1.1.1,
+which must rebuild to `SIGNOFF PASS`, is not made. Release 1.0 (run 13, flow inputs of commit
 6a581f2) was not signed off.
 
 Run 14 closed run 13's three open items in the flow, each at its cause:
@@ -144,7 +148,8 @@ full run shared the machine (18.7 minutes alone for commit ac3b856); the
 mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
 commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
 run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
-the empty pending list, in 20.8 minutes on its own.
+the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
+with the new bench case, passed in 35.7 minutes beside two flow runs.
 
 ## Full sign-off
 
