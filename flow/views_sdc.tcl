@@ -42,7 +42,7 @@ proc clock_arrival {pin_name clock_name scene side} {
   report_arrival -scene $scene -digits 4 [get_pins $pin_name]
   set text [sta::redirect_string_end]
   if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-    utl::error FLW 980 "views: no arrival of $clock_name at $pin_name in $scene"
+    utl::error FLW 990 "views: no arrival of $clock_name at $pin_name in $scene"
   }
   set edge_time [sta::time_sta_ui [[sta::find_clock $clock_name] time rise]]
   return [expr {($side eq "max" ? $late : $early) - $edge_time}]
@@ -60,7 +60,7 @@ foreach line $lines {
          $line -> command delay clock_name before pin_name after]} {
     set sides [regexp -all -inline {\s-(?:min|max)\M} "$before $after"]
     if {[llength $sides] != 1 || [string match *-clock_fall* $before]} {
-      utl::error FLW 981 "views: port delay not on one of -min and -max from a rising edge: $line"
+      utl::error FLW 991 "views: port delay not on one of -min and -max from a rising edge: $line"
     }
     set side [string trim [lindex $sides 0] " -"]
     if {![dict exists $arrivals $pin_name $side]} {
@@ -71,7 +71,7 @@ foreach line $lines {
     set line    "$command [format %.4f $delay] -clock \[get_clocks {$clock_name}\]$before$after"
     incr numbered
   } elseif {[string match *-reference_pin* $line]} {
-    utl::error FLW 982 "views: unread reference pin: $line"
+    utl::error FLW 992 "views: unread reference pin: $line"
   }
   lappend written $line
 }
@@ -80,4 +80,4 @@ set target [open $views/$::env(DESIGN_NAME)_$mode.sdc w]
 puts -nonewline $target [join $written "\n"]
 close $target
 file delete $as_read
-utl::info FLW 983 "views: $mode constraints written, $numbered port delays from the clock arrival"
+utl::info FLW 993 "views: $mode constraints written, $numbered port delays from the clock arrival"
