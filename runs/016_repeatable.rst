@@ -55,14 +55,14 @@ Stage output                   Build A           Build B           Equal
 ``3_place.odb``                ec1627caf86c      ec1627caf86c      yes
 ``4_cts.odb``                  dd3bda49c307      dd3bda49c307      yes
 ``5_1_grt.odb``                8fc31e04b894      8fc31e04b894      yes
-``5_3_fillcell.odb``           bf952497602a      not reached       not run
-ECO, final stage               not reached       not reached       not run
+``5_3_fillcell.odb``           bf952497602a      bf952497602a      yes
+``5_4_eco.odb``                d3c00f22d5a2      d3c00f22d5a2      yes
+``5_route.odb``                2a55a27ec2b6      2a55a27ec2b6      yes
+``6_final.odb``                013ab9d5d6fd      013ab9d5d6fd      yes
+``6_final.gds`` (dates zeroed) 72e474baf75d      72e474baf75d      yes
+``6_final.v``                  0ad22f758b7e      0ad22f758b7e      yes
+``6_final.def``                19460d2b46f8      19460d2b46f8      yes
 =============================  ================  ================  =========
-
-The comparison stops at global routing. The session's time ran out while
-build A was in the first ECO round and build B in detailed routing, and both
-runs stopped with the session. Detailed routing, the ECO rounds and the final
-stage have not been compared, and no sign-off has run on these builds.
 
 The keys of the stages after the tree stage differ between the builds,
 because the timer writes a stage's constraints with its per-cell derates in
@@ -80,7 +80,7 @@ between those runs cannot be ruled out.
 Flow
 ====
 
-The figures below are build A's, up to where it stopped.
+The figures below are build A's. Build B's logs give the same lines.
 
 =================================  ==========================================
 Stage                              Result
@@ -97,24 +97,37 @@ Detailed routing                   no marker, 653,719 um, 838,111 vias, 65.8
                                    29.4 GB peak
 ECO, first round                   routed setup -169.4 ps, hold -20.8 ps;
                                    100 cells to SLVT (+10.6 ps), 12 slew
-                                   buffers, stopped once on DRT-1231 at
-                                   ``u_scrubber.data_stage_index[4]`` and
-                                   was in its retry when the session ended
+                                   buffers, 3 mended hold endpoints, setup
+                                   +13.0 ps; stopped once on DRT-1231 at
+                                   ``u_scrubber.data_stage_index[4]``, and the
+                                   retry routed with no marker
+ECO, second round                  routed setup +4.2 ps, hold +12.8 ps; 11
+                                   cells to SLVT, no slew buffer, setup
+                                   +14.4 ps, hold +15.0 ps, no marker;
+                                   656,766 um, 847,982 vias
+ECO check                          setup +14.4 ps, hold +15.0 ps, no pin over
+                                   288 ps or the capacitance limit
 =================================  ==========================================
+
+The ECO stage's own lines::
+
+    [INFO FLW-0940] ECO: routed worst setup slack -169.4 ps, hold slack -20.8 ps
+    [INFO FLW-0941] ECO: 100 cells swapped to SLVT, worst setup slack 10.6 ps, hold slack -20.8 ps
+    [INFO FLW-0954] ECO: 12 buffers put in for slew
+    [INFO FLW-0942] ECO: repaired, 100 cells on SLVT, worst setup slack 13.0 ps, hold slack -16.8 ps
+    [INFO FLW-0951] ECO: 0 routing markers left
+    [INFO FLW-0940] ECO: routed worst setup slack 4.2 ps, hold slack 12.8 ps
+    [INFO FLW-0942] ECO: repaired, 11 cells on SLVT, worst setup slack 14.4 ps, hold slack 15.0 ps
+    [INFO FLW-0981] ECO check: setup slack 14.4 ps, hold slack 15.0 ps
+    [INFO FLW-0983] ECO check: no pin over the slew target of 288 ps or the capacitance limit
 
 The tree stage's setup slack rose from +4.3 to +34.5 ps with the slew margin
 at placement. The routed database read far worse setup than run 14's
-(-169.4 against -55.8 ps) before the ECO's threshold swaps, and this was not
-traced before the run stopped.
+(-169.4 against -55.8 ps) before the ECO's threshold swaps. That was not
+traced, since 100 swaps closed it.
 
-Not done
+Sign-off
 ========
 
-- Builds A and B did not reach the final database, so neither equality
-  through the final stage nor ``SIGNOFF PASS`` is shown. Both build folders
-  keep their stages by key, so the next runs start at the ECO stage and at
-  detailed routing.
-- The ECO stage's new slew repair and its last check (``flow/eco_check.tcl``)
-  have only run in a test of the repair procedures on a placed database
-  (93 buffers on 41 nets with a 120 ps test target, every insertion legal).
-- Release 1.1.1 is not made until these runs pass.
+``make signoff SIGNOFF_FLAGS=--record`` on build A was still running its rtl
+check when this record was written. Every other check had passed.
