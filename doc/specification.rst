@@ -257,14 +257,271 @@ inactive. Each row writer, each cipher engine and GHASH has its own clock gate
 such gate enable is ORed with its unit's reset, so gated units see their reset
 edges. The row writers also clock each of the eight entries of their mask FIFO
 through a gate of its own, because the kit's flops have no enable pin. Those
-entries hold only data, so their enables carry no reset. With one engine the
-block has 74 clock gates. Port input registers are never gated.
+entries hold only data, so their enables carry no reset. With one engine
+release 1.1 has 74 clock gates, and release 1.2 adds the 36 gates of
+sections 5.1 and 5.2. Port input registers are never gated.
 
 Every flop is a scan flop. Sixteen chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``) share the flops, of which run 3 has 12,289, so a chain
 holds at most 769. They are stitched by location after
 placement, and no chain ends on a synchronizer stage. ``scan_out`` is tied to 0
 in the RTL until then.
+
+5.1 Clock gating
+----------------
+
+Release 1.2 stops the clock of every register bank while its unit has no work,
+and the clock of every SRAM macro in each cycle without an access. Every new
+gate is a ``cfg_clock_gate`` with its test enable on ``scan_en``, and every one
+hangs from the shared tree at the level of the gates and group buffers of
+release 1.1, so no path from the root passes two gates (section 6.5). The ICG
+latches its enable while the clock is low, so an enable that is 1 in a cycle
+lets through the edge that ends that cycle. Each enable below is therefore the
+condition, in the same cycle, under which a register of the bank loads at the
+next edge. An enable one cycle late loses that load, and one a cycle early
+costs only power.
+
+The smallest bank worth a gate follows from the idle breakdown of release
+1.1.1's final database, whose run record is not yet in ``runs/``. A flop's
+clock pin takes 5.39 mW / 4,294 = 1.26 uW, and its share of the subtrees
+below the root groups is 8.20 mW / 5,567 root registers = 1.47 uW, so a closed gate saves 2.73 uW for each register it serves. A branch
+cell on the shared tree takes 8.23 mW / 274 (259 gates and group buffers and
+15 macro cells) = 30 uW, and a closed ICG about 0.7 uW of its own (ICGx2 SLVT
+at TT, about 0.7 fJ a cycle on its clock pin). A gate that never opens pays
+for itself from 30.7 / 2.73 = 11.2 registers. The smallest bank given a gate
+is 16 registers, which still pays when the gate is closed in 70% of cycles.
+In idle the cost is one branch a group whatever the activity, so a bank is
+split from its unit's gate only where its load is much rarer than the unit's
+work (FIFO entries, tables, the key). The other registers of a unit share one
+gate, which section 6.5 clones into groups of at most 96.
+
+The register counts below come from a Yosys run of the RTL (``read_slang``,
+``proc``, ``memory_map``, ``opt_dff``), of the whole block and of the packet
+processor and the encoder alone. The block has 5,567 registers on the root
+clock in release 1.1, 4,301 of them behind a hold multiplexer. The gates
+below serve 4,906 of them, and 661 stay on the root clock.
+
+==================================  =========  ======  ==================================================
+Gate (instance)                     Registers  Groups  Enable
+==================================  =========  ======  ==================================================
+``u_pkt_proc.u_clock_gate``         578        7       ``rst | pin_valid_q | (skid_count_q != 0) |
+                                                       head_valid | ~parser_idle | decomp_error |
+                                                       result_valid | ~pkt_ready_q | ~pin_ready_q``
+``u_keystream.u_key_gate``          256        3       ``rst | key_write``
+``u_keystream.u_slot_gate[k]``      2 x 128    2 + 2   ``result_stream & (write_slot == k)``
+``u_keystream.u_tag_gate``          128        2       ``result_mask``
+``u_keystream.u_iv_gate``           96         1       ``rst | (iv_write & (iv_index != 3)) |
+                                                       advance_iv``
+``u_keystream.u_clock_gate``        71         1       ``rst | key_write | block_start | block_open |
+                                                       hash_pending | hash_busy | mask_pending |
+                                                       ~engine_ready[0] | engine_done[0]``
+``u_decomp.u_clock_gate``           229        3       ``rst | cmd_valid | ~decomp_idle |
+                                                       ~far_settled_q | peek_q``
+``u_encoder.u_input_gate[k]``       2 x 97     2 x 2   ``input_push & (input_write_q == k)``
+``u_encoder.u_output_gate[k]``      4 x 97     4 x 2   ``stage2_valid_q & (output_write_q == k)``
+``u_encoder.u_clock_gate``          260        3       ``rst | fw_valid | ~encoder_idle | crc_write |
+                                                       crc_clear | crc_check``
+``u_staging.u_desc_gate[b]``        2 x 368    2 x 4   ``(fill_commit | fill_copy) & (fill_q == b)``
+``u_staging.u_clock_gate``          384        4       ``rst | staged_valid | ~staging_empty``
+``u_mask_store.u_data_gate``        64         1       ``read_issued``
+``u_mask_store.u_clock_gate``       47         1       ``rst | sram_enable | (verify_request != 0) |
+                                                       granted | read_issued | prefetch_issued |
+                                                       mask_bus_valid_q``
+``u_scrubber.u_clock_gate``         387        5       ``rst | enabled_q | (state != SCRUB_IDLE) |
+                                                       event_valid_q``
+Row writer gates, row pins          8 x 104    8 x 2   unchanged (``gate_request | gate_linger``)
+==================================  =========  ======  ==================================================
+
+The banks of each unit gate are the unit's registers less those listed below
+and those of its other gates. The key gate serves ``cipher_key``, the slot
+gates the keystream FIFO's ``slot`` entries, the tag gate ``tag_mask``, the IV
+gate ``iv``, the encoder's entry gates ``input_fifo`` and ``output_fifo``, the
+descriptor gates ``desc_far_q`` and ``desc_slot_q`` of one block, and the mask
+store's data gate ``read_data_q``. A bank whose gate enable equals its load
+condition (the slot, tag, encoder entry and mask data banks, 1,030 registers)
+is written with no load condition in the RTL, so synthesis drops its hold
+multiplexers, as in the row writers' mask FIFO entries. The row pin output
+registers (``wr_valid``, ``wr_first``, ``wr_keepdyn``, ``wr_address``,
+``wr_data``, ``rb_req``, ``rb_address``) move onto their row writer's gate.
+Each of their loads (``bus_hit``, ``stream_valid``, ``start_readback``) is
+already a term of ``gate_request``, and ``gate_linger`` passes the edge at
+which the pulses return to 0, so that gate's enable is unchanged.
+
+The registers that stay on the root clock are listed below with the reason.
+They take 0.83 mW of flop clock pins in idle.
+
+=================================================  =====  ==========================================================
+Registers                                          Count  Reason
+=================================================  =====  ==========================================================
+Port inputs (readback 8 x 65, packet 33, key 36)   589    never gated, and they capture the events that open the
+                                                          gates
+Reset synchronizer and tree registers              19     they carry the reset that opens every gate
+``key_ready``, ``pin_key_ready``                   2      ``key_ready`` toggles every other cycle while the key port
+                                                          waits (:doc:`interface`, section 8.1)
+``u_scrubber.enabled_q``                           1      it registers the scrubber's start condition and opens the
+                                                          scrubber's gate
+Status unit                                        50     the verify-error pipeline and the event arbiter, which
+                                                          takes an event from any of 12 sources in the cycle after
+                                                          it is raised (0.14 mW in idle)
+=================================================  =====  ==========================================================
+
+Some enables carry terms that are not work but settling. After the reset is
+released, ``pkt_ready_q`` rises at F4 and ``pin_ready_q`` at F5 with no input,
+hence ``~pkt_ready_q | ~pin_ready_q``. The decompressor's ``next_far_q``
+follows ``far_q`` one edge later (``far_settled_q``), and ``peek_q`` falls one
+edge after ``cmd_valid``. Every gate whose bank holds a register with a reset
+has ``rst`` in its enable, so the gate passes every edge from E4 to F3
+(:doc:`interface`, section 15) and the unit sees each reset edge. The gates
+without ``rst`` serve data banks that have no reset in release 1.1 either, and
+every read of them is qualified by a valid bit or count that the reset clears
+(``fill``, ``tag_mask_valid``, ``input_count_q``, ``output_count_q``,
+``frames_q``, ``read_issued``). A gate held off across a reset therefore holds
+only data that nothing reads.
+
+In shift mode ``scan_en`` opens every gate, so every flop shifts and every
+flop stays on its chain, as in release 1.1. The die's test controller stops
+both clocks while ``scan_en`` changes, and the ICG's latch is open while the
+clock is low, so the first functional edge after shift follows each gate's
+functional enable. During capture the enables are ordinary logic.
+
+5.2 SRAM clock gating
+---------------------
+
+Each SRAM wrapper holds a gate of its own on its clock input, and the unit
+passes it the root clock. The gate is the macro's clock cell of section 6.5,
+placed beside its clock pins, so it replaces a cell and adds no branch. The
+wrappers and their enables are listed below.
+
+==========================  =========================  ==================================  ========================
+Wrapper                     Macros                     Enable                              Gate cell
+==========================  =========================  ==================================  ========================
+``cfg_sram_sp_256x64``      ``u_sram_a0`` to ``_b2``,  ``enable`` (the macro's chip        ICG in place of the
+                            ``u_mask_store.u_sram``    enable, for reads and writes)       BUFx12 of release 1.1
+``cfg_sram_1r1w_128x64``    ``u_row_writer_N.u_sram``  ``read_enable | write_enable``      ICG at x8 in place of the
+                                                                                           x8 clone of the row's
+                                                                                           gate, on ``rclk`` and
+                                                                                           ``wclk``
+==========================  =========================  ==================================  ========================
+
+The row wrapper takes the root clock, not the row writer's gated clock, so
+that no macro sits behind two gates. Its accesses are all terms of
+``gate_request``, so the macro is clocked only while its row writer's gate is
+open. The macro gates carry no reset term, because a reset neither reads nor
+writes a macro and SRAM contents are kept.
+
+A read enabled in cycle c is performed at the edge that ends c, and its word
+is at the macro's output through cycle c + 1. Each unit takes read data only
+in the cycle after an enabled read, at the edge that ends it (staging under
+``pipe_valid_q``, the mask store under ``read_issued``, the row writer's
+compare and write-back one cycle after ``read_enable``, and
+``scrub_read_data_q``, which is read two cycles after the scrub read). If
+cycle c + 1 has no access, that edge does not reach the macro, and its output
+keeps the word until the next access. The unit therefore takes the same word
+as in release 1.1, where the macro was clocked and the simulation model
+turned its output unknown only after that edge. The models in ``sim/`` keep
+their output when no edge arrives and need no change. Output after a write is
+never used.
+
+The enable is the macro's own chip enable, so its cone and wire end within a
+few micrometres of both the ``ce_in`` pin and the gate. The gate is clocked
+from the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
+ahead of the registers that launch the enable, and a row macro's gate one
+stage more. Against that, the macro's ``ce_in`` setup is 50 ps in its typical
+view (55 ps with the 10% derate) and ICGx4's enable setup 38 to 45 ps at SS
+for 20 to 40 ps of slew. A staging or mask macro's enable path therefore has
+about 15 to 25 ps less than its ``ce_in`` path of release 1.1, and a row
+macro's about 40 to 60 ps less. Release 1.1's x8 clone already met an enable
+that holds ``bus_hit`` from the same clock point, and the new enable adds only
+terms from the row writer's own registers. Sign-off reports the enable slack
+of every new gate at SS, and an enable that misses is repaired on its cone
+(sizing, SLVT) and never by clocking its gate later.
+
+5.3 Gate checks
+---------------
+
+The checks below are needed by the bench in files of their own, since the
+locked bench and its cases stay as they are. Each must be seen to fail once,
+on the RTL with one enable term removed and with one enable delayed by a
+register.
+
+The open check compares each gated unit with its release 1.1 twin. The twin
+is the unit's module at commit 5d1468e, the last before the gating, renamed,
+bound beside the unit and driven by the same inputs. A bank has work at an
+edge at which any of its registers in the twin changes value, and the check requires that every
+register of every new gate's bank equals its twin in every cycle of every bench
+case. A gate closed at an edge at which it has work fails it, so the check
+holds for every enable above without repeating it. For each macro gate the
+check is exact in both directions: the macro's clock pin rises at the end of a
+cycle if and only if the gate's enable is 1 in that cycle.
+
+The shut check counts the edges that each gate passes in the windows below,
+which must be 0.
+
+====================================================================  ==========================================================
+Window                                                                Gates that pass no edge
+====================================================================  ==========================================================
+Idle case (no input after reset), from edge F8                        every new gate of section 5.1 and every macro gate
+Idle case, from edge F4 + RB_DRAIN + 2                                every row writer gate, the mask FIFO entry gates included
+Scrubbing only (the scrub case between its second and third marks)    the gates of ``u_pkt_proc``, ``u_keystream``, ``u_decomp``,
+                                                                      ``u_encoder`` and ``u_staging``, the cipher engine's and
+                                                                      GHASH's gates, and the six staging macro gates
+====================================================================  ==========================================================
+
+The idle window starts at F8, three edges after F5, which is the last edge
+that the settling terms above pass (``pin_ready_q`` rises at F5). The reset
+check is the converse. In every reset of every bench case, each gate with
+``rst`` in its enable passes every edge from E4 to F3.
+
+5.4 Power of release 1.2
+------------------------
+
+Release 1.1 gives 61.0 mW on the workload, 53.0 mW scrubbing only and
+46.6 mW idle (``make power-modes``, TT, extracted, without the macro
+estimate). The targets of release 1.2 are at most 18.6 mW idle and 26.5 mW
+scrubbing only, and the workload not above 61.0 mW. The idle estimate is
+built from the breakdown of release 1.1.1's final database below, with the
+assumptions listed beside each row.
+
+===========================  ========  ========  ============================================================
+Idle, TT, mW                 1.1.1     1.2       Assumption
+===========================  ========  ========  ============================================================
+SRAM macro clock pins        18.83     0.00      no access in idle, so no macro gate opens
+Shared tree                  8.23      8.56      30 uW a sink, 274 sinks then 285 (181 gates and clones of
+                                                 release 1.1, 71 new groups, about 18 root groups and the 15
+                                                 macro cells)
+Subtrees below branch cells  8.20      1.90      only the root groups run, 18 at the mean 105 uW of release
+                                                 1.1's 78 (0.97 mW at 1.47 uW a register)
+Flop clock pins              6.81      0.83      661 registers at 1.26 uW
+Closed ICGs                  0         0.05      78 new gates and macro gates at 0.7 uW
+Logic, leakage, data         4.46      4.46      unchanged
+Total                        46.53     15.8      target 18.6
+===========================  ========  ========  ============================================================
+
+Scrubbing only added 6.46 mW over idle in release 1.1.1, and in run 14's
+figures (:doc:`integration`, section 7) 5.29 mW of the same addition is in the
+macros. With that addition unchanged, release 1.2 adds back the clocks that the
+scrubber's work opens: its own gate (387 registers at 2.73 uW, 1.06 mW), the
+mask macro while the scrubber reads its 48 mask words of each frame (about half
+the cycles, 1.35 mW), the mask store (about half the cycles, 0.15 mW) and the
+pin registers of the row being scrubbed (0.28 mW). That gives 15.8 + 6.46 +
+2.84 = 25.1 mW against 26.5 mW, and 26.4 mW with the mask macro clocked in
+every cycle. The stop of a row macro's clock between its accesses while its
+row's gate is open is not counted, so the figure errs high.
+
+On the workload every unit runs, and the estimate takes no credit for banks
+that close between loads. The staging macros take 96 accesses for every frame
+of 362 cycles, 4.4% of their cycles, which saves 15.4 mW of 16.14, and the mask
+macro 95 (48 verify and up to 47 encoder reads), which saves 2.0 mW. The new
+gates add about 1 uW each while open. The workload is therefore estimated at
+about 44 mW, well under 61.0 mW.
+
+A gate at unit level ahead of the bank gates is not used. It would stop the
+shared tree between it and its groups, at most the 30 uW a group of the 71 new
+groups (2.1 mW in all), but it puts a second ICG in series, whose clock to
+output delay is 35 to 58 ps at SS (ICGx2, 12 to 23 fF). Run 14 left 12.8 ps
+under the 350 ps limit routed and 7.1 ps under the tree target of 330 ps, and
+the tree would have to delay every other sink as much to hold the 80 ps skew.
+The idle estimate meets its target with 2.8 mW to spare without it.
 
 6. Floorplan and clocking
 =========================
@@ -505,6 +762,21 @@ clone of its row's clock gate at x8 drive, since its two clock pins load 50 fF,
 and the clone, about one buffer stage slower than a leaf buffer, is fed one
 level higher.
 
+From release 1.2 each macro's cell is its wrapper's gate (section 5.2). A
+staging or mask macro's gate takes the place and the feed of the BUFx12, and
+is sized to be no slower than the BUFx12 into the macro's 25 fF clock pin,
+because macro a0 arrived at 322.9 ps at run 14's tree stage, 7.1 ps under the
+tree target. A row macro's gate is sized to x8 and fed one level higher, as
+the clone was. A macro whose gate still comes late is fed one level higher
+within the lead bound below.
+
+Release 1.2 adds 71 groups of new gates (section 5.1) and leaves about 18 root
+groups, so the root net carries about 270 branch cells besides the 15 macro
+cells, against 259 in run 14. Every new gate hangs from the root net as the
+gates of release 1.1 do, with two tree levels below it, so the tree keeps its
+depth. No gate is placed ahead of another, because a second ICG in series
+adds 35 to 58 ps at SS to the sinks below it (section 5.4).
+
 All registers and SRAM clock pins share one window of 80 ps at SS, limited to
 350 ps, so a macro clocked early for its inputs' hold may lead the latest
 register by at most 80 ps. The registers alone spread over about 50 ps at the
@@ -676,6 +948,9 @@ Static IR drop                                      at most 3% per net          
 Readback word to ``sts_verify_error``               at most 5 cycles                   bench assertion
 Frame interval x engine count                       at most 384 cycles                 signoff goal
 Cells                                               about 50,000 (ceiling 100,000)     signoff
+Idle power, TT, extracted, no macro estimate        at most 18.6 mW                    own, ``make power-modes``
+Scrubbing-only power, the same way                  at most 26.5 mW                    own, ``make power-modes``
+Workload power, the same way                        at most 61.0 mW                    own, ``make power-modes``
 ==================================================  =================================  ========================
 
 7.1 Flow margins
@@ -719,7 +994,8 @@ that was before clock groups were split at every macro (section 6.5).
 
 The sign-off's bench sees the block only at its ports, with cases that the
 reference model generates (:doc:`model`, section 5). The clock gate checks of
-``make bench`` reach into the units, so they stay out of the sign-off's runs.
+``make bench`` reach into the units, so they stay out of the sign-off's runs,
+and so do the gate checks of release 1.2 (section 5.3).
 
 Some mutants of the sign-off's mutant check change nothing that this
 specification lets a port show, so the bench has no check for them. They are
