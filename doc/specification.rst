@@ -296,8 +296,8 @@ work (FIFO entries, tables, the key). The other registers of a unit share one
 gate, which section 6.5 clones into groups of at most 96.
 
 The register counts below come from a Yosys run of the RTL (``read_slang``,
-``proc``, ``memory_map``, ``opt_dff``), of the whole block and of the packet
-processor and the encoder alone. The block has 5,567 registers on the root
+``proc``, ``memory_map``, ``opt_dff``) of the whole block and one of each
+unit alone, which agree. The block has 5,567 registers on the root
 clock in release 1.1, 4,301 of them behind a hold multiplexer. The gates
 below serve 4,906 of them, and 661 stay on the root clock.
 
