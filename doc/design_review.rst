@@ -217,3 +217,176 @@ guard, after the RTL freeze.
        a stream error, and a later one waits for the block's outcome
        (:doc:`interface`, section 8.1).
      - Bench run key_after_cblk
+
+2. Clock gating of release 1.2
+==============================
+
+This section reviews the clock gating plan of release 1.2, which is
+:doc:`specification`, sections 5.1 to 5.4, with its amendments to sections
+6.5, 7 and 8. Each enable of section 5.1 was taken against every load of every
+register in its bank, cycle by cycle, from E4 through F8 and through a load,
+a verify, a scrub and a return to idle. Every SRAM read was followed to the
+cycle in which its consumer takes the word, and the tree stage's scripts were
+followed for a macro whose clock pin is driven by a gate. Cell delays and
+setup times are those of the kit's SLVT Liberty views at SS, and the figures
+of the plan were recomputed. No enable of section 5.1 was found a cycle late
+against the RTL, and the settling terms match the reset sequence of
+:doc:`interface`, section 15. The faults found are listed below as G1 to G9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With its gate inside ``cfg_sram_sp_256x64``, the clock net of
+       ``u_staging.u_sram_a0`` is driven by an ICG when the tree stage takes
+       the macro clock pins off. ``flow/clock_post.tcl`` treats every macro
+       whose net is driven by an ICG as a row macro. It adds an ICGx8DC clone
+       fed two levels above the nearest leaf and leaves the wrapper's own
+       gate, which ``flow/clock_tree.tcl`` has swapped to ICGx2, on the root
+       net with no load. The six staging macros and the mask macro are then
+       clocked one level early, the arrangement that put them 86 ps ahead of
+       the latest register in run 11, beyond the 80 ps window.
+     - Medium
+     - Section 6.5 states the flow change. The tree stage keeps each wrapper
+       gate as its macro's only clock cell, swaps it to ICGx8DC, places it
+       beside the clock pins and feeds it from the net that feeds the nearest
+       leaf buffer for a 256x64 macro, and one level higher for a row macro.
+       The clone step is removed.
+     - Tree check clock table of the first build of release 1.2 (planned),
+       with every macro inside 330 ps and the 60 ps window
+   * - G2
+     - A staging or mask macro's gate must be no slower than the BUFx12 into
+       the 25 fF clock pin. At SS, for 20 to 40 ps of clock slew, BUFx12 takes
+       32.1 to 36.3 ps, ICGx4 45.3 to 47.9 ps and ICGx4DC 39.5 to 41.1 ps.
+       Only ICGx8DC (27.3 to 29.0 ps) qualifies, and its enable setup is 68.1
+       to 76.7 ps, not the 38 to 45 ps of ICGx4. Against the ``ce_in`` path of
+       release 1.1 (the BUFx12 delay and 55 ps of derated setup) the enable
+       loses 45 to 58 ps, not 15 to 25 ps. The cone starts in staging, which
+       holds the block's worst setup path of run 14 (+8.4 ps at SS,
+       ``current_far_q`` to ``release_state_q``).
+     - Medium
+     - The plan names ICGx8DC for every macro gate and budgets its setup.
+       Before the RTL changes, the ``sram_enable`` cones of the latest final
+       database are timed at SS against a clock one leaf stage (35 ps) earlier
+       with 77 ps of setup. A cone that misses is cut at a register beside the
+       macro, for example a registered write request in staging.
+     - Timing of the enable cones on the latest final database (planned),
+       then sign-off setup at SS on the first build of release 1.2 (planned)
+   * - G3
+     - The plan holds that a row macro gate adds only terms from the row
+       writer's own registers to an enable that release 1.1 already met.
+       ``scrub_read_hit`` is decoded from the scrubber's ``read_valid_q`` and
+       ``read_index_q`` (a compare with 63), and the write term
+       ``readback_hit & readback_scrub`` starts at the readback port register.
+       The gate is an ICGx8DC with 68 to 77 ps of setup, clocked two leaf
+       stages ahead of the row writer, and row macros 0, 3, 4 and 7 lie about
+       120 um from the block's centre. Run 9 found the enable of this gate
+       (``clkgate_sram_2``) 71.1 ps short at SS before seven cells were
+       swapped to SLVT.
+     - Medium
+     - The row writer registers ``scrub_read_valid`` and
+       ``scrub_read_index``, so that every term of the gate except
+       ``bus_hit`` starts at a register beside the macro, and the scrubber's
+       mask stage is delayed one cycle to keep the two words aligned. Section
+       5.2 states ``bus_hit`` as the one cross-block term.
+     - Sign-off setup at SS with the enable slack of each row macro gate
+       (planned), bench run scrub for the realigned stage
+   * - G4
+     - Several bank registers load in every cycle from another unit and are
+       read only under a valid bit, so the open check of section 5.3 fails on
+       a correct design. In every bench case the dummy words, the sync word
+       and the first NOP header pass the parser's head register while the
+       decompressor is idle. The free command FIFO entry, which is
+       ``cmd_data`` while the FIFO is empty, follows them, so the twin's
+       ``target_exists_q`` changes (bits 23:0 of the sync word name no frame,
+       those of the NOP header frame 0) while ``u_decomp.u_clock_gate`` is
+       closed. In every load the twin's scrubber ``mask_q`` and ``masked_q``
+       follow the mask store's and the rows' read data while the scrubber's
+       gate is closed. A row writer's ``scrub_read_data_q`` follows a macro
+       output that the release 1.1 model replaces after each clock without a
+       read and that release 1.2 holds.
+     - Medium
+     - The check compares every output of each gated unit with its twin in
+       each cycle in which the output's valid signal is 1, and every bank
+       register in every cycle. Registers that load without a load condition
+       (those above, ``far_exists_q``, ``next_far_q``, the encoder's and the
+       scrubber's stage registers) are listed with their qualifying valid
+       bit and compared only while it is 1.
+     - Open check on the release 1.2 RTL over every bench case (planned),
+       seen to fail with one enable term removed
+   * - G5
+     - The macro check of section 5.3 cannot fail. The gate's enable is the
+       net that drives the macro's own ``ce_in`` (``ren_in`` and ``wen_in`` on
+       a row), so a clock edge comes if and only if the enable is 1 for any
+       enable expression. It cannot see a removed or delayed term, which the
+       plan requires every check to fail on, nor a consumer that samples the
+       macro output in a cycle that does not directly follow a read.
+     - Low
+     - A consumer check replaces it. The bench keeps a shadow copy of each
+       macro from the writes at its pins. In each cycle in which staging's
+       ``pipe_valid_q``, the mask store's ``read_issued``, the row writer's
+       ``verify_hit`` or ``stream_valid`` is 1, or ``scrub_read_data_q`` loads
+       a scrub word, the macro's last clocked read must be at the previous
+       edge and its output must equal the shadow word.
+     - Consumer check over every bench case (planned), seen to fail with
+       ``pipe_valid_q`` delayed by a register
+   * - G6
+     - The twin is the unit's module at commit 5d1468e, renamed, but its
+       submodules keep their names. The twin of ``cfg_staging`` then
+       instantiates the release 1.2 ``cfg_sram_sp_256x64``, whose gate needs a
+       test enable that the release 1.1 instance leaves unconnected. The twins
+       of staging, the mask store and the rows therefore run gated macros with
+       an undriven test enable, which is not release 1.1.
+     - Low
+     - The twin renames every module of its subtree at 5d1468e, the SRAM
+       wrappers, ``cfg_clock_gate`` and ``cfg_aes_engine`` included, and its
+       build fails if a twin instantiates a module of the release 1.2 RTL.
+     - Build of the open check (planned)
+   * - G7
+     - ``decomp_idle`` includes ``!partial``. A DESYNC after the first FDRI
+       word of a frame leaves ``half_q`` at 1, the scrubber then runs
+       (:doc:`interface`, section 12), and ``u_decomp.u_clock_gate`` stays
+       open with no register to load, 229 registers at 2.73 uW (0.63 mW).
+       The scrubbing-only figure with the mask macro clocked in every cycle,
+       26.4 mW, then rises to 27.0 mW, over the 26.5 mW target.
+     - Low
+     - The enable takes ``fw_valid_q | zrun_active_q | close_pending_q |
+       event_valid_q | error_q`` in place of ``~decomp_idle``, because a
+       partial frame changes only with a command, which ``cmd_valid`` already
+       opens the gate for.
+     - Shut check on a new case with a DESYNC in mid-frame followed by
+       scrubbing (planned)
+   * - G8
+     - The estimates of section 5.4 rest on release 1.1.1's final database,
+       whose run record is not in ``runs/``, and its figures do not reconcile
+       with the plan's counts. A flop clock pin is taken as 5.39 mW over 4,294
+       flops (1.26 uW), while the idle row gives 6.81 mW for the 5,567 root
+       registers (1.22 uW). The estimate of about 18 root groups misses the
+       macro rule of section 6.5. Each row's 65 readback registers lie on both
+       sides of its row macro, so they alone take at least 16 groups, before
+       the packet, key, status and reset registers.
+     - Low
+     - The run record of release 1.1.1 with its ``make power-modes`` table is
+       committed before the estimate is used, and the root groups are counted
+       on a tree stage run. Six more groups cost about 0.5 mW, inside the
+       idle margin of 2.8 mW.
+     - ``make power-modes`` on the first final database of release 1.2
+       (planned)
+   * - G9
+     - Section 5.2 states that a reset neither reads nor writes a macro. The
+       macro enables are decoded from registers that reset only at E4, so in
+       the cycle that ends at E4 staging can still write a word that the
+       encoder presents (``sram_write`` from ``output_count_q``), and a row
+       macro can still take a staging bus word (``bus_hit``). The gates pass
+       those edges.
+     - Low
+     - No design change. Section 5.2 states that accesses can occur up to E4
+       and that nothing reads them afterwards, because reset discards both
+       staging blocks and every row's frames (:doc:`interface`, section 15).
+     - Bench run reset (reset in mid-traffic)
