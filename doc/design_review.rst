@@ -255,9 +255,9 @@ against the RTL, and the settling terms match the reset sequence of
      - Medium
      - Section 6.5 states the flow change. The tree stage keeps each wrapper
        gate as its macro's only clock cell, swaps it to ICGx8DC, places it
-       beside the clock pins and feeds it from the net that feeds the nearest
-       leaf buffer for a 256x64 macro, and one level higher for a row macro.
-       The clone step is removed.
+       beside the clock pin and feeds it from the net that feeds the nearest
+       leaf buffer. The clone step stays for the row macros only, which keep
+       the clone of their row's gate (G3).
      - Tree check clock table of the first build of release 1.2 (planned),
        with every macro inside 330 ps and the 60 ps window
    * - G2
@@ -290,13 +290,14 @@ against the RTL, and the settling terms match the reset sequence of
        (``clkgate_sram_2``) 71.1 ps short at SS before seven cells were
        swapped to SLVT.
      - Medium
-     - The row writer registers ``scrub_read_valid`` and
-       ``scrub_read_index``, so that every term of the gate except
-       ``bus_hit`` starts at a register beside the macro, and the scrubber's
-       mask stage is delayed one cycle to keep the two words aligned. Section
-       5.2 states ``bus_hit`` as the one cross-block term.
-     - Sign-off setup at SS with the enable slack of each row macro gate
-       (planned), bench run scrub for the realigned stage
+     - The row macros get no gate of their own and stay on the x8 clone of
+       their row writer's gate, as in release 1.1, whose enable already met
+       timing. Their clock still stops whenever the row writer has no work,
+       and the saving of a gate at the macro, between accesses inside a busy
+       row, was not counted in section 5.4. ``cfg_sram_1r1w_128x64`` is
+       unchanged (section 5.2).
+     - Tree check clock table and sign-off setup at SS on the first build of
+       release 1.2 (planned)
    * - G4
      - Several bank registers load in every cycle from another unit and are
        read only under a valid bit, so the open check of section 5.3 fails on

@@ -258,7 +258,7 @@ such gate enable is ORed with its unit's reset, so gated units see their reset
 edges. The row writers also clock each of the eight entries of their mask FIFO
 through a gate of its own, because the kit's flops have no enable pin. Those
 entries hold only data, so their enables carry no reset. With one engine
-release 1.1 has 74 clock gates, and release 1.2 adds the 36 gates of
+release 1.1 has 74 clock gates, and release 1.2 adds the 28 gates of
 sections 5.1 and 5.2. Port input registers are never gated.
 
 Every flop is a scan flop. Sixteen chains (``scan_in[15:0]`` to
@@ -315,7 +315,9 @@ Gate (instance)                     Registers  Groups  Enable
 ``u_keystream.u_clock_gate``        71         1       ``rst | key_write | block_start | block_open |
                                                        hash_pending | hash_busy | mask_pending |
                                                        ~engine_ready[0] | engine_done[0]``
-``u_decomp.u_clock_gate``           229        3       ``rst | cmd_valid | ~decomp_idle |
+``u_decomp.u_clock_gate``           229        3       ``rst | cmd_valid | fw_valid_q |
+                                                       zrun_active_q | close_pending_q |
+                                                       event_valid_q | error_q |
                                                        ~far_settled_q | peek_q``
 ``u_encoder.u_input_gate[k]``       2 x 97     2 x 2   ``input_push & (input_write_q == k)``
 ``u_encoder.u_output_gate[k]``      4 x 97     4 x 2   ``stage2_valid_q & (output_write_q == k)``
@@ -387,54 +389,55 @@ functional enable. During capture the enables are ordinary logic.
 5.2 SRAM clock gating
 ---------------------
 
-Each SRAM wrapper holds a gate of its own on its clock input, and the unit
-passes it the root clock. The gate is the macro's clock cell of section 6.5,
-placed beside its clock pins, so it replaces a cell and adds no branch. The
-wrappers and their enables are listed below.
+The staging wrapper ``cfg_sram_sp_256x64`` holds a gate of its own on its
+clock input, with the macro's chip enable as its enable, so the six staging
+macros and the mask macro are clocked only in cycles with a read or a write.
+The unit passes the wrapper the root clock. The gate is the macro's clock cell
+of section 6.5, placed beside its clock pin, so it replaces the BUFx12 of
+release 1.1 and adds no branch. The gate carries no reset term. A macro can
+still be written in the cycles up to E4, from registers that reset only at E4,
+and nothing reads those words afterwards, because a reset discards both
+staging blocks (:doc:`interface`, section 15).
 
-==========================  =========================  ==================================  ========================
-Wrapper                     Macros                     Enable                              Gate cell
-==========================  =========================  ==================================  ========================
-``cfg_sram_sp_256x64``      ``u_sram_a0`` to ``_b2``,  ``enable`` (the macro's chip        ICG in place of the
-                            ``u_mask_store.u_sram``    enable, for reads and writes)       BUFx12 of release 1.1
-``cfg_sram_1r1w_128x64``    ``u_row_writer_N.u_sram``  ``read_enable | write_enable``      ICG at x8 in place of the
-                                                                                           x8 clone of the row's
-                                                                                           gate, on ``rclk`` and
-                                                                                           ``wclk``
-==========================  =========================  ==================================  ========================
-
-The row wrapper takes the root clock, not the row writer's gated clock, so
-that no macro sits behind two gates. Its accesses are all terms of
-``gate_request``, so the macro is clocked only while its row writer's gate is
-open. The macro gates carry no reset term, because a reset neither reads nor
-writes a macro and SRAM contents are kept.
+The row macros get no gate of their own. Each stays on the x8 clone of its
+row writer's gate, so its clock already stops whenever the row writer has no
+work. A gate at the macro would also stop it between accesses inside a busy
+row, which section 5.4 does not count, and its enable would take the
+scrubber's read command across the block to a gate clocked two leaf stages
+ahead of the row writer. ``cfg_sram_1r1w_128x64`` is therefore unchanged.
 
 A read enabled in cycle c is performed at the edge that ends c, and its word
-is at the macro's output through cycle c + 1. Each unit takes read data only
-in the cycle after an enabled read, at the edge that ends it (staging under
-``pipe_valid_q``, the mask store under ``read_issued``, the row writer's
-compare and write-back one cycle after ``read_enable``, and
-``scrub_read_data_q``, which is read two cycles after the scrub read). If
-cycle c + 1 has no access, that edge does not reach the macro, and its output
-keeps the word until the next access. The unit therefore takes the same word
-as in release 1.1, where the macro was clocked and the simulation model
-turned its output unknown only after that edge. The models in ``sim/`` keep
-their output when no edge arrives and need no change. Output after a write is
-never used.
+is at the macro's output through cycle c + 1. Staging takes read data only in
+the cycle after an enabled read (``pipe_valid_q``) and the mask store only
+under ``read_issued``, both at the edge that ends that cycle. If cycle c + 1
+has no access, that edge does not reach the macro, and its output keeps the
+word until the next access. The unit therefore takes the same word as in
+release 1.1, where the macro was clocked and the simulation model turned its
+output unknown only after that edge. The model in ``sim/`` keeps its output
+when no edge arrives and needs no change. Output after a write is never used.
 
-The enable is the macro's own chip enable, so its cone and wire end within a
-few micrometres of both the ``ce_in`` pin and the gate. The gate is clocked
-from the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
-ahead of the registers that launch the enable, and a row macro's gate one
-stage more. Against that, the macro's ``ce_in`` setup is 50 ps in its typical
-view (55 ps with the 10% derate) and ICGx4's enable setup 38 to 45 ps at SS
-for 20 to 40 ps of slew. A staging or mask macro's enable path therefore has
-about 15 to 25 ps less than its ``ce_in`` path of release 1.1, and a row
-macro's about 40 to 60 ps less. Release 1.1's x8 clone already met an enable
-that holds ``bus_hit`` from the same clock point, and the new enable adds only
-terms from the row writer's own registers. Sign-off reports the enable slack
-of every new gate at SS, and an enable that misses is repaired on its cone
-(sizing, SLVT) and never by clocking its gate later.
+The gate must be no slower than the BUFx12 that it replaces, because staging
+macro a0 arrived at 322.9 ps at run 14's tree stage, 7.1 ps under the tree
+target. The table below gives the kit's SLVT cells at SS into the macro's
+25 fF clock pin, for 20 to 40 ps of clock slew.
+
+=========  ==================  ==================
+Cell       Clock to output     Enable setup
+=========  ==================  ==================
+BUFx12f    32.1 to 36.3 ps     none
+ICGx4      45.3 to 47.9 ps     38 to 45 ps
+ICGx4DC    39.5 to 41.1 ps     not used
+ICGx8DC    27.3 to 29.0 ps     68.1 to 76.7 ps
+=========  ==================  ==================
+
+Only ICGx8DC is as fast, so every macro gate is an ICGx8DC. It is fed from
+the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
+ahead of the registers that launch the enable. Against release 1.1's
+``ce_in`` path (the BUFx12's delay and 55 ps of derated setup), the enable
+therefore has 45 to 58 ps less time. The enable cones are timed at SS on the
+latest final database with that earlier clock and 77 ps of setup before the
+flow is run. A cone that misses is cut at a register beside the macro, and an
+enable is never met by clocking its gate later.
 
 5.3 Gate checks
 ---------------
@@ -445,14 +448,30 @@ on the RTL with one enable term removed and with one enable delayed by a
 register.
 
 The open check compares each gated unit with its release 1.1 twin. The twin
-is the unit's module at commit 5d1468e, the last before the gating, renamed,
-bound beside the unit and driven by the same inputs. A bank has work at an
-edge at which any of its registers in the twin changes value, and the check requires that every
-register of every new gate's bank equals its twin in every cycle of every bench
-case. A gate closed at an edge at which it has work fails it, so the check
-holds for every enable above without repeating it. For each macro gate the
-check is exact in both directions: the macro's clock pin rises at the end of a
-cycle if and only if the gate's enable is 1 in that cycle.
+is the unit's module at commit 5d1468e, the last before the gating, with every
+module of its subtree renamed (the SRAM wrappers, ``cfg_clock_gate`` and the
+cipher engine included), bound beside the unit and driven by the same inputs.
+Its build fails if a twin instantiates a module of release 1.2. Every output
+of each gated unit equals its twin's in each cycle in which the output's valid
+signal is 1, and every register of a new gate's bank equals its twin in every
+cycle of every bench case. A few registers load in every cycle without a load
+condition and are read only under a valid bit, so they are compared only
+while that bit is 1. They are listed below.
+
+==============================================  ==============================================
+Registers                                       Compared while
+==============================================  ==============================================
+``u_decomp.target_exists_q``, ``far_exists_q``  ``cmd_valid`` or the decompressor is not idle
+``u_decomp.next_far_q``                         ``far_settled_q`` is 1
+``u_scrubber.mask_q``, ``masked_q``             the scrubber is not idle
+Encoder and scrubber stage registers            their stage's valid bit
+==============================================  ==============================================
+
+The consumer check covers the macro gates. The bench keeps a copy of each
+staging and mask macro from the writes at its pins. In each cycle in which
+staging's ``pipe_valid_q`` or the mask store's ``read_issued`` is 1, the
+macro's last clocked read must be at the previous edge and its output must
+equal the copy's word.
 
 The shut check counts the edges that each gate passes in the windows below,
 which must be 0.
@@ -460,11 +479,11 @@ which must be 0.
 ====================================================================  ==========================================================
 Window                                                                Gates that pass no edge
 ====================================================================  ==========================================================
-Idle case (no input after reset), from edge F8                        every new gate of section 5.1 and every macro gate
+Idle case (no input after reset), from edge F8                        every new gate of sections 5.1 and 5.2
 Idle case, from edge F4 + RB_DRAIN + 2                                every row writer gate, the mask FIFO entry gates included
 Scrubbing only (the scrub case between its second and third marks)    the gates of ``u_pkt_proc``, ``u_keystream``, ``u_decomp``,
                                                                       ``u_encoder`` and ``u_staging``, the cipher engine's and
-                                                                      GHASH's gates, and the six staging macro gates
+                                                                      GHASH's gates, and the six staging macros' gates
 ====================================================================  ==========================================================
 
 The idle window starts at F8, three edges after F5, which is the last edge
@@ -486,15 +505,15 @@ assumptions listed beside each row.
 Idle, TT, mW                 1.1.1     1.2       Assumption
 ===========================  ========  ========  ============================================================
 SRAM macro clock pins        18.83     0.00      no access in idle, so no macro gate opens
-Shared tree                  8.23      8.56      30 uW a sink, 274 sinks then 285 (181 gates and clones of
-                                                 release 1.1, 71 new groups, about 18 root groups and the 15
-                                                 macro cells)
-Subtrees below branch cells  8.20      1.90      only the root groups run, 18 at the mean 105 uW of release
-                                                 1.1's 78 (0.97 mW at 1.47 uW a register)
+Shared tree                  8.23      8.73      30 uW a sink, 274 sinks then 291 (181 gates and clones of
+                                                 release 1.1, 71 new groups, at least 24 root groups and the
+                                                 15 macro cells)
+Subtrees below branch cells  8.20      2.52      only the root groups run, 24 at the mean 105 uW of release
+                                                 1.1's 78
 Flop clock pins              6.81      0.83      661 registers at 1.26 uW
 Closed ICGs                  0         0.05      78 new gates and macro gates at 0.7 uW
 Logic, leakage, data         4.46      4.46      unchanged
-Total                        46.53     15.8      target 18.6
+Total                        46.53     16.6      target 18.6
 ===========================  ========  ========  ============================================================
 
 Scrubbing only added 6.46 mW over idle in release 1.1.1, and in run 14's
@@ -503,10 +522,10 @@ macros. With that addition unchanged, release 1.2 adds back the clocks that the
 scrubber's work opens: its own gate (387 registers at 2.73 uW, 1.06 mW), the
 mask macro while the scrubber reads its 48 mask words of each frame (about half
 the cycles, 1.35 mW), the mask store (about half the cycles, 0.15 mW) and the
-pin registers of the row being scrubbed (0.28 mW). That gives 15.8 + 6.46 +
-2.84 = 25.1 mW against 26.5 mW, and 26.4 mW with the mask macro clocked in
-every cycle. The stop of a row macro's clock between its accesses while its
-row's gate is open is not counted, so the figure errs high.
+pin registers of the row being scrubbed (0.28 mW). That gives 16.6 + 6.46 +
+2.84 = 25.9 mW against 26.5 mW, and 27.2 mW if the mask macro were clocked in
+every cycle of a scrub, so the scrubbing case is the thin one and is judged
+on the first final database of release 1.2.
 
 On the workload every unit runs, and the estimate takes no credit for banks
 that close between loads. The staging macros take 96 accesses for every frame
@@ -521,7 +540,7 @@ groups (2.1 mW in all), but it puts a second ICG in series, whose clock to
 output delay is 35 to 58 ps at SS (ICGx2, 12 to 23 fF). Run 14 left 12.8 ps
 under the 350 ps limit routed and 7.1 ps under the tree target of 330 ps, and
 the tree would have to delay every other sink as much to hold the 80 ps skew.
-The idle estimate meets its target with 2.8 mW to spare without it.
+The idle estimate meets its target with 2.0 mW to spare without it.
 
 6. Floorplan and clocking
 =========================
@@ -762,17 +781,16 @@ clone of its row's clock gate at x8 drive, since its two clock pins load 50 fF,
 and the clone, about one buffer stage slower than a leaf buffer, is fed one
 level higher.
 
-From release 1.2 each macro's cell is its wrapper's gate (section 5.2). A
-staging or mask macro's gate takes the place and the feed of the BUFx12, and
-is sized to be no slower than the BUFx12 into the macro's 25 fF clock pin,
-because macro a0 arrived at 322.9 ps at run 14's tree stage, 7.1 ps under the
-tree target. A row macro's gate is sized to x8 and fed one level higher, as
-the clone was. A macro whose gate still comes late is fed one level higher
-within the lead bound below.
+From release 1.2 the clock cell of each staging and mask macro is its
+wrapper's gate (section 5.2), an ICGx8DC that takes the place and the feed of
+the BUFx12. The tree stage keeps it as the macro's only clock cell, beside
+the clock pin, and makes no clone of it. Row macros keep the x8 clone of
+their row's gate.
 
-Release 1.2 adds 71 groups of new gates (section 5.1) and leaves about 18 root
-groups, so the root net carries about 270 branch cells besides the 15 macro
-cells, against 259 in run 14. Every new gate hangs from the root net as the
+Release 1.2 adds 71 groups of new gates (section 5.1) and leaves at least 24
+root groups, because the macro rule splits each row's 65 readback registers
+at the row macro. The root net then carries about 276 branch cells besides
+the 15 macro cells, against 259 in run 14. Every new gate hangs from the root net as the
 gates of release 1.1 do, with two tree levels below it, so the tree keeps its
 depth. No gate is placed ahead of another, because a second ICG in series
 adds 35 to 58 ps at SS to the sinks below it (section 5.4).
