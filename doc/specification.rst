@@ -434,10 +434,13 @@ Only ICGx8DC is as fast, so every macro gate is an ICGx8DC. It is fed from
 the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
 ahead of the registers that launch the enable. Against release 1.1's
 ``ce_in`` path (the BUFx12's delay and 55 ps of derated setup), the enable
-therefore has 45 to 58 ps less time. The enable cones are timed at SS on the
-latest final database with that earlier clock and 77 ps of setup before the
-flow is run. A cone that misses is cut at a register beside the macro, and an
-enable is never met by clocking its gate later.
+therefore has 45 to 58 ps less time. On run 16's database after its last
+ECO round, timed at SS with extracted parasitics, every ``ce_in`` pin had at
+least 117.2 ps of setup slack (``u_sram_b0``, from the encoder's
+``output_read_q``), and the BUFx12 took its clock 33.7 ps after the net that
+the gate will take it from. The enables therefore keep about 60 ps. An enable
+that misses in release 1.2 is cut at a register beside the macro, and is never
+met by clocking its gate later.
 
 5.3 Gate checks
 ---------------
