@@ -276,7 +276,7 @@ against the RTL, and the settling terms match the reset sequence of
        database are timed at SS against a clock one leaf stage (35 ps) earlier
        with 77 ps of setup. A cone that misses is cut at a register beside the
        macro, for example a registered write request in staging.
-     - Timing of the ``ce_in`` cones on run 16's database after its last
+     - Timing of the ``ce_in`` cones on run 16's database after its first
        ECO round (worst slack 117.2 ps at SS, about 60 ps left with the
        gate), then sign-off setup at SS on the first build of release 1.2
        (planned)

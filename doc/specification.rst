@@ -434,7 +434,7 @@ Only ICGx8DC is as fast, so every macro gate is an ICGx8DC. It is fed from
 the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
 ahead of the registers that launch the enable. Against release 1.1's
 ``ce_in`` path (the BUFx12's delay and 55 ps of derated setup), the enable
-therefore has 45 to 58 ps less time. On run 16's database after its last
+therefore has 45 to 58 ps less time. On run 16's database after its first
 ECO round, timed at SS with extracted parasitics, every ``ce_in`` pin had at
 least 117.2 ps of setup slack (``u_sram_b0``, from the encoder's
 ``output_read_q``), and the BUFx12 took its clock 33.7 ps after the net that
