@@ -8,6 +8,7 @@ module cfg_decomp
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // commands from the packet processor
   input  logic        cmd_valid,
@@ -38,6 +39,8 @@ module cfg_decomp
   // next_far() is a long search over the column table, so its result has a
   // register stage, and far_settled_q is set from the cycle after far_q
   // changes. A frame takes at least 48 cycles, so waits are rare.
+  logic        gated_clk;
+  logic        clock_gate_enable;
   far_t        far_q;
   logic        far_settled_q;
   logic        far_exists_q;
@@ -59,7 +62,7 @@ module cfg_decomp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     far_exists_q <= far_exists(far_q);
     next_far_q   <= next_value;
     next_last_q  <= next_last;
@@ -314,7 +317,7 @@ module cfg_decomp
   assign frame_done  = word_done && (index_q == 6'd47);
   assign frames_next = frames_q + 5'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       far_q           <= '0;
       far_settled_q   <= 1'b0;
@@ -430,14 +433,14 @@ module cfg_decomp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     target_exists_q <= far_exists(target);
   end
 
   // ==========================================================================
   // Output register
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       fw_valid_q <= 1'b0;
     end else if (emit) begin
@@ -447,7 +450,7 @@ module cfg_decomp
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (emit) begin
       fw_q.kind  <= emit_kind;
       fw_q.far   <= (emit_kind == FW_WORD || emit_kind == FW_COPY) ? emit_far : '0;
@@ -463,7 +466,7 @@ module cfg_decomp
   // ==========================================================================
   // Events and idle
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       event_valid_q <= 1'b0;
     end else if (error) begin
@@ -479,5 +482,19 @@ module cfg_decomp
 
   assign decomp_idle = !fw_valid_q && !zrun_active_q && !partial && !close_pending_q &&
                        !event_valid_q && !error_q;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The successor registers follow far_q one edge late, and peek_q falls
+  // one edge after the command leaves, so both keep the gate open.
+  assign clock_gate_enable = rst | cmd_valid | !decomp_idle | !far_settled_q | peek_q;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

@@ -8,6 +8,7 @@ module cfg_encoder
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // frame words from the decompressor
   input  logic        fw_valid,
@@ -49,6 +50,9 @@ module cfg_encoder
   localparam int          INPUT_DEPTH      = 2;
   localparam int          OUTPUT_DEPTH     = 4;
 
+  logic gated_clk;
+  logic clock_gate_enable;
+
   // ==========================================================================
   // Input FIFO
   // ==========================================================================
@@ -66,13 +70,34 @@ module cfg_encoder
   assign head_valid = input_count_q != 2'd0;
   assign head       = input_fifo[input_read_q];
 
-  always_ff @(posedge clk) begin
-    if (input_push) begin
-      input_fifo[input_write_q] <= fw;
+  // Each entry loads at every edge that its gate passes.
+  logic [INPUT_DEPTH-1:0] input_gate_enable;
+  logic [INPUT_DEPTH-1:0] input_clk;
+
+  always_comb begin
+    for (int k = 0; k < INPUT_DEPTH; k++) begin
+      input_gate_enable[k] = input_push & (input_write_q == 1'(k));
     end
   end
 
-  always_ff @(posedge clk) begin
+  cfg_clock_gate u_input_gate [INPUT_DEPTH-1:0] (
+    .clk         (clk),
+    .enable      (input_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  for (genvar k = 0; k < INPUT_DEPTH; k++) begin : gen_input
+    frame_word_t entry_q;
+
+    always_ff @(posedge input_clk[k]) begin
+      entry_q <= fw;
+    end
+
+    assign input_fifo[k] = entry_q;
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       input_write_q <= 1'b0;
       input_read_q  <= 1'b0;
@@ -120,7 +145,7 @@ module cfg_encoder
   logic        stage2_check_q;
   logic        stage2_mask_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       stage1_valid_q <= 1'b0;
       stage2_valid_q <= 1'b0;
@@ -130,7 +155,7 @@ module cfg_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     stage1_q        <= head;
     stage1_update_q <= head_data_frame && (head.index != 6'(CHECK_WORD));
     stage1_check_q  <= head_data_frame && (head.index == 6'(CHECK_WORD));
@@ -175,7 +200,7 @@ module cfg_encoder
   assign check_word      = stage2_check_q;
   assign check_data      = {51'd0, parity_q ^ (^syndrome_q), syndrome_q};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       syndrome_q <= 12'd0;
       parity_q   <= 1'b0;
@@ -207,17 +232,37 @@ module cfg_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid_q) begin
-      output_fifo[output_write_q] <= output_word;
+  logic [OUTPUT_DEPTH-1:0] output_gate_enable;
+  logic [OUTPUT_DEPTH-1:0] output_clk;
+
+  always_comb begin
+    for (int k = 0; k < OUTPUT_DEPTH; k++) begin
+      output_gate_enable[k] = stage2_valid_q & (output_write_q == 2'(k));
     end
+  end
+
+  cfg_clock_gate u_output_gate [OUTPUT_DEPTH-1:0] (
+    .clk         (clk),
+    .enable      (output_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  for (genvar k = 0; k < OUTPUT_DEPTH; k++) begin : gen_output
+    frame_word_t entry_q;
+
+    always_ff @(posedge output_clk[k]) begin
+      entry_q <= output_word;
+    end
+
+    assign output_fifo[k] = entry_q;
   end
 
   assign staged_valid = output_count_q != 3'd0;
   assign staged       = output_fifo[output_read_q];
   assign output_pop   = staged_valid && staged_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       output_write_q <= 2'd0;
       output_read_q  <= 2'd0;
@@ -278,7 +323,7 @@ module cfg_encoder
     assign crc_next[crc_bit] = ^(crc_inputs & TERMS);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst || crc_clear) begin
       crc_q <= 32'd0;
     end else if (crc_write) begin
@@ -286,7 +331,7 @@ module cfg_encoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       crc_error_q <= 1'b0;
     end else begin
@@ -300,7 +345,7 @@ module cfg_encoder
   // Events and idle
   // ==========================================================================
   // A second mismatch while an event is still held sets the flag only.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       event_valid_q <= 1'b0;
     end else if (crc_error_q) begin
@@ -316,5 +361,17 @@ module cfg_encoder
 
   assign encoder_idle = !head_valid && !stage1_valid_q && !stage2_valid_q && (output_count_q == 3'd0) &&
                         !event_valid_q && !crc_error_q;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  assign clock_gate_enable = rst | fw_valid | !encoder_idle | crc_write | crc_clear | crc_check;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

@@ -47,6 +47,9 @@ module cfg_keystream
     JOB_STREAM = 2'd2
   } job_t;
 
+  logic clock_gate_enable;
+  logic gated_clk;
+
   // ==========================================================================
   // Key port
   // ==========================================================================
@@ -59,6 +62,8 @@ module cfg_keystream
   logic [255:0] cipher_key;
   logic         hash_pending;
   logic         hash_busy;
+  logic         key_gate_enable;
+  logic         key_clk;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -94,9 +99,18 @@ module cfg_keystream
   // no key word can still reach the key store
   assign key_quiet = ~key_ready & ~key_write;
 
+  assign key_gate_enable = rst | key_write;
+
+  cfg_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (key_clk)
+  );
+
   // A word that was never written since reset stays zero, so index 7 alone
   // completes a key with zero in the missing words.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge key_clk) begin
     if (rst) begin
       cipher_key <= '0;
     end else if (key_write) begin
@@ -120,9 +134,20 @@ module cfg_keystream
   logic [FILL_BITS-1:0] reserved;
   logic [FILL_BITS-1:0] fill;
   logic                 take;
+  logic                 iv_gate_enable;
+  logic                 iv_clk;
+
+  assign iv_gate_enable = rst | (iv_write & (iv_index != 2'd3)) | advance_iv;
+
+  cfg_clock_gate u_iv_gate (
+    .clk         (clk),
+    .enable      (iv_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (iv_clk)
+  );
 
   // IV register, advanced once the last counter block of a block is issued
-  always_ff @(posedge clk) begin
+  always_ff @(posedge iv_clk) begin
     if (rst) begin
       iv <= '0;
     end else if (iv_write && iv_index != 2'd3) begin
@@ -195,7 +220,7 @@ module cfg_keystream
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (engine_start[e]) begin
         engine_job[e] <= issue_job;
@@ -220,6 +245,21 @@ module cfg_keystream
       .block_out   (engine_result[e])
     );
   end
+
+  // ==========================================================================
+  // Unit clock gate
+  // ==========================================================================
+  // The engines keep their own gates on the root clock, so that no register
+  // is clocked through two gates.
+  assign clock_gate_enable = rst | key_write | block_start | block_open | hash_pending | hash_busy
+                           | mask_pending | ~(&engine_ready) | (|engine_done);
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Results
@@ -252,10 +292,21 @@ module cfg_keystream
   assign hash_key_load = result_hash;
   assign hash_key = result;
 
-  always_ff @(posedge clk) begin
-    if (result_mask) begin
-      tag_mask <= result;
-    end
+  // The tag and slot banks load at every edge that their gates pass.
+  logic tag_gate_enable;
+  logic tag_clk;
+
+  assign tag_gate_enable = result_mask;
+
+  cfg_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_mask <= result;
   end
 
   // ==========================================================================
@@ -265,11 +316,30 @@ module cfg_keystream
   logic [SLOT_BITS-1:0] write_slot;
   logic [SLOT_BITS-1:0] read_slot;
   logic [1:0]           read_word;
+  logic [SLOTS-1:0]     slot_gate_enable;
+  logic [SLOTS-1:0]     slot_clk;
 
-  always_ff @(posedge clk) begin
-    if (result_stream) begin
-      slot[write_slot] <= result;
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_gate_enable[k] = result_stream & (write_slot == SLOT_BITS'(k));
     end
+  end
+
+  cfg_clock_gate u_slot_gate [SLOTS-1:0] (
+    .clk         (clk),
+    .enable      (slot_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (slot_clk)
+  );
+
+  for (genvar k = 0; k < SLOTS; k++) begin : gen_slot
+    logic [127:0] slot_q;
+
+    always_ff @(posedge slot_clk[k]) begin
+      slot_q <= result;
+    end
+
+    assign slot[k] = slot_q;
   end
 
   assign stream_valid = fill != '0;
@@ -278,7 +348,7 @@ module cfg_keystream
   // ==========================================================================
   // Control
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       hash_pending <= 1'b0;
       hash_busy <= 1'b0;

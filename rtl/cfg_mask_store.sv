@@ -8,6 +8,7 @@ module cfg_mask_store
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
 
   // verify grant
   input  logic [ROWS-1:0]     verify_request,
@@ -47,6 +48,11 @@ module cfg_mask_store
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
+  logic                gated_clk;
+  logic                clock_gate_enable;
+  logic                data_clk;
+  logic                data_gate_enable;
+
   logic                granted;
   logic [2:0]          grant_row;
   logic [ROWS-1:0]     grant_q;
@@ -118,7 +124,7 @@ module cfg_mask_store
   assign release_grant = granted & ~verify_request[grant_row];
   assign credit_in     = granted & mask_credit[grant_row];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       granted  <= 1'b0;
       grant_q  <= '0;
@@ -142,7 +148,7 @@ module cfg_mask_store
   // exactly one frame of mask words.
   assign prefetch = granted & (words_left != '0) & (credits != '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!granted & any_request) begin
       grant_row        <= winner;
       prefetch_address <= mask_base(winner_class);
@@ -181,12 +187,13 @@ module cfg_mask_store
   end
 
   cfg_sram_sp_256x64 u_sram (
-    .clk        (clk),
-    .enable     (sram_enable),
-    .write      (sram_write),
-    .address    (sram_address),
-    .write_data (mask_write_data),
-    .read_data  (sram_read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (sram_enable),
+    .write       (sram_write),
+    .address     (sram_address),
+    .write_data  (mask_write_data),
+    .read_data   (sram_read_data)
   );
 
   // --------------------------------------------------------------------------
@@ -194,7 +201,7 @@ module cfg_mask_store
   // --------------------------------------------------------------------------
   // One data register serves the mask bus, the encoder and the scrubber,
   // two cycles after the read is granted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       read_issued      <= 1'b0;
       prefetch_issued  <= 1'b0;
@@ -206,20 +213,30 @@ module cfg_mask_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     prefetch_row   <= grant_row;
     mask_bus_row_q <= prefetch_row;
+  end
 
-    if (read_issued) begin
-      read_data_q <= sram_read_data;
-    end
+  // The data register loads at every edge that its gate passes.
+  assign data_gate_enable = read_issued;
+
+  cfg_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    read_data_q <= sram_read_data;
   end
 
   // --------------------------------------------------------------------------
   // Loaded classes
   // --------------------------------------------------------------------------
   // A class counts as loaded once its last mask word is written.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       mask_loaded_q <= '0;
     end else if (mask_write) begin
@@ -230,6 +247,19 @@ module cfg_mask_store
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  assign clock_gate_enable = rst | sram_enable | (|verify_request) | granted | read_issued | prefetch_issued
+                           | mask_bus_valid_q;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Outputs

@@ -8,6 +8,7 @@ module cfg_pkt_proc
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   // packet port
   input  logic        pkt_valid,
@@ -76,6 +77,8 @@ module cfg_pkt_proc
   // ==========================================================================
   localparam int SKID_DEPTH = 4;
 
+  logic        gated_clk;
+  logic        clock_gate_enable;
   logic        pin_valid_q;
   logic [31:0] pin_data_q;
   logic        pin_ready_q;
@@ -86,7 +89,7 @@ module cfg_pkt_proc
     pin_data_q  <= pkt_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       pin_ready_q <= 1'b0;
     end else begin
@@ -113,7 +116,7 @@ module cfg_pkt_proc
   // A word at the pins transfers only in a cycle where pkt_ready was high.
   assign skid_push = pin_valid_q & pin_ready_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (skid_push) begin
       skid_data[skid_write_q]   <= pin_data_q;
       skid_exists[skid_write_q] <= far_exists(far_t'(pin_data_q[23:0]));
@@ -124,7 +127,7 @@ module cfg_pkt_proc
 
   // Ready is a flop, so it covers the word in the pin register and the one
   // that may transfer while the new value is on its way out.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       skid_write_q <= 2'd0;
       skid_read_q  <= 2'd0;
@@ -146,7 +149,7 @@ module cfg_pkt_proc
   assign head_load  = skid_valid && (!head_valid || head_take);
   assign skid_pop   = head_load;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
@@ -156,7 +159,7 @@ module cfg_pkt_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_load) begin
       head_data   <= skid_data[skid_read_q];
       head_exists <= skid_exists[skid_read_q];
@@ -254,13 +257,13 @@ module cfg_pkt_proc
   assign hash_pop        = hash_word_valid & hash_word_ready;
   assign hash_space      = hash_count_q != 2'(HASH_DEPTH);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (hash_push) begin
       hash_fifo[hash_write_q] <= head_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       hash_write_q <= 1'b0;
       hash_read_q  <= 1'b0;
@@ -544,7 +547,7 @@ module cfg_pkt_proc
   // ==========================================================================
   // Parser registers
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       state_q            <= ST_UNSYNC;
       reg_address_q      <= 5'd0;
@@ -766,7 +769,7 @@ module cfg_pkt_proc
 
   // The free entry is written every cycle, so that its enable does not wait
   // for the word decode. Only the pointers follow cmd_in.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (cmd_space) begin
       cmd_fifo_op[cmd_write_q]      <= cmd_in_op;
       cmd_fifo_data[cmd_write_q]    <= cmd_in_data;
@@ -775,7 +778,7 @@ module cfg_pkt_proc
   end
 
   // every CRC term behind an error is cancelled
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int entry = 0; entry < CMD_DEPTH; entry++) begin
       if (rst || decomp_error) begin
         cmd_fifo_add[entry] <= 1'b0;
@@ -785,7 +788,7 @@ module cfg_pkt_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       cmd_write_q <= 1'b0;
       cmd_read_q  <= 1'b0;
@@ -800,7 +803,7 @@ module cfg_pkt_proc
   // ==========================================================================
   // Verdict stage and CRC outputs
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       verdict_valid_q   <= 1'b0;
       verdict_command_q <= 1'b0;
@@ -822,7 +825,7 @@ module cfg_pkt_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (cmd_pop) begin
       verdict_address_q <= cmd_fifo_address[cmd_read_q];
       verdict_data_q    <= cmd_data;
@@ -859,7 +862,7 @@ module cfg_pkt_proc
 
   // The flag clear of RCRC leaves one cycle after the CRC clear, so that a
   // mismatch of the CRC word just before it sets the flag first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       iv_write_q    <= 1'b0;
       block_start_q <= 1'b0;
@@ -879,7 +882,7 @@ module cfg_pkt_proc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     iv_index_q  <= 2'd3 - data_count_q[1:0];
     iv_data_q   <= plain;
     tag_index_q <= tag_count_q;
@@ -906,7 +909,7 @@ module cfg_pkt_proc
   logic        event_valid_q;
   logic [3:0]  event_code_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       event_valid_q <= 1'b0;
       event_code_q  <= 4'd0;
@@ -926,9 +929,21 @@ module cfg_pkt_proc
   assign event_far   = 24'd0;
 
   // ==========================================================================
-  // Idle
+  // Idle and clock gate
   // ==========================================================================
   assign parser_idle = (state_q == ST_UNSYNC) && !cipher_q && cmd_empty && !verdict_valid_q &&
                        !pending_valid_q && (hash_count_q == 2'd0) && !finish_pending_q && !event_valid_q;
+
+  // After reset the ready registers rise with no word at the pins, at F4
+  // and F5, and the gate stays open for both.
+  assign clock_gate_enable = rst | pin_valid_q | (skid_count_q != 3'd0) | head_valid | ~parser_idle |
+                             decomp_error | result_valid | ~pkt_ready_q | ~pin_ready_q;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

@@ -90,6 +90,7 @@ module cfg_row_writer
   // Declarations
   // --------------------------------------------------------------------------
   logic                  gated_clk;
+  logic                  clock_gate_enable;
   logic                  gate_request;
   logic                  gate_linger;
   logic                  work_pending;
@@ -192,9 +193,11 @@ module cfg_row_writer
     gate_linger <= gate_request;
   end
 
+  assign clock_gate_enable = gate_request | gate_linger;
+
   cfg_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (gate_request | gate_linger),
+    .enable      (clock_gate_enable),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );
@@ -275,8 +278,11 @@ module cfg_row_writer
   assign write_address = bus_hit ? {bus_slot, bus_index} : {1'b0, readback_count};
   assign write_data    = bus_hit ? bus_data : readback_data_q;
 
+  // The macro's own gate takes the root clock, so that no macro sits
+  // behind two gates. Every access is also a term of gate_request.
   cfg_sram_1r1w_128x64 u_sram (
-    .clk           (gated_clk),
+    .clk           (clk),
+    .test_enable   (test_enable),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (sram_read_data),
@@ -575,7 +581,9 @@ module cfg_row_writer
   // --------------------------------------------------------------------------
   // Row pin registers
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // Every load of these registers is a term of gate_request, and
+  // gate_linger passes the edge at which the pulses fall back to 0.
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       wr_valid   <= 1'b0;
       wr_first   <= 1'b0;
@@ -589,7 +597,7 @@ module cfg_row_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (bus_hit) begin
       wr_address <= far_row_addr(far_t'(bus_far));
       wr_data    <= bus_data;

@@ -8,6 +8,7 @@ module cfg_scrubber
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                test_enable,
 
   // control
   input  logic                ctl_scrub,
@@ -97,6 +98,8 @@ module cfg_scrubber
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
+  logic                gated_clk;
+  logic                clock_gate_enable;
   scrub_state_t        state;
   logic                enabled_q;
   far_t                current;
@@ -185,11 +188,12 @@ module cfg_scrubber
     next_wrapped = far_is_last(current);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     next_q   <= next_value;
     exists_q <= far_exists(current);
   end
 
+  // The start condition stays on the root clock, because it opens the gate.
   always_ff @(posedge clk) begin
     if (rst) begin
       enabled_q <= 1'b0;
@@ -213,7 +217,7 @@ module cfg_scrubber
   assign issue_done = issue_index == 6'(FRAME_WORDS);
   assign scan_grant = (state == SCRUB_SCAN) & ~issue_done & scrub_grant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       issue_q          <= 1'b0;
       mask_stage_valid <= 1'b0;
@@ -236,7 +240,7 @@ module cfg_scrubber
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     issue_index_q    <= issue_index;
     mask_stage_index <= issue_index_q;
     data_stage_index <= mask_stage_index;
@@ -261,7 +265,7 @@ module cfg_scrubber
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (state == SCRUB_READBACK) begin
       code_q   <= '0;
       parity_q <= 1'b0;
@@ -337,7 +341,7 @@ module cfg_scrubber
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       state              <= SCRUB_IDLE;
       range_valid        <= 1'b0;
@@ -502,6 +506,18 @@ module cfg_scrubber
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+  assign clock_gate_enable = rst | enabled_q | (state != SCRUB_IDLE) | event_valid_q;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
   // --------------------------------------------------------------------------
   // Outputs

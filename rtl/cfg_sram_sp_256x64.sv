@@ -5,6 +5,7 @@
 
 module cfg_sram_sp_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -12,9 +13,22 @@ module cfg_sram_sp_256x64 (
   output logic [63:0] read_data
 );
 
-  // Read data is valid in the cycle after an enabled access only.
+  logic clock_gate_enable;
+  logic gated_clk;
+
+  // The macro is clocked only in cycles with an access, so its read data
+  // stays at the pins until the next access.
+  assign clock_gate_enable = enable;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

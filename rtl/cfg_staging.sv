@@ -8,6 +8,7 @@ module cfg_staging
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_enable,
 
   // frame words from the encoder
   input  logic          staged_valid,
@@ -38,6 +39,9 @@ module cfg_staging
   localparam int MACROS = 3;
   localparam int MASK_DEPTH = 2;
 
+  logic gated_clk;
+  logic clock_gate_enable;
+
   // ==========================================================================
   // Block state and descriptors
   // ==========================================================================
@@ -45,8 +49,8 @@ module cfg_staging
   logic [4:0]        frames_q     [BLOCKS];
   logic [4:0]        slots_q      [BLOCKS];
   logic              mask_block_q [BLOCKS];
-  logic [18:0]       desc_far_q   [BLOCKS * BLOCK_FRAMES];
-  logic [3:0]        desc_slot_q  [BLOCKS * BLOCK_FRAMES];
+  logic [18:0]       desc_far     [BLOCKS][BLOCK_FRAMES];
+  logic [3:0]        desc_slot    [BLOCKS][BLOCK_FRAMES];
 
   // Only frames that exist are staged, so row bits 4:2 and column bits 7:6
   // of a descriptor address are zero and are not stored.
@@ -91,11 +95,35 @@ module cfg_staging
   assign fill_close   = fill_take && (staged.kind == FW_CLOSE) && (fill_frames != 5'd0);
   assign fill_discard = fill_take && (staged.kind == FW_DISCARD);
 
-  // descriptor entry {block, frame}, a copy names the last data frame
-  always_ff @(posedge clk) begin
-    if (fill_commit || fill_copy) begin
-      desc_far_q[{fill_q, fill_frames[3:0]}]  <= far_pack(staged.far);
-      desc_slot_q[{fill_q, fill_frames[3:0]}] <= fill_commit ? fill_slots[3:0] : (fill_slots[3:0] - 4'd1);
+  // descriptor entry of a block's frame, a copy names the last data frame
+  logic [BLOCKS-1:0] desc_gate_enable;
+  logic [BLOCKS-1:0] desc_clk;
+
+  always_comb begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      desc_gate_enable[b] = (fill_commit | fill_copy) & (fill_q == 1'(b));
+    end
+  end
+
+  cfg_clock_gate u_desc_gate [BLOCKS-1:0] (
+    .clk         (clk),
+    .enable      (desc_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (desc_clk)
+  );
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : gen_desc
+    logic [18:0] desc_far_q  [BLOCK_FRAMES];
+    logic [3:0]  desc_slot_q [BLOCK_FRAMES];
+
+    always_ff @(posedge desc_clk[b]) begin
+      desc_far_q[fill_frames[3:0]]  <= far_pack(staged.far);
+      desc_slot_q[fill_frames[3:0]] <= fill_commit ? fill_slots[3:0] : (fill_slots[3:0] - 4'd1);
+    end
+
+    for (genvar f = 0; f < BLOCK_FRAMES; f++) begin : gen_frame
+      assign desc_far[b][f]  = desc_far_q[f];
+      assign desc_slot[b][f] = desc_slot_q[f];
     end
   end
 
@@ -145,10 +173,10 @@ module cfg_staging
   assign issue      = (release_state_q == REL_SEND) && (!release_mask_q || mask_credit);
   assign issue_last = issue && (word_q == 6'(CHECK_WORD));
   assign block_done = issue_last && last_desc_q;
-  assign load_far   = far_unpack(desc_far_q[{release_q, desc_index_q}]);
-  assign load_slot  = desc_slot_q[{release_q, desc_index_q}];
+  assign load_far   = far_unpack(desc_far[release_q][desc_index_q]);
+  assign load_slot  = desc_slot[release_q][desc_index_q];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       release_state_q <= REL_IDLE;
       desc_index_q    <= 4'd0;
@@ -188,7 +216,7 @@ module cfg_staging
   end
 
   // current descriptor, its first addresses one cycle later
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (release_state_q == REL_LOAD) begin
       release_mask_q <= mask_block_q[release_q];
       last_desc_q    <= {1'b0, desc_index_q} + 5'd1 == frames_q[release_q];
@@ -197,7 +225,7 @@ module cfg_staging
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (release_state_q == REL_WAIT) begin
       read_address_q <= {1'b0, current_slot_q, 5'd0} + {2'd0, current_slot_q, 4'd0};
       mask_address_q <= mask_base(current_far_q.minor[2:0]);
@@ -210,7 +238,7 @@ module cfg_staging
   // ==========================================================================
   // Block registers
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       closed_q       <= '0;
       fill_q         <= 1'b0;
@@ -281,7 +309,8 @@ module cfg_staging
   end
 
   cfg_sram_sp_256x64 u_sram_a0 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[0][0]),
     .write      (sram_write[0][0]),
     .address    (sram_address[0][0]),
@@ -290,7 +319,8 @@ module cfg_staging
   );
 
   cfg_sram_sp_256x64 u_sram_a1 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[0][1]),
     .write      (sram_write[0][1]),
     .address    (sram_address[0][1]),
@@ -299,7 +329,8 @@ module cfg_staging
   );
 
   cfg_sram_sp_256x64 u_sram_a2 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[0][2]),
     .write      (sram_write[0][2]),
     .address    (sram_address[0][2]),
@@ -308,7 +339,8 @@ module cfg_staging
   );
 
   cfg_sram_sp_256x64 u_sram_b0 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[1][0]),
     .write      (sram_write[1][0]),
     .address    (sram_address[1][0]),
@@ -317,7 +349,8 @@ module cfg_staging
   );
 
   cfg_sram_sp_256x64 u_sram_b1 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[1][1]),
     .write      (sram_write[1][1]),
     .address    (sram_address[1][1]),
@@ -326,7 +359,8 @@ module cfg_staging
   );
 
   cfg_sram_sp_256x64 u_sram_b2 (
-    .clk        (clk),
+    .clk         (clk),
+    .test_enable (test_enable),
     .enable     (sram_enable[1][2]),
     .write      (sram_write[1][2]),
     .address    (sram_address[1][2]),
@@ -345,7 +379,7 @@ module cfg_staging
   logic [7:0]  pipe_mask_address_q;
   logic [63:0] pipe_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       pipe_valid_q <= 1'b0;
     end else begin
@@ -353,7 +387,7 @@ module cfg_staging
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue) begin
       pipe_mask_q         <= release_mask_q;
       pipe_block_q        <= release_q;
@@ -385,7 +419,7 @@ module cfg_staging
 
   assign bus_load = pipe_valid_q && !pipe_mask_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       bus_valid_q <= 1'b0;
     end else begin
@@ -393,7 +427,7 @@ module cfg_staging
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (bus_load) begin
       bus_row_q   <= far_row_writer(pipe_far_q);
       bus_first_q <= pipe_first_q;
@@ -423,14 +457,14 @@ module cfg_staging
   assign mask_push = pipe_valid_q && pipe_mask_q;
   assign mask_pop  = mask_write_valid && mask_write_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (mask_push) begin
       mask_fifo_address[mask_write_q] <= pipe_mask_address_q;
       mask_fifo_data[mask_write_q]    <= pipe_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       mask_write_q <= 1'b0;
       mask_read_q  <= 1'b0;
@@ -452,5 +486,17 @@ module cfg_staging
   assign staging_empty = (closed_q == '0) && (frames_q[fill_q] == 5'd0) && !fill_open_q &&
                          (release_state_q == REL_IDLE) && !pipe_valid_q && !bus_valid_q &&
                          (mask_count_q == 3'd0);
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  assign clock_gate_enable = rst | staged_valid | !staging_empty;
+
+  cfg_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_gate_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
 
 endmodule

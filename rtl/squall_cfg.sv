@@ -331,6 +331,7 @@ module squall_cfg
   cfg_pkt_proc u_pkt_proc (
     .clk               (clk),
     .rst               (rst[RST_PKT_PROC]),
+    .test_enable       (scan_en),
     .pkt_valid         (pkt_valid),
     .pkt_data          (pkt_data),
     .pkt_ready         (pkt_ready),
@@ -436,6 +437,7 @@ module squall_cfg
   cfg_decomp u_decomp (
     .clk          (clk),
     .rst          (rst[RST_DECOMP]),
+    .test_enable  (scan_en),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_op       (cmd_op),
@@ -455,6 +457,7 @@ module squall_cfg
   cfg_encoder u_encoder (
     .clk           (clk),
     .rst           (rst[RST_ENCODER]),
+    .test_enable   (scan_en),
     .fw_valid      (fw_valid),
     .fw_ready      (fw_ready),
     .fw            (fw),
@@ -483,6 +486,7 @@ module squall_cfg
   cfg_staging u_staging (
     .clk                (clk),
     .rst                (rst[RST_STAGING]),
+    .test_enable        (scan_en),
     .staged_valid       (staged_valid),
     .staged_ready       (staged_ready),
     .staged             (staged),
@@ -508,6 +512,7 @@ module squall_cfg
   cfg_mask_store u_mask_store (
     .clk                (clk),
     .rst                (rst[RST_MASK_STORE]),
+    .test_enable        (scan_en),
     .verify_request     (verify_request),
     .verify_class       (verify_class),
     .verify_grant       (verify_grant),
@@ -532,6 +537,7 @@ module squall_cfg
   cfg_scrubber u_scrubber (
     .clk                (clk),
     .rst                (rst[RST_SCRUBBER]),
+    .test_enable        (scan_en),
     .ctl_scrub          (ctl_scrub),
     .scrub_first        (scrub_first),
     .scrub_last         (scrub_last),
