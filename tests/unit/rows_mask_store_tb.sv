@@ -46,6 +46,7 @@ module rows_mask_store_tb;
   cfg_mask_store dut (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (1'b0),
     .verify_request     (verify_request),
     .verify_class       (verify_class),
     .verify_grant       (verify_grant),

@@ -55,6 +55,7 @@ module rows_scrubber_tb;
   cfg_scrubber dut (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (1'b0),
     .ctl_scrub          (ctl_scrub),
     .scrub_first        (scrub_first),
     .scrub_last         (scrub_last),

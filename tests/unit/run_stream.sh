@@ -18,6 +18,8 @@ if [ "${1:-}" = "--break" ]; then
 fi
 tests=${*:-"encoder decomp pkt_proc staging chain"}
 
+cells=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 mkdir -p "$work"
 python3 "$root/tests/unit/stream_vectors.py" "$work/vectors" || exit 1
 
@@ -31,6 +33,7 @@ for name in $tests; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module "$top" -Mdir "$work/$name" \
     "$root/rtl/cfg_pkg.sv" \
+    "$root/rtl/cfg_clock_gate.sv" "$cells" \
     "$root/rtl/cfg_sram_sp_256x64.sv" \
     "$root/sim/fakeram_256x64.sv" \
     $units \

@@ -60,6 +60,7 @@ module stream_chain_tb;
   cfg_pkt_proc u_pkt_proc (
     .clk               (clk),
     .rst               (rst),
+    .test_enable       (1'b0),
     .pkt_valid         (pkt_valid),
     .pkt_data          (pkt_data),
     .pkt_ready         (pkt_ready),
@@ -111,6 +112,7 @@ module stream_chain_tb;
   cfg_decomp u_decomp (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_op       (cmd_op),
@@ -130,6 +132,7 @@ module stream_chain_tb;
   cfg_encoder u_encoder (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (1'b0),
     .fw_valid     (fw_valid),
     .fw_ready     (fw_ready),
     .fw           (fw),
@@ -158,6 +161,7 @@ module stream_chain_tb;
   cfg_staging u_staging (
     .clk                (clk),
     .rst                (rst),
+    .test_enable        (1'b0),
     .staged_valid       (staged_valid),
     .staged_ready       (staged_ready),
     .staged             (staged),

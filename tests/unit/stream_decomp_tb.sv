@@ -10,6 +10,7 @@ module stream_decomp_tb;
 
   logic        clk = 1'b0;
   logic        rst;
+  logic        test_enable = 1'b0;
   logic        cmd_valid;
   logic        cmd_ready;
   logic [2:0]  cmd_op;

@@ -10,6 +10,7 @@ module stream_encoder_tb;
 
   logic        clk = 1'b0;
   logic        rst;
+  logic        test_enable = 1'b0;
   logic        fw_valid;
   logic        fw_ready;
   frame_word_t fw;

@@ -10,6 +10,7 @@ module stream_pkt_proc_tb;
 
   logic        clk = 1'b0;
   logic        rst;
+  logic        test_enable = 1'b0;
   logic        pkt_valid;
   logic [31:0] pkt_data;
   logic        pkt_ready;

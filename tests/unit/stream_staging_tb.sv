@@ -10,6 +10,7 @@ module stream_staging_tb;
 
   logic          clk = 1'b0;
   logic          rst;
+  logic          test_enable = 1'b0;
   logic          staged_valid;
   logic          staged_ready;
   frame_word_t   staged;
