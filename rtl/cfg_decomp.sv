@@ -487,8 +487,11 @@ module cfg_decomp
   // Clock gate
   // ==========================================================================
   // The successor registers follow far_q one edge late, and peek_q falls
-  // one edge after the command leaves, so both keep the gate open.
-  assign clock_gate_enable = rst | cmd_valid | !decomp_idle | !far_settled_q | peek_q;
+  // one edge after the command leaves, so both keep the gate open. A frame
+  // left partial by a DESYNC changes only with a command, so the gate does
+  // not wait on it while the scrubber runs.
+  assign clock_gate_enable = rst | cmd_valid | fw_valid_q | zrun_active_q | close_pending_q |
+                             event_valid_q | error_q | !far_settled_q | peek_q;
 
   cfg_clock_gate u_clock_gate (
     .clk         (clk),

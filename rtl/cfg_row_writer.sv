@@ -278,11 +278,8 @@ module cfg_row_writer
   assign write_address = bus_hit ? {bus_slot, bus_index} : {1'b0, readback_count};
   assign write_data    = bus_hit ? bus_data : readback_data_q;
 
-  // The macro's own gate takes the root clock, so that no macro sits
-  // behind two gates. Every access is also a term of gate_request.
   cfg_sram_1r1w_128x64 u_sram (
-    .clk           (clk),
-    .test_enable   (test_enable),
+    .clk           (gated_clk),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .read_data     (sram_read_data),

@@ -5,7 +5,6 @@
 
 module cfg_sram_1r1w_128x64 (
   input  logic        clk,
-  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -14,26 +13,14 @@ module cfg_sram_1r1w_128x64 (
   input  logic [63:0] write_data
 );
 
-  logic clock_gate_enable;
-  logic gated_clk;
-
-  // Both ports share one gate, which passes only the edges of an access.
-  // Read data therefore stays at the pins until the next access.
-  assign clock_gate_enable = read_enable | write_enable;
-
-  cfg_clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (clock_gate_enable),
-    .test_enable (test_enable),
-    .gated_clk   (gated_clk)
-  );
-
+  // Both ports run on one clock. Read data is valid in the cycle after an
+  // enabled read only.
   fakeregfile_128x64 u_macro (
-    .rclk      (gated_clk),
+    .rclk      (clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (gated_clk),
+    .wclk      (clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
