@@ -284,11 +284,12 @@ costs only power.
 The smallest bank worth a gate follows from the idle breakdown of release
 1.1.1's final database, whose run record is not yet in ``runs/``. A flop's
 clock pin takes 5.39 mW / 4,294 = 1.26 uW, and its share of the subtrees
-below the root groups is 8.20 mW / 5,567 root registers = 1.47 uW, so a closed gate saves 2.73 uW for each register it serves. A branch
+below the root groups is 8.20 mW / 5,617 root registers = 1.46 uW, so a
+closed gate saves 2.72 uW for each register it serves. A branch
 cell on the shared tree takes 8.23 mW / 274 (259 gates and group buffers and
 15 macro cells) = 30 uW, and a closed ICG about 0.7 uW of its own (ICGx2 SLVT
 at TT, about 0.7 fJ a cycle on its clock pin). A gate that never opens pays
-for itself from 30.7 / 2.73 = 11.2 registers. The smallest bank given a gate
+for itself from 30.7 / 2.72 = 11.3 registers. The smallest bank given a gate
 is 16 registers, which still pays when the gate is closed in 70% of cycles.
 In idle the cost is one branch a group whatever the activity, so a bank is
 split from its unit's gate only where its load is much rarer than the unit's
@@ -297,14 +298,14 @@ gate, which section 6.5 clones into groups of at most 96.
 
 The register counts below come from a Yosys run of the RTL (``read_slang``,
 ``proc``, ``memory_map``, ``opt_dff``) of the whole block and one of each
-unit alone, which agree. The block has 5,567 registers on the root
-clock in release 1.1, 4,301 of them behind a hold multiplexer. The gates
-below serve 4,906 of them, and 661 stay on the root clock.
+unit alone, and the synthesized RTL of release 1.2. The block has 5,617
+registers on the root clock in release 1.1. The gates below serve 4,956 of
+them, and 661 stay on the root clock.
 
 ==================================  =========  ======  ==================================================
 Gate (instance)                     Registers  Groups  Enable
 ==================================  =========  ======  ==================================================
-``u_pkt_proc.u_clock_gate``         578        7       ``rst | pin_valid_q | (skid_count_q != 0) |
+``u_pkt_proc.u_clock_gate``         579        7       ``rst | pin_valid_q | (skid_count_q != 0) |
                                                        head_valid | ~parser_idle | decomp_error |
                                                        result_valid | ~pkt_ready_q | ~pin_ready_q``
 ``u_keystream.u_key_gate``          256        3       ``rst | key_write``
@@ -329,7 +330,7 @@ Gate (instance)                     Registers  Groups  Enable
 ``u_mask_store.u_clock_gate``       47         1       ``rst | sram_enable | (verify_request != 0) |
                                                        granted | read_issued | prefetch_issued |
                                                        mask_bus_valid_q``
-``u_scrubber.u_clock_gate``         387        5       ``rst | enabled_q | (state != SCRUB_IDLE) |
+``u_scrubber.u_clock_gate``         436        5       ``rst | enabled_q | (state != SCRUB_IDLE) |
                                                        event_valid_q``
 Row writer gates, row pins          8 x 104    8 x 2   unchanged (``gate_request | gate_linger``)
 ==================================  =========  ======  ==================================================
@@ -522,11 +523,11 @@ Total                        46.53     16.6      target 18.6
 Scrubbing only added 6.46 mW over idle in release 1.1.1, and in run 14's
 figures (:doc:`integration`, section 7) 5.29 mW of the same addition is in the
 macros. With that addition unchanged, release 1.2 adds back the clocks that the
-scrubber's work opens: its own gate (387 registers at 2.73 uW, 1.06 mW), the
+scrubber's work opens: its own gate (436 registers at 2.72 uW, 1.19 mW), the
 mask macro while the scrubber reads its 48 mask words of each frame (about half
 the cycles, 1.35 mW), the mask store (about half the cycles, 0.15 mW) and the
 pin registers of the row being scrubbed (0.28 mW). That gives 16.6 + 6.46 +
-2.84 = 25.9 mW against 26.5 mW, and 27.2 mW if the mask macro were clocked in
+2.97 = 26.0 mW against 26.5 mW, and 27.4 mW if the mask macro were clocked in
 every cycle of a scrub, so the scrubbing case is the thin one and is judged
 on the first final database of release 1.2.
 
