@@ -262,8 +262,11 @@ test-units:
 	bash tests/unit/run_stream.sh
 	bash tests/unit/run_rows.sh
 
+# The locked bench, then the gate checks of release 1.2 with their
+# self-tests
 bench:
 	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
+	GATING_DIR=$(BUILD_DIR)/gating bash tests/gating/run_gating.sh
 
 # Four-state reset run of the RTL: no control output or gated clock unknown
 test-fourstate:
