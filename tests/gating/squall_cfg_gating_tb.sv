@@ -110,6 +110,12 @@ module squall_cfg_gating_tb;
     differ_cycles[name]++;
   endfunction
 
+  // Registers that sample another unit at every edge are compared where
+  // their twin reads them, or in every cycle with +twin_strict.
+  bit twin_strict;
+
+  initial twin_strict = $test$plusargs("twin_strict");
+
   `include "twin_compare.svh"
 
   // ==========================================================================
