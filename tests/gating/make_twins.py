@@ -212,7 +212,7 @@ def compare_lines(module, text):
                 guard = "(twin_strict || " + condition.format(twin=twin, number=UNITS[module].index(instance)) + ") && "
             if dimensions == 0:
                 lines.append(f"    if ({guard}{unit}.{shown} != {twin}.{shown}) "
-                             f"twin_differ(\"{instance}.{shown}\", 0);")
+                             f"twin_differ(\"{instance}.{shown}\", -1);")
             elif dimensions == 1:
                 element = UNIT_SIDE.get((module, name), f"{shown}[index]")
                 lines.append(f"    for (int index = 0; index < $size({twin}.{shown}); index++) "

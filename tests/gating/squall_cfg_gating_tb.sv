@@ -101,7 +101,7 @@ module squall_cfg_gating_tb;
 
   function automatic void twin_differ(input string register, input int index);
     string name;
-    name = $sformatf("%s[%0d]", register, index);
+    name = (index < 0) ? register : $sformatf("%s[%0d]", register, index);
     report("open", open_errors, {name, " differs from its twin"});
     if (!differ_cycles.exists(name)) begin
       differ_cycles[name] = 0;
