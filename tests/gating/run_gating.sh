@@ -115,7 +115,8 @@ done
 # ============================================================================
 # Self-tests
 # ============================================================================
-# Each run holds one gate's enable and must fail the check named first.
+# Each run holds one gate's enable, or mutates one, and must fail the check
+# named first.
 selftests=(
   "open|+case=compress +gate_force=u_encoder.u_clock_gate +gate_level=0"
   "open|+case=auth_fail +gate_force=u_keystream.u_tag_gate +gate_level=1"
@@ -125,6 +126,9 @@ selftests=(
   "shut|+case=scrub +gate_force=u_staging.u_sram_b1 +gate_level=1"
   "reset|+case=reset +test=reset_in_write +gate_force=u_scrubber.u_clock_gate +gate_level=0"
   "reset|+case=key_reload +gate_force=u_keystream.u_key_gate +gate_level=0"
+  "open|+case=compress +gate_mutant=settled_removed"
+  "open|+case=scrub +gate_mutant=scrubber_late"
+  "reset|+case=reset +test=reset_in_write +gate_mutant=scrubber_late"
 )
 
 for selftest in "${selftests[@]}"; do

@@ -148,6 +148,53 @@ module squall_cfg_gating_tb;
     end
   end
 
+  // Two enables can also be mutated, with +gate_mutant=settled_removed (the
+  // decompressor's enable without ~far_settled_q) or +gate_mutant=scrubber_late
+  // (the scrubber's enable through a register on the root clock). Each change
+  // is forced again as a constant on the ICG's own pin, because Verilator's
+  // force does not follow a variable on its right-hand side, and two forces
+  // of one signal from different processes disturb each other.
+  logic settled_removed_enable;
+  bit   scrubber_enable_late = 1'b0;
+  bit   settled_removed      = 1'b0;
+  bit   scrubber_late        = 1'b0;
+
+  always_comb begin
+    settled_removed_enable = bench.dut.u_decomp.rst | bench.dut.u_decomp.cmd_valid | !bench.dut.u_decomp.decomp_idle
+                           | bench.dut.u_decomp.peek_q;
+  end
+
+  always @(posedge bench.cfg_clk) begin
+    scrubber_enable_late <= bench.dut.u_scrubber.clock_gate_enable;
+  end
+
+  always @(settled_removed_enable or settled_removed) begin
+    if (settled_removed) begin
+      if (settled_removed_enable) force bench.dut.u_decomp.u_clock_gate.u_icg.ENA = 1'b1;
+      else force bench.dut.u_decomp.u_clock_gate.u_icg.ENA = 1'b0;
+    end
+  end
+
+  always @(scrubber_enable_late or scrubber_late) begin
+    if (scrubber_late) begin
+      if (scrubber_enable_late) force bench.dut.u_scrubber.u_clock_gate.u_icg.ENA = 1'b1;
+      else force bench.dut.u_scrubber.u_clock_gate.u_icg.ENA = 1'b0;
+    end
+  end
+
+  initial begin
+    string mutant;
+    if ($value$plusargs("gate_mutant=%s", mutant)) begin
+      $display("GATING mutant %s", mutant);
+      settled_removed = mutant == "settled_removed";
+      scrubber_late   = mutant == "scrubber_late";
+      if (!settled_removed && !scrubber_late) begin
+        $display("GATING FAIL setup: +gate_mutant=%s is not a mutant", mutant);
+        $fatal(1, "unknown mutant");
+      end
+    end
+  end
+
   // ==========================================================================
   // Gates
   // ==========================================================================
