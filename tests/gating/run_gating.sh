@@ -36,6 +36,7 @@ python3 tests/gating/idle_case.py "$folder/cases/idle"
 # ============================================================================
 # Build
 # ============================================================================
+start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module squall_cfg_gating_tb --Mdir "$folder/obj" -o bench -j 3 +incdir+"$twins" \
@@ -48,6 +49,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   $(cat "$twins/files.f") \
   tb/fabric_row.sv tb/squall_cfg_tb.sv tests/gating/squall_cfg_gating_tb.sv \
   > "$folder/build.log" 2>&1 || { grep -m 10 '%Error' "$folder/build.log"; exit 1; }
+built=$(date +%s)
 
 # ============================================================================
 # Runs
@@ -145,5 +147,6 @@ for selftest in "${selftests[@]}"; do
   printf '%-50s %s\n' "${plusargs/+case_dir=$folder\/cases\/idle/}" "$verdict"
 done
 
+echo "gating: build $(( built - start )) s, runs $(( $(date +%s) - built )) s"
 echo "gating: $(( total - failed )) passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -419,7 +419,7 @@ module squall_cfg_gating_tb;
     foreach (differ_cycles[name]) begin
       $display("GATING differs %s in %0d cycles from cycle %0d", name, differ_cycles[name], differ_first[name]);
     end
-    $display("GATING open %s: %0d registers, %0d twin cycles, %0d macro cycles, %0d macro edges",
+    $display("GATING open %s: %0d register names, %0d twin cycles, %0d macro cycles, %0d macro edges",
              verdict(open_errors), TWIN_REGISTERS, open_cycles, macro_cycles * MACROS, macro_rises);
     $display("GATING shut %s: %0d window gate cycles, %0d idle cycles, %0d row cycles, %0d scrubbing cycles",
              verdict(shut_errors), window_edges, idle_cycles, row_cycles, scrub_cycles);
