@@ -118,7 +118,7 @@ and run 14's is the same.
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench and fabric row model |
 | `model/` | Python reference model; `model/gen_cases.py` writes `tests/cases/` |
-| `tests/` | model tests, unit testbenches, generated cases |
+| `tests/` | model tests, unit testbenches, generated cases, gate checks |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the make-driven flow on ORFS, settings by stage |
 | `signoff/` | sign-off configuration, locked limits, pending items |
@@ -138,7 +138,8 @@ not part of this repository.
 
 It runs the reference model's tests and checks the committed cases against
 their generator, the four-state reset run in Icarus, the bench with its clock
-gate checks (`make bench`, which reach into the units), `signoff run
+gate checks and the gate checks of release 1.2 (`make bench`, which reach
+into the units), `signoff run
 signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
 placement with its constraint, macro, supply and floorplan checks, and
@@ -150,6 +151,18 @@ commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
 run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
 the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
 with the new bench case, passed in 35.7 minutes beside two flow runs.
+
+The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every
+bench case and an idle case again, with the release 1.1.1 twin of each gated
+unit bound beside it. The twins are generated from commit 5d1468e by
+`tests/gating/make_twins.py` and committed with it. Eleven self-tests hold one
+gate's enable at 0 or 1, or mutate one enable, and each must fail its check.
+Four registers that sample another unit at every edge are compared only in
+the cycles where their twin reads them (`QUALIFIED` in the generator). The
+checks need the gating RTL, and on release 1.1 RTL their build stops at the
+first gate instance it lacks. On a merge of these checks with the gating RTL (commit dc8746d), every case
+passed the open, shut and reset checks and every self-test failed as it must.
+The gate checks added 2.5 minutes to `make bench` (build 132 s, runs 16 s).
 
 ## Full sign-off
 
