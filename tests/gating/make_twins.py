@@ -60,16 +60,64 @@ UNIT_SIDE = {
     ("cfg_staging", "desc_slot_q"): "desc_slot[index / BLOCK_FRAMES][index % BLOCK_FRAMES]",
 }
 
-# These registers load at every edge from another unit's output, which
-# changes while their own unit has no work, so each is compared only in the
-# cycles where its twin reads it. The row writer's word is read two cycles
-# after a scrub read. In those cycles any difference is a lost load.
+# Registers that load at every edge without a load condition and are read
+# only under a valid bit, compared only while that bit is 1 in the twin.
+# target_exists_q is read only under peek_q, one cycle after a command
+# arrives. In the command's first cycle the twin already holds the new
+# address's flag, while the unit's gate, which cmd_valid opens, has not yet
+# passed the edge that loads it.
 QUALIFIED = {
     ("cfg_decomp", "target_exists_q"):   "{twin}.peek_q",
-    ("cfg_scrubber", "mask_q"):          "{twin}.data_stage_valid",
-    ("cfg_scrubber", "masked_q"):        "{twin}.sum_stage_valid",
-    ("cfg_row_writer", "scrub_read_data_q"): "twin_scrub_word_due[{number}]",
+    ("cfg_decomp", "far_exists_q"):      "{twin}.cmd_valid || !{twin}.decomp_idle",
+    ("cfg_decomp", "next_far_q"):        "{twin}.far_settled_q",
+    ("cfg_scrubber", "mask_q"):          "!{twin}.scrubber_idle",
+    ("cfg_scrubber", "masked_q"):        "!{twin}.scrubber_idle",
+    ("cfg_scrubber", "issue_index_q"):   "{twin}.issue_q",
+    ("cfg_scrubber", "mask_stage_index"): "{twin}.mask_stage_valid",
+    ("cfg_scrubber", "data_stage_index"): "{twin}.data_stage_valid",
+    ("cfg_scrubber", "sum_stage_index"): "{twin}.sum_stage_valid",
+    ("cfg_encoder", "stage1_q"):         "{twin}.stage1_valid_q",
+    ("cfg_encoder", "stage1_update_q"):  "{twin}.stage1_valid_q",
+    ("cfg_encoder", "stage1_check_q"):   "{twin}.stage1_valid_q",
+    ("cfg_encoder", "stage1_mask_q"):    "{twin}.stage1_valid_q",
+    ("cfg_encoder", "stage2_q"):         "{twin}.stage2_valid_q",
+    ("cfg_encoder", "stage2_update_q"):  "{twin}.stage2_valid_q",
+    ("cfg_encoder", "stage2_check_q"):   "{twin}.stage2_valid_q",
+    ("cfg_encoder", "stage2_mask_q"):    "{twin}.stage2_valid_q",
 }
+
+# The valid signal of each unit output that has one. Every other output is
+# compared in every cycle.
+OUTPUT_VALID = {
+    "cfg_pkt_proc": {
+        "iv_index": "iv_write", "iv_data": "iv_write", "block_words": "block_start",
+        "hash_word": "hash_word_valid", "hash_finish_words": "hash_finish", "tag_index": "tag_valid",
+        "tag_word": "tag_valid", "crc_address": "crc_write", "crc_data": "crc_write", "crc_value": "crc_check",
+        "cmd_op": "cmd_valid", "cmd_data": "cmd_valid", "event_code": "event_valid", "event_far": "event_valid",
+    },
+    "cfg_keystream": {"stream_word": "stream_valid", "hash_key": "hash_key_load", "tag_mask": "tag_mask_valid"},
+    "cfg_decomp": {"fw": "fw_valid", "event_code": "event_valid", "event_far": "event_valid"},
+    "cfg_encoder": {
+        "staged": "staged_valid", "mask_address": "mask_request", "event_code": "event_valid",
+        "event_far": "event_valid",
+    },
+    "cfg_staging": {
+        "mask_write_address": "mask_write_valid", "mask_write_data": "mask_write_valid", "bus_row": "bus_valid",
+        "bus_first": "bus_valid", "bus_index": "bus_valid", "bus_far": "bus_valid", "bus_data": "bus_valid",
+    },
+    "cfg_mask_store": {"mask_bus_row": "mask_bus_valid", "mask_bus_data": "mask_bus_valid"},
+    "cfg_scrubber": {
+        "scrub_read_index": "scrub_read_valid", "scrub_address_mask": "scrub_request", "event_code": "event_valid",
+        "event_far": "event_valid",
+    },
+    "cfg_row_writer": {
+        "row_hold_address": "row_hold_valid", "verify_class": "verify_request", "event_code": "event_valid",
+        "event_far": "event_valid",
+    },
+}
+
+KEYWORDS = {"module", "package", "function", "task", "assign", "always_ff", "always_comb", "return", "if", "for",
+            "case", "typedef", "localparam", "parameter", "input", "output", "logic", "else", "begin", "end"}
 
 TYPE_WORDS = {"input", "output", "logic", "bit", "int", "integer", "reg", "wire", "signed", "unsigned"}
 
@@ -196,33 +244,48 @@ def input_ports(text, module):
 # ============================================================================
 # Outputs
 # ============================================================================
-def compare_lines(module, text):
+def compare_lines(module, text, names):
+    """One function a unit instance, each difference named by its index in names."""
     lines = []
-    count = 0
     for instance in UNITS[module]:
         unit = f"bench.dut.{instance}"
         twin = f"{unit}.u_twin"
-        lines.append(f"    // {instance}")
+        lines.append(f"  function automatic void compare_{instance}();")
         for name in registers(text):
             shown = ALIASES.get((module, name), name)
             dimensions = unpacked_dimensions(text, shown)
             condition = QUALIFIED.get((module, name))
-            guard = ""
-            if condition:
-                guard = "(twin_strict || " + condition.format(twin=twin, number=UNITS[module].index(instance)) + ") && "
+            guard = f"(twin_strict || {condition.format(twin=twin)}) && " if condition else ""
+            names.append(f"{instance}.{shown}")
             if dimensions == 0:
-                lines.append(f"    if ({guard}{unit}.{shown} != {twin}.{shown}) "
-                             f"twin_differ(\"{instance}.{shown}\", -1);")
+                lines.append(f"    if ({guard}{unit}.{shown} != {twin}.{shown}) differ({len(names) - 1}, -1);")
             elif dimensions == 1:
                 element = UNIT_SIDE.get((module, name), f"{shown}[index]")
                 lines.append(f"    for (int index = 0; index < $size({twin}.{shown}); index++) "
                              f"if ({guard}{unit}.{element} != {twin}.{shown}[index]) "
-                             f"twin_differ(\"{instance}.{shown}\", index);")
+                             f"differ({len(names) - 1}, index);")
             else:
                 raise SystemExit(f"make_twins.py: {module}.{shown} has {dimensions} unpacked dimensions")
-            count += 1
-        lines.append("")
-    return lines, count
+        for direction, name in input_ports(text, module):
+            if direction != "output":
+                continue
+            valid = OUTPUT_VALID[module].get(name)
+            guard = f"(twin_strict || {twin}.{valid}) && " if valid else ""
+            names.append(f"{instance}.{name}")
+            lines.append(f"    if ({guard}{unit}.{name} != {twin}.{name}) differ({len(names) - 1}, -1);")
+        lines += ["  endfunction", ""]
+    return lines
+
+
+def foreign_modules(text):
+    """Modules that a twin instantiates and that are neither twins nor kit cells."""
+    found = []
+    for match in re.finditer(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(", text, flags=re.M | re.S):
+        name = match.group(1)
+        if name in KEYWORDS or name.endswith(SUFFIX) or "_ASAP7_" in name:
+            continue
+        found.append(name)
+    return found
 
 
 def main():
@@ -238,18 +301,18 @@ def main():
     files = []
     for path, text in texts.items():
         file_name = Path(path).stem + SUFFIX + ".sv"
-        (arguments.out / file_name).write_text(banner(path, rename(text, names)))
+        twin = rename(text, names)
+        foreign = foreign_modules(strip_comments(twin))
+        if foreign:
+            raise SystemExit(f"make_twins.py: the twin of {path} instantiates {', '.join(foreign)}")
+        (arguments.out / file_name).write_text(banner(path, twin))
         files.append(file_name)
 
     rule = "// " + "=" * 76
     binds = [rule, "// twin_bind.sv", "// Binds each release 1.1.1 twin beside its unit", rule,
              f"// Generated by {GENERATOR} from commit {COMMIT}, do not edit.", ""]
-    compares = [rule, "// twin_compare.svh", "// Register comparison of every unit with its twin", rule,
-                f"// Generated by {GENERATOR} from commit {COMMIT}, do not edit.", "",
-                "  function automatic void compare_twins();"]
-    total = 0
-    qualified = [f"{module}.{name}" for module, name in QUALIFIED]
-    compares[-1:] = [f"  // Compared where read: {', '.join(qualified)}", "  function automatic void compare_twins();"]
+    functions = []
+    compared = []
     for module in UNITS:
         text = strip_comments(texts[f"rtl/{module}.sv"])
         connections = [f".{name} ({name if direction == 'input' else ''})"
@@ -258,18 +321,25 @@ def main():
         binds.append("  " + ",\n  ".join(connections))
         binds.append(");")
         binds.append("")
-        lines, count = compare_lines(module, text)
-        compares += lines
-        total += count
+        functions += compare_lines(module, text, compared)
         if arguments.list:
             print(f"{module:16s} {len(registers(text)):3d} registers: {' '.join(registers(text))}")
-    compares[-1:] = ["  endfunction", ""]
-    compares.append(f"  localparam int TWIN_REGISTERS = {total};")
+    compares = [rule, "// twin_compare.svh", "// Comparison of every gated unit with its twin", rule,
+                f"// Generated by {GENERATOR} from commit {COMMIT}, do not edit.", "",
+                f"  localparam int TWIN_REGISTERS = {len(compared)};", "",
+                "  localparam string TWIN_NAME [TWIN_REGISTERS] = '{"]
+    compares += [f"    \"{name}\"," for name in compared]
+    compares[-1] = compares[-1].rstrip(",")
+    compares += ["  };", ""] + functions
+    compares += ["  function automatic void compare_twins();"]
+    compares += [f"    compare_{instance}();" for module in UNITS for instance in UNITS[module]]
+    compares += ["  endfunction"]
+    total = len(compared)
     (arguments.out / "twin_bind.sv").write_text("\n".join(binds))
     (arguments.out / "twin_compare.svh").write_text("\n".join(compares) + "\n")
     (arguments.out / "files.f").write_text(
         "".join(f"tests/gating/twin/{name}\n" for name in files) + "tests/gating/twin/twin_bind.sv\n")
-    print(f"make_twins.py: {len(files)} twin sources, {total} register names compared")
+    print(f"make_twins.py: {len(files)} twin sources, {total} registers and outputs compared")
 
 
 if __name__ == "__main__":

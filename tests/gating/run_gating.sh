@@ -118,30 +118,31 @@ done
 # Self-tests
 # ============================================================================
 # Each run holds one gate's enable, or mutates one, and must fail the check
-# named first.
+# named first with a message that holds the words named second.
 selftests=(
-  "open|+case=compress +gate_force=u_encoder.u_clock_gate +gate_level=0"
-  "open|+case=auth_fail +gate_force=u_keystream.u_tag_gate +gate_level=1"
-  "open|+case=compress +gate_force=u_mask_store.u_sram +gate_level=1"
-  "shut|$idle +gate_force=u_decomp.u_clock_gate +gate_level=1"
-  "shut|$idle +gate_force=u_row_writer_5 +gate_level=1"
-  "shut|+case=scrub +gate_force=u_staging.u_sram_b1 +gate_level=1"
-  "reset|+case=reset +test=reset_in_write +gate_force=u_scrubber.u_clock_gate +gate_level=0"
-  "reset|+case=key_reload +gate_force=u_keystream.u_key_gate +gate_level=0"
-  "open|+case=compress +gate_mutant=settled_removed"
-  "open|+case=scrub +gate_mutant=scrubber_late"
-  "reset|+case=reset +test=reset_in_write +gate_mutant=scrubber_late"
+  "open|differs|+case=compress +gate_force=u_encoder.u_clock_gate +gate_level=0"
+  "open|differs|+case=auth_fail +gate_force=u_keystream.u_tag_gate +gate_level=1"
+  "open|clock pin|+case=compress +gate_force=u_mask_store.u_sram +gate_level=1"
+  "open|no read clocked|+case=compress +gate_force=u_staging.u_sram_a0 +gate_level=0"
+  "open|differs|+case=compress +gate_mutant=settled_removed"
+  "open|differs|+case=scrub +gate_mutant=scrubber_late"
+  "shut|shut window|$idle +gate_force=u_decomp.u_clock_gate +gate_level=1"
+  "shut|shut window|$idle +gate_force=u_row_writer_5 +gate_level=1"
+  "shut|shut window|+case=scrub +gate_force=u_staging.u_sram_b1 +gate_level=1"
+  "reset|reset edge|+case=reset +test=reset_in_write +gate_force=u_scrubber.u_clock_gate +gate_level=0"
+  "reset|reset edge|+case=key_reload +gate_force=u_keystream.u_key_gate +gate_level=0"
+  "reset|reset edge|+case=reset +test=reset_in_write +gate_mutant=scrubber_late"
 )
 
 for selftest in "${selftests[@]}"; do
-  check=${selftest%%|*}
-  plusargs=${selftest#*|}
+  IFS='|' read -r check words plusargs <<< "$selftest"
   run_case "$plusargs"
   total=$(( total + 1 ))
-  if grep -q "^GATING FAIL $check" "$log"; then
-    verdict="fails as it must: $(grep -m 1 "^GATING FAIL $check" "$log" | cut -d ' ' -f 4- | cut -c 1-70)"
+  first=$(grep -m 1 "^GATING FAIL $check: .*$words" "$log" || true)
+  if [ -n "$first" ]; then
+    verdict="fails as it must: $(echo "$first" | cut -d ' ' -f 4- | cut -c 1-70)"
   else
-    verdict="FAIL (the $check check passed)"
+    verdict="FAIL (the $check check did not fail with '$words')"
     failed=$(( failed + 1 ))
   fi
   printf '%-50s %s\n' "${plusargs/+case_dir=$folder\/cases\/idle/}" "$verdict"

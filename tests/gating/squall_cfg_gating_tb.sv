@@ -12,8 +12,8 @@ module squall_cfg_gating_tb;
   // ==========================================================================
   // Settings
   // ==========================================================================
-  localparam int GATES        = 110;
-  localparam int MACROS       = 15;
+  localparam int GATES        = 102;
+  localparam int MACROS       = 7;
   localparam int RESET_ENTRY  = 3;
   localparam int RESET_EXIT   = 2;
   localparam int IDLE_FROM    = 8;
@@ -45,13 +45,12 @@ module squall_cfg_gating_tb;
 
   string  macro_name        [MACROS];
   bit     macro_enable      [MACROS];
-  longint macro_read_edges  [MACROS];
-  longint macro_write_edges [MACROS];
-  longint read_edges_seen   [MACROS];
-  longint write_edges_seen  [MACROS];
+  longint macro_edges       [MACROS];
+  longint macro_edges_seen  [MACROS];
 
-  bit     twin_scrub_read     [ROWS];
-  bit     twin_scrub_word_due [ROWS];
+  logic [63:0] macro_copy       [MACROS][256];
+  longint      macro_read_at    [MACROS];
+  logic [7:0]  macro_read_word  [MACROS];
 
   int     low_run    = 0;
   int     high_run   = 0;
@@ -63,6 +62,7 @@ module squall_cfg_gating_tb;
   longint open_cycles    = 0;
   longint macro_cycles   = 0;
   longint macro_rises    = 0;
+  longint consumed_words = 0;
   longint idle_cycles    = 0;
   longint row_cycles     = 0;
   longint scrub_cycles   = 0;
@@ -79,44 +79,63 @@ module squall_cfg_gating_tb;
       edges_seen[gate] = 0;
     end
     for (int macro = 0; macro < MACROS; macro++) begin
-      macro_read_edges[macro]  = 0;
-      macro_write_edges[macro] = 0;
-      read_edges_seen[macro]   = 0;
-      write_edges_seen[macro]  = 0;
+      macro_edges[macro]      = 0;
+      macro_edges_seen[macro] = 0;
+      macro_read_at[macro]    = -1;
+      for (int word = 0; word < 256; word++) begin
+        macro_copy[macro][word] = '0;
+      end
     end
   end
 
   // ==========================================================================
   // Failures
   // ==========================================================================
-  function automatic void report(input string check, inout int errors, input string reason);
+  int shown [string];
+
+  // Each kind of failure of a check shows its first few cycles.
+  function automatic void report(input string check, inout int errors, input string kind, input string reason);
     errors++;
-    if (errors <= SHOWN_ERRORS) begin
+    if (!shown.exists({check, kind})) begin
+      shown[{check, kind}] = 0;
+    end
+    shown[{check, kind}]++;
+    if (shown[{check, kind}] <= SHOWN_ERRORS) begin
       $display("GATING FAIL %s: %s (case %s, cycle %0d)", check, reason, bench.case_name, bench.now);
     end
   endfunction
 
+  // Registers without a load condition and outputs with a valid signal are
+  // compared only under it, or in every cycle with +twin_strict.
+  bit twin_strict;
+
+  initial twin_strict = $test$plusargs("twin_strict");
+
+  `include "twin_compare.svh"
+
   int     differ_cycles [string];
   longint differ_first  [string];
 
-  function automatic void twin_differ(input string register, input int index);
+  // The comparison only queues each difference, which keeps its inlined code
+  // small, and the differences are reported after it.
+  int differ_register [$];
+  int differ_index    [$];
+
+  function automatic void differ(input int register, input int index);
+    differ_register.push_back(register);
+    differ_index.push_back(index);
+  endfunction
+
+  function automatic void twin_differ(input int register, input int index);
     string name;
-    name = (index < 0) ? register : $sformatf("%s[%0d]", register, index);
-    report("open", open_errors, {name, " differs from its twin"});
+    name = (index < 0) ? TWIN_NAME[register] : $sformatf("%s[%0d]", TWIN_NAME[register], index);
+    report("open", open_errors, "twin", {name, " differs from its twin"});
     if (!differ_cycles.exists(name)) begin
       differ_cycles[name] = 0;
       differ_first[name]  = bench.now;
     end
     differ_cycles[name]++;
   endfunction
-
-  // Registers that sample another unit at every edge are compared where
-  // their twin reads them, or in every cycle with +twin_strict.
-  bit twin_strict;
-
-  initial twin_strict = $test$plusargs("twin_strict");
-
-  `include "twin_compare.svh"
 
   // ==========================================================================
   // Forced gates
@@ -246,13 +265,12 @@ module squall_cfg_gating_tb;
   `GATE(28, "u_keystream.engine[0].cipher", bench.dut.u_keystream.engine[0].cipher.clock_gate, HAS_RESET | SCRUBBING)
   `GATE(29, "u_ghash",                      bench.dut.u_ghash.clock_gate,           HAS_RESET | SCRUBBING)
 
-  // Each row writer has its own gate, its row macro's gate and eight mask
-  // entry gates.
+  // Each row writer has its own gate and eight mask entry gates. Its macro
+  // hangs on a clone of its own gate.
   `define ROW_GATES(ROW) \
     `GATE(30 + ROW, $sformatf("u_row_writer_%0d", ROW), bench.dut.u_row_writer_``ROW``.u_clock_gate, HAS_RESET | ROW_IDLE) \
-    `GATE(38 + ROW, $sformatf("u_row_writer_%0d.u_sram", ROW), bench.dut.u_row_writer_``ROW``.u_sram.u_clock_gate, IDLE) \
     for (genvar entry = 0; entry < 8; entry++) begin : gen_row_``ROW``_entry \
-      `GATE(46 + 8 * ROW + entry, $sformatf("u_row_writer_%0d.gen_mask_entry[%0d]", ROW, entry), \
+      `GATE(38 + 8 * ROW + entry, $sformatf("u_row_writer_%0d.gen_mask_entry[%0d]", ROW, entry), \
             bench.dut.u_row_writer_``ROW``.gen_mask_entry[entry].u_entry_gate, ROW_IDLE) \
     end
 
@@ -269,42 +287,41 @@ module squall_cfg_gating_tb;
   // Macro clock pins
   // ==========================================================================
   // Each enable is sampled by the edge it opens the gate for, as the ICG's
-  // latch holds it.
-  `define MACRO(INDEX, NAME, ENABLE, READ_PIN, WRITE_PIN) \
+  // latch holds it. A copy of each macro follows the writes at its pins, and
+  // its last read is kept for the consumer check.
+  `define MACRO(INDEX, NAME, WRAPPER) \
     initial macro_name[INDEX] = NAME; \
-    always @(posedge bench.cfg_clk) macro_enable[INDEX] <= ENABLE; \
-    always @(posedge READ_PIN) macro_read_edges[INDEX] <= macro_read_edges[INDEX] + 1; \
-    always @(posedge WRITE_PIN) macro_write_edges[INDEX] <= macro_write_edges[INDEX] + 1;
-
-  `define STAGING_MACRO(INDEX, NAME) \
-    `MACRO(INDEX, {"u_staging.u_sram_", `"NAME`"}, bench.dut.u_staging.u_sram_``NAME``.enable, \
-           bench.dut.u_staging.u_sram_``NAME``.u_macro.clk, bench.dut.u_staging.u_sram_``NAME``.u_macro.clk)
-
-  `define ROW_MACRO(ROW) \
-    `MACRO(7 + ROW, $sformatf("u_row_writer_%0d.u_sram", ROW), \
-           bench.dut.u_row_writer_``ROW``.u_sram.read_enable | bench.dut.u_row_writer_``ROW``.u_sram.write_enable, \
-           bench.dut.u_row_writer_``ROW``.u_sram.u_macro.rclk, bench.dut.u_row_writer_``ROW``.u_sram.u_macro.wclk) \
-    always @(posedge bench.cfg_clk) begin \
-      twin_scrub_read[ROW]     <= bench.dut.u_row_writer_``ROW``.u_twin.scrub_read_hit; \
-      twin_scrub_word_due[ROW] <= twin_scrub_read[ROW]; \
+    always @(posedge bench.cfg_clk) macro_enable[INDEX] <= WRAPPER.enable; \
+    always @(posedge WRAPPER.u_macro.clk) begin \
+      macro_edges[INDEX] <= macro_edges[INDEX] + 1; \
+      if (WRAPPER.u_macro.ce_in && WRAPPER.u_macro.we_in) begin \
+        macro_copy[INDEX][WRAPPER.u_macro.addr_in] <= WRAPPER.u_macro.wd_in; \
+      end \
+      if (WRAPPER.u_macro.ce_in) begin \
+        macro_read_at[INDEX]   <= WRAPPER.u_macro.we_in ? -1 : bench.now; \
+        macro_read_word[INDEX] <= WRAPPER.u_macro.addr_in; \
+      end \
     end
 
-  `STAGING_MACRO(0, a0)
-  `STAGING_MACRO(1, a1)
-  `STAGING_MACRO(2, a2)
-  `STAGING_MACRO(3, b0)
-  `STAGING_MACRO(4, b1)
-  `STAGING_MACRO(5, b2)
-  `MACRO(6, "u_mask_store.u_sram", bench.dut.u_mask_store.u_sram.enable,
-         bench.dut.u_mask_store.u_sram.u_macro.clk, bench.dut.u_mask_store.u_sram.u_macro.clk)
-  `ROW_MACRO(0)
-  `ROW_MACRO(1)
-  `ROW_MACRO(2)
-  `ROW_MACRO(3)
-  `ROW_MACRO(4)
-  `ROW_MACRO(5)
-  `ROW_MACRO(6)
-  `ROW_MACRO(7)
+  `MACRO(0, "u_staging.u_sram_a0", bench.dut.u_staging.u_sram_a0)
+  `MACRO(1, "u_staging.u_sram_a1", bench.dut.u_staging.u_sram_a1)
+  `MACRO(2, "u_staging.u_sram_a2", bench.dut.u_staging.u_sram_a2)
+  `MACRO(3, "u_staging.u_sram_b0", bench.dut.u_staging.u_sram_b0)
+  `MACRO(4, "u_staging.u_sram_b1", bench.dut.u_staging.u_sram_b1)
+  `MACRO(5, "u_staging.u_sram_b2", bench.dut.u_staging.u_sram_b2)
+  `MACRO(6, "u_mask_store.u_sram", bench.dut.u_mask_store.u_sram)
+
+  function automatic logic [63:0] macro_output(input int macro);
+    case (macro)
+      0:       return bench.dut.u_staging.u_sram_a0.u_macro.rd_out;
+      1:       return bench.dut.u_staging.u_sram_a1.u_macro.rd_out;
+      2:       return bench.dut.u_staging.u_sram_a2.u_macro.rd_out;
+      3:       return bench.dut.u_staging.u_sram_b0.u_macro.rd_out;
+      4:       return bench.dut.u_staging.u_sram_b1.u_macro.rd_out;
+      5:       return bench.dut.u_staging.u_sram_b2.u_macro.rd_out;
+      default: return bench.dut.u_mask_store.u_sram.u_macro.rd_out;
+    endcase
+  endfunction
 
   // ==========================================================================
   // Reset edges and windows
@@ -356,19 +373,29 @@ module squall_cfg_gating_tb;
   // Checks
   // ==========================================================================
   function automatic void check_macros();
-    bit read_rose;
-    bit write_rose;
+    bit rose;
     macro_cycles++;
     for (int macro = 0; macro < MACROS; macro++) begin
-      read_rose               = macro_read_edges[macro] != read_edges_seen[macro];
-      write_rose              = macro_write_edges[macro] != write_edges_seen[macro];
-      read_edges_seen[macro]  = macro_read_edges[macro];
-      write_edges_seen[macro] = macro_write_edges[macro];
-      macro_rises            += read_rose;
-      if (read_rose != macro_enable[macro] || write_rose != macro_enable[macro]) begin
-        report("open", open_errors, $sformatf("%s clock pins rose %0d/%0d with gate enable %0d", macro_name[macro],
-                                              read_rose, write_rose, macro_enable[macro]));
+      rose                    = macro_edges[macro] != macro_edges_seen[macro];
+      macro_edges_seen[macro] = macro_edges[macro];
+      macro_rises            += rose;
+      if (rose != macro_enable[macro]) begin
+        report("open", open_errors, "clock", $sformatf("%s clock pin rose %0d with gate enable %0d", macro_name[macro], rose,
+                                              macro_enable[macro]));
       end
+    end
+  endfunction
+
+  // A word taken from a macro must come from a read clocked at the edge
+  // before, and must be the word last written at its address.
+  function automatic void check_consumer(input int macro);
+    consumed_words++;
+    if (macro_read_at[macro] != bench.now - 1) begin
+      report("open", open_errors, "consumer", $sformatf("%s word taken with no read clocked at the edge before", macro_name[macro]));
+    end else if (macro_output(macro) != macro_copy[macro][macro_read_word[macro]]) begin
+      report("open", open_errors, "consumer", $sformatf("%s read of word %0d gave %h, its copy holds %h", macro_name[macro],
+                                            macro_read_word[macro], macro_output(macro),
+                                            macro_copy[macro][macro_read_word[macro]]));
     end
   endfunction
 
@@ -386,13 +413,13 @@ module squall_cfg_gating_tb;
       passed           = gate_edges[gate] != edges_seen[gate];
       edges_seen[gate] = gate_edges[gate];
       if (reset_edge() && (gate_flags[gate] & HAS_RESET) != 0 && !passed) begin
-        report("reset", reset_errors, $sformatf("%s passed no edge at reset edge %s%0d", gate_name[gate],
+        report("reset", reset_errors, "edge", $sformatf("%s passed no edge at reset edge %s%0d", gate_name[gate],
                                                 (low_run > 0) ? "E" : "F", (low_run > 0) ? low_run : high_run));
       end
       if ((gate_flags[gate] & open) != 0) begin
         window_edges++;
         if (passed) begin
-          report("shut", shut_errors, $sformatf("%s passed an edge in its shut window", gate_name[gate]));
+          report("shut", shut_errors, "edge", $sformatf("%s passed an edge in its shut window", gate_name[gate]));
         end
       end
     end
@@ -403,7 +430,16 @@ module squall_cfg_gating_tb;
     if (armed) begin
       open_cycles++;
       compare_twins();
+      while (differ_register.size() > 0) begin
+        twin_differ(differ_register.pop_front(), differ_index.pop_front());
+      end
       check_macros();
+      if (bench.dut.u_staging.pipe_valid_q) begin
+        check_consumer(3 * int'(bench.dut.u_staging.pipe_block_q) + int'(bench.dut.u_staging.pipe_macro_q));
+      end
+      if (bench.dut.u_mask_store.read_issued) begin
+        check_consumer(6);
+      end
     end
     check_gates();
   end
@@ -419,8 +455,8 @@ module squall_cfg_gating_tb;
     foreach (differ_cycles[name]) begin
       $display("GATING differs %s in %0d cycles from cycle %0d", name, differ_cycles[name], differ_first[name]);
     end
-    $display("GATING open %s: %0d register names, %0d twin cycles, %0d macro cycles, %0d macro edges",
-             verdict(open_errors), TWIN_REGISTERS, open_cycles, macro_cycles * MACROS, macro_rises);
+    $display("GATING open %s: %0d registers and outputs, %0d twin cycles, %0d macro cycles, %0d macro edges, %0d words taken",
+             verdict(open_errors), TWIN_REGISTERS, open_cycles, macro_cycles * MACROS, macro_rises, consumed_words);
     $display("GATING shut %s: %0d window gate cycles, %0d idle cycles, %0d row cycles, %0d scrubbing cycles",
              verdict(shut_errors), window_edges, idle_cycles, row_cycles, scrub_cycles);
     $display("GATING reset %s: %0d resets, %0d reset edges", verdict(reset_errors), resets, reset_edges);
