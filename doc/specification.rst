@@ -465,7 +465,8 @@ while that bit is 1. They are listed below.
 ==============================================  ==============================================
 Registers                                       Compared while
 ==============================================  ==============================================
-``u_decomp.target_exists_q``, ``far_exists_q``  ``cmd_valid`` or the decompressor is not idle
+``u_decomp.target_exists_q``                    ``peek_q`` is 1, the one cycle in which it is read
+``u_decomp.far_exists_q``                       ``cmd_valid`` or the decompressor is not idle
 ``u_decomp.next_far_q``                         ``far_settled_q`` is 1
 ``u_scrubber.mask_q``, ``masked_q``             the scrubber is not idle
 Encoder and scrubber stage registers            their stage's valid bit
