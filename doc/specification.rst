@@ -282,15 +282,15 @@ next edge. An enable one cycle late loses that load, and one a cycle early
 costs only power.
 
 The smallest bank worth a gate follows from the idle breakdown of release
-1.1.1's final database, whose run record is not yet in ``runs/``. A flop's
-clock pin takes 5.39 mW / 4,294 = 1.26 uW, and its share of the subtrees
-below the root groups is 8.20 mW / 5,617 root registers = 1.46 uW, so a
-closed gate saves 2.72 uW for each register it serves. A branch
-cell on the shared tree takes 8.23 mW / 274 (259 gates and group buffers and
-15 macro cells) = 30 uW, and a closed ICG about 0.7 uW of its own (ICGx2 SLVT
-at TT, about 0.7 fJ a cycle on its clock pin). A gate that never opens pays
-for itself from 30.7 / 2.72 = 11.3 registers. The smallest bank given a gate
-is 16 registers, which still pays when the gate is closed in 70% of cycles.
+1.1.1's final database (run 17). A flop's clock pin takes 5.31 mW / 4,235 =
+1.25 uW, and the subtrees below the 79 root groups take 13.44 mW for 5,617
+root registers, 2.39 uW a register, so a closed gate saves 3.64 uW for each
+register it serves. A new branch costs its gate (0.88 mW / 260 gates and
+group buffers = 3.4 uW) and its share of the root tree (1.97 mW / 274 branch
+and macro cells = 7.2 uW), 10.6 uW in all, so a gate that never opens pays
+for itself from 3 registers. The smallest bank given a gate is 16 registers,
+because each gate also adds an enable path and a clock group to the tree, and
+at 16 a gate still pays when it is closed in a third of the cycles.
 In idle the cost is one branch a group whatever the activity, so a bank is
 split from its unit's gate only where its load is much rarer than the unit's
 work (FIFO entries, tables, the key). The other registers of a unit share one
@@ -503,34 +503,34 @@ Release 1.1 gives 61.0 mW on the workload, 53.0 mW scrubbing only and
 46.6 mW idle (``make power-modes``, TT, extracted, without the macro
 estimate). The targets of release 1.2 are at most 18.6 mW idle and 26.5 mW
 scrubbing only, and the workload not above 61.0 mW. The idle estimate is
-built from the breakdown of release 1.1.1's final database below, with the
+built from run 17's breakdown of release 1.1.1's final database, with the
 assumptions listed beside each row.
 
 ===========================  ========  ========  ============================================================
 Idle, TT, mW                 1.1.1     1.2       Assumption
 ===========================  ========  ========  ============================================================
 SRAM macro clock pins        18.83     0.00      no access in idle, so no macro gate opens
-Shared tree                  8.23      8.73      30 uW a sink, 274 sinks then 291 (181 gates and clones of
-                                                 release 1.1, 71 new groups, at least 24 root groups and the
-                                                 15 macro cells)
-Subtrees below branch cells  8.20      2.52      only the root groups run, 24 at the mean 105 uW of release
-                                                 1.1's 78
-Flop clock pins              6.81      0.83      661 registers at 1.26 uW
+Shared tree                  2.85      3.03      the root tree and the branch cells, 274 branches then 291
+                                                 (181 gates and clones of release 1.1, 71 new groups, at
+                                                 least 24 root groups and the 15 macro cells)
+Unit subtrees                13.58     4.23      only the root groups run, 24 of release 1.1's 79 at its mean
+                                                 (4.08 mW), and the gated subtrees as now (0.15 mW)
+Flop clock pins              7.11      1.09      661 registers, the 520 readback port registers at the
+                                                 1.75 uW that the bench's row models cause, the rest at 1.25
 Closed ICGs                  0         0.05      78 new gates and macro gates at 0.7 uW
-Logic, leakage, data         4.46      4.46      unchanged
-Total                        46.53     16.6      target 18.6
+Registers, logic, macros     4.16      4.16      unchanged
+Total                        46.53     12.6      target 18.6
 ===========================  ========  ========  ============================================================
 
-Scrubbing only added 6.46 mW over idle in release 1.1.1, and in run 14's
-figures (:doc:`integration`, section 7) 5.29 mW of the same addition is in the
-macros. With that addition unchanged, release 1.2 adds back the clocks that the
-scrubber's work opens: its own gate (436 registers at 2.72 uW, 1.19 mW), the
+Scrubbing only adds 6.46 mW over idle in release 1.1.1, 5.29 mW of it in the
+row macros (run 17). With that addition unchanged, release 1.2 adds back the
+clocks that the scrubber's work opens: its own gate (436 registers at
+3.64 uW, 1.59 mW), the
 mask macro while the scrubber reads its 48 mask words of each frame (about half
 the cycles, 1.35 mW), the mask store (about half the cycles, 0.15 mW) and the
-pin registers of the row being scrubbed (0.28 mW). That gives 16.6 + 6.46 +
-2.97 = 26.0 mW against 26.5 mW, and 27.4 mW if the mask macro were clocked in
-every cycle of a scrub, so the scrubbing case is the thin one and is judged
-on the first final database of release 1.2.
+pin registers of the row being scrubbed (0.28 mW). That gives 12.6 + 6.46 +
+3.37 = 22.4 mW against 26.5 mW, and 23.8 mW if the mask macro were clocked in
+every cycle of a scrub.
 
 On the workload every unit runs, and the estimate takes no credit for banks
 that close between loads. The staging macros take 96 accesses for every frame
@@ -540,12 +540,12 @@ gates add about 1 uW each while open. The workload is therefore estimated at
 about 44 mW, well under 61.0 mW.
 
 A gate at unit level ahead of the bank gates is not used. It would stop the
-shared tree between it and its groups, at most the 30 uW a group of the 71 new
-groups (2.1 mW in all), but it puts a second ICG in series, whose clock to
+root tree's share of its groups, 7.2 uW a group of the 71 new groups
+(0.5 mW in all), but it puts a second ICG in series, whose clock to
 output delay is 35 to 58 ps at SS (ICGx2, 12 to 23 fF). Run 14 left 12.8 ps
 under the 350 ps limit routed and 7.1 ps under the tree target of 330 ps, and
 the tree would have to delay every other sink as much to hold the 80 ps skew.
-The idle estimate meets its target with 2.0 mW to spare without it.
+The idle estimate meets its target with 6.0 mW to spare without it.
 
 6. Floorplan and clocking
 =========================
