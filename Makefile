@@ -182,7 +182,9 @@ stage-sums:
 # libraries are named here, because the flow itself times only slow and fast.
 # The constraints are written again from the final database, because the
 # committed ones take the sign-off's procedures and the layout's clock
-# arrivals, which the integrator's timer has neither of.
+# arrivals, which the integrator's timer has neither of. Their -max delays
+# come from a session at the slow corner, their -min delays from one at the
+# fast corner.
 VIEWS         = $(BUILD_DIR)/views
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
@@ -202,9 +204,11 @@ views: final
 	done
 	for mode in func shift; do \
 	  rm -f $(VIEWS)/squall_cfg_$$mode.sdc; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
-	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) \
-	    && test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
+	  for side in max:slow min:fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$${side%:*} \
+	      VIEW_MODE=$$mode VIEW_SIDE=$${side%:*} CORNERS=$${side#*:} VIEWS_DIR=$(VIEWS) || exit 1; \
+	  done; \
+	  test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
 	done
 	$(PYTHON) scripts/check_sdc.py $(VIEWS)/squall_cfg_func.sdc $(VIEWS)/squall_cfg_shift.sdc
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef

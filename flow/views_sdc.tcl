@@ -14,17 +14,24 @@ file mkdir $views
 # ----------------------------------------------------------------------------
 # Constraints on the routed clock tree
 # ----------------------------------------------------------------------------
+# One corner is loaded a session, as in the sign-off. With two loaded, the
+# timer mixes their clock latencies, and the reference register that the
+# constraints choose is the one nearest the mean at both corners.
+set side $::env(VIEW_SIDE)
+if {[llength [sta::scenes]] != 1} {
+  utl::error FLW 994 "views: [llength [sta::scenes]] corners loaded for the $side side, not one"
+}
+set scene [lindex [sta::scenes] 0]
+
 # The parasitics are read first, because the constraints take the registers'
 # clock arrival while they are read.
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
 read_sdc [dict get [list func $::env(FUNC_SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
 set_propagated_clock [all_clocks]
 
-set as_read $views/view_$mode.sdc
+set as_read $views/view_${mode}_$side.sdc
 write_sdc -no_timestamp $as_read
 
 # ----------------------------------------------------------------------------
@@ -33,10 +40,11 @@ write_sdc -no_timestamp $as_read
 # The constraints count each port delay from a register's clock pin, which
 # the integrator's timer does not have. The pin's clock arrival goes into the
 # number instead, added to an input delay and taken from an output delay, at
-# the corner where the check binds: the late arrival at SS for -max and the
-# early one at FF for -min. Setup at SS and hold at FF then see the layout's
-# port delays. At the other corner inputs are timed tighter and outputs
-# looser, by the change of the clock arrival between SS and FF.
+# the corner where the check binds: the late arrival at SS for -max (the
+# first session) and the early one at FF for -min (the second). Setup at SS
+# and hold at FF then see the layout's port delays. At the other corner
+# inputs are timed tighter and outputs looser, by the change of the clock
+# arrival between SS and FF.
 proc clock_arrival {pin_name clock_name scene side} {
   sta::redirect_string_begin
   report_arrival -scene $scene -digits 4 [get_pins $pin_name]
@@ -54,7 +62,8 @@ close $source
 
 set arrivals {}
 set numbered 0
-set written {}
+set left     0
+set written  {}
 foreach line $lines {
   if {[regexp {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\](.*) -reference_pin \[get_pins \{(\S+)\}\](.*)$} \
          $line -> command delay clock_name before pin_name after]} {
@@ -62,22 +71,46 @@ foreach line $lines {
     if {[llength $sides] != 1 || [string match *-clock_fall* $before]} {
       utl::error FLW 991 "views: port delay not on one of -min and -max from a rising edge: $line"
     }
-    set side [string trim [lindex $sides 0] " -"]
-    if {![dict exists $arrivals $pin_name $side]} {
-      dict set arrivals $pin_name $side [clock_arrival $pin_name $clock_name [dict get {max slow min fast} $side] $side]
+    if {[string trim [lindex $sides 0] " -"] ne $side} {
+      incr left
+      continue
     }
-    set arrival [dict get $arrivals $pin_name $side]
+    if {![dict exists $arrivals $pin_name]} {
+      dict set arrivals $pin_name [clock_arrival $pin_name $clock_name $scene $side]
+    }
+    set arrival [dict get $arrivals $pin_name]
     set delay   [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
     set line    "$command [format %.4f $delay] -clock \[get_clocks {$clock_name}\]$before$after"
     incr numbered
   } elseif {[string match *-reference_pin* $line]} {
     utl::error FLW 992 "views: unread reference pin: $line"
+  } elseif {$side eq "min"} {
+    continue
   }
   lappend written $line
 }
-
-set target [open $views/$::env(DESIGN_NAME)_$mode.sdc w]
-puts -nonewline $target [join $written "\n"]
-close $target
 file delete $as_read
-utl::info FLW 993 "views: $mode constraints written, $numbered port delays from the clock arrival"
+
+# ----------------------------------------------------------------------------
+# Hand-off file
+# ----------------------------------------------------------------------------
+# The first session writes the file with its -max delays and a closing line
+# that counts the -min delays left to the second, which appends them.
+set target_name $views/$::env(DESIGN_NAME)_$mode.sdc
+set hold_line   "# Hold-side port delays at the FF corner: %d"
+if {$side eq "max"} {
+  lappend written [format $hold_line $left]
+} else {
+  set target   [open $target_name]
+  set existing [string trimright [read $target] "\n"]
+  close $target
+  if {![scan [lindex [split $existing "\n"] end] $hold_line expected] || $expected != $numbered} {
+    utl::error FLW 995 "views: $target_name does not end with [format $hold_line $numbered]"
+  }
+  set written [linsert $written 0 $existing]
+}
+
+set target [open $target_name w]
+puts $target [join $written "\n"]
+close $target
+utl::info FLW 993 "views: $mode constraints, $numbered port delays on the $side side from the clock arrival at $scene"
