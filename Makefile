@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
 PYTHON       ?= python3
 
