@@ -172,9 +172,10 @@ clock gate of those units running.
 
 ``make views`` builds the views below from the routed database into
 ``build/views/``. Release 1.0's views were built from run 13's final database
-(flow inputs of commit 6a581f2). The views of run 14 (flow inputs of commit
-114c5d4) were built the same way, with the typical view and the supply pins on
-M8 and M9, and ``scripts/check_abstract.py`` passed on their abstract.
+(flow inputs of commit 6a581f2) and release 1.1's from run 14's (flow inputs
+of commit 114c5d4). Release 1.1.1's views were built from run 16's final
+database (flow inputs of commit c14e3e8) at commit 9daed91, and
+``scripts/check_abstract.py`` and ``scripts/check_sdc.py`` passed on them.
 
 =================  ==========================================================================
 View               Content
@@ -192,7 +193,7 @@ SDC                the ``func`` and ``shift`` constraints in plain SDC, written 
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 14, like run 13's, has 676 signal pins on the north edge (rows 0 to 3), 676
+The abstract of run 16, like those of runs 13 and 14, has 676 signal pins on the north edge (rows 0 to 3), 676
 on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
 clock, reset and scan), and none on the east edge. The block routes nothing on
 M8 and M9 besides the supply straps, so the abstract leaves those layers open
@@ -203,7 +204,11 @@ the committed constraints count their budgets from, the late arrival at SS in
 a late delay and the early one at FF in an early delay, so that setup at SS
 and hold at FF see the sign-off's port delays. At the other corner inputs are
 timed tighter and outputs looser by the change of the clock arrival between
-corners.
+corners. The late delays are written in a session that loads only the SS
+corner, and the early ones in a session that loads only FF, as the sign-off
+times each corner alone. Against one session with both corners loaded, the
+delays of run 16 moved by at most 0.9 ps, because the constraints then chose
+the reference register nearest the mean at both corners at once.
 
 9. Port timing
 ==============
@@ -214,30 +219,30 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 14's views are listed below in ps, late at SS and early at FF,
+figures of run 16's views are listed below in ps, late at SS and early at FF,
 with the worst row of each direction named.
 
 ======================  ======  ================  =========  ================  ==========
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     -85.6             464.1      138.1             52.2
-``pkt_ready``           400     395.0             476.4      260.0             69.7
-Key in                  500     -0.2              228.7      135.6             54.7
-``key_ready``           400     474.1             397.4      304.7             114.4
-Status out              400     455.3             416.2      246.5             56.2
-Row readback in         550     26.2 (row 6)      152.3      140.8 (row 5)     49.5
-Row outputs             550     525.2 (row 1)     196.2      236.8 (row 6)     46.5
-``scan_in``             500     2.7               225.8      138.2             52.1
-``scan_out``            400     597.7             273.8      251.7             61.4
+Packet in               350     -88.1             469.0      137.7             52.3
+``pkt_ready``           400     398.8             470.3      263.8             73.7
+Key in                  500     -0.7              231.6      138.3             51.8
+``key_ready``           400     453.6             415.5      291.3             101.2
+Status out              400     454.9             414.2      247.3             57.2
+Row readback in         550     39.1 (row 7)      141.8      141.5 (row 2)     48.6
+Row outputs             550     525.4 (row 0)     193.6      236.1 (row 2)     46.0
+``scan_in``             500     3.0               227.9      139.4             50.6
+``scan_out``            400     607.2             261.9      259.9             69.8
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views carry is 237.6 to 305.3 ps at SS, 189.4 to 246.5 ps
-at TT and 164.3 to 216.3 ps at FF, within the 350 ps limit. These figures
+``cfg_clk`` that the views carry is 236.1 to 302.1 ps at SS, 188.1 to 245.9 ps
+at TT and 163.0 to 217.2 ps at FF, within the 350 ps limit. These figures
 leave out the 5% late derate of the sign-off's clock window, with which the
-latest register of run 14 is clocked at 337.2 ps (``scripts/clock_table.tcl``,
-run record of run 14).
+latest register of run 16 is clocked at 333.8 ps (``scripts/clock_table.tcl``,
+run record of run 16).
 The scan ports are timed against the side-band budgets that the
 functional constraints give them. Every port has a register at its pin
 (:doc:`interface`, section 2), so by design no path in the table passes through

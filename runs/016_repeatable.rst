@@ -70,6 +70,14 @@ the order of its own memory. The two SDC files hold the same lines in a
 different order, which sorting them shows, and the databases are equal. This
 order was left as it is.
 
+Builds C and D are two more clean clones, of commit 5d1468e, whose flow
+inputs are those of c14e3e8, built side by side on a second machine of the
+same kind with empty build folders. Build C ran ``make signoff
+SIGNOFF_FLAGS=--record`` and build D ``make final``. Every database, the GDS,
+the netlist and the DEF of both equal the table above, stage by stage, so
+four builds on two machines gave one result. In these two builds the
+derate order also differed in ``1_synth.sdc``, with the same lines sorted.
+
 The earlier runs cannot be compared stage by stage, since their stage files
 were not kept. Run 14 and run 15 parted at or before global routing, and the
 probes of the same commit on this session's install gave a third result at
@@ -123,8 +131,22 @@ The ECO stage's own lines::
 
 The tree stage's setup slack rose from +4.3 to +34.5 ps with the slew margin
 at placement. The routed database read far worse setup than run 14's
-(-169.4 against -55.8 ps) before the ECO's threshold swaps. That was not
-traced, since 100 swaps closed it.
+(-169.4 against -55.8 ps) before the ECO's threshold swaps. A trace of build
+C's routed database at SS with its extraction found the cause in the net of
+run 15's slew miss. Row writer 1's ``mask_read_pointer[0]`` drives the mask
+entry multiplexer through two BUFx5 from placement, the second of which takes
+352 ps to its farthest load of 44 over the routed wire::
+
+    41   57.1   33.1   49.9  434.6 v place11632/Y (BUFx5_ASAP7_75t_L)
+    44   31.4   88.6  352.0  786.6 v place11631/Y (BUFx5_ASAP7_75t_L)
+                            -169.4   slack (VIOLATED)
+
+Seven endpoints missed, the two worst of them in row writer 1 from that
+register (-169.4 and -138.9 ps) and the next in the cipher engine
+(-23.6 ps). The ECO's first round splits the net's loads by location
+(12 slew buffers) and swaps 100 cells, which closed it. Placement still
+builds the two-buffer chain, so the routed figure before the ECO will stay
+at about -170 ps until placement buffers that net by location too.
 
 Sign-off
 ========
