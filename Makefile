@@ -249,13 +249,17 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator
 test-model:
 	$(PYTHON) -m pytest tests/model -q
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+# Netlist groups and tables of the power breakdown, on a small netlist
+test-power:
+	$(PYTHON) -m pytest tests/power -q
 
 test-units:
 	bash tests/unit/run_crypto.sh
@@ -307,5 +311,5 @@ picture-final: final
 # compile, and the top-level bench covers the same units under signoff. The
 # bench runs here as well, since its clock gate checks reach into the units,
 # which the sign-off's own bench build does not allow.
-ci: test-model test-fourstate bench signoff-function signoff-early
-	@echo "ci: 5 passed, 0 failed"
+ci: test-model test-power test-fourstate bench signoff-function signoff-early
+	@echo "ci: 6 passed, 0 failed"

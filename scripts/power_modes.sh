@@ -79,10 +79,13 @@ python3 scripts/saif_activity.py --scope $scope --start "$folder/runs/idle_start
 # ============================================================================
 # Power
 # ============================================================================
+macro_libraries="$libraries/fakeram_256x64.lib $libraries/fakeregfile_128x64.lib"
+
 power() {
   local name=$1 corner=$2 activity=$3
-  POWER_CORNER=$corner POWER_ACTIVITY=$activity POWER_ODB="$results/6_final.odb" POWER_SDC="$results/6_final.sdc" \
-    POWER_SPEF=$spef POWER_LIBS="$(corner_libraries "$corner" | tr '\n' ' ') $libraries/fakeram_256x64.lib $libraries/fakeregfile_128x64.lib" \
+  rm -f "$folder/reports/$name.cells"
+  POWER_CELLS="$folder/reports/$name.cells" POWER_CORNER=$corner POWER_ACTIVITY=$activity POWER_ODB="$results/6_final.odb" POWER_SDC="$results/6_final.sdc" \
+    POWER_SPEF=$spef POWER_LIBS="$(corner_libraries "$corner" | tr '\n' ' ') $macro_libraries" \
     openroad -no_splash -threads "$threads" -exit scripts/power_modes.tcl > "$folder/reports/$name.log" 2>&1 \
     || fail "power run $name (log $folder/reports/$name.log)"
   grep '^POWER ' "$folder/reports/$name.log" > "$folder/reports/$name.txt" || fail "power run $name printed no figure"
@@ -100,4 +103,5 @@ for corner in SS TT FF; do
 done
 
 python3 scripts/power_table.py --reports "$folder/reports" --limits signoff/squall_cfg.limits.toml \
-  --spef "$spef" | tee "$folder/power_table.txt"
+  --spef "$spef" --netlist "$results/6_final.v" --liberty $(corner_libraries TT) $macro_libraries \
+  | tee "$folder/power_table.txt"

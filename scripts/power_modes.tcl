@@ -76,6 +76,7 @@ foreach group {cell macro} {
 }
 set pins   0
 set unset  0
+set cells  {}
 foreach instance [sta::network_leaf_instances] {
   set cell [get_property $instance ref_name]
   if {[$instance liberty_cell] eq "NULL"} {
@@ -91,6 +92,7 @@ foreach instance [sta::network_leaf_instances] {
     dict incr macros $cell
   }
   lassign [sta::instance_power $instance $scene] internal switching leakage total
+  lappend cells $instance $cell $total
   dict incr totals "$group,count"
   foreach {name value} [list internal $internal switching $switching leakage $leakage total $total] {
     dict set totals "$group,$name" [expr {[dict get $totals "$group,$name"] + $value}]
@@ -134,4 +136,46 @@ foreach instance [get_cells -quiet -filter "ref_name =~ ICG*"] {
 puts "POWER GATES [llength $running] $gates"
 foreach name [lsort $running] {
   puts "POWER RUNNING $name"
+}
+
+# ----------------------------------------------------------------------------
+# Power by cell
+# ----------------------------------------------------------------------------
+# The clock pins' share of a register or macro is the drop in its power when
+# those pins alone are stilled. An output without an annotated activity is
+# held at its derived one first, because the tool would otherwise derive it
+# again from the stilled clock. Every activity is read before any is set,
+# since each read after a change propagates them all again.
+if {[info exists ::env(POWER_CELLS)] && $activity_file ne "none"} {
+  set clocked [dict create]
+  set held    {}
+  foreach pin [get_pins -quiet */* -filter "is_register_clock"] {
+    set instance [$pin instance]
+    if {[string match ICG* [get_property $instance ref_name]]} continue
+    if {![dict exists $clocked $instance]} {
+      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        lassign [get_property $output activity] density duty origin
+        if {$origin ni {user vcd saif}} {
+          lappend held $output $density $duty
+        }
+      }
+    }
+    dict lappend clocked $instance $pin
+    lappend held $pin 0 [lindex [get_property $pin activity] 1]
+  }
+  foreach {pin density duty} $held {
+    sta::set_power_pin_activity $pin $density $duty
+  }
+
+  set file [open $::env(POWER_CELLS) w]
+  foreach {instance cell total} $cells {
+    set clock 0
+    if {[dict exists $clocked $instance]} {
+      set clock [expr {$total - [lindex [sta::instance_power $instance $scene] 3]}]
+    }
+    puts $file [format "%s %s %.6e %.6e" [plain [get_full_name $instance]] $cell [expr {$total * 1e3}] \
+                  [expr {$clock * 1e3}]]
+  }
+  close $file
+  puts "POWER CELLS [expr {[llength $cells] / 3}] CLOCKED [dict size $clocked]"
 }
