@@ -290,6 +290,7 @@ class Design:
         self.register_class = {}
         self.feedback = {}
         self.parent = {}
+        self.clock_ports = clock_ports
         self.connect()
         self.trace_clock(clock_ports)
         self.place_registers()
@@ -423,7 +424,7 @@ class Design:
             if kind not in ("register", "macro"):
                 continue
             if name not in self.sinks:
-                raise NetlistError(f"{name} has no clock from {' or '.join(CLOCK_PORTS)}")
+                raise NetlistError(f"{name} has no clock from {' or '.join(self.clock_ports)}")
             self.group[name] = kind
             self.unit[name] = unit_of(name)
             if kind == "macro":
@@ -461,7 +462,7 @@ class Design:
         """A logic cell goes to the one unit that reads it, else the one that drives it."""
         logic = [name for name, kind in self.kind.items() if kind == "logic" and name not in self.parent]
         is_logic = set(logic)
-        units = sorted({unit for unit in self.unit.values()} | {SHARED})
+        units = sorted(set(self.unit.values()) | {SHARED})
         bit = {unit: 1 << index for index, unit in enumerate(units)}
 
         readers = {name: [] for name in logic}
