@@ -167,6 +167,11 @@ views are typical only, so their leakage is the same at every corner. Without
 the estimate the block takes 61.0 mW on the workload and 46.6 mW idle, with no
 clock gate of those units running.
 
+The same target splits the workload, scrubbing and idle figures without the
+estimate by group (clock tree, clock pins of flops and macros, registers,
+logic, macros), by unit and by register class. The groups add up to each
+case's total, and the record of run 17 lists them.
+
 8. Hand-off views
 =================
 

@@ -193,6 +193,17 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (global route)
      - 0 (router)
      - not reported
+   * - 17
+     - commit 5d1468e (flow inputs of run 16), power breakdown of its final
+       database by group, unit and register class
+     - final (power runs only, no stage run)
+     - 81,018 standard cells with Liberty, 15 macros
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -200,4 +211,4 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
-:doc:`015_rebuild` and :doc:`016_repeatable`.
+:doc:`015_rebuild`, :doc:`016_repeatable` and :doc:`017_power_breakdown`.

@@ -137,7 +137,8 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, the four-state reset run in Icarus, the bench with its clock
+their generator, the power breakdown's tests on a small netlist (`make
+test-power`), the four-state reset run in Icarus, the bench with its clock
 gate checks (`make bench`, which reach into the units), `signoff run
 signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
@@ -194,7 +195,9 @@ registers' clock arrival, late at SS and early at FF, and
 another file or uses a Tcl variable or procedure. `make view-table` gives
 each interface's port timing from the Liberty views against its budget,
 and `make power-modes` the power while loading, scrubbing and idle, and the
-leakage at each corner.
+leakage at each corner. The same target splits each of the three cases by
+group (clock network, registers, logic, macros), by unit and by register
+class (`runs/017_power_breakdown.rst`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 stage of the flow runs again only when the content of one of its inputs
 changed (`flow/stage.py`). `make place` runs the flow to detailed
