@@ -178,8 +178,10 @@ Checks and gaps
 on a line it cannot parse. With one cell's figure raised by 0.01 mW in a copy
 of the idle run it stopped with ``power_table: FAIL idle: groups add up to
 +0.009999 mW off the case total``. ``make test-power`` checks the groups,
-units, classes and sums on a small netlist, and failed when that netlist's
-conditional register was renamed without its enable.
+units, classes and sums on a small netlist in under a second, and failed when
+that netlist's conditional register was renamed without its enable. ``.ci/run``
+passed on a clean clone of commit 4ee5004 in 24.9 minutes with
+``SIGNOFF_CORES`` 4.
 
 An earlier draft of this breakdown, not recorded, gave the same idle total
 (46.53 mW), the same SRAM clock pins (18.83 mW) and the same tree in all

@@ -150,7 +150,9 @@ mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
 commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
 run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
 the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
-with the new bench case, passed in 35.7 minutes beside two flow runs.
+with the new bench case, passed in 35.7 minutes beside two flow runs, and one
+of commit 4ee5004, with the power breakdown's tests, in 24.9 minutes with
+`SIGNOFF_CORES=4`.
 
 ## Full sign-off
 
