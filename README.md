@@ -137,7 +137,8 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, the four-state reset run in Icarus, the bench with its clock
+their generator, the power breakdown's tests on a small netlist (`make
+test-power`), the four-state reset run in Icarus, the bench with its clock
 gate checks (`make bench`, which reach into the units), `signoff run
 signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
 is judged there, at 90% of lines and branches), the flow through global
@@ -149,7 +150,9 @@ mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
 commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
 run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
 the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
-with the new bench case, passed in 35.7 minutes beside two flow runs.
+with the new bench case, passed in 35.7 minutes beside two flow runs, and one
+of commit 4ee5004, with the power breakdown's tests, in 24.9 minutes with
+`SIGNOFF_CORES=4`.
 
 ## Full sign-off
 
@@ -194,7 +197,9 @@ registers' clock arrival, late at SS and early at FF, and
 another file or uses a Tcl variable or procedure. `make view-table` gives
 each interface's port timing from the Liberty views against its budget,
 and `make power-modes` the power while loading, scrubbing and idle, and the
-leakage at each corner.
+leakage at each corner. The same target splits each of the three cases by
+group (clock network, registers, logic, macros), by unit and by register
+class (`runs/017_power_breakdown.rst`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
 stage of the flow runs again only when the content of one of its inputs
 changed (`flow/stage.py`). `make place` runs the flow to detailed
