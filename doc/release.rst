@@ -2,7 +2,89 @@
 Squall-CFG release notes
 ===========================
 
-1. Release 1.1
+1. Release 1.1.1
+================
+
+Release 1.1.1 hands the block over from run 16, whose flow inputs are those
+of commit c14e3e8. Four builds of those inputs from clean checkouts, on two
+machines, gave equal databases at every stage through the final database, the
+GDS and the netlist. One ``make signoff`` from a clean checkout of commit
+5d1468e (build C) ended ``SIGNOFF PASS`` with 27 checks passed and an empty
+pending list, and every own check passed. The run and its stage checksums are
+recorded in ``runs/016_repeatable.rst``. The views were built from the same
+final database at commit 9daed91.
+
+Changes from release 1.1:
+
+- The tree stage breaks ties among clock sinks by pin name. Ties broken by
+  pin handle followed memory addresses, which made two builds of one commit
+  split clock groups differently.
+- Synthesis strips source locations from the netlist, and every stage's key
+  covers all settings files, the constraints, the sign-off's port budget
+  procedures and the ORFS install. Each stage records its outputs'
+  checksums.
+- Slew is repaired to 80% of the Liberty limit at placement and the tree
+  stage and to 288 ps (90%) at the ECO stage, whose last session fails on
+  any pin over 288 ps. A wide net's loads are split by location, one buffer
+  a group.
+- The ECO stage swaps setup paths to SLVT up to 10 ps, and the tree check
+  holds the tree stage's clock window to 330 ps and 60 ps (specification,
+  section 7.1).
+- The package constants ``OP_READ`` and ``CBLK_MAX_WORDS`` are removed. The
+  netlist is unchanged.
+- A bench case (``scrub_after_reset``) covers each row's drain after reset.
+- The hand-off SDC of each mode is written from the final database with
+  numeric port delays, and the layout picture has a legend.
+
+1.1 Sign-off
+------------
+
+The table below gives the sign-off checks of run 16's build C.
+
+=================  =======  =========================================================
+Check              Verdict  Figures
+=================  =======  =========================================================
+slack              pass     setup +14.4 ps at SS, +179.4 at TT, +245.7 at FF; hold
+                            +29.1 / +21.0 / +15.0 ps at SS / TT / FF, both modes
+electrical         pass     no pin over the slew or capacitance limit at any corner;
+                            worst slew 287.4 ps at SS (limit 320)
+clocks             pass     register clock pin slew 30.6 ps at TT (limit 60); port
+                            register skew 31.0 ps at SS (limit 50)
+rtl                pass     12,217 of 12,264 registers' next states and all 867
+                            outputs proved equal to the RTL; 47 compare points
+                            rest on 20,000 random cycles
+routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
+power, ir          pass     113.1 mW at TT on the workload; drop 1.50% on VDD,
+                            2.32% on VSS
+equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
+bench, coverage    pass     98.6% of lines, 97.5% of branches
+mutants            pass     26 of 30 (86.7%), 20 of 20 in control logic
+lock               n/a      the build's clone had no lock folder; ``signoff run
+                            --only lock`` passed in the repository's checkout
+=================  =======  =========================================================
+
+The own checks passed: scan shift (16 chains, 820 cycles), the four-state
+run, the clock table (275.7 to 333.8 ps, 58.1 ps), the cell report (81,018
+cells, SLVT 8.49%, 7,104 hold cells at 6.11% of cell area) and the starting
+utilization (51.97%).
+
+1.2 Known limits
+----------------
+
+- The SRAM macros have typical-only timing and power views. Their timing
+  carries a 10% derate (specification, section 4), and their power is the
+  estimate of 4 mW for each 256x64 and 3 mW for each 128x64 macro.
+- The sign-off compares the netlist with the RTL in the functional mode only;
+  the scan chains are checked by the own scan shift run.
+- The sign-off's DRC runs the deck on 69 of the die's 345 windows, as the
+  command does by default.
+- Before the ECO stage the routed block misses setup by 169.4 ps on row
+  writer 1's mask read pointer net, which placement buffers with two BUFx5 in
+  series. The ECO stage's slew split and SLVT swaps close it in every build.
+- A key word that a source sends before a block's TAG and then waits for will
+  wait until the tag result (:doc:`interface`, section 8.1).
+
+2. Release 1.1
 ==============
 
 Release 1.1 hands the block over to the die integration from run 14, whose
@@ -33,17 +115,17 @@ unchanged):
 - The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
   +8.4 ps (run 13: +1.0 ps).
 
-1.1 Views
+2.1 Views
 ---------
 
-``make views`` wrote the files of section 2.1 from run 14's final database into
+``make views`` wrote the files of section 3.1 from run 14's final database into
 ``build/views/``, with the sign-off's extraction of each corner, and
 ``scripts/check_abstract.py`` passed on the abstract. ``make view-table`` found
 every interface within its budget at SS, TT and FF, and ``make power-modes``
 gave the power of each mode of use. Both are in :doc:`integration`, sections 7
 and 9.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 The table below gives run 14's sign-off checks.
@@ -72,7 +154,7 @@ run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
 cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
 utilization (51.97%).
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -92,15 +174,15 @@ utilization (51.97%).
   350 ps at row writer 3, whose latest register came 18.7 ps later than the
   tree stage's model.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
 flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
-and causes given in section 1.3.
+and causes given in section 3.3.
 
-2.1 Views
+3.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -125,7 +207,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -148,7 +230,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -166,7 +248,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries

@@ -151,5 +151,52 @@ at about -170 ps until placement buffers that net by location too.
 Sign-off
 ========
 
-``make signoff SIGNOFF_FLAGS=--record`` on build A was still running its rtl
-check when this record was written. Every other check had passed.
+``make signoff SIGNOFF_FLAGS=--record`` on build A was stopped in its rtl
+check, with every other check passed, when the first machine was replaced.
+Build C ran the whole target again from its clean checkout, both ECO rounds
+and the own checks included, and ended ``SIGNOFF PASS`` with 27 checks
+passed and an empty pending list. The target took 4 h 20 min of wall time
+(its rtl check 1 h 50 min), beside build D and other work. The checks that
+did not apply were lock (the clone had no lock folder beside it), frozen,
+antenna, rebuilt, levels, faults and record. ``signoff run --only lock`` in
+the repository's own checkout, whose locked files equal commit 5d1468e's,
+passed. The sign-off's lines::
+
+    PASS  slack        36 of 36 items passed, 432 s
+    PASS  electrical   13 of 13 items passed, 428 s
+    PASS  rtl          7 of 7 items passed, 6597 s
+    SIGNOFF PASS squall_cfg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own checks: all passed
+
+The table below gives its figures against run 14's and run 15's.
+
+==========================  =========================  =========================  =========================
+Figure                      Run 14                     Run 15                     Run 16, build C
+==========================  =========================  =========================  =========================
+Verdict                     PASS, 28 checks            FAIL (electrical)          PASS, 27 checks
+Setup at SS, functional     +8.4 ps                    +9.0 ps                    +14.4 ps
+Hold at SS / TT / FF        +18.3 / +16.7 / +14.8 ps   +33.0 / +22.1 / +14.8 ps   +29.1 / +21.0 / +15.0 ps
+Worst slew, limit 320 ps    317.5 ps at SS             340.4 ps at SS             287.4 ps at SS
+Clock pin slew at TT        28.7 ps                    not kept                   30.6 ps
+Port register skew at SS    22.2 ps                    32.6 ps                    31.0 ps
+Clock table (own)           277.7 to 337.2 ps          max 332.2 ps               275.7 to 333.8 ps
+Static drop VDD / VSS       1.52% / 2.44%              not kept                   1.50% / 2.32%
+Power at TT, workload       113.1 mW                   not kept                   113.1 mW
+Lines, branches             98.5%, 97.4%               not kept                   98.6%, 97.5%
+Mutants, control logic      26/30, 19/20               not kept                   26/30, 20/20
+Cells, SLVT, hold cells     80,768, 8.43%, 6,939       80,776, 8.43%, 6,947       81,018, 8.49%, 7,104
+==========================  =========================  =========================  =========================
+
+The ECO check's figures (setup +14.4 ps, hold +15.0 ps) equal the sign-off's
+at SS and FF, and the worst slew of 287.4 ps at SS sits under the ECO stage's
+target of 288 ps. The rtl check proved 12,217 of 12,264 registers' next
+states and all 867 outputs equal to the RTL, and left 47 compare points
+(the encoder's CRC register) to 20,000 random cycles, as in run 14. Its DRC
+ran the deck on 69 of the die's 345 windows, as the tool does by default. The
+own checks passed: scan shift through all 16 chains in 820 cycles, the
+four-state run, the clock table, the cell report (hold cells 6.11% of cell
+area) and the starting utilization (51.97%).
+
+The surviving mutants are the four of specification, section 8. The fifth of
+run 15, row writer 2's drain count, is caught by the bench case
+``scrub_after_reset``.

@@ -183,16 +183,16 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (sign-off)
      - not reported
    * - 16
-     - commit c14e3e8, two clean builds for repeatability (stopped with the
-       session in the ECO stage and in detailed routing)
-     - ECO stage (first round)
-     - not reported
-     - +10.6 (ECO's own session, first round)
-     - not reported
-     - -20.8 (routed, before hold repair)
+     - flow inputs of commit c14e3e8, four clean builds on two machines equal
+       at every stage; build C (commit 5d1468e) through ``make signoff``
+     - final, GDS and sign-off (SIGNOFF PASS)
+     - 81,018
+     - +14.4 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
      - 0 (global route)
-     - 0 (router)
-     - not reported
+     - 0 (sign-off)
+     - 11,870
    * - 17
      - commit 5d1468e (flow inputs of run 16), power breakdown of its final
        database by group, unit and register class

@@ -10,9 +10,10 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 14](doc/layout.png)
+![Final layout of run 16](doc/layout.png)
 
-The picture is run 14's final layout (cells by unit, wires left out):
+The picture is run 16's final layout, with the registers, clock gates and
+ties of each unit in its colour and all other cells grey (wires left out):
 staging macros in three back-to-back pairs in the middle band, row macros on
 the north and south edges with the mask macro between rows 1 and 2, the
 cipher engine (red) and GHASH (orange) in the west region, row writers
@@ -20,67 +21,49 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **not signed off from a clean build**. Run 14 (`make place`,
-`make final` and `make signoff SIGNOFF_FLAGS=--record` in a clone with an
-empty build folder; flow stages at commit 114c5d4, sign-off at commit 789ab3a;
-see `runs/014_clock_groups.rst`) ended `SIGNOFF PASS` with 28 checks passed,
-and release 1.1 was taken from it (documents at commit 8b7cb42). Run 15, one
-`make signoff` from a clean checkout of commit 163b0dc, did not repeat it: it
-ended `SIGNOFF FAIL` on the electrical check, with three pins over the 320 ps
-slew limit at SS, TT and FF (worst `place11631/A`, 340.4 ps at SS), setup
-+9.0 ps at SS and hold +14.8 ps at FF. Release 1.1's sign-off therefore did
-not repeat from a clean checkout. The flow now repairs slew, setup and the
-clock window to margins inside the specification's limits (specification,
-section 7.1), and each stage records its outputs' checksums so that two builds
-of one commit can be compared. Run 16 (`runs/016_repeatable.rst`) found the
-tree stage's tie order among clock sinks to follow memory addresses, fixed it
-at commit c14e3e8, and two builds of those flow inputs are equal through global
-routing. Neither build has reached the final database yet, so release 1.1.1,
-which must rebuild to `SIGNOFF PASS`, is not made. Release 1.0 (run 13, flow inputs of commit
-6a581f2) was not signed off.
+The design is **signed off**, as release 1.1.1. Run 16 (`runs/016_repeatable.rst`)
+built the flow inputs of commit c14e3e8 four times from clean checkouts on
+two machines, and every stage's database, the GDS and the netlist were equal
+in all four. One of them, `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 5d1468e with an empty build folder and an empty home folder,
+ended `SIGNOFF PASS` with 27 checks passed and an empty pending list, and
+every own check passed. The flow closes to margins inside the specification's
+limits (specification, section 7.1): setup came out at +14.4 ps at SS, the
+worst slew at 287.4 ps against 320 ps, and the clock window at 333.8 ps and
+58.1 ps against 350 ps and 80 ps. Release 1.1 (run 14) passed once but did
+not repeat from a clean checkout (run 15 ended `SIGNOFF FAIL` on three slew
+misses), and release 1.0 (run 13) was not signed off. The release note is
+`doc/release.rst`.
 
-Run 14 closed run 13's three open items in the flow, each at its cause:
-
-- The clock window: run 13's late row writers had their gate-to-first-buffer
-  wires routed round their own row macros, which the clock group rule had
-  left out. Clock groups are now split at every macro, and the tree builder
-  clusters no sinks. Insertion went from 280.8-376.9 ps to 277.7-337.2 ps and
-  skew from 96.0 to 59.5 ps at SS, extracted (`scripts/clock_table.tcl`).
-- Slew on the scan enable's branches: in each ECO round the stage's driver
-  buffers had put a BUFx4f behind a BUFx24 of the scan enable's tree, which
-  left two weak buffers in series driving 63 loads, and `repair_design`, run
-  with `scan_en` held constant, left those nets alone. The ECO stage now
-  lifts the case for `repair_design` and buffers no strong driver. No pin is
-  over the slew limit at any corner.
-- Clock pin slew at TT: 28.7 ps in the sign-off (limit 60; run 13: 76.3 ps),
-  with the same clock group change.
+The next release adds clock gating for idle and scrubbing power. Run 17
+(`runs/017_power_breakdown.rst`) splits release 1.1.1's power by group, unit
+and register class; the clock network takes 42.37 of the 46.53 mW idle.
 
 The release's views, power figures and port timing are in
-`doc/integration.rst`. Thin margins remain, listed in the release note:
-setup at SS is +8.4 ps, the worst slew at SS is 317.5 ps against 320 ps, and
-the clock window ends 12.8 ps under its limit.
+`doc/integration.rst`. The thinnest margins are hold at FF (+15.0 ps), setup
+at SS (+14.4 ps) and the clock window's 16.2 ps under its insertion limit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +8.4 ps at SS in the functional mode (+186.2 at TT, +251.0 at FF; shift +954.0 at SS), pass (sign-off, extracted) | run 14 (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +18.3 / +16.7 / +14.8 ps at SS / TT / FF in both modes, pass | run 14 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 277.7 to 337.2 ps, pass, extracted | run 14 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 59.5 ps, pass, extracted | run 14 (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 5.99% (6,939 hold cells, 708.2 um2) | run 14 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 8.43% (6,811 of 80,768) | run 14 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.97% | run 14 (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.52% on VDD, 2.44% on VSS at TT, on the workload's power | run 14 (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 14 (sign-off) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +14.4 ps at SS in the functional mode (+179.4 at TT, +245.7 at FF; shift +954.4 at SS), pass (sign-off, extracted) | run 16, build C (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.1 / +21.0 / +15.0 ps at SS / TT / FF in both modes, pass | run 16, build C (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 275.7 to 333.8 ps, pass, extracted | run 16, build C (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 58.1 ps, pass, extracted | run 16, build C (`scripts/clock_table.tcl`) |
+| Hold buffer area | under 10% of cell area | 6.11% (7,104 hold cells, 724.8 um2) | run 16, build C (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 8.49% (6,875 of 81,018) | run 16, build C (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.97% | run 16, build C (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.50% on VDD, 2.32% on VSS at TT, on the workload's power | run 16, build C (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 16, build C (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 71,931 synthesized, 80,768 routed | run 14 |
-| RTL line and branch coverage | 90% | 98.5% lines, 97.4% branches | run 14 (sign-off) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 19 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench` | run 14 (sign-off) |
-| RTL against final netlist | every register and output equal | pass (12,217 of 12,264 registers proved, 47 compare points on 20,000 random cycles; all 867 outputs) | run 14 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 14 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output unknown after reset | pass, in CI and in run 14 | run 14 (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations, no open or short) | run 14 (sign-off) |
-| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 317.5 ps at SS | run 14 (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 28.7 ps, no pin over | run 14 (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 71,916 synthesized, 81,018 routed | run 16, build C |
+| RTL line and branch coverage | 90% | 98.6% lines, 97.5% branches | run 16, build C (sign-off) |
+| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 16, build C (sign-off) |
+| RTL against final netlist | every register and output equal | pass (12,217 of 12,264 registers proved, 47 compare points on 20,000 random cycles; all 867 outputs) | run 16, build C (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 16, build C (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output unknown after reset | pass, in CI and in run 16 | run 16, build C (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows that the deck ran on, no open or short) | run 16, build C (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 287.4 ps at SS | run 16, build C (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 30.6 ps, no pin over | run 16, build C (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -152,7 +135,9 @@ run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
 the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
 with the new bench case, passed in 35.7 minutes beside two flow runs, and one
 of commit 4ee5004, with the power breakdown's tests, in 24.9 minutes with
-`SIGNOFF_CORES=4`.
+`SIGNOFF_CORES=4`. One of commit cfc44b4 passed in 22.0 minutes with an
+empty environment beside the sign-off's rtl check, after the Makefile began
+to export `FLOW_HOME`, which the bench scripts read.
 
 ## Full sign-off
 
@@ -192,7 +177,8 @@ loaded, from the final constraints without the port drivers), the netlist,
 the flow's SPEF and the sign-off's for each corner, and both modes'
 constraints. The constraints are written from the final database
 (`flow/views_sdc.tcl`) with each port delay a plain number that holds the
-registers' clock arrival, late at SS and early at FF, and
+registers' clock arrival, late at SS and early at FF, each from a session
+with only that corner loaded, and
 `scripts/check_sdc.py` stops the target on a constraint file that sources
 another file or uses a Tcl variable or procedure. `make view-table` gives
 each interface's port timing from the Liberty views against its budget,
