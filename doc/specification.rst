@@ -714,6 +714,12 @@ round times its new cells without their wires. The tree targets leave 20 ps
 of each window to routing. Run 13's routing added 39.8 ps of insertion, but
 that was before clock groups were split at every macro (section 6.5).
 
+Run 16 closed inside every target. Routing added 11.1 ps of insertion (322.7
+to 333.8 ps) and 12.6 ps of skew (45.5 to 58.1 ps) to the tree stage's
+window. The ECO stage's last session read setup +14.4 ps and hold +15.0 ps,
+equal to the sign-off's at SS and FF, and the sign-off's worst slew was
+287.4 ps against the ECO target of 288 ps.
+
 8. Verification
 ===============
 
