@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD_DIR    ?= $(PROJECT_ROOT)/build
 PYTHON       ?= python3
 
@@ -182,7 +183,9 @@ stage-sums:
 # libraries are named here, because the flow itself times only slow and fast.
 # The constraints are written again from the final database, because the
 # committed ones take the sign-off's procedures and the layout's clock
-# arrivals, which the integrator's timer has neither of.
+# arrivals, which the integrator's timer has neither of. Their -max delays
+# come from a session at the slow corner, their -min delays from one at the
+# fast corner.
 VIEWS         = $(BUILD_DIR)/views
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
@@ -202,9 +205,11 @@ views: final
 	done
 	for mode in func shift; do \
 	  rm -f $(VIEWS)/squall_cfg_$$mode.sdc; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
-	    VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS) \
-	    && test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
+	  for side in max:slow min:fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$${side%:*} \
+	      VIEW_MODE=$$mode VIEW_SIDE=$${side%:*} CORNERS=$${side#*:} VIEWS_DIR=$(VIEWS) || exit 1; \
+	  done; \
+	  test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
 	done
 	$(PYTHON) scripts/check_sdc.py $(VIEWS)/squall_cfg_func.sdc $(VIEWS)/squall_cfg_shift.sdc
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef
@@ -249,13 +254,17 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator
 test-model:
 	$(PYTHON) -m pytest tests/model -q
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+
+# Netlist groups and tables of the power breakdown, on a small netlist
+test-power:
+	$(PYTHON) -m pytest tests/power -q
 
 test-units:
 	bash tests/unit/run_crypto.sh
@@ -310,5 +319,5 @@ picture-final: final
 # compile, and the top-level bench covers the same units under signoff. The
 # bench runs here as well, since its clock gate checks reach into the units,
 # which the sign-off's own bench build does not allow.
-ci: test-model test-fourstate bench signoff-function signoff-early
-	@echo "ci: 5 passed, 0 failed"
+ci: test-model test-power test-fourstate bench signoff-function signoff-early
+	@echo "ci: 6 passed, 0 failed"

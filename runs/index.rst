@@ -183,15 +183,26 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (sign-off)
      - not reported
    * - 16
-     - commit c14e3e8, two clean builds for repeatability (stopped with the
-       session in the ECO stage and in detailed routing)
-     - ECO stage (first round)
-     - not reported
-     - +10.6 (ECO's own session, first round)
-     - not reported
-     - -20.8 (routed, before hold repair)
+     - flow inputs of commit c14e3e8, four clean builds on two machines equal
+       at every stage; build C (commit 5d1468e) through ``make signoff``
+     - final, GDS and sign-off (SIGNOFF PASS)
+     - 81,018
+     - +14.4 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
      - 0 (global route)
-     - 0 (router)
+     - 0 (sign-off)
+     - 11,870
+   * - 17
+     - commit 5d1468e (flow inputs of run 16), power breakdown of its final
+       database by group, unit and register class
+     - final (power runs only, no stage run)
+     - 81,018 standard cells with Liberty, 15 macros
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
      - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
@@ -200,4 +211,4 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
-:doc:`015_rebuild` and :doc:`016_repeatable`.
+:doc:`015_rebuild`, :doc:`016_repeatable` and :doc:`017_power_breakdown`.
