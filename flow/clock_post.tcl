@@ -9,46 +9,11 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # A macro's clock pins load a leaf as much as 20 registers do, so each macro
-# gets a cell of its own beside its clock pins. A staging or the mask macro
-# gets a buffer fed from the net that feeds the register tree's leaf buffer
-# nearest the pins. A row macro gets a clone of its row's clock gate, whose
-# delay is about a buffer level more, fed one level higher. Each macro is then
-# clocked within its registers' window, and hold repair gives its inputs the
-# delay for their 50 ps hold time. With every macro fed one level higher (run
-# 11), the staging macros came 86 ps ahead of the latest registers.
-proc tree_leaf_nets {net} {
-  set leaves  {}
-  set pending [list $net]
-  set seen    {}
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|CKINV|INV)} $master]} {
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
+# has a clock cell of its own beside its clock pins, and each is fed so that
+# the macro is clocked within its registers' window. Hold repair then gives
+# its inputs the delay for their 50 ps hold time. With every macro fed one
+# level higher (run 11), the staging macros came 86 ps ahead of the latest
+# registers.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -58,38 +23,130 @@ proc net_driver {net} {
   return NULL
 }
 
-# The net that feeds the tree's leaf buffer nearest a point, or the net
-# one level higher
-proc early_feed {root x y levels} {
-  set feed     $root
-  set distance inf
-  foreach leaf [tree_leaf_nets $root] {
-    set driver [net_driver $leaf]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set here [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$here < $distance} {
-      set distance $here
-      set feed     [[$driver findITerm A] getNet]
+# Nets below a root net through tree buffers, as {net x y} for each load
+# that the filter picks
+proc tree_loads {root filter} {
+  set found   {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[{*}$filter $inst]} {
+        lassign [$inst getLocation] x y
+        lappend found [list $net $x $y]
+      } elseif {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
     }
   }
-  if {$levels > 1} {
-    set upper [net_driver $feed]
-    if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
-      set feed [[$upper findITerm A] getNet]
-    }
-  }
-  return $feed
+  return $found
 }
 
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_branch {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_group_* [$inst getName]]}]
+}
+
+# The candidate nearest a point with no macro between them (apart_by_macro
+# of clock_tree.tcl)
+proc nearest {candidates x y} {
+  set best     NULL
+  set distance inf
+  foreach candidate $candidates {
+    lassign $candidate net candidate_x candidate_y
+    set here [expr {abs($candidate_x - $x) + abs($candidate_y - $y)}]
+    if {$here < $distance && ![apart_by_macro $candidate_x $candidate_y $x $y]} {
+      set best     $candidate
+      set distance $here
+    }
+  }
+  return $best
+}
+
+# The spot just outside a macro's pin edge, level with one of its pins;
+# detailed placement legalizes the cells put there.
+proc beside_pin {inst pin} {
+  set dbu       [[ord::get_db_block] getDbUnitsPerMicron]
+  set box       [[$inst findITerm $pin] getBBox]
+  set pin_x     [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y     [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [$inst getBBox]
+  set side      [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+  return [list [expr {$pin_x + $side * 3 * $dbu}] $pin_y]
+}
+
+# A new clock cell at a point, and the new net for its output
+proc clock_cell {master_name name net_name x y} {
+  set block [ord::get_db_block]
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net   [odb::dbNet_create $block $net_name]
+  if {$cell eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 933 "Cannot add clock cell $name ($master_name) with net $net_name"
+  }
+  $net setSigType CLOCK
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  return [list $cell $net]
+}
+
+set root     [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
+set branches [tree_loads $root is_branch]
+set leaves   {}
+foreach leaf [lsort -unique [lmap load [tree_loads $root is_register] {lindex $load 0}]] {
+  set driver [net_driver $leaf]
+  if {$driver ne "NULL" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list [[$driver findITerm A] getNet] $x $y]
+  }
+}
+
+# Macro gates
+# Release 1.2 gates the staging registers, so no register leaf of the root
+# lies near the staging band, and the nearest one fed a staging gate over up
+# to 55 um of wire (337.3 ps at SS against the tree target of 330). Each gate
+# is fed instead from the root-tree net of the nearest gate or group buffer,
+# through a BUFx12f and a BUFx24 that stand in for that branch cell and the
+# first level below it.
+set index 0
+dict for {gate_name macro_name} $::macro_gates {
+  set gate [$block findInst $gate_name]
+  lassign [beside_pin [$block findInst $macro_name] clk] cell_x cell_y
+  set feed [lindex [nearest $branches $cell_x $cell_y] 0]
+
+  lassign [clock_cell BUFx12f_ASAP7_75t_SL clkbuf_macro_${index}_0 clknet_macro_${index}_0 $cell_x $cell_y] first first_net
+  lassign [clock_cell BUFx24_ASAP7_75t_SL  clkbuf_macro_${index}_1 clknet_macro_${index}_1 $cell_x $cell_y] second second_net
+  [$first findITerm A] connect $feed
+  [$first findITerm Y] connect $first_net
+  [$second findITerm A] connect $first_net
+  [$second findITerm Y] connect $second_net
+  [$gate findITerm CLK] connect $second_net
+  $gate setLocation $cell_x $cell_y
+  $gate setPlacementStatus PLACED
+  utl::info FLW 931 "$macro_name clock by its gate $gate_name ([[$gate getMaster] getName]),\
+    from [$feed getName] through clkbuf_macro_${index}_0 and _1"
+  incr index
+}
+
+# Row macros
 # The two clock pins of a row macro load 50 fF, which an ICGx2 drives with
-# 300 ps of slew.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set gate_master   [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-set dbu           [$block getDbUnitsPerMicron]
-set macro_pins    {}
+# 300 ps of slew. The row's own gate sits among the row's registers, often
+# far from the macro, so the clone is fed from the register tree instead.
+# The clone is about a buffer level slower than a leaf buffer, so it takes
+# the net one level above the feed of the nearest leaf buffer on its side of
+# every macro. Fed from across its own macro, row 6's clone clocked the macro
+# at 333.5 ps at SS.
+set macro_pins {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin net_name
   dict lappend macro_pins [list $inst_name $net_name] $pin
@@ -98,55 +155,28 @@ foreach entry $::sram_clock_pins {
 set index 0
 dict for {key pins} $macro_pins {
   lassign $key inst_name net_name
-  set inst  [$block findInst $inst_name]
-  set box   [[$inst findITerm [lindex $pins 0]] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # The new cell stands just outside the macro's pin edge; detailed placement
-  # legalizes it below.
-  set macro_box [$inst getBBox]
-  set side      [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
-  set cell_x    [expr {$pin_x + $side * 3 * $dbu}]
-  set feed      [$block findNet $net_name]
-  set gate      [net_driver $feed]
-
-  # The row's own gate sits among the row's registers, often far from the
-  # macro, so the clone is fed from the register tree instead.
-  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
-    set clone [odb::dbInst_create $block $gate_master clkgate_sram_$index]
-    set net   [odb::dbNet_create $block clknet_sram_$index]
-    $net setSigType CLOCK
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set root [[[$block findInst u_clock_mux.u_mux] findITerm Y] getNet]
-    set feed [early_feed $root $pin_x $pin_y 2]
-    [$clone findITerm CLK] connect $feed
-    [$clone findITerm GCLK] connect $net
-    $clone setLocation $cell_x $pin_y
-    $clone setPlacementStatus PLACED
-    foreach pin $pins {
-      [$inst findITerm $pin] connect $net
-    }
-    utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName], from [$feed getName]"
-    incr index
-    continue
+  set inst [$block findInst $inst_name]
+  set gate [net_driver [$block findNet $net_name]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 932 "$inst_name clock ([join $pins {, }]) is on $net_name, which no clock gate drives"
+  }
+  lassign [beside_pin $inst [lindex $pins 0]] cell_x cell_y
+  set feed  [lindex [nearest $leaves $cell_x $cell_y] 0]
+  set upper [net_driver $feed]
+  if {$upper ne "NULL" && [regexp {^BUF} [[$upper getMaster] getName]]} {
+    set feed [[$upper findITerm A] getNet]
   }
 
-  set feed [early_feed $feed $pin_x $pin_y 1]
-
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
-  set net    [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  $buffer setLocation $cell_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
+  lassign [clock_cell ICGx8DC_ASAP7_75t_SL clkgate_sram_$index clknet_sram_$index $cell_x $cell_y] clone net
+  foreach pin {ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm CLK] connect $feed
+  [$clone findITerm GCLK] connect $net
   foreach pin $pins {
     [$inst findITerm $pin] connect $net
   }
-  utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkbuf_sram_$index from [$feed getName]"
+  utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName], from [$feed getName]"
   incr index
 }
 detailed_placement

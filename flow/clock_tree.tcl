@@ -16,12 +16,45 @@ set dbu   [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M6
 
 # ----------------------------------------------------------------------------
+# SRAM wrapper gates
+# ----------------------------------------------------------------------------
+# A staging or mask macro is clocked by the gate in its wrapper, which drives
+# nothing but the macro's clock pin. That gate is the macro's own clock cell
+# and is placed at the pin once the tree is built (clock_post.tcl), so it is
+# neither cloned nor grouped here.
+set ::macro_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk} || $net eq "NULL"} {
+      continue
+    }
+    set driver  NULL
+    set foreign 0
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } elseif {![[[$pin getInst] getMaster] isBlock]} {
+        incr foreign
+      }
+    }
+    if {$driver ne "NULL" && !$foreign && [string match ICG* [[$driver getMaster] getName]]} {
+      dict set ::macro_gates [$driver getName] [$inst getName]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock path cells
 # ----------------------------------------------------------------------------
 # Synthesis leaves the mux and the clock gates in RVT at the smallest drive.
 # They sit in every sink's insertion, so they go to SLVT and the gates to x2.
 # The whole clock path is SLVT: SLVT alone took about 75 ps off the insertion
-# at SS.
+# at SS. A macro gate drives a 25 fF clock pin in place of release 1.1's
+# BUFx12, and of the kit's gates only ICGx8DC is as fast into that load.
 proc swap_clock_cell {inst master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL" || ![$inst swapMaster $master]} {
@@ -31,8 +64,12 @@ proc swap_clock_cell {inst master_name} {
 
 set gates 0
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  if {[dict exists $::macro_gates [$inst getName]]} {
+    swap_clock_cell $inst ICGx8DC_ASAP7_75t_SL
+  } else {
     swap_clock_cell $inst ICGx2_ASAP7_75t_SL
     incr gates
   }
@@ -48,7 +85,8 @@ foreach {name master_name} {
   }
   swap_clock_cell $inst $master_name
 }
-utl::info FLW 922 "Clock path: $gates clock gates and the clock mux swapped to SLVT"
+utl::info FLW 922 "Clock path: $gates clock gates to ICGx2, [dict size $::macro_gates] macro gates to ICGx8DC\
+  and the clock mux, all SLVT"
 
 # ----------------------------------------------------------------------------
 # Root at the core center
@@ -254,7 +292,8 @@ proc drive_group {driver net group} {
 
 set clones 0
 foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]] || [string match *_clone_* [$gate getName]]} {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *_clone_* [$gate getName]]
+      || [dict exists $::macro_gates [$gate getName]]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
@@ -328,11 +367,13 @@ utl::info FLW 926 "Root registers: $groups groups, each behind one buffer"
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the registers. Their clock pins come off now and go onto the
-# register tree once it is built (clock_post.tcl).
+# ahead of the registers. The row macros' clock pins come off now, and so do
+# the macro gates' clock inputs, each gate keeping its macro. All of them go
+# onto the register tree once it is built (clock_post.tcl).
 set ::sram_clock_pins {}
+set gated_macros [dict values $::macro_gates]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [$inst getName] in $gated_macros} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -344,6 +385,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 924 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# A macro gate is fed from the register tree's leaves, which holds only if it
+# took the root clock. Behind another gate it would also put a second ICG in
+# the macro's clock path.
+dict for {gate_name macro_name} $::macro_gates {
+  set clock [[$block findInst $gate_name] findITerm CLK]
+  if {[$clock getNet] ne $root_net} {
+    utl::error FLW 927 "$gate_name, the gate of $macro_name, is clocked from [[$clock getNet] getName], not the root"
+  }
+  $clock disconnect
+}
+utl::info FLW 924 "[llength $::sram_clock_pins] SRAM clock pins and [dict size $::macro_gates] macro gates held off the tree"
 
 detailed_placement
