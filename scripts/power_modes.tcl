@@ -118,13 +118,15 @@ dict for {cell count} $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates of the cipher engine, GHASH and the row writers
+# Clock gates of the units and SRAM wrappers, with their clones
 # ----------------------------------------------------------------------------
+# The row macros' gate clones of the tree stage (clkgate_sram_*) follow their
+# row's gate and are not counted.
 set gates   0
 set running {}
 foreach instance [get_cells -quiet -filter "ref_name =~ ICG*"] {
   set name [plain [get_full_name $instance]]
-  if {![regexp {^u_(keystream|ghash|row_writer_)} $name]} continue
+  if {![string match u_* $name]} continue
   incr gates
   set density [lindex [get_property [get_pins -of_objects $instance -filter "direction == output"] activity] 0]
   if {$density > 0} {
