@@ -431,15 +431,15 @@ ICGx4DC    39.5 to 41.1 ps     not used
 ICGx8DC    27.3 to 29.0 ps     68.1 to 76.7 ps
 =========  ==================  ==================
 
-Only ICGx8DC is as fast, so every macro gate is an ICGx8DC. It is fed from
-the net that feeds the nearest leaf buffer, one leaf stage (25 to 35 ps)
-ahead of the registers that launch the enable. Against release 1.1's
+Only ICGx8DC is as fast, so every macro gate is an ICGx8DC. It is clocked one
+leaf stage (25 to 35 ps) ahead of the registers that launch the enable. Against release 1.1's
 ``ce_in`` path (the BUFx12's delay and 55 ps of derated setup), the enable
 therefore has 45 to 58 ps less time. On run 16's database after its first
 ECO round, timed at SS with extracted parasitics, every ``ce_in`` pin had at
 least 117.2 ps of setup slack (``u_sram_b0``, from the encoder's
 ``output_read_q``), and the BUFx12 took its clock 33.7 ps after the net that
-the gate will take it from. The enables therefore keep about 60 ps. An enable
+the gate will take it from. The enables therefore keep about 60 ps, and the first tree stage of release
+1.2 gave at least 61.6 ps (``u_sram_b0``). An enable
 that misses in release 1.2 is cut at a register beside the macro, and is never
 met by clocking its gate later.
 
@@ -787,15 +787,22 @@ and the clone, about one buffer stage slower than a leaf buffer, is fed one
 level higher.
 
 From release 1.2 the clock cell of each staging and mask macro is its
-wrapper's gate (section 5.2), an ICGx8DC that takes the place and the feed of
-the BUFx12. The tree stage keeps it as the macro's only clock cell, beside
-the clock pin, and makes no clone of it. Row macros keep the x8 clone of
-their row's gate.
+wrapper's gate (section 5.2), an ICGx8DC beside the clock pin. The tree stage
+keeps it as the macro's only clock cell and makes no clone of it. Release
+1.2 gates the staging registers, so the remaining root groups lie at the core
+edges and below the staging band, and the nearest ungated leaf lies 15 to
+55 um from a staging macro's pins. Fed from that leaf, as the BUFx12 was,
+``u_sram_a2`` arrived at 337.3 ps at the first tree stage, over the 330 ps
+target, and the leaf's own registers came late with it. Each macro gate is
+therefore fed from the root-tree net of the nearest gate or group buffer,
+through a BUFx12f and a BUFx24 beside the gate, which stand in for a branch
+cell and the first level below it. These 14 buffers run in every cycle. Row
+macros keep the x8 clone of their row's gate, fed from the nearest leaf with
+no macro in between.
 
-Release 1.2 adds 71 groups of new gates (section 5.1) and leaves at least 24
-root groups, because the macro rule splits each row's 65 readback registers
-at the row macro. The root net then carries about 276 branch cells besides
-the 15 macro cells, against 259 in run 14. Every new gate hangs from the root net as the
+Release 1.2 adds 71 groups of new gates (section 5.1) and leaves 19 root
+groups. The root net then carries 289 branch cells besides the 15 macro
+cells, against 259 in run 14. Every new gate hangs from the root net as the
 gates of release 1.1 do, with two tree levels below it, so the tree keeps its
 depth. No gate is placed ahead of another, because a second ICG in series
 adds 35 to 58 ps at SS to the sinks below it (section 5.4).
