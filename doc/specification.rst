@@ -510,16 +510,17 @@ assumptions listed beside each row.
 Idle, TT, mW                 1.1.1     1.2       Assumption
 ===========================  ========  ========  ============================================================
 SRAM macro clock pins        18.83     0.00      no access in idle, so no macro gate opens
-Shared tree                  2.85      3.03      the root tree and the branch cells, 274 branches then 291
-                                                 (181 gates and clones of release 1.1, 71 new groups, at
-                                                 least 24 root groups and the 15 macro cells)
-Unit subtrees                13.58     4.23      only the root groups run, 24 of release 1.1's 79 at its mean
-                                                 (4.08 mW), and the gated subtrees as now (0.15 mW)
+Shared tree                  2.85      3.31      the root tree and the branch cells, 274 branches then 304
+                                                 (289 branch cells of the first tree stage of release 1.2 and
+                                                 the 15 macro cells), and the 14 feed buffers of the macro
+                                                 gates (section 6.5) at the mean branch cost
+Unit subtrees                13.58     3.38      only the root groups run, 19 of release 1.1's 79 at its mean
+                                                 (3.23 mW), and the gated subtrees as now (0.15 mW)
 Flop clock pins              7.11      1.09      661 registers, the 520 readback port registers at the
                                                  1.75 uW that the bench's row models cause, the rest at 1.25
 Closed ICGs                  0         0.05      78 new gates and macro gates at 0.7 uW
 Registers, logic, macros     4.16      4.16      unchanged
-Total                        46.53     12.6      target 18.6
+Total                        46.53     12.0      target 18.6
 ===========================  ========  ========  ============================================================
 
 Scrubbing only adds 6.46 mW over idle in release 1.1.1, 5.29 mW of it in the
@@ -528,8 +529,8 @@ clocks that the scrubber's work opens: its own gate (436 registers at
 3.64 uW, 1.59 mW), the
 mask macro while the scrubber reads its 48 mask words of each frame (about half
 the cycles, 1.35 mW), the mask store (about half the cycles, 0.15 mW) and the
-pin registers of the row being scrubbed (0.28 mW). That gives 12.6 + 6.46 +
-3.37 = 22.4 mW against 26.5 mW, and 23.8 mW if the mask macro were clocked in
+pin registers of the row being scrubbed (0.28 mW). That gives 12.0 + 6.46 +
+3.37 = 21.8 mW against 26.5 mW, and 23.2 mW if the mask macro were clocked in
 every cycle of a scrub.
 
 On the workload every unit runs, and the estimate takes no credit for banks
@@ -545,7 +546,7 @@ root tree's share of its groups, 7.2 uW a group of the 71 new groups
 output delay is 35 to 58 ps at SS (ICGx2, 12 to 23 fF). Run 14 left 12.8 ps
 under the 350 ps limit routed and 7.1 ps under the tree target of 330 ps, and
 the tree would have to delay every other sink as much to hold the 80 ps skew.
-The idle estimate meets its target with 6.0 mW to spare without it.
+The idle estimate meets its target with 6.6 mW to spare without it.
 
 6. Floorplan and clocking
 =========================
