@@ -204,6 +204,16 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - not run
      - not reported
+   * - 18
+     - release 1.2 clock gating (commit 7029f05's RTL), tree stage trial
+     - tree stage and tree check
+     - 77,693
+     - +12.6 (tree stage)
+     - not reported
+     - +7.1 (tree stage)
+     - not run
+     - not run
+     - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -211,4 +221,5 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
-:doc:`015_rebuild`, :doc:`016_repeatable` and :doc:`017_power_breakdown`.
+:doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown` and
+:doc:`018_gating_tree`.
