@@ -35,9 +35,17 @@ not repeat from a clean checkout (run 15 ended `SIGNOFF FAIL` on three slew
 misses), and release 1.0 (run 13) was not signed off. The release note is
 `doc/release.rst`.
 
-The next release adds clock gating for idle and scrubbing power. Run 17
-(`runs/017_power_breakdown.rst`) splits release 1.1.1's power by group, unit
-and register class; the clock network takes 42.37 of the 46.53 mW idle.
+Release 1.1.1 is commit 5d1468e, and the figures below are its run's. The
+sources after it hold the clock gating of release 1.2, which is not signed
+off. Run 17 (`runs/017_power_breakdown.rst`) splits release 1.1.1's power by
+group, unit and register class, and the clock network takes 42.37 of the
+46.53 mW idle. Release 1.2 gates every register bank while its unit has no
+work and every staging and mask macro's clock in cycles without an access
+(specification, sections 5.1 to 5.4, reviewed in the design review, section
+2). Its RTL passes the bench and the new gate checks, and run 18
+(`runs/018_gating_tree.rst`) took it through the tree stage within the tree
+targets (280.4 to 327.4 ps, 47.0 ps). It has not been routed, so `make
+signoff` on these sources is not yet a sign-off of release 1.2.
 
 The release's views, power figures and port timing are in
 `doc/integration.rst`. The thinnest margins are hold at FF (+15.0 ps), setup
