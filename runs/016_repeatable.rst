@@ -197,6 +197,18 @@ own checks passed: scan shift through all 16 chains in 820 cycles, the
 four-state run, the clock table, the cell report (hold cells 6.11% of cell
 area) and the starting utilization (51.97%).
 
+The own clock table of build C's final database (SS, extracted) gives the
+latest units and the earliest pin below::
+
+    group                                         sinks      min     mean      max     skew
+    all flops and SRAM clock pins                 12112    275.7    299.6    333.8     58.1
+    unit u_row_writer_6                             846    279.4    315.2    333.8     54.4
+    unit u_row_writer_3                             846    283.6    300.4    333.0     49.4
+    unit u_row_writer_2                             846    277.0    299.8    332.0     55.1
+    unit u_row_writer_7                             846    278.4    302.5    331.7     53.3
+    unit u_mask_store                               111    280.5    304.5    329.2     48.7
+    macro u_row_writer_5.u_sram.u_macro               2    275.7    275.8    275.8      0.1
+
 The surviving mutants are the four of specification, section 8. The fifth of
 run 15, row writer 2's drain count, is caught by the bench case
 ``scrub_after_reset``.
