@@ -146,7 +146,10 @@ with the new bench case, passed in 35.7 minutes beside two flow runs, and one
 of commit 4ee5004, with the power breakdown's tests, in 24.9 minutes with
 `SIGNOFF_CORES=4`. One of commit cfc44b4 passed in 22.0 minutes with an
 empty environment beside the sign-off's rtl check, after the Makefile began
-to export `FLOW_HOME`, which the bench scripts read.
+to export `FLOW_HOME`, which the bench scripts read. One of commit 3a4597c,
+with release 1.1.1's records, passed in 20.2 minutes, and one of commit
+192ec54, with the clock gating of release 1.2 and its gate checks, in
+20.7 minutes, the two side by side.
 
 The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every
 bench case and an idle case again, with the release 1.1.1 twin of each gated
