@@ -496,6 +496,12 @@ that the settling terms above pass (``pin_ready_q`` rises at F5). The reset
 check is the converse. In every reset of every bench case, each gate with
 ``rst`` in its enable passes every edge from E4 to F3.
 
+The four-state reset run in Icarus (``make test-fourstate``) watches every
+gated clock, 102 with one engine, and fails if the design holds a different
+number of the kit's ICGs. A gate with ``rst`` in its enable is watched from
+E4 and every other gate from E5, because its enable comes from registers that
+reset at E4. Each gated clock must then stay known until 400 cycles after F4.
+
 5.4 Power of release 1.2
 ------------------------
 

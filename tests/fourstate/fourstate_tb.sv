@@ -11,7 +11,13 @@ module fourstate_tb;
   localparam int ENTRIES       = 8;
   localparam int ENGINES       = cfg_pkg::CIPHER_ENGINES;
   localparam int UNIT_GATES    = ROWS + ENGINES + 1;
+  localparam int BANK_GATES    = 21;
+  localparam int MACRO_GATES   = 7;
   localparam int ENTRY_GATES   = ROWS * ENTRIES;
+  localparam int BANK_BASE     = UNIT_GATES;
+  localparam int MACRO_BASE    = BANK_BASE + BANK_GATES;
+  localparam int ENTRY_BASE    = MACRO_BASE + MACRO_GATES;
+  localparam int GATES         = ENTRY_BASE + ENTRY_GATES;
   localparam int OUTPUTS       = 9 + 7 * ROWS;
   localparam int RESET_CYCLES  = 20;
   localparam int CHECK_CYCLES  = 400;
@@ -103,60 +109,92 @@ module fourstate_tb;
   // --------------------------------------------------------------------------
   // Icarus takes a 0 to X step as a rising edge, so a gate whose enable
   // misses the reset still resets its unit here, and the outputs alone would
-  // not show it. A gated clock that turns X from E4 on is therefore a fault.
-  logic [UNIT_GATES-1:0]  unit_clocks;
-  logic [ENTRY_GATES-1:0] entry_clocks;
-  string                  unit_names  [UNIT_GATES];
-  int                     unit_misses [UNIT_GATES];
-  int                     entry_misses [ENTRY_GATES];
-  logic                   unit_armed;
-  logic                   entry_armed;
+  // not show it. A gated clock that turns X once it is watched is a fault.
+  // Every gate of the RTL has a slot below, and the run script passes the
+  // number of kit ICGs that Icarus elaborated, which must equal GATES.
+  logic [GATES-1:0] gate_clocks;
+  string            gate_names  [GATES];
+  bit               gate_reset  [GATES];
+  int               gate_misses [GATES];
+  logic             reset_armed;
+  logic             data_armed;
 
-  assign unit_clocks[0] = dut.u_row_writer_0.gated_clk;
-  assign unit_clocks[1] = dut.u_row_writer_1.gated_clk;
-  assign unit_clocks[2] = dut.u_row_writer_2.gated_clk;
-  assign unit_clocks[3] = dut.u_row_writer_3.gated_clk;
-  assign unit_clocks[4] = dut.u_row_writer_4.gated_clk;
-  assign unit_clocks[5] = dut.u_row_writer_5.gated_clk;
-  assign unit_clocks[6] = dut.u_row_writer_6.gated_clk;
-  assign unit_clocks[7] = dut.u_row_writer_7.gated_clk;
-  assign unit_clocks[ROWS + ENGINES] = dut.u_ghash.gated_clk;
+  `define WATCH(INDEX, NAME, GATE, RESET) \
+    assign gate_clocks[INDEX] = GATE.gated_clk; \
+    initial begin \
+      gate_names[INDEX] = NAME; \
+      gate_reset[INDEX] = RESET; \
+    end
+
+  // row writers, cipher engines, GHASH
+  `WATCH(0, "u_row_writer_0.u_clock_gate", dut.u_row_writer_0.u_clock_gate, 1)
+  `WATCH(1, "u_row_writer_1.u_clock_gate", dut.u_row_writer_1.u_clock_gate, 1)
+  `WATCH(2, "u_row_writer_2.u_clock_gate", dut.u_row_writer_2.u_clock_gate, 1)
+  `WATCH(3, "u_row_writer_3.u_clock_gate", dut.u_row_writer_3.u_clock_gate, 1)
+  `WATCH(4, "u_row_writer_4.u_clock_gate", dut.u_row_writer_4.u_clock_gate, 1)
+  `WATCH(5, "u_row_writer_5.u_clock_gate", dut.u_row_writer_5.u_clock_gate, 1)
+  `WATCH(6, "u_row_writer_6.u_clock_gate", dut.u_row_writer_6.u_clock_gate, 1)
+  `WATCH(7, "u_row_writer_7.u_clock_gate", dut.u_row_writer_7.u_clock_gate, 1)
+  `WATCH(ROWS + ENGINES, "u_ghash.clock_gate", dut.u_ghash.clock_gate, 1)
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : gen_engine
-    assign unit_clocks[ROWS + engine] = dut.u_keystream.engine[engine].cipher.gated_clk;
+    `WATCH(ROWS + engine, $sformatf("u_keystream.engine[%0d].cipher.clock_gate", engine),
+           dut.u_keystream.engine[engine].cipher.clock_gate, 1)
   end
 
-  assign entry_clocks[0 * ENTRIES +: ENTRIES] = dut.u_row_writer_0.mask_entry_clk;
-  assign entry_clocks[1 * ENTRIES +: ENTRIES] = dut.u_row_writer_1.mask_entry_clk;
-  assign entry_clocks[2 * ENTRIES +: ENTRIES] = dut.u_row_writer_2.mask_entry_clk;
-  assign entry_clocks[3 * ENTRIES +: ENTRIES] = dut.u_row_writer_3.mask_entry_clk;
-  assign entry_clocks[4 * ENTRIES +: ENTRIES] = dut.u_row_writer_4.mask_entry_clk;
-  assign entry_clocks[5 * ENTRIES +: ENTRIES] = dut.u_row_writer_5.mask_entry_clk;
-  assign entry_clocks[6 * ENTRIES +: ENTRIES] = dut.u_row_writer_6.mask_entry_clk;
-  assign entry_clocks[7 * ENTRIES +: ENTRIES] = dut.u_row_writer_7.mask_entry_clk;
+  // bank gates of release 1.2
+  `WATCH(BANK_BASE + 0,  "u_pkt_proc.u_clock_gate",    dut.u_pkt_proc.u_clock_gate,    1)
+  `WATCH(BANK_BASE + 1,  "u_keystream.u_key_gate",     dut.u_keystream.u_key_gate,     1)
+  `WATCH(BANK_BASE + 2,  "u_keystream.u_slot_gate[0]", dut.u_keystream.u_slot_gate[0], 0)
+  `WATCH(BANK_BASE + 3,  "u_keystream.u_slot_gate[1]", dut.u_keystream.u_slot_gate[1], 0)
+  `WATCH(BANK_BASE + 4,  "u_keystream.u_tag_gate",     dut.u_keystream.u_tag_gate,     0)
+  `WATCH(BANK_BASE + 5,  "u_keystream.u_iv_gate",      dut.u_keystream.u_iv_gate,      1)
+  `WATCH(BANK_BASE + 6,  "u_keystream.u_clock_gate",   dut.u_keystream.u_clock_gate,   1)
+  `WATCH(BANK_BASE + 7,  "u_decomp.u_clock_gate",      dut.u_decomp.u_clock_gate,      1)
+  `WATCH(BANK_BASE + 8,  "u_encoder.u_input_gate[0]",  dut.u_encoder.u_input_gate[0],  0)
+  `WATCH(BANK_BASE + 9,  "u_encoder.u_input_gate[1]",  dut.u_encoder.u_input_gate[1],  0)
+  `WATCH(BANK_BASE + 10, "u_encoder.u_output_gate[0]", dut.u_encoder.u_output_gate[0], 0)
+  `WATCH(BANK_BASE + 11, "u_encoder.u_output_gate[1]", dut.u_encoder.u_output_gate[1], 0)
+  `WATCH(BANK_BASE + 12, "u_encoder.u_output_gate[2]", dut.u_encoder.u_output_gate[2], 0)
+  `WATCH(BANK_BASE + 13, "u_encoder.u_output_gate[3]", dut.u_encoder.u_output_gate[3], 0)
+  `WATCH(BANK_BASE + 14, "u_encoder.u_clock_gate",     dut.u_encoder.u_clock_gate,     1)
+  `WATCH(BANK_BASE + 15, "u_staging.u_desc_gate[0]",   dut.u_staging.u_desc_gate[0],   0)
+  `WATCH(BANK_BASE + 16, "u_staging.u_desc_gate[1]",   dut.u_staging.u_desc_gate[1],   0)
+  `WATCH(BANK_BASE + 17, "u_staging.u_clock_gate",     dut.u_staging.u_clock_gate,     1)
+  `WATCH(BANK_BASE + 18, "u_mask_store.u_data_gate",   dut.u_mask_store.u_data_gate,   0)
+  `WATCH(BANK_BASE + 19, "u_mask_store.u_clock_gate",  dut.u_mask_store.u_clock_gate,  1)
+  `WATCH(BANK_BASE + 20, "u_scrubber.u_clock_gate",    dut.u_scrubber.u_clock_gate,    1)
 
-  initial begin
-    for (int row = 0; row < ROWS; row++) begin
-      unit_names[row] = $sformatf("u_row_writer_%0d gate", row);
-    end
-    for (int engine = 0; engine < ENGINES; engine++) begin
-      unit_names[ROWS + engine] = $sformatf("cipher engine %0d gate", engine);
-    end
-    unit_names[ROWS + ENGINES] = "u_ghash gate";
-  end
+  // staging and mask macro gates
+  `WATCH(MACRO_BASE + 0, "u_staging.u_sram_a0.u_clock_gate", dut.u_staging.u_sram_a0.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 1, "u_staging.u_sram_a1.u_clock_gate", dut.u_staging.u_sram_a1.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 2, "u_staging.u_sram_a2.u_clock_gate", dut.u_staging.u_sram_a2.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 3, "u_staging.u_sram_b0.u_clock_gate", dut.u_staging.u_sram_b0.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 4, "u_staging.u_sram_b1.u_clock_gate", dut.u_staging.u_sram_b1.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 5, "u_staging.u_sram_b2.u_clock_gate", dut.u_staging.u_sram_b2.u_clock_gate, 0)
+  `WATCH(MACRO_BASE + 6, "u_mask_store.u_sram.u_clock_gate", dut.u_mask_store.u_sram.u_clock_gate, 0)
 
-  always @(unit_clocks) begin
-    for (int gate = 0; gate < UNIT_GATES; gate++) begin
-      if (unit_armed && $isunknown(unit_clocks[gate])) begin
-        unit_misses[gate]++;
-      end
+  // mask FIFO entry gates
+  `define WATCH_ENTRIES(ROW) \
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_row_``ROW``_entry \
+      `WATCH(ENTRY_BASE + ROW * ENTRIES + entry, \
+             $sformatf("u_row_writer_%0d.gen_mask_entry[%0d].u_entry_gate", ROW, entry), \
+             dut.u_row_writer_``ROW``.gen_mask_entry[entry].u_entry_gate, 0) \
     end
-  end
 
-  always @(entry_clocks) begin
-    for (int gate = 0; gate < ENTRY_GATES; gate++) begin
-      if (entry_armed && $isunknown(entry_clocks[gate])) begin
-        entry_misses[gate]++;
+  `WATCH_ENTRIES(0)
+  `WATCH_ENTRIES(1)
+  `WATCH_ENTRIES(2)
+  `WATCH_ENTRIES(3)
+  `WATCH_ENTRIES(4)
+  `WATCH_ENTRIES(5)
+  `WATCH_ENTRIES(6)
+  `WATCH_ENTRIES(7)
+
+  always @(gate_clocks) begin
+    for (int gate = 0; gate < GATES; gate++) begin
+      if ((gate_reset[gate] ? reset_armed : data_armed) && $isunknown(gate_clocks[gate])) begin
+        gate_misses[gate]++;
       end
     end
   end
@@ -217,6 +255,8 @@ module fourstate_tb;
   // checked from E4 through the reset and for CHECK_CYCLES cycles after F4.
   // +skip_reset leaves rst_n high from the start, so the check must fail.
   int   faults;
+  int   design_gates;
+  int   unnamed_slots;
   logic left_reset;
 
   initial begin
@@ -226,21 +266,26 @@ module fourstate_tb;
     key_valid   = 1'b0;
     key_index   = 3'd0;
     key_data    = 32'd0;
-    unit_armed  = 1'b0;
-    entry_armed = 1'b0;
+    reset_armed = 1'b0;
+    data_armed  = 1'b0;
     bad_cycles  = 0;
     left_reset  = 1'b0;
     rst_n       = $test$plusargs("skip_reset") ? 1'b1 : 1'b0;
 
-    // Unit gates are watched from the cycle before E4, so that E4 itself
-    // must be a clean edge. Mask entry enables carry no reset, so their
-    // gates are watched from the cycle after E4.
+    if (!$value$plusargs("design_gates=%d", design_gates)) begin
+      design_gates = -1;
+    end
+
+    // Gates with the reset in their enable are watched from the cycle before
+    // E4, so that E4 itself must be a clean edge. The other enables come from
+    // registers that reset at E4, so those gates are watched from the cycle
+    // after E4.
     repeat (3) @(posedge cfg_clk);
     @(negedge cfg_clk);
-    unit_armed = 1'b1;
+    reset_armed = 1'b1;
     @(posedge cfg_clk);
     @(negedge cfg_clk);
-    entry_armed = 1'b1;
+    data_armed = 1'b1;
 
     // reset window
     sample_outputs();
@@ -264,17 +309,16 @@ module fourstate_tb;
     end
 
     // report
-    faults = bad_cycles;
-    for (int gate = 0; gate < UNIT_GATES; gate++) begin
-      faults += unit_misses[gate];
-    end
-    for (int gate = 0; gate < ENTRY_GATES; gate++) begin
-      faults += entry_misses[gate];
+    faults        = bad_cycles;
+    unnamed_slots = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      faults        += gate_misses[gate];
+      unnamed_slots += (gate_names[gate] == "");
     end
 
-    if ((faults == 0) && left_reset) begin
-      $display("FOURSTATE PASS: control outputs and gated clocks known from E4 to %0d cycles after F4",
-               CHECK_CYCLES);
+    if ((faults == 0) && left_reset && (design_gates == GATES) && (unnamed_slots == 0)) begin
+      $display("FOURSTATE PASS: control outputs and %0d gated clocks known from E4 to %0d cycles after F4",
+               GATES, CHECK_CYCLES);
     end else begin
       $display("FOURSTATE FAIL: %0d cycles with an unknown control output, %0d unknown gated clock edges",
                bad_cycles, faults - bad_cycles);
@@ -283,24 +327,23 @@ module fourstate_tb;
           $display("  %-24s cycles unknown: %0d", names[index], misses[index]);
         end
       end
-      for (int gate = 0; gate < UNIT_GATES; gate++) begin
-        if (unit_misses[gate] != 0) begin
-          $display("  %-24s edges unknown: %0d", unit_names[gate], unit_misses[gate]);
+      for (int gate = 0; gate < GATES; gate++) begin
+        string name;
+        name = gate_names[gate];
+        if (name == "") begin
+          name = $sformatf("gate slot %0d", gate);
+        end
+        if (gate_misses[gate] != 0) begin
+          $display("  %-48s edges unknown: %0d", name, gate_misses[gate]);
         end
       end
-      for (int row = 0; row < ROWS; row++) begin
-        int gates;
-        int edges;
-        gates = 0;
-        edges = 0;
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          gates += (entry_misses[row * ENTRIES + entry] != 0);
-          edges += entry_misses[row * ENTRIES + entry];
-        end
-        if (gates != 0) begin
-          $display("  u_row_writer_%0d mask entry gates, %0d of %0d, edges unknown: %0d",
-                   row, gates, ENTRIES, edges);
-        end
+      if (design_gates < 0) begin
+        $display("  no +design_gates count was given");
+      end else if (design_gates != GATES) begin
+        $display("  %0d clock gates in the design, %0d watched", design_gates, GATES);
+      end
+      if (unnamed_slots != 0) begin
+        $display("  %0d of %0d gate slots have no gate", unnamed_slots, GATES);
       end
       if (!left_reset) begin
         $display("  pkt_ready never rose after F4");

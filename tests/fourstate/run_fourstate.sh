@@ -24,7 +24,15 @@ iverilog -g2012 -o "$folder/fourstate.vvp" -s fourstate_tb \
   tests/fourstate/fourstate_tb.sv > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
 
 # ============================================================================
+# Gate count
+# ============================================================================
+# Each module instance is a ".scope module" line of the compiled file, with
+# its instance name and then its module name. Every kit ICG elaborated is
+# counted, and the testbench fails unless it watches exactly that many.
+gates=$(grep -cE '^S_[0-9a-fx]+ \.scope module, "[^"]*" "ICG[^"]*_ASAP7_75t_[A-Z]+"' "$folder/fourstate.vvp" || true)
+
+# ============================================================================
 # Run
 # ============================================================================
-vvp -n "$folder/fourstate.vvp" "$@" | tee "$folder/run.log"
+vvp -n "$folder/fourstate.vvp" +design_gates="$gates" "$@" | tee "$folder/run.log"
 grep -q '^FOURSTATE PASS' "$folder/run.log"
