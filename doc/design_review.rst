@@ -363,8 +363,9 @@ against the RTL, and the settling terms match the reset sequence of
        event_valid_q | error_q`` in place of ``~decomp_idle``, because a
        partial frame changes only with a command, which ``cmd_valid`` already
        opens the gate for.
-     - Shut check on a new case with a DESYNC in mid-frame followed by
-       scrubbing (planned)
+     - Shut check on the gate checks' case ``desync_scrub`` (a DESYNC after
+       a frame's first FDRI word, then scrubbing), seen to fail with
+       ``~decomp_idle`` back in the enable
    * - G8
      - The estimates of section 5.4 rest on release 1.1.1's final database,
        whose run record is not in ``runs/``, and its figures do not reconcile

@@ -486,7 +486,7 @@ Window                                                                Gates that
 ====================================================================  ==========================================================
 Idle case (no input after reset), from edge F8                        every new gate of sections 5.1 and 5.2
 Idle case, from edge F4 + RB_DRAIN + 2                                every row writer gate, the mask FIFO entry gates included
-Scrubbing only (the scrub case between its second and third marks)    the gates of ``u_pkt_proc``, ``u_keystream``, ``u_decomp``,
+Scrubbing only, from a scrub case's second mark to its third          the gates of ``u_pkt_proc``, ``u_keystream``, ``u_decomp``,
                                                                       ``u_encoder`` and ``u_staging``, the cipher engine's and
                                                                       GHASH's gates, and the six staging macros' gates
 ====================================================================  ==========================================================
@@ -495,6 +495,14 @@ The idle window starts at F8, three edges after F5, which is the last edge
 that the settling terms above pass (``pin_ready_q`` rises at F5). The reset
 check is the converse. In every reset of every bench case, each gate with
 ``rst`` in its enable passes every edge from E4 to F3.
+
+The scrub cases are the bench's ``scrub`` and the gate checks' own
+``desync_scrub``. The second loads the 16 frames of class 3, then writes FAR
+and only the first FDRI word of a frame before its DESYNC, so the scrubber
+runs while the decompressor holds that word (:doc:`interface`, section 12).
+Its ``half_q`` must be 1 and its ``index_q`` 0 in every cycle of the window.
+The lone word keeps ``sts_busy`` at 1, so in this case alone the bench's rows
+accept scrub reads while that word is the engine's only work.
 
 5.4 Power of release 1.2
 ------------------------

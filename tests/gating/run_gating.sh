@@ -15,7 +15,7 @@ twins=tests/gating/twin
 mkdir -p "$folder"
 
 # ============================================================================
-# Twins and the idle case
+# Twins and the gate check's own cases
 # ============================================================================
 # The committed twins must be what the generator writes. A clone without
 # the release 1.1.1 commit cannot regenerate them and says so.
@@ -32,6 +32,7 @@ else
 fi
 
 python3 tests/gating/idle_case.py "$folder/cases/idle"
+python3 tests/gating/desync_case.py "$folder/cases/desync_scrub"
 
 # ============================================================================
 # Build
@@ -55,7 +56,7 @@ built=$(date +%s)
 # Runs
 # ============================================================================
 # The runs of the locked bench, then the idle case, which only the shut
-# check's idle windows use.
+# check's idle windows use, and the case with a DESYNC in mid-frame.
 mapfile -t runs < <(python3 -c '
 import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
@@ -67,7 +68,8 @@ for bench in extra:
         print("\n".join(bench["plusargs"]))' "$design" "${SIGNOFF_CONFIG:-signoff/squall_cfg.toml}")
 period=${runs[0]}
 idle="+case=idle +case_dir=$folder/cases/idle"
-runs+=("$idle")
+desync="+case=desync_scrub +case_dir=$folder/cases/desync_scrub"
+runs+=("$idle" "$desync")
 
 run_case() {
   local name
@@ -75,6 +77,11 @@ run_case() {
   log="$folder/run.$name.log"
   # shellcheck disable=SC2086
   "$folder/obj/bench" +verilator+seed+1 $1 +period_ns="$period" > "$log" 2>&1 || true
+}
+
+# plusargs as listed, without the folder of a generated case
+shown() {
+  echo "$1" | sed -e 's| +case_dir=[^ ]*||'
 }
 
 # number before the words in a check's closing line, 0 without one
@@ -103,6 +110,9 @@ for plusargs in "${runs[@]:1}"; do
       [ "$(figure shut "row cycles")" -gt 0 ] || problems+=("no row window") ;;
     "+case=scrub")
       [ "$(figure shut "scrubbing cycles")" -gt 0 ] || problems+=("no scrubbing window") ;;
+    "$desync")
+      [ "$(figure shut "scrubbing cycles")" -gt 0 ] || problems+=("no scrubbing window")
+      [ "$(figure shut "lone word cycles")" -gt 0 ] || problems+=("no lone word") ;;
   esac
   if [ "${#problems[@]}" -eq 0 ]; then
     verdict="pass"
@@ -111,7 +121,7 @@ for plusargs in "${runs[@]:1}"; do
     failed=$(( failed + 1 ))
     grep -m 3 -e '^GATING FAIL' -e '^BENCH FAIL' "$log" || true
   fi
-  printf '%-50s %s\n' "${plusargs/+case_dir=$folder\/cases\/idle/}" "$verdict"
+  printf '%-50s %s\n' "$(shown "$plusargs")" "$verdict"
 done
 
 # ============================================================================
@@ -145,7 +155,7 @@ for selftest in "${selftests[@]}"; do
     verdict="FAIL (the $check check did not fail with '$words')"
     failed=$(( failed + 1 ))
   fi
-  printf '%-50s %s\n' "${plusargs/+case_dir=$folder\/cases\/idle/}" "$verdict"
+  printf '%-50s %s\n' "$(shown "$plusargs")" "$verdict"
 done
 
 echo "gating: build $(( built - start )) s, runs $(( $(date +%s) - built )) s"

@@ -27,8 +27,9 @@ module squall_cfg_gating_tb;
   localparam int ROW_IDLE  = 4;
   localparam int SCRUBBING = 8;
 
-  localparam string IDLE_CASE  = "idle";
-  localparam string SCRUB_CASE = "scrub";
+  localparam string IDLE_CASE   = "idle";
+  localparam string SCRUB_CASE  = "scrub";
+  localparam string DESYNC_CASE = "desync_scrub";
 
   // ==========================================================================
   // Bench
@@ -66,6 +67,7 @@ module squall_cfg_gating_tb;
   longint idle_cycles    = 0;
   longint row_cycles     = 0;
   longint scrub_cycles   = 0;
+  longint lone_cycles    = 0;
   longint reset_edges    = 0;
   longint window_edges   = 0;
   int     open_errors    = 0;
@@ -212,6 +214,29 @@ module squall_cfg_gating_tb;
         $fatal(1, "unknown mutant");
       end
     end
+  end
+
+  // ==========================================================================
+  // Lone first word
+  // ==========================================================================
+  // A first FDRI word left alone by a DESYNC keeps sts_busy at 1 while the
+  // scrubber runs (interface, section 12), and the bench's row model refuses
+  // scrub reads from a busy engine. In the DESYNC case only, scrub reads are
+  // allowed while that word is the engine's only work.
+  logic lone_word;
+
+  always_comb begin
+    lone_word = bench.case_name == DESYNC_CASE && bench.armed && !bench.entered
+              && bench.dut.u_decomp.half_q && bench.dut.u_decomp.index_q == 6'd0
+              && !bench.dut.u_decomp.fw_valid_q && !bench.dut.u_decomp.zrun_active_q
+              && !bench.dut.u_decomp.close_pending_q && !bench.dut.u_decomp.event_valid_q
+              && !bench.dut.u_decomp.error_q
+              && bench.dut.parser_idle && bench.dut.encoder_idle && bench.dut.staging_empty && (&bench.dut.row_idle);
+  end
+
+  always @(lone_word) begin
+    if (lone_word) force bench.scrub_allowed = 1'b1;
+    else release bench.scrub_allowed;
   end
 
   // ==========================================================================
@@ -363,7 +388,8 @@ module squall_cfg_gating_tb;
       open |= (high_run >= IDLE_FROM) ? IDLE : 0;
       open |= (high_run >= ROWS_FROM) ? ROW_IDLE : 0;
     end
-    if (bench.case_name == SCRUB_CASE && marks_at_edge[SCRUB_FIRST] && !marks_at_edge[SCRUB_LAST]) begin
+    if ((bench.case_name == SCRUB_CASE || bench.case_name == DESYNC_CASE) && marks_at_edge[SCRUB_FIRST]
+        && !marks_at_edge[SCRUB_LAST]) begin
       open |= SCRUBBING;
     end
     return open;
@@ -408,6 +434,13 @@ module squall_cfg_gating_tb;
     scrub_cycles += (open & SCRUBBING) != 0;
     if (reset_edge()) begin
       reset_edges++;
+    end
+    if (bench.case_name == DESYNC_CASE && (open & SCRUBBING) != 0) begin
+      if (bench.dut.u_decomp.half_q && bench.dut.u_decomp.index_q == 6'd0) begin
+        lone_cycles++;
+      end else begin
+        report("shut", shut_errors, "lone", "scrubbing window without a lone first FDRI word in u_decomp");
+      end
     end
     for (int gate = 0; gate < GATES; gate++) begin
       passed           = gate_edges[gate] != edges_seen[gate];
@@ -457,8 +490,8 @@ module squall_cfg_gating_tb;
     end
     $display("GATING open %s: %0d registers and outputs, %0d twin cycles, %0d macro cycles, %0d macro edges, %0d words taken",
              verdict(open_errors), TWIN_REGISTERS, open_cycles, macro_cycles * MACROS, macro_rises, consumed_words);
-    $display("GATING shut %s: %0d window gate cycles, %0d idle cycles, %0d row cycles, %0d scrubbing cycles",
-             verdict(shut_errors), window_edges, idle_cycles, row_cycles, scrub_cycles);
+    $display("GATING shut %s: %0d window gate cycles, %0d idle cycles, %0d row cycles, %0d scrubbing cycles, %0d lone word cycles",
+             verdict(shut_errors), window_edges, idle_cycles, row_cycles, scrub_cycles, lone_cycles);
     $display("GATING reset %s: %0d resets, %0d reset edges", verdict(reset_errors), resets, reset_edges);
   end
 

@@ -151,20 +151,22 @@ with release 1.1.1's records, passed in 20.2 minutes, and one of commit
 192ec54, with the clock gating of release 1.2 and its gate checks, in
 20.7 minutes, the two side by side.
 
-The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every
-bench case and an idle case again, with the release 1.1.1 twin of each gated
-unit bound beside it. The twins are generated from commit 5d1468e by
-`tests/gating/make_twins.py` and committed with it. Registers without a load
-condition and outputs with a valid signal are compared only under their valid
-bit (`QUALIFIED` and `OUTPUT_VALID` in the generator). Each staging and mask
-macro's clock pin is checked against its gate's enable, and every word taken
-from it against a copy kept from its writes. Twelve self-tests hold one gate's
-enable at 0 or 1, or mutate one enable, and each must fail its check. The
-checks need the gating RTL, and on release 1.1 RTL their build stops at the
-first gate instance it lacks. On a merge of commit 678ead5 with the gating RTL
-(commit 8b8d15d), every case passed the open, shut and reset checks, every
-self-test failed as it must, and the gate checks added 80 s to `make bench`
-(build 62 s, runs 18 s).
+The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every bench
+case again, with the release 1.1.1 twin of each gated unit bound beside it,
+and two cases of their own. The idle case has no input after reset, and the
+case `desync_scrub` (`tests/gating/desync_case.py`) scrubs after a DESYNC that
+leaves a frame's first FDRI word in the decompressor. The twins are generated
+from commit 5d1468e by `tests/gating/make_twins.py` and committed with it.
+Registers without a load condition and outputs with a valid signal are
+compared only under their valid bit (`QUALIFIED` and `OUTPUT_VALID` in the
+generator). Each staging and mask macro's clock pin is checked against its
+gate's enable, and every word taken from it against a copy kept from its
+writes. Twelve self-tests hold one gate's enable at 0 or 1, or mutate one
+enable, and each must fail its check. The checks need the gating RTL, and on
+release 1.1 RTL their build stops at the first gate instance it lacks. On a
+merge of commit 678ead5 with the gating RTL (commit 8b8d15d), every case
+passed the open, shut and reset checks, every self-test failed as it must, and
+the gate checks added 80 s to `make bench` (build 62 s, runs 18 s).
 
 ## Full sign-off
 
