@@ -166,7 +166,10 @@ enable, and each must fail its check. The checks need the gating RTL, and on
 release 1.1 RTL their build stops at the first gate instance it lacks. On a
 merge of commit 678ead5 with the gating RTL (commit 8b8d15d), every case
 passed the open, shut and reset checks, every self-test failed as it must, and
-the gate checks added 80 s to `make bench` (build 62 s, runs 18 s).
+the gate checks added 80 s to `make bench` (build 62 s, runs 18 s). On commit
+282aa8a, which adds the DESYNC case, all 16 cases passed, every self-test
+failed as it must, and the gate checks took 65 s (build 47 s, runs 18 s)
+beside a flow run.
 
 ## Full sign-off
 
