@@ -214,6 +214,17 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - not run
      - not reported
+   * - 19
+     - release 1.2 clock gating, commit cd09c88, build E through ``make
+       signoff`` from a clean checkout, build F to the final database
+     - final, GDS and sign-off (SIGNOFF PASS)
+     - 79,513
+     - +24.7 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 1 on M6 (global route), none left after detailed routing
+     - 0 (sign-off)
+     - 11,795
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -221,5 +232,5 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`008_first_signoff`, :doc:`009_grouped_tree`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
-:doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown` and
-:doc:`018_gating_tree`.
+:doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
+:doc:`018_gating_tree` and :doc:`019_release_1_2`.
