@@ -258,8 +258,9 @@ against the RTL, and the settling terms match the reset sequence of
        beside the clock pin and feeds it from the net that feeds the nearest
        leaf buffer. The clone step stays for the row macros only, which keep
        the clone of their row's gate (G3).
-     - Tree check clock table of the first build of release 1.2 (planned),
-       with every macro inside 330 ps and the 60 ps window
+     - Tree check of runs 18 and 19, every macro inside 330 ps and the 60 ps
+       window, and run 19's routed clock table, the macros at 281.7 to
+       329.9 ps
    * - G2
      - A staging or mask macro's gate must be no slower than the BUFx12 into
        the 25 fF clock pin. At SS, for 20 to 40 ps of clock slew, BUFx12 takes
@@ -278,8 +279,8 @@ against the RTL, and the settling terms match the reset sequence of
        macro, for example a registered write request in staging.
      - Timing of the ``ce_in`` cones on run 16's database after its first
        ECO round (worst slack 117.2 ps at SS, about 60 ps left with the
-       gate), then sign-off setup at SS on the first build of release 1.2
-       (planned)
+       gate), then run 19's sign-off setup at SS, +24.7 ps over every path,
+       the gate enables included
    * - G3
      - The plan holds that a row macro gate adds only terms from the row
        writer's own registers to an enable that release 1.1 already met.
@@ -298,8 +299,7 @@ against the RTL, and the settling terms match the reset sequence of
        and the saving of a gate at the macro, between accesses inside a busy
        row, was not counted in section 5.4. ``cfg_sram_1r1w_128x64`` is
        unchanged (section 5.2).
-     - Tree check clock table and sign-off setup at SS on the first build of
-       release 1.2 (planned)
+     - Tree check of run 19 and its sign-off setup at SS (+24.7 ps)
    * - G4
      - Several bank registers load in every cycle from another unit and are
        read only under a valid bit, so the open check of section 5.3 fails on
@@ -321,8 +321,8 @@ against the RTL, and the settling terms match the reset sequence of
        (those above, ``far_exists_q``, ``next_far_q``, the encoder's and the
        scrubber's stage registers) are listed with their qualifying valid
        bit and compared only while it is 1.
-     - Open check on the release 1.2 RTL over every bench case (planned),
-       seen to fail with one enable term removed
+     - Open check of the gate checks over every bench case, seen to fail
+       with one enable term removed (self-test ``settled_removed``)
    * - G5
      - The macro check of section 5.3 cannot fail. The gate's enable is the
        net that drives the macro's own ``ce_in`` (``ren_in`` and ``wen_in`` on
@@ -337,8 +337,9 @@ against the RTL, and the settling terms match the reset sequence of
        ``verify_hit`` or ``stream_valid`` is 1, or ``scrub_read_data_q`` loads
        a scrub word, the macro's last clocked read must be at the previous
        edge and its output must equal the shadow word.
-     - Consumer check over every bench case (planned), seen to fail with
-       ``pipe_valid_q`` delayed by a register
+     - Consumer check of the gate checks over every bench case, seen to fail
+       with ``u_staging.u_sram_a0``'s gate held shut. The mutant with
+       ``pipe_valid_q`` delayed by a register was not built
    * - G6
      - The twin is the unit's module at commit 5d1468e, renamed, but its
        submodules keep their names. The twin of ``cfg_staging`` then
@@ -350,7 +351,10 @@ against the RTL, and the settling terms match the reset sequence of
      - The twin renames every module of its subtree at 5d1468e, the SRAM
        wrappers, ``cfg_clock_gate`` and ``cfg_aes_engine`` included, and its
        build fails if a twin instantiates a module of the release 1.2 RTL.
-     - Build of the open check (planned)
+     - Build of the gate checks with every twin module renamed by
+       ``tests/gating/make_twins.py``, which stopped with "the twin of
+       rtl/cfg_aes_engine.sv instantiates cfg_clock_gate" when a scratch copy
+       left ``cfg_clock_gate`` out of the renaming
    * - G7
      - ``decomp_idle`` includes ``!partial``. A DESYNC after the first FDRI
        word of a frame leaves ``half_q`` at 1, the scrubber then runs
@@ -380,8 +384,8 @@ against the RTL, and the settling terms match the reset sequence of
        committed before the estimate is used, and the root groups are counted
        on a tree stage run. Six more groups cost about 0.5 mW, inside the
        idle margin of 2.8 mW.
-     - ``make power-modes`` on the first final database of release 1.2
-       (planned)
+     - Run 18's tree stage (19 root groups) and ``make power-modes`` on run
+       19's final database (10.23 mW idle)
    * - G9
      - Section 5.2 states that a reset neither reads nor writes a macro. The
        macro enables are decoded from registers that reset only at E4, so in

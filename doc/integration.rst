@@ -128,35 +128,35 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. In run 14 the block's own static drop at TT is 1.52% on VDD and 2.44% on
-VSS on the workload's power, which leaves 1.48% on VDD and 0.56% on VSS to the die's grid above the
-block. The block's power is estimated at 110 to 130 mW, about 4.5 W/mm2 on
-average and 7.5 W/mm2 over the cipher logic near the west edge.
+block. In run 19 (release 1.2) the block's own static drop at TT is 1.57%
+on VDD and 1.83% on VSS on the workload's power, which leaves 1.43% on VDD
+and 1.17% on VSS to the die's grid above the block. The sign-off puts the
+workload at 83.1 mW with the macro estimate, about 2.5 W/mm2 over the die,
+against 113.1 mW in release 1.1.1.
 
 ``make power-modes`` times the final database at TT with its extracted
 parasitics, on the activity of the top-level bench run on the final netlist.
 The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
-without input after reset, in which no clock gate of the cipher engine, GHASH
-or the row writers runs. Leakage is taken at each corner without activity.
-The figures of run 14 are listed below in mW, on the sign-off's TT extraction
-of the final database.
+without input after reset, in which no unit or SRAM wrapper clock gate runs.
+Leakage is taken at each corner without activity. The figures of run 19
+(release 1.2) are listed below in mW, on the sign-off's TT extraction of the
+final database.
 
-==========================================  =====  ======  ========  ======  =====
-Figure                                      Cells  Macros  Estimate  Total   SRAM
-==========================================  =====  ======  ========  ======  =====
-Workload, bench run on the final netlist    38.40  22.57   52.0      112.97  66.0%
-Scrubbing only, 6,000 cycles                26.96  26.05   52.0      105.01  74.3%
-Idle with the units gated, 4,000 cycles     25.79  20.76   52.0      98.56   73.8%
-Leakage at SS                               1.85   1.93    none      3.79    51.1%
-Leakage at TT                               0.26   1.93    none      2.19    88.2%
-Leakage at FF                               0.16   1.93    none      2.09    92.5%
-==========================================  =====  ======  ========  ======  =====
+==========================================  =====  ======  ========  =====  =====
+Figure                                      Cells  Macros  Estimate  Total  SRAM
+==========================================  =====  ======  ========  =====  =====
+Workload, bench run on the final netlist    25.92  5.05    52.0      82.97  68.8%
+Scrubbing only, 6,000 cycles                11.53  8.23    52.0      71.77  83.9%
+Idle with the units gated, 4,000 cycles     8.30   1.93    52.0      62.23  86.7%
+Leakage at SS                               1.98   1.93    none      3.91   49.5%
+Leakage at TT                               0.27   1.93    none      2.21   87.6%
+Leakage at FF                               0.17   1.93    none      2.10   92.1%
+==========================================  =====  ======  ========  =====  =====
 
 On the sign-off's own activity of the workload the same session gives
-113.08 mW, and the sign-off's power figure for run 14 is 113.1 mW. In the
-idle case none of the 181 clock gates of the cipher engine, GHASH and the row
-writers (clones included) runs.
+83.05 mW. In the idle case none of the 277 unit and SRAM wrapper clock gates
+(clones included) runs, and while scrubbing 59 of them run.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
 above to each macro, 52 mW for the 15 macros, as sign-off does. The SRAM share
@@ -164,13 +164,13 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 61.0 mW on the workload and 46.6 mW idle, with no
-clock gate of those units running.
+the estimate the block takes 30.97 mW on the workload, 19.77 mW scrubbing only
+and 10.23 mW idle, against 61.0, 53.0 and 46.6 mW in release 1.1.1.
 
 The same target splits the workload, scrubbing and idle figures without the
 estimate by group (clock tree, clock pins of flops and macros, registers,
 logic, macros), by unit and by register class. The groups add up to each
-case's total, and the record of run 17 lists them.
+case's total, and the records of runs 17 and 19 list them.
 
 8. Hand-off views
 =================
@@ -179,8 +179,10 @@ case's total, and the record of run 17 lists them.
 ``build/views/``. Release 1.0's views were built from run 13's final database
 (flow inputs of commit 6a581f2) and release 1.1's from run 14's (flow inputs
 of commit 114c5d4). Release 1.1.1's views were built from run 16's final
-database (flow inputs of commit c14e3e8) at commit 9daed91, and
-``scripts/check_abstract.py`` and ``scripts/check_sdc.py`` passed on them.
+database (flow inputs of commit c14e3e8) at commit 9daed91. Release 1.2's
+views were built from run 19's final database (commit cd09c88) in the same
+clone, after its sign-off had written its extractions. ``scripts/check_abstract.py``
+and ``scripts/check_sdc.py`` passed on each release's views.
 
 =================  ==========================================================================
 View               Content
@@ -198,7 +200,7 @@ SDC                the ``func`` and ``shift`` constraints in plain SDC, written 
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 16, like those of runs 13 and 14, has 676 signal pins on the north edge (rows 0 to 3), 676
+The abstract of run 19, like those of runs 13, 14 and 16, has 676 signal pins on the north edge (rows 0 to 3), 676
 on the south edge (rows 4 to 7) and 141 on the west edge (packet, key, status,
 clock, reset and scan), and none on the east edge. The block routes nothing on
 M8 and M9 besides the supply straps, so the abstract leaves those layers open
@@ -224,30 +226,32 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 16's views are listed below in ps, late at SS and early at FF,
+figures of run 19's views are listed below in ps, late at SS and early at FF,
 with the worst row of each direction named.
 
 ======================  ======  ================  =========  ================  ==========
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     -88.1             469.0      137.7             52.3
-``pkt_ready``           400     398.8             470.3      263.8             73.7
-Key in                  500     -0.7              231.6      138.3             51.8
-``key_ready``           400     453.6             415.5      291.3             101.2
-Status out              400     454.9             414.2      247.3             57.2
-Row readback in         550     39.1 (row 7)      141.8      141.5 (row 2)     48.6
-Row outputs             550     525.4 (row 0)     193.6      236.1 (row 2)     46.0
-``scan_in``             500     3.0               227.9      139.4             50.6
-``scan_out``            400     607.2             261.9      259.9             69.8
+Packet in               350     -9.2              384.0      144.3             52.0
+``pkt_ready``           400     417.2             458.1      266.0             69.8
+Key in                  500     -6.8              231.6      142.9             53.3
+``key_ready``           400     496.9             378.4      309.5             113.3
+Status out              400     460.1             415.1      246.9             50.7
+Row readback in         550     48.3 (row 6)      126.4      147.8 (row 3)     48.4
+Row outputs             550     607.2 (row 0)     118.0      237.8 (row 4)     41.6
+``scan_in``             500     -61.7             286.5      142.0             54.2
+``scan_out``            400     639.1             236.2      272.7             76.4
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views carry is 236.1 to 302.1 ps at SS, 188.1 to 245.9 ps
-at TT and 163.0 to 217.2 ps at FF, within the 350 ps limit. These figures
+``cfg_clk`` that the views carry is 237.6 to 312.9 ps at SS, 191.8 to 254.0 ps
+at TT and 168.3 to 224.2 ps at FF, within the 350 ps limit. These figures
 leave out the 5% late derate of the sign-off's clock window, with which the
-latest register of run 16 is clocked at 333.8 ps (``scripts/clock_table.tcl``,
-run record of run 16).
+latest register of run 19 is clocked at 345.3 ps (``scripts/clock_table.tcl``,
+run record of run 19). Against release 1.1.1 the latest row output at SS
+comes 81.8 ps later (607.2 against 525.4 ps), and its late margin fell from
+193.6 to 118.0 ps. Its cause was not traced.
 The scan ports are timed against the side-band budgets that the
 functional constraints give them. Every port has a register at its pin
 (:doc:`interface`, section 2), so by design no path in the table passes through

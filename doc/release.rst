@@ -2,7 +2,106 @@
 Squall-CFG release notes
 ===========================
 
-1. Release 1.1.1
+1. Release 1.2
+==============
+
+Release 1.2 stops the clocks of idle register banks and of SRAM macros in
+cycles without an access, and hands the block over from run 19. One ``make
+signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit cd09c88
+(build E) ended ``SIGNOFF PASS`` with 27 checks passed and an empty pending
+list, every own check passed, and ``make power-modes`` on its final database
+meets the three power targets. A second clean build of that commit (build
+F) gave the same database at every stage. The run, its power tables and its
+clock table are recorded in ``runs/019_release_1_2.rst``, and the views were
+built from the same final database.
+
+Changes from release 1.1.1:
+
+- Every register bank whose unit has no work has a clock gate, 21 of them
+  besides the gates of release 1.1, and each staging and mask SRAM wrapper
+  gates its macro's clock with the macro's chip enable (specification,
+  sections 5.1 and 5.2). Banks whose gate enable equals their load condition
+  lost their hold multiplexers, 1,030 registers.
+- The row macros stay on their row writer's gate clone, and the
+  decompressor's gate no longer stays open on a partial frame (design
+  review, findings G3 and G7).
+- The tree stage sizes each macro gate to ICGx8DC and feeds it from the root
+  tree through a BUFx12f and a BUFx24 beside the gate (specification, section
+  6.5). It stops on a macro gate off the root clock, a macro clock that no
+  gate drives and a clock cell that cannot be added.
+- ``make power-modes`` splits each case by group, unit and register class and
+  counts every unit and wrapper gate with its clones. ``make test-power``
+  checks its tables in CI.
+- ``make bench`` runs the gate checks of release 1.2 after the locked bench
+  (specification, section 5.3), 15 cases and 12 self-tests at commit cd09c88.
+  Later commits, which change no design file, add the DESYNC case of finding
+  G7 (commit 282aa8a) and let the four-state run watch all 102 gated clocks
+  (commit 8f52d65).
+
+The power targets of the release are met, in mW without the macro estimate
+(``make power-modes``, TT, the sign-off's extraction).
+
+===============  =============  ===========  ======
+Case             Release 1.1.1  Release 1.2  Target
+===============  =============  ===========  ======
+Workload         61.00          30.97        61.0
+Scrubbing only   52.99          19.77        26.5
+Idle             46.53          10.23        18.6
+===============  =============  ===========  ======
+
+1.1 Sign-off
+------------
+
+The table below gives the sign-off checks of run 19's build E.
+
+=================  =======  =========================================================
+Check              Verdict  Figures
+=================  =======  =========================================================
+slack              pass     setup +24.7 ps at SS, +167.0 at TT, +237.0 at FF; hold
+                            +29.3 / +22.1 / +15.0 ps at SS / TT / FF, both modes
+electrical         pass     no pin over the slew or capacitance limit at any corner;
+                            worst slew 284.7 ps at SS (limit 320)
+clocks             pass     register clock pin slew 21.6 ps at TT (limit 60); port
+                            register skew 34.2 ps at SS (limit 50)
+rtl                pass     12,223 of 12,271 registers' next states and all 867
+                            outputs proved equal to the RTL; 48 compare points
+                            rest on 20,000 random cycles
+routing, drc, lvs  pass     0 router markers, 0 DRC violations, no open or short
+power, ir          pass     83.1 mW at TT on the workload; drop 1.57% on VDD,
+                            1.83% on VSS
+equiv, gatesim     pass     netlist against the RTL, gate-level bench runs
+bench, coverage    pass     98.6% of lines, 97.1% of branches
+mutants            pass     26 of 30 (86.7%), 20 of 20 in control logic
+lock               n/a      the build's clone had no lock folder; ``signoff run
+                            --only lock`` passed in the repository's checkout
+=================  =======  =========================================================
+
+The own checks passed: scan shift (16 chains, 820 cycles), the four-state
+run, the clock table (278.4 to 345.3 ps, 66.9 ps), the cell report (79,513
+cells, SLVT 7.63%, 8,212 hold cells at 7.10% of cell area) and the starting
+utilization (51.06%).
+
+1.2 Known limits
+----------------
+
+- The SRAM macros have typical-only timing and power views. Their timing
+  carries a 10% derate (specification, section 4), and their power is the
+  estimate of 4 mW for each 256x64 and 3 mW for each 128x64 macro.
+- The sign-off compares the netlist with the RTL in the functional mode only;
+  the scan chains are checked by the own scan shift run.
+- The sign-off's DRC runs the deck on 69 of the die's 345 windows, as the
+  command does by default.
+- The latest register is clocked at 345.3 ps, 4.7 ps under the 350 ps limit
+  (row 6's port registers). Routing added 17.9 ps of insertion and 19.9 ps
+  of skew to the tree stage's window, inside the 20 ps that the tree targets
+  leave (specification, section 7.1).
+- In the gate checks' case ``desync_scrub`` the bench's rows accept scrub
+  reads while the engine is busy with a lone FDRI word (specification,
+  section 5.3). The locked bench's rows refuse them.
+- A key word that a source sends before a block's TAG and then waits for will
+  wait until the tag result (:doc:`interface`, section 8.1).
+
+2. Release 1.1.1
 ================
 
 Release 1.1.1 hands the block over from run 16, whose flow inputs are those
@@ -36,7 +135,7 @@ Changes from release 1.1:
 - The hand-off SDC of each mode is written from the final database with
   numeric port delays, and the layout picture has a legend.
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 16's build C.
@@ -68,7 +167,7 @@ run, the clock table (275.7 to 333.8 ps, 58.1 ps), the cell report (81,018
 cells, SLVT 8.49%, 7,104 hold cells at 6.11% of cell area) and the starting
 utilization (51.97%).
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -84,7 +183,7 @@ utilization (51.97%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 hands the block over to the die integration from run 14, whose
@@ -115,7 +214,7 @@ unchanged):
 - The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
   +8.4 ps (run 13: +1.0 ps).
 
-2.1 Views
+3.1 Views
 ---------
 
 ``make views`` wrote the files of section 3.1 from run 14's final database into
@@ -125,7 +224,7 @@ every interface within its budget at SS, TT and FF, and ``make power-modes``
 gave the power of each mode of use. Both are in :doc:`integration`, sections 7
 and 9.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 The table below gives run 14's sign-off checks.
@@ -154,7 +253,7 @@ run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
 cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
 utilization (51.97%).
 
-2.3 Known limits
+3.3 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -174,7 +273,7 @@ utilization (51.97%).
   350 ps at row writer 3, whose latest register came 18.7 ps later than the
   tree stage's model.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
@@ -182,7 +281,7 @@ flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
 and causes given in section 3.3.
 
-3.1 Views
+4.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -207,7 +306,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -230,7 +329,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -248,7 +347,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries

@@ -554,6 +554,13 @@ macro 95 (48 verify and up to 47 encoder reads), which saves 2.0 mW. The new
 gates add about 1 uW each while open. The workload is therefore estimated at
 about 44 mW, well under 61.0 mW.
 
+Run 19, release 1.2's sign-off run, measured 10.23 mW idle, 19.77 mW
+scrubbing only and 30.97 mW on the workload (``make power-modes`` on the
+sign-off's TT extraction). Idle, the shared tree took 2.67 mW, the unit
+subtrees 2.34 mW and the flop clock pins 1.06 mW, each under its estimate
+above. The workload came in under the estimate, because the bank gates also
+close between a unit's loads.
+
 A gate at unit level ahead of the bank gates is not used. It would stop the
 root tree's share of its groups, 7.2 uW a group of the 71 new groups
 (0.5 mW in all), but it puts a second ICG in series, whose clock to
@@ -1039,6 +1046,12 @@ to 333.8 ps) and 12.6 ps of skew (45.5 to 58.1 ps) to the tree stage's
 window. The ECO stage's last session read setup +14.4 ps and hold +15.0 ps,
 equal to the sign-off's at SS and FF, and the sign-off's worst slew was
 287.4 ps against the ECO target of 288 ps.
+
+Run 19 (release 1.2) also closed inside every target. Routing added 17.9 ps
+of insertion (327.4 to 345.3 ps) and 19.9 ps of skew (47.0 to 66.9 ps), so
+the routed window used nearly all of the 20 ps that the tree targets leave.
+The ECO stage's last session read setup +24.7 ps and hold +15.0 ps, equal to
+the sign-off's, and the sign-off's worst slew was 284.7 ps.
 
 8. Verification
 ===============

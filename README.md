@@ -10,9 +10,9 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 16](doc/layout.png)
+![Final layout of run 19](doc/layout.png)
 
-The picture is run 16's final layout, with the registers, clock gates and
+The picture is run 19's final layout, with the registers, clock gates and
 ties of each unit in its colour and all other cells grey (wires left out):
 staging macros in three back-to-back pairs in the middle band, row macros on
 the north and south edges with the mask macro between rows 1 and 2, the
@@ -21,57 +21,51 @@ cipher engine (red) and GHASH (orange) in the west region, row writers
 
 ## Status
 
-The design is **signed off**, as release 1.1.1. Run 16 (`runs/016_repeatable.rst`)
-built the flow inputs of commit c14e3e8 four times from clean checkouts on
-two machines, and every stage's database, the GDS and the netlist were equal
-in all four. One of them, `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 5d1468e with an empty build folder and an empty home folder,
-ended `SIGNOFF PASS` with 27 checks passed and an empty pending list, and
-every own check passed. The flow closes to margins inside the specification's
-limits (specification, section 7.1): setup came out at +14.4 ps at SS, the
-worst slew at 287.4 ps against 320 ps, and the clock window at 333.8 ps and
-58.1 ps against 350 ps and 80 ps. Release 1.1 (run 14) passed once but did
-not repeat from a clean checkout (run 15 ended `SIGNOFF FAIL` on three slew
-misses), and release 1.0 (run 13) was not signed off. The release note is
-`doc/release.rst`.
+The design is **signed off**, as release 1.2, which gates the clocks of idle
+register banks and of SRAM macros in cycles without an access
+(specification, sections 5.1 to 5.4). Run 19 (`runs/019_release_1_2.rst`),
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit cd09c88
+with an empty build folder and an empty home folder, ended `SIGNOFF PASS`
+with 27 checks passed and an empty pending list, and every own check passed.
+A second clean build of the same commit gave the same database at every
+stage. `make power-modes` on run 19's final database meets the three power
+targets of the release: 10.23 mW idle (target 18.6), 19.77 mW scrubbing only
+(26.5) and 30.97 mW on the workload (61.0), against 46.53, 52.99 and
+61.00 mW in release 1.1.1, all without the macro estimate. The release note
+is `doc/release.rst`.
 
-Release 1.1.1 is commit 5d1468e, and the figures below are its run's. The
-sources after it hold the clock gating of release 1.2, which is not signed
-off. Run 17 (`runs/017_power_breakdown.rst`) splits release 1.1.1's power by
-group, unit and register class, and the clock network takes 42.37 of the
-46.53 mW idle. Release 1.2 gates every register bank while its unit has no
-work and every staging and mask macro's clock in cycles without an access
-(specification, sections 5.1 to 5.4, reviewed in the design review, section
-2). Its RTL passes the bench and the new gate checks, and run 18
-(`runs/018_gating_tree.rst`) took it through the tree stage within the tree
-targets (280.4 to 327.4 ps, 47.0 ps). It has not been routed, so `make
-signoff` on these sources is not yet a sign-off of release 1.2.
-
-The release's views, power figures and port timing are in
-`doc/integration.rst`. The thinnest margins are hold at FF (+15.0 ps), setup
-at SS (+14.4 ps) and the clock window's 16.2 ps under its insertion limit.
+Release 1.2 is commit cd09c88, and the figures below are its run's. The
+previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
+flow closes to margins inside the specification's limits (specification,
+section 7.1). The thinnest margins are the clock window's 4.7 ps under its
+insertion limit (row 6's port registers at 345.3 ps), hold at FF (+15.0 ps)
+and setup at SS (+24.7 ps). The release's views, power figures and port
+timing are in `doc/integration.rst`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +14.4 ps at SS in the functional mode (+179.4 at TT, +245.7 at FF; shift +954.4 at SS), pass (sign-off, extracted) | run 16, build C (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.1 / +21.0 / +15.0 ps at SS / TT / FF in both modes, pass | run 16, build C (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 275.7 to 333.8 ps, pass, extracted | run 16, build C (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 58.1 ps, pass, extracted | run 16, build C (`scripts/clock_table.tcl`) |
-| Hold buffer area | under 10% of cell area | 6.11% (7,104 hold cells, 724.8 um2) | run 16, build C (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 8.49% (6,875 of 81,018) | run 16, build C (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.97% | run 16, build C (`scripts/utilization.tcl`) |
-| Static IR drop per rail | at most 3% | 1.50% on VDD, 2.32% on VSS at TT, on the workload's power | run 16, build C (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 16, build C (sign-off) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +24.7 ps at SS in the functional mode (+167.0 at TT, +237.0 at FF; shift +941.8 at SS), pass (sign-off, extracted) | run 19 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.3 / +22.1 / +15.0 ps at SS / TT / FF in both modes, pass | run 19 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.4 to 345.3 ps, pass, extracted | run 19 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 66.9 ps, pass, extracted | run 19 (`scripts/clock_table.tcl`) |
+| Idle power, without the macro estimate | at most 18.6 mW | 10.23 mW, no unit or macro gate running | run 19 (`make power-modes`) |
+| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.77 mW | run 19 (`make power-modes`) |
+| Workload power, without the macro estimate | not above 61.0 mW | 30.97 mW (83.1 mW with the estimate, sign-off) | run 19 (`make power-modes`, sign-off) |
+| Hold buffer area | under 10% of cell area | 7.10% (8,212 hold cells, 837.9 um2) | run 19 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 7.63% (6,070 of 79,513) | run 19 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.06% | run 19 (`scripts/utilization.tcl`) |
+| Static IR drop per rail | at most 3% | 1.57% on VDD, 1.83% on VSS at TT, on the workload's power | run 19 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 19 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 71,916 synthesized, 81,018 routed | run 16, build C |
-| RTL line and branch coverage | 90% | 98.6% lines, 97.5% branches | run 16, build C (sign-off) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 16, build C (sign-off) |
-| RTL against final netlist | every register and output equal | pass (12,217 of 12,264 registers proved, 47 compare points on 20,000 random cycles; all 867 outputs) | run 16, build C (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 16, build C (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output unknown after reset | pass, in CI and in run 16 | run 16, build C (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows that the deck ran on, no open or short) | run 16, build C (sign-off) |
-| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 287.4 ps at SS | run 16, build C (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 30.6 ps, no pin over | run 16, build C (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 68,715 synthesized, 79,513 routed | run 19 |
+| RTL line and branch coverage | 90% | 98.6% lines, 97.1% branches | run 19 (sign-off) |
+| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 19 (sign-off) |
+| RTL against final netlist | every register and output equal | pass (12,223 of 12,271 registers proved, 48 compare points on 20,000 random cycles; all 867 outputs) | run 19 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 19 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output or gated clock unknown after reset | pass in run 19 (74 gated clocks); all 102 gated clocks pass from commit 8f52d65, in CI | run 19, CI (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows that the deck ran on, no open or short) | run 19 (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 284.7 ps at SS | run 19 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | 21.6 ps, no pin over | run 19 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -149,7 +143,9 @@ empty environment beside the sign-off's rtl check, after the Makefile began
 to export `FLOW_HOME`, which the bench scripts read. One of commit 3a4597c,
 with release 1.1.1's records, passed in 20.2 minutes, and one of commit
 192ec54, with the clock gating of release 1.2 and its gate checks, in
-20.7 minutes, the two side by side.
+20.7 minutes, the two side by side. One of commit 7cf9d06, with the
+four-state run over all 102 gated clocks and the DESYNC case of the gate
+checks, passed in 20.9 minutes beside run 19's ECO stage.
 
 The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every bench
 case again, with the release 1.1.1 twin of each gated unit bound beside it,
