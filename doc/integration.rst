@@ -251,7 +251,8 @@ leave out the 5% late derate of the sign-off's clock window, with which the
 latest register of run 19 is clocked at 345.3 ps (``scripts/clock_table.tcl``,
 run record of run 19). Against release 1.1.1 the latest row output at SS
 comes 81.8 ps later (607.2 against 525.4 ps), and its late margin fell from
-193.6 to 118.0 ps. Its cause was not traced.
+193.6 to 118.0 ps. On the worst one (``row0_rb_addr[10]``) the register's
+own QN drives 18.6 fF of wire to the output buffer, at 242 ps of slew.
 The scan ports are timed against the side-band budgets that the
 functional constraints give them. Every port has a register at its pin
 (:doc:`interface`, section 2), so by design no path in the table passes through

@@ -197,6 +197,20 @@ The macros arrive between 281.7 ps (row 7) and 329.9 ps (row 1), the staging
 macros b0 and b2 at 287.2 and 283.1 ps and the other four at 310.7 to
 312.0 ps.
 
+Only two registers lie past 337.7 ps, row writer 6's ``readback_data_q[56]``
+and ``readback_data_q[58]`` at 345.3 and 345.2 ps. Both hang on root group
+13, which the tree builder placed behind two delay buffers of its own and
+three levels of group tree, the last a BUFx24 with a single load::
+
+     9   27.3   26.9   41.5  256.1 ^ delaybuf_18_cfg_clk/Y (BUFx24_ASAP7_75t_SL)
+     1    3.0   12.6   29.9  286.0 ^ delaybuf_17_cfg_clk/Y (BUFx24_ASAP7_75t_SL)
+     1    2.6    8.2   15.7  301.7 ^ clkbuf_group_13/Y (BUFx12f_ASAP7_75t_SL)
+     2    5.3   12.8   21.7  323.4 ^ clkbuf_0_clknet_group_13/Y (BUFx24_ASAP7_75t_SL)
+     1    0.6   10.3   21.9  345.3 ^ clkbuf_1_0__f_clknet_group_13/Y (BUFx24_ASAP7_75t_SL)
+
+The next latest registers are row writer 0's readback counter and address
+registers at 337.2 to 337.7 ps.
+
 Cells and area
 ==============
 
@@ -285,11 +299,16 @@ checksum differs from the dates-zeroed figure above.
 Not run or not checked
 ======================
 
-- The clock window ends 4.7 ps under its 350 ps limit, at row 6's port
-  registers, 7.6 ps after the next latest group (row 0's port registers at
-  337.2 ps). The cause was not traced.
-- The latest row output at SS comes 81.8 ps later than in release 1.1.1, and
-  the hold cells rose by 1,108. Neither cause was traced.
+- The clock window ends 4.7 ps under its 350 ps limit, at two registers of
+  root group 13 (above). A tree stage that builds a small root group with
+  fewer levels would take most of that back. It was not tried.
+- The latest row output at SS comes 81.8 ps later than in release 1.1.1
+  (integration notes, section 9). A trace of the worst one found
+  ``u_row_writer_0.rb_address[10]``'s own QN driving 18.6 fF at 242 ps of
+  slew (151.9 ps) and an INVx1 after it (114.9 ps). The sign-off gives that
+  output 73.4 ps of slack at SS. Why placement put the register that far
+  from its pin was not traced.
+- The hold cells rose by 1,108. The cause was not traced.
 - The single overflow of global routing on M6 was not traced.
 - The tree stage's concerns of run 18 stand: some gate groups hold 1 to 3
   registers, and 14 feed buffers run in every cycle.

@@ -145,7 +145,8 @@ with release 1.1.1's records, passed in 20.2 minutes, and one of commit
 192ec54, with the clock gating of release 1.2 and its gate checks, in
 20.7 minutes, the two side by side. One of commit 7cf9d06, with the
 four-state run over all 102 gated clocks and the DESYNC case of the gate
-checks, passed in 20.9 minutes beside run 19's ECO stage.
+checks, passed in 20.9 minutes beside run 19's ECO stage, and one of commit
+30579d2, with release 1.2's records, in 22.3 minutes on its own.
 
 The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every bench
 case again, with the release 1.1.1 twin of each gated unit bound beside it,
