@@ -58,7 +58,7 @@ COMMON_INPUTS = $(wildcard flow/*.mk) constraints/func.sdc $(SDC_SOURCES)
 STAGE       = $(PYTHON) flow/stage.py --settings '$(RUN_SETTINGS)'
 STAGE_ROUTE = $(PYTHON) flow/stage.py --settings '$(ROUTE_SETTINGS)'
 
-.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final stage-sums views view-table power-modes outline flow-ci
+.PHONY: netlist synth floorplan place place-global cts tree-check route-global route eco final stage-sums views views-update views-spef view-table power-modes outline flow-ci
 
 netlist:
 	$(STAGE) --stamp $(STAMPS)/netlist.key \
@@ -91,21 +91,21 @@ place-global: floorplan
 place: place-global
 	$(STAGE) --stamp $(STAMPS)/place_detail.key \
 	  --inputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(COMMON_INPUTS) flow/place.mk flow/connect.tcl \
-	           flow/detail_place.tcl flow/scan_stitch.tcl \
+	           flow/detail_place.tcl flow/scan_stitch.tcl flow/clock_groups.tcl \
 	  --outputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 	  -- $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts: place
 	$(STAGE) --stamp $(STAMPS)/cts.key \
 	  --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(COMMON_INPUTS) flow/cts.mk \
-	           flow/clock_tree.tcl flow/clock_post.tcl constraints/func.sdc \
+	           flow/clock_tree.tcl flow/clock_groups.tcl flow/clock_post.tcl constraints/func.sdc \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 
-# The tree stage's clock window must leave room for routing, which added up
-# to 14.3 ps of insertion and 17.8 ps of skew in run 14 (specification 6.5).
-TREE_INSERTION_TARGET = 330
-TREE_SKEW_TARGET      = 60
+# The tree stage's clock window must leave room for routing under the final
+# targets of 340 ps and 70 ps (specification 7.1).
+TREE_INSERTION_TARGET = 328
+TREE_SKEW_TARGET      = 55
 
 # Clock groups beside the wide macros, on the built tree. The floorplan
 # check's other figures are taken again on the same database.
@@ -200,9 +200,6 @@ views: final
 	cp $(RESULTS)/6_final.gds $(VIEWS)/squall_cfg.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/squall_cfg.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/squall_cfg.spef
-	for corner in SS TT FF; do \
-	  if [ -f $(SIGNOFF_SPEFS)/$$corner.spef ]; then cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef; fi; \
-	done
 	for mode in func shift; do \
 	  rm -f $(VIEWS)/squall_cfg_$$mode.sdc; \
 	  for side in max:slow min:fast; do \
@@ -214,6 +211,21 @@ views: final
 	$(PYTHON) scripts/check_sdc.py $(VIEWS)/squall_cfg_func.sdc $(VIEWS)/squall_cfg_shift.sdc
 	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef
 	ls -l $(VIEWS)
+
+# The abstract, the timing views and the constraints are committed under
+# views/, and the sign-off compares them with the ones just built. The
+# sign-off's own extraction of each corner joins build/views/ after it runs.
+HANDOFF_VIEWS = squall_cfg.lef $(foreach corner,$(VIEW_CORNERS),squall_cfg_$(corner).lib) \
+                squall_cfg_func.sdc squall_cfg_shift.sdc
+
+views-update: views
+	@mkdir -p views
+	for file in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$file views/$$file || exit 1; done
+
+views-spef:
+	for corner in SS TT FF; do \
+	  cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef || exit 1; \
+	done
 
 # Port timing of each interface in the Liberty views, against its budget
 view-table:
@@ -289,14 +301,14 @@ signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# Everything from the sources to GDS, the whole sign-off in both modes, and
-# the project's own checks. Both parts always run; the target fails if
-# either does. The hand-off views are a target of their own (make views),
-# which can run beside it.
-signoff: final
+# Everything from the sources to GDS and the hand-off views, the whole
+# sign-off in both modes, and the project's own checks. Both parts always
+# run; the target fails if either does.
+signoff: final views
 	@mkdir -p $(CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
 	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
+	-$(MAKE) --no-print-directory views-spef
 	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
 	@echo "signoff: sign-off command exit $$(cat $(CHECKS)/signoff.status), own checks exit $$(cat $(CHECKS)/own.status)"
 	@test "$$(cat $(CHECKS)/signoff.status)" = 0 && test "$$(cat $(CHECKS)/own.status)" = 0

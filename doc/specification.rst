@@ -263,8 +263,9 @@ sections 5.1 and 5.2. Port input registers are never gated.
 
 Every flop is a scan flop. Sixteen chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``) share the flops, of which run 3 has 12,289, so a chain
-holds at most 769. They are stitched by location after
-placement, and no chain ends on a synchronizer stage. ``scan_out`` is tied to 0
+holds at most 769. They are stitched after placement, in the order of the
+clock tree's register groups (section 6.6), and no chain ends on a
+synchronizer stage. ``scan_out`` is tied to 0
 in the RTL until then.
 
 5.1 Clock gating
@@ -829,6 +830,40 @@ gates of release 1.1 do, with two tree levels below it, so the tree keeps its
 depth. No gate is placed ahead of another, because a second ICG in series
 adds 35 to 58 ps at SS to the sinks below it (section 5.4).
 
+The tree builder balances the branches below the root with delay buffers,
+and for a branch of a few registers it also builds two levels of
+single-load buffers. Its estimate overshot for such branches. In run 19 root
+group 13 (two registers of row writer 6) sat behind two delay buffers and two
+single-load levels and ended the routed window at 345.3 ps. Once the tree is
+built, the tree stage therefore times it with the M6 model and moves the
+latest branches up. A delay buffer whose sinks all arrive more than 12 ps
+after the mean is bypassed, and a gate or group buffer whose sinks all do
+takes its clock from the net above its feeding buffer, latest first. Nothing
+moves that would put a sink within 2 ps of the window's earliest, or leave
+one of its registers under 20 ps of setup slack, since an earlier clock takes
+that register's capture time. The setup rule keeps the cipher engine's
+registers, which end the critical paths, where they are.
+
+Two ways to build small branches with fewer levels were tried first on one
+placement (run 20). Held off the tree and fed from the net above the nearest
+ungated leaf, the 30 branches of at most 8 registers arrived 10 to 25 ps
+after the leaves' registers, and the tree builder balanced the rest of the
+root tree differently, which put a decompressor group at 342.5 ps. Fed one
+level higher, they ended the window at 344.5 ps with 83.2 ps of skew. Both
+were dropped. The table below gives the tree stage of each trial on the same
+placement, with the M6 model.
+
+=============================================  ===============  =======  ==========  ============
+Tree stage of run 20, SS                       Window           Skew     Setup WNS   Hold buffers
+=============================================  ===============  =======  ==========  ============
+Release 1.2's tree stage                       280.4-327.4 ps   47.0 ps  +12.6 ps    6,466
+Small branches held off, fed above a leaf      281.0-342.5 ps   61.5 ps  not taken   6,561
+Delay buffers bypassed                         280.4-325.0 ps   44.6 ps  +20.2 ps    6,411
+Same, with the chains ordered by group         280.4-325.0 ps   44.6 ps  +15.7 ps    1,296
+Late branches moved, no setup rule             280.4-322.7 ps   42.2 ps  +5.5 ps     1,336
+Late branches moved with the setup rule        281.1-324.4 ps   43.3 ps  +10.1 ps    1,441
+=============================================  ===============  =======  ==========  ============
+
 All registers and SRAM clock pins share one window of 80 ps at SS, limited to
 350 ps, so a macro clocked early for its inputs' hold may lead the latest
 register by at most 80 ps. The registers alone spread over about 50 ps at the
@@ -910,9 +945,21 @@ Total (HB1xp67, 0.058 um2 each)                                  12,176   706
 The flop count is that of run 3, which has 9,387 um2 of standard cells, so
 the hold buffers would take about 7.5% of cell area, and less once scan, tree
 and repair add their own.
-The chains are stitched along the clock tree's leaf clusters and the SRAM clock
-pins stay on the register tree, which keeps the hops short. The cell count is
-the tighter limit. The 12,176 buffers of the estimate added to the 72,468
+The SRAM clock pins stay on the register tree, which keeps the macro inputs'
+hold short. The cell count is the tighter limit.
+
+A scan hop between registers of two clock groups needs hold delay in shift
+mode even where both are clocked at the same time, because their clock paths
+part at the root and the 5% derates count on some 200 ps of each. Up to
+release 1.2 the chains were stitched by location alone. On the tree stage of
+a rebuild of release 1.2 (run 20), 7,378 of the 12,073 hops joined two
+groups, and those hops took all but one of the 5,475 hold buffers at scan
+inputs. Release 1.3 stitches each chain's region group by group, the groups
+as the tree stage forms them (``flow/clock_groups.tcl``), in serpentine order
+of their centres and each group's registers in serpentine order from the end
+of the previous group. On the same placement the tree stage then found 1,147
+hold misses instead of 6,315 and inserted 1,296 hold buffers instead of
+6,411. The chains' wire grew from 22.8 to 36.4 mm. The 12,176 buffers of the estimate added to the 72,468
 synthesized cells give about 84,600 cells, inside the ceiling of 100,000.
 
 6.7 Threshold voltages
@@ -1028,18 +1075,30 @@ Setup at SS            ECO           0            +10 ps      flow against sign-
                                                               build against build 0.6 ps (runs 14 and 15)
 Hold at SS and FF      ECO           0            +15 ps      the flow's FF session read 3.6 ps under the
                                                               sign-off (run 14)
-Clock insertion        tree          350 ps       330 ps      routing added 14.3 ps (run 14)
-Clock skew             tree          80 ps        60 ps       routing added 17.8 ps (run 14)
+Clock insertion        final         350 ps       340 ps      the flow's margin for the hand-off
+Clock skew             final         80 ps        70 ps       the flow's margin for the hand-off
+Clock insertion        tree          350 ps       328 ps      routing added 11.1 ps (run 16), and 10.3 ps in run
+                                                              19 past root group 13 (section 6.5)
+Clock skew             tree          80 ps        55 ps       routing added 12.6 ps (run 16), and 12.3 ps in run
+                                                              19 past root group 13
 =====================  ============  ===========  ==========  =================================================
 
 The slew targets are 80% and 90% of the Liberty limit. The placement and tree
 stages repair to 80%, because a routed wire runs longer than its placement
 estimate. The ECO stage repairs to 90% on extracted parasitics, and its last
-session extracts the result again and fails on any pin over 288 ps at SS or
-FF. The setup target is twice the 5 ps of release 1.1, since the last ECO
-round times its new cells without their wires. The tree targets leave 20 ps
-of each window to routing. Run 13's routing added 39.8 ps of insertion, but
-that was before clock groups were split at every macro (section 6.5).
+session extracts the result again and fails on any pin over 288 ps at SS or FF.
+The setup target is twice the 5 ps of release 1.1, since the last ECO round
+times its new cells without their wires. The final clock window is held 10 ps
+inside each limit, so that an ECO's few new loads and a second build's spread
+stay clear of it, and the own clock table checks the final database against 340
+ps and 70 ps. The tree targets leave under those the largest routing addition
+seen on a tree that the tree stage still builds, 11.1 ps of insertion and 12.6
+ps of skew in run 16. Run 19's routing added 17.9 ps and 19.9 ps, but only 10.3
+ps and 12.3 ps past root group 13, whose two registers sat behind two of the
+tree builder's delay buffers and two levels of single-load buffers. The tree
+stage now moves such a branch above its delay buffer (section 6.5). Run 13's
+routing added 39.8 ps of insertion, but that was before clock groups were split
+at every macro (section 6.5).
 
 Run 16 closed inside every target. Routing added 11.1 ps of insertion (322.7
 to 333.8 ps) and 12.6 ps of skew (45.5 to 58.1 ps) to the tree stage's

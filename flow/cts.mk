@@ -13,9 +13,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # BUFx12 gave two more levels and about 30 ps more insertion. No net is
 # clustered before its H-tree. The clustering that the tree builder once had
 # here (40 registers within 80 um) touched no net up to run 13, whose largest
-# had 183 sinks; with the gate groups split at every macro the root net has
-# 259, and clustering put them behind nine leaf buffers of up to 28 gates
-# over 90 to 117 um, which raised the tree stage's insertion by about 40 ps.
+# had 183 sinks. Once the gate groups were split at every macro, the root net
+# of run 14 had 259, and clustering put them behind nine leaf buffers of up
+# to 28 gates over 90 to 117 um, which raised the tree stage's insertion by
+# about 40 ps.
 export CTS_ARGS = -repair_clock_nets \
                   -distance_between_buffers 100 \
                   -buf_list {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

@@ -45,6 +45,47 @@ proc scan_wire {order input output} {
   return $wire
 }
 
+# The shortest serpentine of a set of points between two ends, over
+# horizontal and upright bands from each corner. With no band count given,
+# bands are about 2 um high.
+proc best_serpentine {points input output bands_limit} {
+  set best {}
+  foreach upright {0 1} {
+    set swapped $points
+    set ends    [list $input $output]
+    if {$upright} {
+      set swapped [lmap point $points {list [lindex $point 1] [lindex $point 0] {*}[lrange $point 2 end]}]
+      set ends    [list [lreverse $input] [lreverse $output]]
+    }
+    if {$bands_limit} {
+      set counts {}
+      for {set bands 1} {$bands <= $bands_limit} {incr bands} {
+        lappend counts $bands
+      }
+    } else {
+      set height  [expr {[tcl::mathfunc::max {*}[lmap point $swapped {lindex $point 1}]] - \
+                         [tcl::mathfunc::min {*}[lmap point $swapped {lindex $point 1}]]}]
+      set nominal [expr {max(1, round($height / (2.0 * [[ord::get_db_block] getDbUnitsPerMicron])))}]
+      set counts  [list $nominal [expr {$nominal + 1}]]
+    }
+    foreach bands $counts {
+      foreach from_top {0 1} {
+        foreach from_east {0 1} {
+          set order [scan_serpentine $swapped $bands $from_top $from_east]
+          set wire  [scan_wire $order {*}$ends]
+          if {![llength $best] || $wire < [lindex $best 0]} {
+            if {$upright} {
+              set order [lmap point $order {list [lindex $point 1] [lindex $point 0] {*}[lrange $point 2 end]}]
+            }
+            set best [list $wire $order]
+          }
+        }
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -98,11 +139,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ============================================================================
 # Regions and order
 # ============================================================================
+source $::env(PROJECT_FLOW)/clock_groups.tcl
+set ::macro_boxes    [macro_boxes]
+set register_groups [register_groups]
+
 # Four columns of equal count by x, then four rows of equal count by y in
 # each column. Region r feeds chain r, so chain 0 is the south-west corner.
-set columns     4
-set rows        4
-set band_height [expr {2.0 * $micron}]
+set columns 4
+set rows    4
 
 set flops [lsort -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
@@ -123,33 +167,35 @@ for {set column 0} {$column < $columns} {incr column} {
     set input  [dict get $ports $chain in]
     set output [dict get $ports $chain out]
 
-    # Horizontal or upright bands of about the nominal height, in either
-    # parity, from each corner. Upright bands are ordered with x and y
-    # exchanged, which leaves the wire length unchanged.
-    set best {}
-    foreach upright {0 1} {
-      set points $region
-      set ends   [list $input $output]
-      if {$upright} {
-        set points [lmap point $region {list [lindex $point 1] [lindex $point 0] [lindex $point 2]}]
-        set ends   [list [lreverse $input] [lreverse $output]]
-      }
-      set height  [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] - \
-                         [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
-      set nominal [expr {max(1, round($height / $band_height))}]
-      foreach bands [list $nominal [expr {$nominal + 1}]] {
-        foreach from_top {0 1} {
-          foreach from_east {0 1} {
-            set order [scan_serpentine $points $bands $from_top $from_east]
-            set wire  [scan_wire $order {*}$ends]
-            if {![llength $best] || $wire < [lindex $best 0]} {
-              set best [list $wire $order]
-            }
-          }
-        }
-      }
+    # Register groups in serpentine order of their centers, and each group's
+    # registers in serpentine order from the previous group's end. A link
+    # between two groups' registers needs hold delay in shift mode, because
+    # their clock paths part at the root and the derates count on both.
+    set members {}
+    foreach point $region {
+      set name [lindex $point 2]
+      set group [expr {[dict exists $register_groups $name] ? [dict get $register_groups $name] : "none"}]
+      dict lappend members $group $point
     }
-    set names [lmap point [lindex $best 1] {lindex $point 2}]
+    set centers {}
+    dict for {group points} $members {
+      set count [llength $points]
+      lappend centers [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+                            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}] $group]
+    }
+    set centers [lsort -index 2 $centers]
+    set order [best_serpentine $centers $input $output [expr {max(1, min(6, [llength $centers]))}]]
+
+    set sequence {}
+    set previous $input
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set next [expr {$index + 1 < [llength $order] ? [lrange [lindex $order [expr {$index + 1}]] 0 1] : $output}]
+      set points [lsort -index 2 [dict get $members [lindex $order $index 2]]]
+      set part [best_serpentine $points $previous $next 0]
+      lappend sequence {*}$part
+      set previous [lrange [lindex $part end] 0 1]
+    }
+    set names [lmap point $sequence {lindex $point 2}]
 
     # synchronizer stage at the end swapped with the nearest other flop
     set last [lindex $names end]

@@ -33,8 +33,9 @@ run_check scan_shift env SCAN_SHIFT_DIR="$folder/scan" \
 run_check fourstate env FOURSTATE_DIR="$folder/fourstate" \
   bash tests/fourstate/run_fourstate.sh
 
+# The flow's targets, 10 ps inside the specification's 350 ps and 80 ps
 run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
-  SPEF="$results/6_final.spef" OUT="$folder/clock_table.txt" \
+  SPEF="$results/6_final.spef" OUT="$folder/clock_table.txt" INSERTION_LIMIT=340 SKEW_LIMIT=70 \
   openroad -no_splash -exit scripts/clock_table.tcl
 
 run_check cell_report env ODB="$results/6_final.odb" \
