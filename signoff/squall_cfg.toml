@@ -134,3 +134,19 @@ plusargs  = ["+case=key_after_cblk", "+case=scrub_after_reset"]
 what   = "constant_output"
 names  = ["sts_event_code[3]"]
 reason = "event codes 8 to 15 are reserved by the interface, so the top bit of the code is always 0"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# make views writes them from the final database before the sign-off runs.
+[[rebuilt]]
+committed = "views/squall_cfg.lef"
+built     = "build/views/squall_cfg.lef"
+
+[[rebuilt]]
+committed = "views/squall_cfg_*.lib"
+built     = "build/views/squall_cfg_*.lib"
+
+[[rebuilt]]
+committed = "views/squall_cfg_*.sdc"
+built     = "build/views/squall_cfg_*.sdc"
