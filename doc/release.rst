@@ -364,3 +364,34 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result, since the key port stays closed from the CBLK
   header to the block's outcome (:doc:`interface`, section 8.1).
+
+5. RTL freeze and later changes
+===============================
+
+The RTL was frozen at commit 1c7d546 with one cipher engine, whose synthesis
+had 72,406 standard cells (9,374 um2) besides the 15 macros. The outline was
+frozen with it: die 223.56 x 149.04 um, core 219.24 x 144.72 um, at a
+starting utilization of 52.12% (run 7). Every later RTL change has a reason
+from a report, a review or a failing test, written in its commit. The table
+below lists them.
+
+=======  ======================================================  ====================
+Commit   Change and reason                                       Synthesized cells
+=======  ======================================================  ====================
+8bf80f2  resets the scrubber's event code register, whose bit 2  72,513 (run 11)
+         synthesis had tied to 1 (found by the rtl check); maps
+         arrays to flops ahead of synthesis and keeps the state
+         machines' encoding, so that registers keep their names
+219f69c  removes logic that could not act or repeated other      71,931 (run 13)
+         logic: the row writer's frame replay, the staging row
+         timer, the decompressor's own ``next_far()`` and an
+         unused package constant (design review)
+4170180  guards the key port against a cipher block (design      71,931 (run 13)
+         review, case K1)
+5d245d9  removes two unused package constants                    no cell changed
+91092aa  clock gating of release 1.2 (specification, sections    68,715 (run 19)
+         5.1 and 5.2)
+8b8d15d  row macros back on their row writer's gate clone, and   68,715 (run 19)
+         the decompressor's gate no longer held open by a
+         partial frame (design review, findings G3 and G7)
+=======  ======================================================  ====================

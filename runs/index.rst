@@ -234,3 +234,27 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
 :doc:`018_gating_tree` and :doc:`019_release_1_2`.
+
+2. CI runs
+==========
+
+``.ci/run`` runs ``make ci`` on a clean checkout with an empty home folder.
+The table below lists the runs whose time was taken, with what shared the
+machine. The mutant check and synthesis take most of each run.
+
+=======  ==================================================  ========  ==================================
+Commit   Content                                             Minutes   Beside
+=======  ==================================================  ========  ==================================
+ac3b856  flow and checks of release 1.0                      18.7      nothing
+b148615  flow and checks of release 1.0                      25.0      a full flow run
+f802e98  flow of run 14                                      22.8      run 14's detailed routing
+8b7cb42  run 14's records, empty pending list                20.8      nothing
+8614208  new bench case ``scrub_after_reset``                35.7      two flow runs
+4ee5004  tests of the power breakdown                        24.9      nothing, ``SIGNOFF_CORES=4``
+cfc44b4  Makefile exports ``FLOW_HOME``, empty environment   22.0      the sign-off's rtl check
+3a4597c  release 1.1.1's records                             20.2      the run of 192ec54
+192ec54  clock gating of release 1.2 and its gate checks     20.7      the run of 3a4597c
+7cf9d06  four-state run over 102 gated clocks, DESYNC case   20.9      run 19's ECO stage
+30579d2  release 1.2's records                               22.3      nothing
+=======  ==================================================  ========  ==================================
+
