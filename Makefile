@@ -78,7 +78,7 @@ synth: netlist
 floorplan: synth
 	$(STAGE) --stamp $(STAMPS)/floorplan.key \
 	  --inputs $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(COMMON_INPUTS) flow/floorplan.mk \
-	           flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl \
+	           flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl flow/spare_cells.tcl \
 	  --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
 	  -- $(ORFS) do-floorplan
 

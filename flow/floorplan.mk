@@ -18,6 +18,7 @@ export CORE_AREA = 2.160 2.160 221.400 146.880
 export POST_FLOORPLAN_TCL  = $(PROJECT_FLOW)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW)/floorplan.tcl
 export PDN_TCL             = $(PROJECT_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_FLOW)/spare_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Macros, keep-outs and pins
