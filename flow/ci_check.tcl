@@ -45,7 +45,32 @@ set setup_clean [check_setup -verbose -unconstrained_endpoints -no_clock \
                    -multiple_clock -loops -generated_clocks]
 set setup_log [sta::redirect_string_end]
 puts $setup_log
-if {!$setup_clean || [string trim $setup_log] ne ""} {
+
+# Spare flops keep their clock pin tied low until an ECO uses them, so they
+# are taken off the list of unclocked register pins.
+set kept        {}
+set spare_pins  0
+set unclocked   {}
+set in_list     0
+foreach line [split $setup_log "\n"] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_list 1
+  } elseif {$in_list && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[regexp {^spare_g\d+_flop/CLK$} $pin]} {
+      incr spare_pins
+    } else {
+      lappend unclocked $line
+    }
+  } else {
+    set in_list 0
+    lappend kept $line
+  }
+}
+if {[llength $unclocked]} {
+  lappend kept "Warning: There are [llength $unclocked] unclocked register/latch pins." {*}$unclocked
+}
+puts "check_setup: $spare_pins spare flop clock pins tied low, left out"
+if {[string trim [join $kept "\n"]] ne "" || (!$setup_clean && !$spare_pins)} {
   fail "$mode: check_setup is not clean"
 }
 

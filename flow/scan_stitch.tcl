@@ -51,9 +51,10 @@ set micron [$block getDbUnitsPerMicron]
 # ============================================================================
 # Scan flops and ports
 # ============================================================================
+# Spare flops stay off the chains, with every input tied low.
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {![$inst isPlaced]} {

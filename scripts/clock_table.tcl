@@ -92,7 +92,13 @@ set sinks {}
 foreach pin [all_registers -clock cfg_clk -clock_pins] {
   dict set sinks [get_full_name $pin] $pin
 }
-set register_pins [llength [all_registers -clock_pins]]
+# Spare flops have their clock pin tied low until an ECO uses them.
+set register_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {![string match spare_* [get_full_name $pin]]} {
+    incr register_pins
+  }
+}
 if {$register_pins != [dict size $sinks]} {
   error "clock_table: [expr {$register_pins - [dict size $sinks]}] register clock pins are not on cfg_clk"
 }
