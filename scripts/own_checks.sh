@@ -40,7 +40,7 @@ run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
 run_check cell_report env ODB="$results/6_final.odb" \
   openroad -no_splash -exit scripts/cell_report.tcl
 
-run_check utilization env SYNTH_ODB="$results/1_synth.odb" FLOORPLAN_ODB="$results/2_1_floorplan.odb" \
+run_check utilization env SYNTH_ODB="$results/1_synth.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" \
   openroad -no_splash -exit scripts/utilization.tcl
 
 # ----------------------------------------------------------------------------

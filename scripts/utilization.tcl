@@ -1,6 +1,6 @@
 # ============================================================================
 # utilization.tcl
-# Starting utilization of the synthesized netlist
+# Starting utilization of the synthesized netlist and spares
 # ============================================================================
 
 # The outline was sized for 52% on the trial synthesis and is frozen, so a
@@ -48,7 +48,7 @@ if {!$cells || !$macros} {
 }
 
 # ============================================================================
-# Core of the floorplan
+# Core and spare cells of the floorplan
 # ============================================================================
 set floorplan [read_block $::env(FLOORPLAN_ODB)]
 set core      [$floorplan getCoreArea]
@@ -58,17 +58,35 @@ if {$core_area <= 0} {
   error "utilization: $::env(FLOORPLAN_ODB) has no core area"
 }
 
+set spares     0
+set spare_area 0.0
+set groups     {}
+foreach inst [$floorplan getInsts] {
+  if {[regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($scale * $scale)}]
+    dict incr groups $group
+    incr spares
+  }
+}
+if {!$spares} {
+  error "utilization: $::env(FLOORPLAN_ODB) holds no spare cells"
+}
+
 # ============================================================================
-# Figure
+# Figures
 # ============================================================================
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set with_spares [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}]
 set verdict     [expr {abs($utilization - $target) <= $tolerance ? "PASS" : "FAIL"}]
 
 puts [format "utilization: cells %d (%.1f um2), macros %d (%.1f um2), core %.2f x %.2f um (%.1f um2)" \
         $cells $cell_area $macros $macro_area \
         [expr {[$core dx] / double($scale)}] [expr {[$core dy] / double($scale)}] $core_area]
-puts [format "utilization: starting utilization %.2f%% (target %.0f%% +- %.0f) %s" \
-        $utilization $target $tolerance $verdict]
+puts [format "utilization: spares %d cells in %d groups (%.1f um2), from %s" \
+        $spares [dict size $groups] $spare_area [file tail $::env(FLOORPLAN_ODB)]]
+puts [format "utilization: starting utilization %.2f%% (target %.0f%% +- %.0f) %s, %.2f%% with the spares" \
+        $utilization $target $tolerance $verdict $with_spares]
 
 if {$verdict eq "FAIL"} {
   exit 1
