@@ -21,6 +21,14 @@ ROW_MACRO_PATTERN = re.compile(r"^u_row_writer_(\d)[./]")
 WEST_PATTERN = re.compile(r"^(pkt_|key_|sts_|scan_|cfg_clk$|rst_n$)")
 ROW_PIN_PATTERN = re.compile(r"^row(\d)_")
 TREE_CELL_PATTERN = re.compile(r"^(BUF|CKINV|INV|HB)")
+SPARE_PATTERN = re.compile(r"^spare_(g\d+)_")
+SPARE_MIX = {
+    "NAND2x1_ASAP7_75t_L": 1, "NAND2x2_ASAP7_75t_L": 1, "NOR2x1_ASAP7_75t_L": 1, "NOR2x2_ASAP7_75t_L": 1,
+    "INVx1_ASAP7_75t_L": 2, "INVx2_ASAP7_75t_L": 1, "AOI21x1_ASAP7_75t_L": 1, "OAI21x1_ASAP7_75t_L": 1,
+    "BUFx2_ASAP7_75t_L": 1, "AO22x1_ASAP7_75t_L": 1, "SDFHx1_ASAP7_75t_L": 1, "TIELOx1_ASAP7_75t_L": 1,
+}
+SPARE_REACH_UM = 16.0
+PHYSICAL_ONLY_PATTERN = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 class Report:
@@ -152,6 +160,45 @@ def gated_groups(components, nets):
                     pending.append((instance, "Y"))
         groups.append((name, members))
     return groups
+
+
+def spare_groups(components, lef_macros):
+    """Spare cells by group, with each group's box centre in microns."""
+    groups = {}
+    for component in components:
+        match = SPARE_PATTERN.match(component[0])
+        if match:
+            groups.setdefault(match.group(1), []).append(component)
+    centres = {}
+    for group, members in groups.items():
+        boxes = [macro_box(member, lef_macros) for member in members if member[1] in lef_macros]
+        if boxes:
+            centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2.0,
+                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2.0)
+    return groups, centres
+
+
+def farthest_from_spares(components, lef_macros, centres, macro_boxes):
+    """The placed logic cell farthest from its nearest spare group, by
+    Manhattan distance between centres, as (distance, name, x, y), and the
+    count of cells left over a macro, which global placement leaves until
+    legalization moves them."""
+    points = sorted(centres.values())
+    worst = (0.0, None, 0.0, 0.0)
+    over_macro = 0
+    for name, master, status, x, y, orientation in components:
+        if status not in ("PLACED", "FIXED") or SPARE_PATTERN.match(name) or PHYSICAL_ONLY_PATTERN.match(master) \
+                or master not in lef_macros or lef_macros[master][2] == "BLOCK":
+            continue
+        width, height, _ = lef_macros[master]
+        centre_x, centre_y = x + width / 2.0, y + height / 2.0
+        if any(box[0] < centre_x < box[2] and box[1] < centre_y < box[3] for box in macro_boxes):
+            over_macro += 1
+            continue
+        nearest = min(abs(centre_x - px) + abs(centre_y - py) for px, py in points)
+        if nearest > worst[0]:
+            worst = (nearest, name, centre_x, centre_y)
+    return worst, over_macro
 
 
 def macro_box(component, lef_macros):
@@ -340,6 +387,43 @@ def main():
                   len(flops) > 0 and not plain, "all flops")
     for component in plain[:10]:
         print(f"     {component[0]} ({component[1]})")
+
+    # ------------------------------------------------------------------------
+    # Spare cells
+    # ------------------------------------------------------------------------
+    # Every group holds the whole mix and is fixed, and no logic cell lies
+    # farther from a group's centre than an ECO's wire allows.
+    groups, centres = spare_groups(components, lef_macros)
+    spares = [member for members in groups.values() for member in members]
+    spare_area = sum(lef_macros[c[1]][0] * lef_macros[c[1]][1] for c in spares if c[1] in lef_macros)
+    print(f"     spare groups {len(groups)}, cells {len(spares)}, area {spare_area:.1f} um2")
+    short = []
+    for group, members in sorted(groups.items()):
+        mix = {}
+        for member in members:
+            mix[member[1]] = mix.get(member[1], 0) + 1
+        if mix != SPARE_MIX:
+            missing = {m: n - mix.get(m, 0) for m, n in SPARE_MIX.items() if mix.get(m, 0) != n}
+            extra = {m: n for m, n in mix.items() if m not in SPARE_MIX}
+            short.append(f"spare_{group}: {missing or ''} {extra or ''}".rstrip())
+    report.figure("spare groups with the planned mix", f"{len(groups) - len(short)} of {len(groups)}",
+                  len(groups) > 0 and not short, f"all, {sum(SPARE_MIX.values())} cells each")
+    for line in short[:10]:
+        print(f"     {line}")
+    loose = [c for c in spares if c[2] != "FIXED"]
+    report.figure("spare cells fixed", f"{len(spares) - len(loose)} of {len(spares)}",
+                  len(spares) > 0 and not loose, "all")
+    for component in loose[:10]:
+        print(f"     {component[0]} ({component[2]})")
+    if centres:
+        (distance, name, x, y), over_macro = farthest_from_spares(components, lef_macros, centres,
+                                                                  list(boxes.values()))
+        report.figure("logic farthest from spares (um)", f"{distance:.2f}",
+                      name is not None and distance <= SPARE_REACH_UM, f"<= {SPARE_REACH_UM}")
+        if name:
+            print(f"     {name} at ({x:.2f}, {y:.2f}), {over_macro} cells over a macro left out")
+    else:
+        report.figure("logic farthest from spares (um)", "no groups", False, f"<= {SPARE_REACH_UM}")
 
     # ------------------------------------------------------------------------
     # Gated groups beside macros
