@@ -54,6 +54,7 @@ colours = {
 }
 other_colour = 0xb0b0b0
 macro_colour = 0x303030
+spare_colour = 0xff00ff
 
 # Synthesis keeps the unit in the names of registers, clock gates and ties
 # only. Its logic cells (_069614_) and the buffers that the flow adds (place,
@@ -63,7 +64,7 @@ legend = [
     ("u_pkt_proc", "Packet processor"), ("u_decomp", "Decompressor"), ("u_encoder", "Encoder"),
     ("u_staging", "Staging"), ("u_row_writer", "Row writers"), ("u_mask_store", "Mask store"),
     ("u_scrubber", "Scrubber"), ("u_status", "Status"), ("macro", "SRAM macros"),
-    ("other", "Logic and buffers without a unit"),
+    ("spare", "Spare cells"), ("other", "Logic and buffers without a unit"),
 ]
 legend_note = "Colours mark the registers, clock gates and ties of each unit."
 
@@ -89,6 +90,8 @@ for name, master, x, y, orient in placed:
     box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
     if master.startswith("fake"):
         key = "macro"
+    elif name.startswith("spare_"):
+        key = "spare"
     elif master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
     else:
@@ -145,7 +148,7 @@ for name, layer_index in layers.items():
         properties.frame_color = 0x000000
         properties.width = 0
     else:
-        colour = macro_colour if name == "macro" else colours.get(name, other_colour)
+        colour = {"macro": macro_colour, "spare": spare_colour}.get(name, colours.get(name, other_colour))
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = 0
