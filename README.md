@@ -71,45 +71,6 @@ Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
 106,843 cells and one engine comes nearest the 50,000-cell estimate.
 
-## RTL freeze
-
-The RTL is frozen at commit 1c7d546 with one cipher engine. Its synthesis has
-72,406 standard cells (9,374 um2) besides the 15 macros. The outline is frozen
-with it: die 223.56 x 149.04 um, core 219.24 x 144.72 um (1.5 to 1), at a
-starting utilization of 52.12% (`scripts/utilization.tcl`, run 7). A later RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit.
-
-One RTL change has been made since: commit 8bf80f2 resets the scrubber's
-event code register, because the sign-off's rtl check found that synthesis
-had tied its bit 2 to 1 (the register had no reset and every load sets that
-bit). The same commit maps arrays to flops ahead of synthesis and keeps the
-state machines' encoding, so that registers keep their RTL names and meanings.
-Its synthesis has 72,513 standard cells, 107 more than at the freeze.
-
-Two later changes answer the design review. The first (commit 219f69c)
-takes out logic that could not act or repeated other logic: the row writer's
-frame replay, the staging row timer, the decompressor's own copy of
-`next_far()` and an unused package constant. The second (commit 4170180)
-guards the key port against a cipher block (case K1 of the design review).
-Run 13's synthesis of both has 71,931 standard cells, 582 fewer than run 11,
-and run 14's is the same.
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module a file; `rtl/files.f` is the file list |
-| `sim/` | simulation models of the two SRAM macros |
-| `tb/` | self-checking top-level testbench and fabric row model |
-| `model/` | Python reference model; `model/gen_cases.py` writes `tests/cases/` |
-| `tests/` | model tests, unit testbenches, generated cases, gate checks |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | the make-driven flow on ORFS, settings by stage |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
-
 ## Tools
 
 The flow needs OpenROAD, ORFS (`$FLOW_HOME`), Yosys with `read_slang`,
@@ -122,51 +83,15 @@ not part of this repository.
     make ci
 
 It runs the reference model's tests and checks the committed cases against
-their generator, the power breakdown's tests on a small netlist (`make
-test-power`), the four-state reset run in Icarus, the bench with its clock
-gate checks and the gate checks of release 1.2 (`make bench`, which reach
-into the units), `signoff run
-signoff/squall_cfg.toml --only lock,design,bench,coverage,mutants` (coverage
-is judged there, at 90% of lines and branches), the flow through global
-placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` on the placed database. On a clean checkout of commit
-b148615 with an empty home folder, `.ci/run` passed in 25.0 minutes while a
-full run shared the machine (18.7 minutes alone for commit ac3b856); the
-mutant check (9.5 minutes) and synthesis take most of it. A clean checkout of
-commit f802e98, which holds the flow of run 14, passed in 22.8 minutes beside
-run 14's detailed routing, and one of commit 8b7cb42, with run 14's records and
-the empty pending list, in 20.8 minutes on its own. One of commit 8614208,
-with the new bench case, passed in 35.7 minutes beside two flow runs, and one
-of commit 4ee5004, with the power breakdown's tests, in 24.9 minutes with
-`SIGNOFF_CORES=4`. One of commit cfc44b4 passed in 22.0 minutes with an
-empty environment beside the sign-off's rtl check, after the Makefile began
-to export `FLOW_HOME`, which the bench scripts read. One of commit 3a4597c,
-with release 1.1.1's records, passed in 20.2 minutes, and one of commit
-192ec54, with the clock gating of release 1.2 and its gate checks, in
-20.7 minutes, the two side by side. One of commit 7cf9d06, with the
-four-state run over all 102 gated clocks and the DESYNC case of the gate
-checks, passed in 20.9 minutes beside run 19's ECO stage, and one of commit
-30579d2, with release 1.2's records, in 22.3 minutes on its own.
-
-The gate checks of release 1.2 (`tests/gating/run_gating.sh`) run every bench
-case again, with the release 1.1.1 twin of each gated unit bound beside it,
-and two cases of their own. The idle case has no input after reset, and the
-case `desync_scrub` (`tests/gating/desync_case.py`) scrubs after a DESYNC that
-leaves a frame's first FDRI word in the decompressor. The twins are generated
-from commit 5d1468e by `tests/gating/make_twins.py` and committed with it.
-Registers without a load condition and outputs with a valid signal are
-compared only under their valid bit (`QUALIFIED` and `OUTPUT_VALID` in the
-generator). Each staging and mask macro's clock pin is checked against its
-gate's enable, and every word taken from it against a copy kept from its
-writes. Twelve self-tests hold one gate's enable at 0 or 1, or mutate one
-enable, and each must fail its check. The checks need the gating RTL, and on
-release 1.1 RTL their build stops at the first gate instance it lacks. On a
-merge of commit 678ead5 with the gating RTL (commit 8b8d15d), every case
-passed the open, shut and reset checks, every self-test failed as it must, and
-the gate checks added 80 s to `make bench` (build 62 s, runs 18 s). On commit
-282aa8a, which adds the DESYNC case, all 16 cases passed, every self-test
-failed as it must, and the gate checks took 65 s (build 47 s, runs 18 s)
-beside a flow run.
+their generator, the power breakdown's tests, the four-state reset run, the
+locked bench with the gate checks of release 1.2 (specification, section
+5.3), `signoff run signoff/squall_cfg.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its constraint, macro, supply, floorplan and spare cell checks, and `signoff
+run --early` on the placed database. `.ci/run` runs it on a clean checkout
+with an empty home folder. The latest time taken is 22.3 minutes for commit
+30579d2, on its own. Earlier times are in the run table (`runs/index.rst`,
+section 2).
 
 ## Full sign-off
 
@@ -181,16 +106,16 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 |---|---|---|
 | Shift through every scan chain on the final netlist | `scripts/scan_shift.sh` | pattern out equals pattern in, chain lengths as stitched |
 | Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
-| Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | at most 350 ps of insertion and 80 ps of skew at SS, extracted |
+| Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | the flow's targets of 340 ps of insertion and 70 ps of skew at SS, extracted (limits 350 ps and 80 ps) |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
-| Starting utilization | `scripts/utilization.tcl` | 52% within one point |
+| Starting utilization, spare cells included | `scripts/utilization.tcl` | 52% within one point |
 
 Each own check prints its figures and fails on a miss or a missing input.
 The flow closes to margins inside the specification's limits (specification,
 section 7.1) and stops where it misses them. Before global routing, `make
 tree-check` holds the tree stage's database to the floorplan check, with the
 rule that no clock gate's or root group's registers lie on both sides of a
-macro, and to the tree stage's clock window targets of 330 ps and 60 ps. The
+macro, and to the tree stage's clock window targets of 328 ps and 55 ps. The
 ECO stage ends with `flow/eco_check.tcl`, which extracts its output and fails
 on any pin over the flow's slew target of 288 ps.
 
@@ -203,13 +128,12 @@ the writer's dates zeroed.
 abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
 for SS, TT and FF (each written in a session with only its own corner
 loaded, from the final constraints without the port drivers), the netlist,
-the flow's SPEF and the sign-off's for each corner, and both modes'
-constraints. The constraints are written from the final database
-(`flow/views_sdc.tcl`) with each port delay a plain number that holds the
-registers' clock arrival, late at SS and early at FF, each from a session
-with only that corner loaded, and
-`scripts/check_sdc.py` stops the target on a constraint file that sources
-another file or uses a Tcl variable or procedure. `make view-table` gives
+the flow's SPEF and both modes' constraints with each port delay a plain
+number (`flow/views_sdc.tcl`, checked by `scripts/check_sdc.py`). `make
+signoff` builds them before the sign-off and adds the sign-off's SPEF of
+each corner after it. The abstract, the three Liberty views and the two
+constraint files are committed in `views/` (`make views-update` copies
+them), and the sign-off compares them with the ones just built. `make view-table` gives
 each interface's port timing from the Liberty views against its budget,
 and `make power-modes` the power while loading, scrubbing and idle, and the
 leakage at each corner. The same target splits each of the three cases by
