@@ -256,11 +256,18 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
-# Reference model tests, and the committed cases against their generator
+# Reference model tests, and the committed cases against their generator.
+# The review cases are written apart and compared as a tree, so that a case
+# missing on either side fails as well as a changed file.
+REVIEW_CASES = $(BUILD_DIR)/review_cases
+
 test-model:
 	$(PYTHON) -m pytest tests/model -q
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+	rm -rf $(REVIEW_CASES)
+	$(PYTHON) tests/review/review_cases.py --out $(REVIEW_CASES)
+	diff -r -q $(REVIEW_CASES) tests/review/cases
 
 # Netlist groups and tables of the power breakdown, on a small netlist
 test-power:
