@@ -279,8 +279,13 @@ test-units:
 	bash tests/unit/run_rows.sh
 
 # The locked bench, then the gate checks of release 1.2 with their
-# self-tests
+# self-tests. run_bench.sh names each log after its plusargs, so the slashes
+# of a review case's +case_dir make subfolders that it does not create, and
+# they are made here first.
 bench:
+	for folder in tests/review/cases/*; do \
+	  mkdir -p "$(BUILD_DIR)/bench/run.case-$${folder##*/},case_dir-$${folder%/*}"; \
+	done
 	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
 	GATING_DIR=$(BUILD_DIR)/gating bash tests/gating/run_gating.sh
 
