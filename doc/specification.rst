@@ -1085,3 +1085,118 @@ Bit 0 of ``u_status.pick_index`` at 0                      The arbiter then keep
                                                            time at which a unit's gate must close. The gate checks of
                                                            ``make bench`` catch it.
 =========================================================  ==============================================================
+
+8.1 Review draws
+----------------
+
+Two more draws of the mutant check on commit d1964c4, with seeds 2 and 3
+(``signoff run signoff/squall_cfg.toml --only mutants --seed N -j 4``), left
+the survivors listed below. Seed 2 caught 24 of 30 mutants over all modules,
+under the 26 that the check needs, and 17 of 20 in control logic. Seed 3
+caught 26 of 30, 25 of them by the design's own bench, and 18 of 20 in
+control logic.
+
+Two cases answer them. Both are written by ``tests/review/review_cases.py``
+and run under the locked bench as an extra bench of the sign-off.
+``review_rows`` verifies one zero frame of class 1 at a time, in a row order
+that gives the verify grant a lone request at every offset from 1 to 7 after
+the row that it last granted. It then fails the verify of one frame in each
+row, through a different mask FIFO entry in each row, and writes two
+addresses of each row twice, the first held by slot 0 and the second by
+slot 1. ``review_stream``
+sends 56 frames of row 5 far faster than the row verifies them, so that
+staging fills and the encoder holds its words. It then writes four illegal
+ZRUN counts and SCRUB0 and SCRUB1 values on both sides of every limit of the
+frame table, each followed by its own event check. Last, a key word
+transfers at edge P+2 beside a CBLK whose header follows an IV word that
+decodes as an FDRI header. The survivors and their outcome are listed below, with the
+numbers from 90 taken from the draw in control logic.
+
+============  ===========================================  ==============================================================
+Seed, no.     Mutant                                       Outcome
+============  ===========================================  ==============================================================
+2, 10         Bit 1 of ``u_status.last_source`` at 1       Not caught. After each pick the round robin restarts above a
+                                                           source with bit 1 set, so only the order in which sources
+                                                           waiting together are served changes. A source alone is still
+                                                           taken at once, and events of different units may leave in
+                                                           any order (:doc:`interface`, sections 13 and 16).
+2, 12         ``scan_mode`` inverted at                    Not caught. With ``scan_en`` at 0, as in the func mode and as
+              ``u_clock_mux.u_select``                     the sign-off holds it, the select is 0 either way. In shift
+                                                           mode the mux would pick ``cfg_clk``, which the RTL cannot
+                                                           show, because its ``scan_out`` is tied to 0 until the chains
+                                                           are stitched. The scan shift check on the final netlist
+                                                           shifts on ``scan_clk`` with ``cfg_clk`` held at 0, which is
+                                                           the case that the mutant breaks.
+2, 15         Row writer 0's gate of mask FIFO entry 0     ``review_rows``. The entry keeps its start value, so row 0
+              without a clock                              either compares the dynamic bits of words 0, 8, 16 and so on,
+                                                           or misses a static error in them. The case has both.
+2, 17         Row writer 7's macro read enable at 1, also  Not caught. The macro is then read in every cycle that row
+              drawn as no. 101                             writer 7's gate passes. Each use of its read data (the verify
+                                                           compare, the write-back and the scrub read register) follows a
+                                                           read that the row writer enables anyway, so the extra reads
+                                                           only give words that nothing takes.
+2, 18         Row writer 0's ``head_slot`` at 1 in         ``review_rows``. Staging then compares a frame with the
+              ``row_hold_address``                         address in slot 1, so a second frame to the address of an
+                                                           unverified frame in slot 0 is written before the first is
+                                                           verified.
+2, 29         The packet processor's ``column_kind()``     ``review_stream``. A SCRUB0 value of class 0, column 0,
+              gives DSP for columns 0 and 63               minor 53 becomes a stream error.
+2, 91         ``verify_state == VERIFY_FINISH`` inverted   ``review_rows``. Row writer 3 leaves VERIFY_FINISH one edge
+              in row writer 3's ``event_pending``          after it raises EV_VERIFY, before the status unit takes the
+                                                           event, so the event is lost.
+2, 104        ``mask_bus_row == ROW_INDEX`` at 1 in row    Not caught. Row writer 2 then also takes the mask words of
+              writer 2's ``mask_hit``                      other rows. Each grant sends exactly 48 words to one row and
+                                                           grants never overlap, so its word count (4 bits) and pointers
+                                                           (3 bits) are back at their values before each of its own
+                                                           grants, and each entry that it compares was written in its own
+                                                           grant.
+3, 6          ``u_mask_store.rotated`` misses row 4 at     Not caught. A lone request of row 4 after a grant to row 3
+              offset 0, the turn after row 3               still wins, because the winner defaults to the row after the
+                                                           last one granted. With other rows waiting, row 4 is served
+                                                           after them, which changes only the order of readbacks
+                                                           between rows. Frames of different rows are verified in any
+                                                           order (:doc:`interface`, section 16), so no case can expect
+                                                           one.
+3, 7          Bit 52 of the constant in the scrubber's     Not caught. Yosys folds the AND with ``index_column(0)``, and
+              ``index_parity[0]``                          the mutant XORs a constant 1 into bit 0 of the index parity
+                                                           of every word. The scrubber sums all 48 words of a frame
+                                                           before it decodes, so the ones cancel and the syndrome is
+                                                           unchanged.
+3, 8          The packet processor's ``column_frames()``   ``review_stream``. A SCRUB0 or SCRUB1 value of class 3 in a
+              gives 4 more frames of class 3 in every      column other than 32 is accepted.
+              column
+3, 14         ``scan_en`` inverted at the test pin of      ``review_stream``. The gate passes every edge, so output FIFO
+              ``u_encoder.u_output_gate[2]``               entry 2 takes a new word at each edge. Once staging is full
+                                                           and the FIFO holds words, entry 2 is overwritten before it is
+                                                           read, and row 5 receives a wrong word.
+3, 90         The ``ST_HEADER`` match inverted for         ``review_stream``. ``reg_frame_q`` then follows the data
+              ``u_pkt_proc.reg_frame_q``                   words, and after the IV word the CBLK data word is taken
+                                                           without waiting for the key port to fall quiet. The key word
+                                                           at P+2 then clears the key after the check, the block is
+                                                           accepted and the parser stays synced. A bad header after the
+                                                           block then raises an EV_STREAM, where the design's unsynced
+                                                           parser ignores it.
+3, 96         ``u_decomp.zrun_count_ok`` at 1              ``review_stream``. ZRUN counts of 0 and 769, and counts with
+                                                           bit 10 or bit 31 set, are no longer stream errors.
+============  ===========================================  ==============================================================
+
+The same draws on commit f53133a, which adds both cases, caught the counts
+listed below, with the default draw of ``signoff run signoff/squall_cfg.toml
+--only bench,coverage,mutants -j 4`` beside them. The first column of counts
+for the default draw is run 19's, on commit cd09c88. Extra benches count only
+for review draws, so the design's own bench still catches what it caught on
+commit d1964c4 (21 of 30 and 16 of 20 with seed 2, 25 of 30 and 18 of 20 with
+seed 3). The default draw keeps the four survivors of the table above, as
+in run 19. Its coverage check reached 99.1% of lines and 97.8% of branches
+with the extra benches, against 98.5% and 96.9% by the design's own bench.
+
+=======  =============  ===================  ===================
+Seed     Draw           Commit d1964c4       Commit f53133a
+=======  =============  ===================  ===================
+2        All modules    24 of 30, fail       27 of 30, pass
+2        Control logic  17 of 20             18 of 20
+3        All modules    26 of 30             28 of 30
+3        Control logic  18 of 20             20 of 20
+Default  All modules    26 of 30 (run 19)    26 of 30
+Default  Control logic  20 of 20 (run 19)    20 of 20
+=======  =============  ===================  ===================
