@@ -268,11 +268,18 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
-# Reference model tests, and the committed cases against their generator
+# Reference model tests, and the committed cases against their generator.
+# The review cases are written apart and compared as a tree, so that a case
+# missing on either side fails as well as a changed file.
+REVIEW_CASES = $(BUILD_DIR)/review_cases
+
 test-model:
 	$(PYTHON) -m pytest tests/model -q
 	$(PYTHON) model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
+	rm -rf $(REVIEW_CASES)
+	$(PYTHON) tests/review/review_cases.py --out $(REVIEW_CASES)
+	diff -r -q $(REVIEW_CASES) tests/review/cases
 
 # Netlist groups and tables of the power breakdown, on a small netlist
 test-power:
@@ -284,8 +291,13 @@ test-units:
 	bash tests/unit/run_rows.sh
 
 # The locked bench, then the gate checks of release 1.2 with their
-# self-tests
+# self-tests. run_bench.sh names each log after its plusargs, so the slashes
+# of a review case's +case_dir make subfolders that it does not create, and
+# they are made here first.
 bench:
+	for folder in tests/review/cases/*; do \
+	  mkdir -p "$(BUILD_DIR)/bench/run.case-$${folder##*/},case_dir-$${folder%/*}"; \
+	done
 	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
 	GATING_DIR=$(BUILD_DIR)/gating bash tests/gating/run_gating.sh
 
