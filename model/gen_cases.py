@@ -749,6 +749,16 @@ def build(builder):
     return case
 
 
+def write_single(builder, generator, description):
+    """Command line of a script that writes one case of its own."""
+    global GENERATOR
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("out", type=Path, help="case folder to write")
+    arguments = parser.parse_args()
+    GENERATOR = generator
+    write_case(build(builder), arguments.out)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)

@@ -4,7 +4,6 @@
 # Writes the gate check case with a DESYNC in mid-frame
 # ============================================================================
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -62,14 +61,6 @@ def case_desync_scrub():
     return case, {engine.EV_CORRECTED: 1, engine.EV_STREAM: 1}, 16 + 1
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the case with a DESYNC in mid-frame and scrubbing after it.")
-    parser.add_argument("out", type=Path, help="case folder to write")
-    arguments = parser.parse_args()
-    gen_cases.GENERATOR = "tests/gating/desync_case.py"
-    case = gen_cases.build(case_desync_scrub)
-    gen_cases.write_case(case, arguments.out)
-
-
 if __name__ == "__main__":
-    main()
+    gen_cases.write_single(case_desync_scrub, "tests/gating/desync_case.py",
+                           "Write the case with a DESYNC in mid-frame and scrubbing after it.")

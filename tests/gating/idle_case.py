@@ -4,7 +4,6 @@
 # Writes the idle case of the shut gate check
 # ============================================================================
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -24,14 +23,6 @@ def case_idle():
     return case, {}, 0
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the idle case: no input after reset.")
-    parser.add_argument("out", type=Path, help="case folder to write")
-    arguments = parser.parse_args()
-    gen_cases.GENERATOR = "tests/gating/idle_case.py"
-    case = gen_cases.build(case_idle)
-    gen_cases.write_case(case, arguments.out)
-
-
 if __name__ == "__main__":
-    main()
+    gen_cases.write_single(case_idle, "tests/gating/idle_case.py",
+                           "Write the idle case: no input after reset.")
