@@ -857,7 +857,7 @@ placement, with the M6 model.
 Tree stage of run 20, SS                       Window           Skew     Setup WNS   Hold buffers
 =============================================  ===============  =======  ==========  ============
 Release 1.2's tree stage                       280.4-327.4 ps   47.0 ps  +12.6 ps    6,466
-Small branches held off, fed above a leaf      281.0-342.5 ps   61.5 ps  not taken   6,561
+Small branches held off, fed above a leaf      281.0-342.5 ps   61.5 ps  +18.5 ps    6,561
 Delay buffers bypassed                         280.4-325.0 ps   44.6 ps  +20.2 ps    6,411
 Same, with the chains ordered by group         280.4-325.0 ps   44.6 ps  +15.7 ps    1,296
 Late branches moved, no setup rule             280.4-322.7 ps   42.2 ps  +5.5 ps     1,336
