@@ -979,6 +979,109 @@ margin covers.
 No IR analysis has been run. Every drop in this section is derived by hand, and
 the sign-off ``ir`` check will replace them with measured figures.
 
+6.9 Spare cells
+---------------
+
+The block carries spare cells, so that a functional change after hand-off can
+be made in metal alone. They are placed in groups on a grid at the floorplan
+stage (``flow/spare_cells.tcl``, run after the power grid) and are fixed,
+dont_touch and wired only to their supplies and to a tie cell, so that every
+later stage leaves them where they are. All spare cells are LVT, the design's
+default, at x1 or x2 drive. The cells of one group are listed below.
+
+=====================  =====  ===================================================
+Cell                   Count  Use
+=====================  =====  ===================================================
+NAND2x1, NAND2x2       1, 1   two-input NAND
+NOR2x1, NOR2x2         1, 1   two-input NOR
+INVx1, INVx2           2, 1   inverters
+AOI21x1, OAI21x1       1, 1   and-or-invert and or-and-invert
+BUFx2                  1      buffer
+AO22x1                 1      multiplexer, with one INVx1 for the select
+SDFHx1                 1      spare register
+TIELOx1                1      holds every input of the group low
+=====================  =====  ===================================================
+
+The kit has no MUX2 cell in its Liberty or LEF views, so a multiplexer is
+made of the AO22x1 and one of the INVx1 cells (Y = S B + S' A). Each group
+has one spare register, an SDFHx1, because every register of the design is
+an SDFHx1 and a spare of the same cell can be stitched into a scan chain in
+metal. The scan stitch leaves the spare registers out of every chain.
+
+Every input of a group, the register's CLK, D, SE and SI included, is tied
+low through the group's own TIELOx1, and every output is left open. A spare
+register therefore has no clock, and the tree builder never sees it. An ECO
+that uses it connects its CLK to the nearest leaf net of the register tree,
+which adds one load to an existing leaf buffer, and no tree buffer is added
+or moved. In run 20 the tree stage left all 135 spare clock pins on their tie
+nets, with the same 12,089 registers on the clock nets as the build without
+spares. The spare registers carry dont_touch like the other spare cells, and
+the tree builder did not stop on them.
+
+The grid pitch follows from the delay that an ECO's new wire may add at SS.
+A spare at a Manhattan distance d from the logic it changes adds about d of
+wire from the existing net to its input and d from its output back to the
+sink. Each micrometre of either wire loads its driver with 0.173 fF (the
+flow's signal wire model, with 32 ohm/um). The NAND2x1 LVT cell at SS rises
+5.1 ps later per fF of load at 20 ps of input slew (27.9, 42.6 and 71.8 ps
+at 2.88, 5.76 and 11.52 fF), so the spare's output costs 0.88 ps/um, and an
+existing x1 driver at the input costs as much. The distributed resistance
+of both wires adds 0.0055 d² ps. The ECO's wire is allowed 30 ps at SS, a
+small part of the 1,000 ps cycle that leaves a typical control path its
+slack. The figures are listed below.
+
+=================================================  ==========================
+Quantity                                           Value
+=================================================  ==========================
+Delay of the ECO's wires at distance d             1.77 d + 0.0055 d² ps
+Allowance at SS                                    30 ps
+Largest distance from any logic cell to a group    16 um (29.7 ps)
+Grid pitch                                         15 um
+Grid                                               15 x 10 cells of 14.62 x
+                                                   14.47 um over the core
+Farthest point of a cell from its centre           14.54 um
+=================================================  ==========================
+
+On a square grid the farthest point of a cell lies one pitch from its centre
+in Manhattan distance. The pitch of 15 um leaves about 1.5 um of the 16 um
+limit for a group that a tap cell, a row end or a macro halo sets off its
+grid point. Each group goes to the free spot nearest its grid point, with
+its centre inside the point's cell. A spot lies in two abutting rows, on the
+site grid and clear of macros and their halos, tap cells and placement
+blockages. A cell with no such spot takes the nearest spot inside a staging
+channel's soft blockage, and a cell that is all macro and halo gets no
+group. A trial of the grid without those channel groups, on the placement
+of the build without spares, left 65 cells of the channel between the
+second and third staging pairs and of the east channel up to 28.2 um from
+the nearest group, most of them placement buffers. A group without wires
+takes none of the tracks that the blockage keeps free at the channel mouths.
+
+The floorplan check holds every placed database to the grid: each group
+must hold the whole mix and be fixed, and no placed logic cell may lie more
+than 16 um from a group's centre. Global placement leaves some cells over a
+macro until legalization moves them, and those are left out of its figure.
+The grid in run 20 gives the figures below, inside the frozen outline.
+
+==================================================  ==============================
+Figure (run 20)                                     Value
+==================================================  ==============================
+Grid points                                         150
+Points skipped, cell all macro and halo             15
+Groups                                              135, 6 of them in staging
+                                                    channels
+Spare cells                                         1,755 (13 a group)
+Spare cell area                                     196.8 um2 (1.458 um2 a group)
+Starting utilization without and with the spares    51.06%, 51.68%
+Farthest logic cell from a group, global placement  15.67 um
+Farthest logic cell from a group, tree stage        15.04 um
+==================================================  ==============================
+
+The placement of run 20 is shown below, with the spare cells in magenta.
+
+.. figure:: spare_cells.png
+
+   Placement of run 20 with the spare cells
+
 7. Budgets
 ==========
 
@@ -996,6 +1099,7 @@ Clock skew over the same pins                       at most 80 ps               
 Hold buffer area                                    under 10% of cell area             own
 SLVT cells                                          at most 35% of cells               own
 Starting utilization                                52%                                own, in CI
+Logic cell to the nearest spare group               at most 16 um                      own, in CI
 Static IR drop                                      at most 3% per net                 signoff
 Readback word to ``sts_verify_error``               at most 5 cycles                   bench assertion
 Frame interval x engine count                       at most 384 cycles                 signoff goal
