@@ -225,6 +225,17 @@ area the flow reports, without the 7,019 um2 of macros.
      - 1 on M6 (global route), none left after detailed routing
      - 0 (sign-off)
      - 11,795
+   * - 20
+     - release 1.2 with 135 spare cell groups (flow of commit 12ac0fa),
+       beside the same build without spares
+     - tree stage, tree check and early sign-off
+     - 79,416 (1,755 spares)
+     - +1.2 (tree stage)
+     - 0
+     - +6.9 (tree stage)
+     - not run
+     - not run
+     - not reported
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -233,4 +244,4 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
-:doc:`018_gating_tree` and :doc:`019_release_1_2`.
+:doc:`018_gating_tree`, :doc:`019_release_1_2` and :doc:`020_spare_cells`.

@@ -34,6 +34,10 @@ targets of the release: 10.23 mW idle (target 18.6), 19.77 mW scrubbing only
 61.00 mW in release 1.1.1, all without the macro estimate. The release note
 is `doc/release.rst`.
 
+Spare cells for metal-only ECOs (specification, section 6.9) came after
+release 1.2. Run 20 (`runs/020_spare_cells.rst`) took them through the tree
+stage and the early sign-off; no full sign-off has been run with them.
+
 Release 1.2 is commit cd09c88, and the figures below are its run's. The
 previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
 flow closes to margins inside the specification's limits (specification,
@@ -54,6 +58,7 @@ timing are in `doc/integration.rst`.
 | Hold buffer area | under 10% of cell area | 7.10% (8,212 hold cells, 837.9 um2) | run 19 (`scripts/cell_report.tcl`) |
 | SLVT cells | at most 35% | 7.63% (6,070 of 79,513) | run 19 (`scripts/cell_report.tcl`) |
 | Starting utilization | 52% | 51.06% | run 19 (`scripts/utilization.tcl`) |
+| Spare cells within reach of every logic cell | at most 16 um to a group's centre | 15.04 um at the tree stage, 135 groups of 13 cells (specification, section 6.9) | run 20 (`scripts/check_floorplan.py`) |
 | Static IR drop per rail | at most 3% | 1.57% on VDD, 1.83% on VSS at TT, on the workload's power | run 19 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 19 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
@@ -183,14 +188,16 @@ every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
 | Four-state reset run of the RTL | `tests/fourstate/run_fourstate.sh` | no control output or gated clock unknown after reset |
 | Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | at most 350 ps of insertion and 80 ps of skew at SS, extracted |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
-| Starting utilization | `scripts/utilization.tcl` | 52% within one point |
+| Starting utilization, and the spare cells' count, area and utilization | `scripts/utilization.tcl` | 52% within one point, spare cells present |
 
 Each own check prints its figures and fails on a miss or a missing input.
 The flow closes to margins inside the specification's limits (specification,
 section 7.1) and stops where it misses them. Before global routing, `make
 tree-check` holds the tree stage's database to the floorplan check, with the
 rule that no clock gate's or root group's registers lie on both sides of a
-macro, and to the tree stage's clock window targets of 330 ps and 60 ps. The
+macro, and to the tree stage's clock window targets of 330 ps and 60 ps.
+The same check, in CI too, holds the spare cells (specification, section
+6.9) to their mix and their reach. The
 ECO stage ends with `flow/eco_check.tcl`, which extracts its output and fails
 on any pin over the flow's slew target of 288 ps.
 
