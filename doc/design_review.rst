@@ -398,3 +398,196 @@ against the RTL, and the settling terms match the reset sequence of
        and that nothing reads them afterwards, because reset discards both
        staging blocks and every row's frames (:doc:`interface`, section 15).
      - Bench run reset (reset in mid-traffic)
+
+3. Spare cells of release 1.3
+=============================
+
+This section reviews the spare cell plan of release 1.3, which is
+:doc:`specification`, section 6.9, with ``flow/spare_cells.tcl``, the spare
+figures of ``scripts/check_floorplan.py`` and the run record of run 21. The
+cases were worked on the candidate build of commit ca1e9a5, through its tree
+stage and global routing, which has no run record yet. Its databases were
+read, never written. Geometry comes from the tree stage and global route
+databases, which agree on every spare figure. Timing was taken in a scratch
+OpenROAD session on the global route database at SS with the 5% derates of
+the constraints, with parasitics estimated from placement (``setRC.tcl``,
+clock wires as M6), and at FF for hold. The ECO edits of the cases were made
+in that session's memory. The plan's count, area and utilization were
+recomputed and agree (135 groups of 13 cells, 1.458 um2 a group, 196.8 um2,
+0.62 points of utilization). The grid is 15 x 10 cells of 14.62 x 14.47 um,
+and the 15 points skipped are the staging band (12) and the mask macro's
+column (3). The faults found are listed below as S1 to S7, numbered within
+this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An ECO register takes its clock from the nearest leaf net of the
+       register tree. For 121 of the 135 spare registers that leaf is behind
+       a clock gate. The nearest leaf of ``spare_g132_flop`` (1.03 um) is
+       that of row writer 3's gate for mask FIFO entry 3, which passes an
+       edge only when that entry is written, and that of ``spare_g074_flop``
+       (0.44 um) is the mask store's gate. A register on such a leaf loads
+       only when another unit's gate opens. The nearest ungated leaf lies a
+       median 17.9 um from a spare register, and up to 68.3 um, and 74 of
+       the 135 lie beyond 16 um.
+     - High
+     - The ECO register takes a leaf of the clock that its bank uses. That
+       is a leaf of the gate whose bank it joins, whose enable must cover
+       the new register's load or change in the same ECO, or a root group's
+       leaf for a root register. The gate checks of :doc:`specification`,
+       section 5.3, run on the ECO's RTL patch.
+     - Open
+   * - S2
+     - ``scripts/clock_table.tcl`` counts register clock pins without the
+       ``spare_`` cells but takes every pin on ``cfg_clk`` as a sink, so it
+       stops on any database in which an ECO has clocked a spare register.
+       On a scratch copy of the global route database with
+       ``spare_g032_flop`` on ``clknet_1_0__leaf_clknet_group_4`` it ended
+       with "clock_table: -1 register clock pins are not on cfg_clk". The
+       unchanged database passed (insertion 322.2 ps, skew 45.1 ps).
+     - Low
+     - Only spare registers whose clock pin is still on their tie net are
+       left out of the count, and a clocked spare register is a sink of its
+       group's row in the table.
+     - Open
+   * - S3
+     - The pitch assumes an LVT x1 driver at the ECO's input and leaves out
+       the spare's own input pin. In the candidate 48,297 of the 72,585
+       logic cells are RVT (66.5%), and the RVT NAND2x1, INVx1 and AO21x1
+       rise 6.4 ps later per fF at SS (1.11 ps/um of wire). The wires then
+       cost 1.99 d + 0.0056 d² ps, 33.3 ps at 16 um, and 30 ps reaches
+       only 14.5 um. The NAND2x1 input (0.96 fF) adds 4.9 to 6.1 ps. Section
+       6.9 also calls LVT the design's default.
+     - Low
+     - The allowance is stated for an RVT driver with the spare's input
+       pin, about 40 ps at 16 um, and the grid stays at 15 um. The slack
+       figures of S4 show where that does not fit.
+     - Open
+   * - S4
+     - The 30 ps covers only the new wires. The spare gates come on top
+       (NAND2x1 27.0 to 32.8 ps, INVx1 20.8 ps at SS), and the worked cases
+       lost 19.2 to 59.2 ps of setup for one or two gates. On the candidate
+       38 endpoints have under 60 ps of setup slack at SS and 237 under
+       100 ps, and the flow's own global route report read -46.4 ps. The
+       claim that the allowance leaves a typical control path its slack was
+       not measured. A metal-only ECO cannot swap thresholds to recover
+       slack, because that changes base layers.
+     - Low
+     - Section 6.9 gives the ECO's whole budget, two gates and their wires
+       (about 60 ps at SS), and the hand-off lists the endpoints with less
+       final slack than that, since a spare-cell ECO cannot reach them.
+     - Open
+   * - S5
+     - The grid is said to leave about 1.5 um of the reach for a group set
+       off its grid point, but 12 groups lie 5.9 to 6.7 um from theirs
+       (``g053`` 6.71 um below the staging band, the groups beside the row
+       macros 5.90 to 5.95 um). The reach is held by neighbouring groups and
+       not by the grid. Measured to the nearest NAND2x1 input rather than
+       the group's centre, the farthest logic cell is 15.72 um away
+       (``_100371_`` in the channel west of ``u_sram_a2``), 0.28 um inside
+       the limit, against 15.04 um by the check.
+     - Low
+     - Section 6.9 states that the reach rests on the floorplan check. The
+       check measures to the nearest input pin of each spare cell kind,
+       which the group's centre under-read by 0.7 um at the farthest cell.
+     - Floorplan check in CI (to group centres, 15.04 um on the candidate).
+       The pin distance is open
+   * - S6
+     - An ECO register stays off every chain, against the rule that every
+       flop is scanned, unless it is stitched in metal, for which the plan
+       gives no rule. Stitching cuts a chain, which grows from 755 or 756 flops, takes ``SE`` from
+       a ``scan_en`` net and may need hold delay, which the mix cannot give.
+       In the candidate 285 of the 3,575 hops between registers on different
+       leaves carry an HB4xp67, and none of the 8,498 hops within one leaf.
+     - Low
+     - The ECO register is stitched between two registers of the leaf that
+       it takes, with ``SE`` from their ``scan_en`` net, and the scan shift
+       simulation runs on the ECO netlist. A register left off a chain is
+       listed as a miss in ``signoff/pending``.
+     - Open
+   * - S7
+     - Section 6.9 gives no ECO procedure, and the spares cannot be wired as
+       they stand. Disconnecting a spare input from its tie net failed with
+       "[ERROR ODB-0372] Attempt to disconnect iterm spare_g032_nand2_1/A of
+       dont_touch net spare_g032_tie". The sign-off's frozen clock tree
+       check counts a newly clocked register.
+     - Low
+     - The ECO script clears dont_touch on each spare it uses and on that
+       group's tie net, and the ECO's sign-off configuration lists the spare
+       registers that it clocks as exceptions of the frozen tree.
+     - Open
+
+The worked cases are listed below. The plan model is 0.88 ps/um for each
+wire on the path and 0.0028 d² ps for its resistance, on the assumption
+that the wires take M2 and M3 as the flow's average wire model does. The
+measured figure is the setup slack lost at the register at SS, gates and
+wires together. Hold is the slack at FF after the change.
+
+=====================================  =====================  ==================  =========  =========  ==============
+Case                                   Spare group            New wire (um)       Plan (ps)  Lost (ps)  After (ps)
+=====================================  =====================  ==================  =========  =========  ==============
+1a ``u_status.sts_crc_error`` D,       ``g032``, 5.13 um      4.3 in, 7.2 cond,   9.8        58.1       setup 497.0,
+ANDed with ``verify_any_q``                                   2.5 inside, 6.6                           hold 55.2
+(NAND2x1 and INVx1)                                           out
+1b ``u_status.event_ready[4]`` D,      ``g037``, 3.26 um      4.3 in, 3.4 cond,   5.6        39.1       setup 246.1,
+ANDed with ``last_source[2]``                                 2.5 inside, 2.0                           hold 35.7
+                                                              out
+2 ``u_decomp.next_far_q[23]`` D        ``g050``, 11.53 um     11.1 in, 10.8       19.6       59.2       setup 201.5,
+through a NAND2x1 with ``far_q[23]``                          cond, 10.5 out                            hold 36.8
+3 ``u_row_writer_3.wr_valid`` D        ``g132``, 9.64 um      19.2 in, 22.2       25.4       19.2       setup 213.6,
+through a NAND2x1 with ``wr_first``                           cond, 8.3 out                             hold 19.9
+=====================================  =====================  ==================  =========  =========  ==============
+
+Every one of these is served. Case 2 is the decompressor register farthest
+from a group, and the row writer register of case 3 sits at the north edge
+beside its pin and 8 um west of row macro 3. Its driver already lay 12.6 um
+away, so the wire to the spare replaced most of the old one. The farthest
+logic cell of the candidate is ``output1506``, the port buffer of
+``row3_wr_data[3]``, 15.04 um from ``g132``. No cell has its nearest group
+across a macro. The status unit's registers lie within 11.6 um of a group,
+both at the west edge and beside the arbiter below the staging band, and the
+centre channel holds three groups (``g052``, ``g065``, ``g074``) besides the
+six in the channels' soft blockages.
+
+The spare register cases are listed below, with the change of clock arrival
+at SS on the leaf's own registers and at the new register.
+
+======================================================  ========  ===============  ====================
+Spare register and leaf                                 Distance  Leaf registers   New register
+======================================================  ========  ===============  ====================
+``g032`` on ``clknet_1_0__leaf_clknet_group_4``         4.1 um    +0.5 to +0.8 ps  at the leaf's latest
+(root group, 7 registers)
+``g074`` on ``clknet_1_1__leaf_clknet_group_16``        39.8 um   +1.6 to +2.0 ps  4.9 ps after the
+(nearest root group leaf, 3 registers)                                             leaf's latest
+``g050`` on ``clknet_2_3__leaf_u_decomp.gated_clk``     1.1 um    +0.1 to +0.3 ps  at the leaf's latest
+(decompressor gate, 10 registers)
+======================================================  ========  ===============  ====================
+
+The skew cost of one more load is small even at 40 um of clock wire. The
+fault is the choice of leaf (S1).
+
+The global route of the candidate has no overflow on any layer (M2 46.0%,
+M3 41.4% of derated resources). Its iteration 5 report had 18 gcells
+overflowing by one track, beside row macro 6 and the mask macro, none within
+4 um of a group. The spare groups leave tracks free. Counted from the route
+guides, a gcell under a group holds 4.6 nets on M2 and 4.5 on M3, against
+7.5 and 6.9 in gcells with logic. Every tie net keeps within 3.4 x 1.1 um on
+M1 to M3. The six groups in the staging channels' soft blockages are sound.
+They sit 9.5 to 17.9 um from the channel mouths, their tie nets use no track
+at a mouth, and their gcells carry 1.0 to 3.8 nets on M2, far below
+capacity. They serve the channels' placement and hold buffers (200 cells in
+the channel between the second and third pairs).
+
+Detailed routing of an ECO, extracted timing, shift mode timing of a
+stitched spare register, and the power, IR drop, DRC and LVS of the groups
+were not checked. The ECO edits were never routed, so the wire lengths are
+Manhattan estimates and the layer is assumed. Nothing in this section was
+run through the sign-off.
