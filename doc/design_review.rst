@@ -416,8 +416,7 @@ in that session's memory. The plan's count, area and utilization were
 recomputed and agree (135 groups of 13 cells, 1.458 um2 a group, 196.8 um2,
 0.62 points of utilization). The grid is 15 x 10 cells of 14.62 x 14.47 um,
 and the 15 points skipped are the staging band (12) and the mask macro's
-column (3). The faults found are listed below as S1 to S7, numbered within
-this section.
+column (3). The faults found are listed below as P1 to P7.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +427,7 @@ this section.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - P1
      - An ECO register takes its clock from the nearest leaf net of the
        register tree. For 121 of the 135 spare registers that leaf is behind
        a clock gate. The nearest leaf of ``spare_g132_flop`` (1.03 um) is
@@ -445,7 +444,7 @@ this section.
        leaf for a root register. The gate checks of :doc:`specification`,
        section 5.3, run on the ECO's RTL patch.
      - Open
-   * - S2
+   * - P2
      - ``scripts/clock_table.tcl`` counts register clock pins without the
        ``spare_`` cells but takes every pin on ``cfg_clk`` as a sink, so it
        stops on any database in which an ECO has clocked a spare register.
@@ -458,7 +457,7 @@ this section.
        left out of the count, and a clocked spare register is a sink of its
        group's row in the table.
      - Open
-   * - S3
+   * - P3
      - The pitch assumes an LVT x1 driver at the ECO's input and leaves out
        the spare's own input pin. In the candidate 48,297 of the 72,585
        logic cells are RVT (66.5%), and the RVT NAND2x1, INVx1 and AO21x1
@@ -469,9 +468,9 @@ this section.
      - Low
      - The allowance is stated for an RVT driver with the spare's input
        pin, about 40 ps at 16 um, and the grid stays at 15 um. The slack
-       figures of S4 show where that does not fit.
+       figures of P4 show where that does not fit.
      - Open
-   * - S4
+   * - P4
      - The 30 ps covers only the new wires. The spare gates come on top
        (NAND2x1 27.0 to 32.8 ps, INVx1 20.8 ps at SS), and the worked cases
        lost 19.2 to 59.2 ps of setup for one or two gates. On the candidate
@@ -485,7 +484,7 @@ this section.
        (about 60 ps at SS), and the hand-off lists the endpoints with less
        final slack than that, since a spare-cell ECO cannot reach them.
      - Open
-   * - S5
+   * - P5
      - The grid is said to leave about 1.5 um of the reach for a group set
        off its grid point, but 12 groups lie 5.9 to 6.7 um from theirs
        (``g053`` 6.71 um below the staging band, the groups beside the row
@@ -500,7 +499,7 @@ this section.
        which the group's centre under-read by 0.7 um at the farthest cell.
      - Floorplan check in CI (to group centres, 15.04 um on the candidate).
        The pin distance is open
-   * - S6
+   * - P6
      - An ECO register stays off every chain, against the rule that every
        flop is scanned, unless it is stitched in metal, for which the plan
        gives no rule. Stitching cuts a chain, which grows from 755 or 756 flops, takes ``SE`` from
@@ -513,7 +512,7 @@ this section.
        simulation runs on the ECO netlist. A register left off a chain is
        listed as a miss in ``signoff/pending``.
      - Open
-   * - S7
+   * - P7
      - Section 6.9 gives no ECO procedure, and the spares cannot be wired as
        they stand. Disconnecting a spare input from its tie net failed with
        "[ERROR ODB-0372] Attempt to disconnect iterm spare_g032_nand2_1/A of
@@ -572,7 +571,7 @@ Spare register and leaf                                 Distance  Leaf registers
 ======================================================  ========  ===============  ====================
 
 The skew cost of one more load is small even at 40 um of clock wire. The
-fault is the choice of leaf (S1).
+fault is the choice of leaf (P1).
 
 The global route of the candidate has no overflow on any layer (M2 46.0%,
 M3 41.4% of derated resources). Its iteration 5 report had 18 gcells
