@@ -274,7 +274,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set moved 0
+set moved      0
+set moved_from {}
 while {1} {
   set best      ""
   set best_late 0
@@ -322,13 +323,30 @@ while {1} {
     set clock [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     $clock disconnect
     $clock connect $input
+    lappend moved_from $feeder_name
     set action "moved above $feeder_name"
   }
   incr moved
   utl::info FLW 936 [format "%s %s (%.1f ps): its sinks arrived up to %.1f ps against %.1f ps" \
     $best $action $delay $best_late $threshold]
 }
-utl::info FLW 937 "Late branches: $moved moved"
+
+# A buffer whose every load moved above it now drives nothing. Run 22 kept
+# one (delaybuf_8), whose output net had no wire and no place in the SPEF.
+set dead 0
+foreach name [lsort -unique $moved_from] {
+  set feeder [$block findInst $name]
+  if {$feeder eq "NULL"} {
+    continue
+  }
+  set output [[$feeder findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $output
+    incr dead
+  }
+}
+utl::info FLW 937 "Late branches: $moved moved, $dead buffers left without a load removed"
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

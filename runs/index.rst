@@ -247,6 +247,17 @@ area the flow reports, without the 7,019 um2 of macros.
      - not run
      - not run
      - not reported
+   * - 22
+     - release 1.3 candidate, commit ca1e9a5 (spare cells, scan by clock
+       group, late branches moved), clean clone, ``make views``
+     - final database; views not finished
+     - 76,103 (1,755 spares)
+     - +10.7 (ECO check, SS)
+     - not reported
+     - +15.0 (ECO check)
+     - 0 (global route)
+     - not run
+     - 11,447
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -255,8 +266,8 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`010_routed_repair`, :doc:`011_routed_hold`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
-:doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials` and
-:doc:`021_spare_cells`.
+:doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials`,
+:doc:`021_spare_cells` and :doc:`022_release_candidate`.
 
 2. CI runs
 ==========
@@ -279,5 +290,6 @@ cfc44b4  Makefile exports ``FLOW_HOME``, empty environment   22.0      the sign-
 192ec54  clock gating of release 1.2 and its gate checks     20.7      the run of 3a4597c
 7cf9d06  four-state run over 102 gated clocks, DESYNC case   20.9      run 19's ECO stage
 30579d2  release 1.2's records                               22.3      nothing
+abd6b8d  spare cells, scan by clock group, review cases      46.7      run 22's routing and a review
 =======  ==================================================  ========  ==================================
 

@@ -34,9 +34,15 @@ targets of the release: 10.23 mW idle (target 18.6), 19.77 mW scrubbing only
 61.00 mW in release 1.1.1, all without the macro estimate. The release note
 is `doc/release.rst`.
 
-Spare cells for metal-only ECOs (specification, section 6.9) came after
-release 1.2. Run 21 (`runs/021_spare_cells.rst`) took them through the tree
-stage and the early sign-off; no full sign-off has been run with them.
+Release 1.3, an ECO-ready base, is being prepared and is not signed off.
+It adds 135 groups of spare cells (specification, section 6.9), stitches the
+scan chains in the clock tree's register groups, which took the final hold
+buffers from 8,212 to 3,093, and moves late clock branches at the tree stage
+(section 6.5). Run 22 (`runs/022_release_candidate.rst`), its candidate
+build, reached the final database with setup +10.7 ps and hold +15.0 ps in
+the ECO stage's check. Its clock table stopped on a delay buffer left
+without a load, which the tree stage now removes, and its views, sign-off
+and power were not run.
 
 Release 1.2 is commit cd09c88, and the figures below are its run's. The
 previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
@@ -94,8 +100,9 @@ locked bench with the gate checks of release 1.2 (specification, section
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. `.ci/run` runs it on a clean checkout
-with an empty home folder. The latest time taken is 22.3 minutes for commit
-30579d2, on its own. Earlier times are in the run table (`runs/index.rst`,
+with an empty home folder. The latest time taken is 46.7 minutes for commit
+abd6b8d, beside run 22's detailed routing (22.3 minutes for commit 30579d2
+on its own). Earlier times are in the run table (`runs/index.rst`,
 section 2).
 
 ## Full sign-off
