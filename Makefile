@@ -342,6 +342,14 @@ picture-final: final
 # The unit testbenches are left out: one of them takes over ten minutes to
 # compile, and the top-level bench covers the same units under signoff. The
 # bench runs here as well, since its clock gate checks reach into the units,
-# which the sign-off's own bench build does not allow.
-ci: test-model test-power test-fourstate bench signoff-function signoff-early
+# which the sign-off's own bench build does not allow. The tests and the flow
+# share no files, so they run side by side, each target's output kept
+# together in the log; the tests take about as long as the flow to global
+# placement.
+.PHONY: ci-tests ci-layout
+ci-tests: test-model test-power test-fourstate bench signoff-function
+ci-layout: signoff-early
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tests ci-layout
 	@echo "ci: 6 passed, 0 failed"
