@@ -30,7 +30,9 @@ RESULTS   = $(ORFS_WORK)/results/asap7/squall_cfg/base
 STAMPS    = $(BUILD_DIR)/stamps
 CHECKS    = $(BUILD_DIR)/checks
 
-orfs_with_cores = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# A stage names several ORFS steps in one call, and they must run in order,
+# also when this make runs with -j.
+orfs_with_cores = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
                     DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
                     WORK_HOME=$(ORFS_WORK) \
                     RTL_FILE_LIST=$(RTL_FILE_LIST) \
