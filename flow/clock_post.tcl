@@ -346,7 +346,7 @@ foreach name [lsort -unique $moved_from] {
     incr dead
   }
 }
-utl::info FLW 937 "Late branches: $moved moved, $dead buffers left without a load removed"
+utl::info FLW 937 "Late branches: $moved moved, unloaded feed buffers removed: $dead"
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
