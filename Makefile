@@ -266,12 +266,13 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
 # missing on either side fails as well as a changed file.
 REVIEW_CASES = $(BUILD_DIR)/review_cases
+ECO_CASES    = $(BUILD_DIR)/eco_cases
 
 test-model:
 	$(PYTHON) -m pytest tests/model -q
@@ -280,6 +281,9 @@ test-model:
 	rm -rf $(REVIEW_CASES)
 	$(PYTHON) tests/review/review_cases.py --out $(REVIEW_CASES)
 	diff -r -q $(REVIEW_CASES) tests/review/cases
+	rm -rf $(ECO_CASES)
+	$(PYTHON) eco/lone_word_case.py $(ECO_CASES)/lone_word
+	diff -r -q $(ECO_CASES) eco/cases
 
 # Netlist groups and tables of the power breakdown, on a small netlist
 test-power:
@@ -304,6 +308,57 @@ bench:
 # Four-state reset run of the RTL: no control output or gated clock unknown
 test-fourstate:
 	FOURSTATE_DIR=$(BUILD_DIR)/fourstate bash tests/fourstate/run_fourstate.sh
+
+# Release 1.3.1 as patches on a copy of release 1.3. The copy is laid out
+# as the repository, because the bench scripts run from their own root, and
+# the folders that no patch touches are links. A hunk that needs an offset
+# or fuzz fails as well as one that does not apply.
+ECO_DIR      = $(BUILD_DIR)/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_PATCHES  = eco/eco1_rtl.patch eco/eco1_gating.patch
+ECO_CASE     = lone_word
+ECO_PLUSARGS = +case=$(ECO_CASE) +case_dir=$(PROJECT_ROOT)/eco/cases/$(ECO_CASE) +period_ns=1.0 +verilator+seed+1
+
+eco-rtl:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl $(ECO_SRC)/rtl
+	cp -r tests/gating $(ECO_SRC)/tests/gating
+	for folder in tb sim model design.json tests/cases tests/review tests/fourstate; do \
+	  ln -s $(PROJECT_ROOT)/$$folder $(ECO_SRC)/$$folder || exit 1; \
+	done
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+	    > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-rtl: $$patch does not apply"; exit 1; }; \
+	  cat $(ECO_DIR)/patch.log; \
+	  if grep -q -i -e offset -e fuzz -e reject $(ECO_DIR)/patch.log; then \
+	    echo "eco-rtl: $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+
+# The new case against its generator, then on release 1.3, where a scrub
+# readback from a busy engine must fail it. On the patched copy the locked
+# bench's list, the new case and the gate checks must all pass.
+eco-bench: eco-rtl
+	rm -rf $(ECO_DIR)/cases
+	$(PYTHON) eco/lone_word_case.py $(ECO_DIR)/cases/$(ECO_CASE)
+	diff -r -q $(ECO_DIR)/cases/$(ECO_CASE) eco/cases/$(ECO_CASE)
+	for side in release patched; do \
+	  for folder in tests/review/cases/*; do \
+	    mkdir -p "$(ECO_DIR)/$$side/run.case-$${folder##*/},case_dir-$${folder%/*}" || exit 1; \
+	  done; \
+	done
+	BENCH_DIR=$(ECO_DIR)/release bash tb/run_bench.sh
+	$(ECO_DIR)/release/obj/bench $(ECO_PLUSARGS) > $(ECO_DIR)/release/run.$(ECO_CASE).log 2>&1 || true
+	grep -m 1 '^BENCH FAIL' $(ECO_DIR)/release/run.$(ECO_CASE).log \
+	  | grep 'readback request [0-9a-f]* for a frame the row has not written, while the engine is busy' \
+	  || { tail -5 $(ECO_DIR)/release/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) did not fail as it must on release 1.3"; exit 1; }
+	BENCH_DIR=$(ECO_DIR)/patched SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tb/run_bench.sh
+	$(ECO_DIR)/patched/obj/bench $(ECO_PLUSARGS) > $(ECO_DIR)/patched/run.$(ECO_CASE).log 2>&1 || true
+	grep -x 'BENCH PASS' $(ECO_DIR)/patched/run.$(ECO_CASE).log \
+	  || { tail -5 $(ECO_DIR)/patched/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) fails on the patched copy"; exit 1; }
+	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
+	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \

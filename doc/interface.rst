@@ -461,8 +461,8 @@ holds back every later frame, whatever its row.
 
 The scrubber runs while CTL bit 1 is 1, the parser is unsynced and idle,
 staging is empty and no row holds a load frame. A lone first FDRI word of a
-frame, left in the decompressor by a DESYNC, does not stop it, although it
-keeps ``sts_busy`` at 1. The scrubber walks from SCRUB0 in ``next_far()`` order
+frame, left in the decompressor by a DESYNC, does not stop it (section 12.1).
+The scrubber walks from SCRUB0 in ``next_far()`` order
 until it has visited SCRUB1, then starts again at SCRUB0. A walk that passes the
 end of the device goes on from the device's first frame. Addresses that do not
 exist and frames of a class whose mask is not loaded are skipped. When the
@@ -497,14 +497,64 @@ when the count goes from 2 to 3. A double error raises EV_DOUBLE with the
 frame's address and writes nothing, on every pass while the frame still holds
 it.
 
+12.1 DESYNC inside a load
+-------------------------
+
+A DESYNC leaves an incomplete frame and an open clear block as they are
+(section 5), in one of the three states listed below. None of them arises with
+decryption on, because a cipher block ends before its DESYNC can be parsed and
+an incomplete frame at its end is a stream error (section 7.2). The scrubber
+and ``sts_busy`` then behave as follows.
+
+===============================  ==========================================  ========  ============
+State                            Load data held                              Scrubber  ``sts_busy``
+===============================  ==========================================  ========  ============
+Lone first FDRI word             bits 31:0 of word 0 in the decompressor     runs      0
+Incomplete frame                 words 0 to n-1 of the frame in staging,     stopped   1
+                                 and perhaps half of word n
+Open clear block                 complete frames in staging, not released    stopped   1
+===============================  ==========================================  ========  ============
+
+In the first state no word of the load has left the decompressor, so staging
+and the rows are free and the scrubber runs. From release 1.3.1 the lone word
+does not set ``sts_busy`` (section 13), so a busy engine never scrubs.
+Release 1.3 keeps ``sts_busy`` at 1 while it scrubs beside the word.
+
+In the other two states staging holds a block that has not been released, and
+the load stays in progress. The scrubber waits for staging to be empty, as it
+does during any load, and ``sts_busy`` stays 1. The source ends such a load
+after a sync word. LFRM releases an open block whose frames are complete, and
+is a stream error that discards the block when a frame is incomplete. The
+scrubber resumes at its next frame once the parser is unsynced again.
+
+After a lone first word the stream can go on as listed below, once it is
+synced again. The sync word stops the scrubber as any load does (section 16).
+
+=========================  ==============================================================
+Next write                 Outcome
+=========================  ==============================================================
+FDRI                       the next data word is bits 63:32 of word 0, and the frame
+                           goes on at the frame address written before the DESYNC
+FAR                        stream error (a FAR write in the middle of a frame), EV_STREAM,
+                           the lone word is dropped, FAR keeps its value and the parser
+                           returns to unsynced
+LFRM                       stream error (an incomplete frame at LFRM), EV_STREAM, the lone
+                           word is dropped and the parser returns to unsynced
+=========================  ==============================================================
+
+After either stream error the scrubber runs again. A ZRUN, an MFWR or a CBLK
+after the lone word is a stream error as well, with the outcome of section 14.
+
 13. Status and events
 =====================
 
 ``sts_busy`` is 1 during reset and while the parser is synced or any word,
 frame or event is in the parser, the decompressor, the encoder, staging or the
 rows. A row holds a frame until it is verified and its EV_VERIFY, if any, is
-taken, and an incomplete frame left by a DESYNC counts as well. Scrubbing alone
-does not set it. ``sts_busy`` is a register, one cycle behind these conditions.
+taken, and an incomplete frame left by a DESYNC counts as well. From release
+1.3.1 a lone first FDRI word in the decompressor does not count, because the
+scrubber runs beside it (section 12.1). Scrubbing alone does not set
+``sts_busy``. ``sts_busy`` is a register, one cycle behind these conditions.
 The three error flags are sticky until RCRC or reset, and an error that arrives
 in the cycle of the RCRC clear leaves its flag set.
 

@@ -75,8 +75,10 @@ with the upsets applied, and from it derives verify errors and the scrubber's
 results.
 
 The scrubber is modelled by whole passes. On a wait (kind 03 or 06) of at least
-4,000 cycles while scrubbing is enabled and the parser is unsynced, the model
-walks the scrub range until a pass changes nothing. Each corrected frame gives
+4,000 cycles while scrubbing is enabled, the parser is unsynced and the open
+staging block holds no frame or frame word, the model walks the scrub range
+until a pass changes nothing. A lone first FDRI word left by a DESYNC does not
+stop it. Each corrected frame gives
 one write-back and its events. A double error is listed once for each time the
 frame's stored copy changes, although the engine raises EV_DOUBLE at every
 visit.

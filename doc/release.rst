@@ -2,7 +2,98 @@
 Squall-CFG release notes
 ===========================
 
-1. Release 1.2
+1. Release 1.3.1
+================
+
+Release 1.3.1 changes the busy flag after a DESYNC that leaves the first FDRI
+word of a frame alone in the decompressor. Release 1.3 scrubs in that state
+and holds ``sts_busy`` at 1, so the port multiplexer sees a load in progress
+while the fabric sees scrub readbacks from a busy engine, and the locked
+bench's rows refuse those readbacks. From release 1.3.1 the lone word does not
+set ``sts_busy`` (:doc:`interface`, sections 12.1 and 13). An incomplete frame
+with words in staging and an open clear block are left as in release 1.3. The
+scrubber waits and ``sts_busy`` stays 1, because staging holds load data that
+has not been released.
+
+Release 1.3's RTL, scripts and routed database stay frozen, so the change is
+kept as two patches against release 1.3, and ``make eco-rtl`` applies them to
+a copy of the sources under ``build/eco/src``. The RTL change is to be put
+into the routed database as a metal-only ECO from the spare cells. This
+section covers the RTL part. The patches are listed below.
+
+=========================  ===========================================================
+Patch                      Change
+=========================  ===========================================================
+``eco/eco1_rtl.patch``     ``cfg_decomp`` gets the output ``decomp_quiet``, its idle term
+                           with ``index_q`` equal to 0 in place of the partial frame
+                           term, so ``half_q`` is left out. ``busy`` in ``squall_cfg``
+                           takes ``decomp_quiet`` in place of ``decomp_idle``, which
+                           keeps its meaning for the unit testbenches and the gate
+                           checks' twin comparison and is left open at the top.
+``eco/eco1_gating.patch``  The gate testbench no longer forces the bench's
+                           ``scrub_allowed`` in the case ``desync_scrub``.
+=========================  ===========================================================
+
+No register is added. The one register whose fan-in cone changes is
+``u_status.sts_busy`` (``rst | busy``), and ``half_q`` leaves that cone. In a
+synthesis of release 1.3 (``make netlist`` at commit 98ba5f8, on the branch
+that adds this section) the zero detect of ``index_q`` is a net of its own
+(``_033734_``, from the AND3 ``_084945_``). An AND2 (``_085067_``) joins it
+with ``half_q`` into the decompressor's term for no partial frame, and that
+term is one input of the AND4 ``_122535_``, whose inverse is the register's D
+input. The ECO moves that AND4 input from the AND2's output to the zero
+detect's net, which is a metal change with no spare cell. The AND2 keeps its
+five other loads. The names and any buffers on these nets must be found again
+in the routed database.
+
+The reference model now stops scrubbing while the open staging block holds a
+frame or a frame word, as the RTL of both releases does, and its test
+``test_engine_scrub_after_desync_in_a_load`` covers the three states. The
+committed cases do not change with it.
+
+The bench case ``lone_word`` is written by ``eco/lone_word_case.py`` through
+the reference model and committed under ``eco/cases``. It loads the 16 frames
+of class 3, then leaves a lone word after a DESYNC while the scrubber corrects
+an upset, continues that frame after a resync, ends two more lone words with
+a FAR write and with LFRM, and leaves an open clear block and then an
+incomplete frame, in each of which an event check shows that the scrubber
+waits. It runs under the locked bench with no force. ``make test-model``
+compares it with its generator's output, and ``make eco-bench`` runs it on
+both releases, then the locked bench's list and the gate checks on the
+patched copy.
+
+One ``make eco-bench`` on the branch that adds this section took 7.5 minutes
+and passed. Its results and those of the other runs on the patched copy are
+listed below.
+
+==================================  ======================================  ==================================
+Run                                 Release 1.3                             Release 1.3.1 (patched copy)
+==================================  ======================================  ==================================
+``lone_word``, locked bench         fails at cycle 3,414, "row 0:           passes, 65,442 cycles, 8 events,
+                                    readback request 19001 for a frame      18 frames verified
+                                    the row has not written, while the
+                                    engine is busy"
+Locked bench list                   16 runs, 0 failed                       16 runs, 0 failed
+Gate checks                         ``desync_scrub`` fails without the      30 passed, 0 failed
+                                    force, with the same message            (18 cases, 12 self-tests)
+Four-state reset run                not run                                 pass, 102 gated clocks
+==================================  ======================================  ==================================
+
+``make test-model`` passed with the changed model (36 tests, every committed
+case equal to its generator's output).
+
+1.1 Known limits
+----------------
+
+- After a DESYNC the scrubber still waits while an incomplete frame's words
+  or an open clear block are in staging, until the source sends a sync word
+  and LFRM.
+- The ECO itself, its timing and the sign-off of release 1.3.1 are not done.
+  The connection above comes from a synthesized netlist, not from the routed
+  database.
+- ``make ci`` does not run ``make eco-bench``.
+
+2. Release 1.2
 ==============
 
 Release 1.2 stops the clocks of idle register banks and of SRAM macros in
@@ -49,7 +140,7 @@ Scrubbing only   52.99          19.77        26.5
 Idle             46.53          10.23        18.6
 ===============  =============  ===========  ======
 
-1.1 Sign-off
+2.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 19's build E.
@@ -81,7 +172,7 @@ run, the clock table (278.4 to 345.3 ps, 66.9 ps), the cell report (79,513
 cells, SLVT 7.63%, 8,212 hold cells at 7.10% of cell area) and the starting
 utilization (51.06%).
 
-1.2 Known limits
+2.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -101,7 +192,7 @@ utilization (51.06%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-2. Release 1.1.1
+3. Release 1.1.1
 ================
 
 Release 1.1.1 hands the block over from run 16, whose flow inputs are those
@@ -135,7 +226,7 @@ Changes from release 1.1:
 - The hand-off SDC of each mode is written from the final database with
   numeric port delays, and the layout picture has a legend.
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 16's build C.
@@ -167,7 +258,7 @@ run, the clock table (275.7 to 333.8 ps, 58.1 ps), the cell report (81,018
 cells, SLVT 8.49%, 7,104 hold cells at 6.11% of cell area) and the starting
 utilization (51.97%).
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -183,7 +274,7 @@ utilization (51.97%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 hands the block over to the die integration from run 14, whose
@@ -214,7 +305,7 @@ unchanged):
 - The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
   +8.4 ps (run 13: +1.0 ps).
 
-3.1 Views
+4.1 Views
 ---------
 
 ``make views`` wrote the files of section 3.1 from run 14's final database into
@@ -224,7 +315,7 @@ every interface within its budget at SS, TT and FF, and ``make power-modes``
 gave the power of each mode of use. Both are in :doc:`integration`, sections 7
 and 9.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 The table below gives run 14's sign-off checks.
@@ -253,7 +344,7 @@ run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
 cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
 utilization (51.97%).
 
-3.3 Known limits
+4.3 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -273,7 +364,7 @@ utilization (51.97%).
   350 ps at row writer 3, whose latest register came 18.7 ps later than the
   tree stage's model.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
@@ -281,7 +372,7 @@ flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
 and causes given in section 3.3.
 
-4.1 Views
+5.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -306,7 +397,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -329,7 +420,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -347,7 +438,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-4.4 Known limits
+5.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -365,7 +456,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
   wait until the tag result, since the key port stays closed from the CBLK
   header to the block's outcome (:doc:`interface`, section 8.1).
 
-5. RTL freeze and later changes
+6. RTL freeze and later changes
 ===============================
 
 The RTL was frozen at commit 1c7d546 with one cipher engine, whose synthesis

@@ -503,7 +503,9 @@ and only the first FDRI word of a frame before its DESYNC, so the scrubber
 runs while the decompressor holds that word (:doc:`interface`, section 12).
 Its ``half_q`` must be 1 and its ``index_q`` 0 in every cycle of the window.
 The lone word keeps ``sts_busy`` at 1, so in this case alone the bench's rows
-accept scrub reads while that word is the engine's only work.
+accept scrub reads while that word is the engine's only work. From release
+1.3.1 the lone word no longer sets ``sts_busy``, and the gate testbench of
+release 1.3.1 runs the case without that allowance.
 
 The four-state reset run in Icarus (``make test-fourstate``) watches every
 gated clock, 102 with one engine, and fails if the design holds a different

@@ -683,7 +683,10 @@ class Engine:
     # Scrubber
     # ------------------------------------------------------------------------
     def _scrub_active(self):
-        return bool(self.ctl & packets.CTL_SCRUB) and not self.synced
+        # A block or frame word in staging stops the scrubber, a lone first
+        # FDRI word in the decompressor does not.
+        return (bool(self.ctl & packets.CTL_SCRUB) and not self.synced and not self.block
+                and self.frame is None)
 
     def _scrub_range(self):
         return device.frames_in_order(self.scrub_first, self.scrub_last)

@@ -382,3 +382,34 @@ def test_engine_refuses_a_timing_dependent_crc():
         model.packet(word)
     with pytest.raises(engine.ModelError):
         model.packet(0)
+
+
+def test_engine_scrub_after_desync_in_a_load():
+    first = device.make_far(3, 0, 32, 0)
+    frames = [[(i + 3) * 0x0505 for i in range(47)] + [0] for _ in range(2)]
+    stream = [packets.SYNC_WORD] + _mask_load([3]) + packets.far(first) + packets.fdri(frames)
+    stream += packets.command(packets.CMD_LFRM)
+    stream += packets.write(packets.REG_SCRUB0, [first]) + packets.write(packets.REG_SCRUB1, [first + 1])
+    stream += packets.write(packets.REG_CTL, [packets.CTL_SCRUB])
+    model = _run(stream)
+    model.add_upset(engine.Upset(1, first, 5, 2))
+    model.add_upset(engine.Upset(2, first + 1, 6, 3))
+    fdri = packets.split_words(frames[0])
+
+    # a lone first word leaves the scrubber running
+    for word in packets.far(first) + packets.write(packets.REG_FDRI, fdri[:1]) + packets.command(packets.CMD_DESYNC):
+        model.packet(word)
+    model.mark(1)
+    model.wait(5000)
+    assert [e[:2] for e in model.events] == [(engine.EV_CORRECTED, first)]
+
+    # a frame word in staging stops it until the block is resolved
+    for word in [packets.SYNC_WORD] + packets.write(packets.REG_FDRI, fdri[1:5]) + packets.command(packets.CMD_DESYNC):
+        model.packet(word)
+    model.mark(2)
+    model.wait(5000)
+    assert len(model.events) == 1
+    for word in [packets.SYNC_WORD] + packets.command(packets.CMD_LFRM):
+        model.packet(word)
+    model.wait(5000)
+    assert [e[:2] for e in model.events[1:]] == [(engine.EV_STREAM, 0), (engine.EV_CORRECTED, first + 1)]

@@ -44,6 +44,13 @@ the ECO stage's check. Its clock table stopped on a delay buffer left
 without a load, which the tree stage now removes, and its views, sign-off
 and power were not run.
 
+Release 1.3.1, the first ECO on release 1.3, is kept as patches in `eco/`,
+which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
+word left by a DESYNC from `sts_busy`, so the engine no longer scrubs while
+busy. `make eco-bench` runs its bench case on both releases and the bench and
+gate checks on the patched copy. Its ECO into the routed database is not
+done (release note, section 1).
+
 Release 1.2 is commit cd09c88, and the figures below are its run's. The
 previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
 flow closes to margins inside the specification's limits (specification,
