@@ -43,21 +43,22 @@ with ``half_q`` into the decompressor's term for no partial frame, and that
 term is one input of the AND4 ``_122535_``, whose inverse is the register's D
 input. The ECO moves that AND4 input from the AND2's output to the zero
 detect's net, which is a metal change with no spare cell. The AND2 keeps its
-five other loads. The names and any buffers on these nets must be found again
-in the routed database.
+five other loads. A synthesis of the patched copy, made the same way, gives a
+cone whose register inputs are those of release 1.3 less ``half_q``. The names
+and any buffers on these nets must be found again in the routed database.
 
 The reference model now stops scrubbing while the open staging block holds a
-frame or a frame word, as the RTL of both releases does, and its test
-``test_engine_scrub_after_desync_in_a_load`` covers the three states. The
-committed cases do not change with it.
+frame or a frame word, as the RTL of both releases does. Its test
+``test_engine_scrub_after_desync_in_a_load`` covers a lone word and a frame
+with words in staging. The committed cases do not change with it.
 
 The bench case ``lone_word`` is written by ``eco/lone_word_case.py`` through
 the reference model and committed under ``eco/cases``. It loads the 16 frames
 of class 3, then leaves a lone word after a DESYNC while the scrubber corrects
 an upset, continues that frame after a resync, ends two more lone words with
-a FAR write and with LFRM, and leaves an open clear block and then an
-incomplete frame, in each of which an event check shows that the scrubber
-waits. It runs under the locked bench with no force. ``make test-model``
+a FAR write and with LFRM, writes a frame between them that shows FAR kept
+its value, and leaves an open clear block and then an incomplete frame, in
+each of which an event check shows that the scrubber waits. It runs under the locked bench with no force. ``make test-model``
 compares it with its generator's output, and ``make eco-bench`` runs it on
 both releases, then the locked bench's list and the gate checks on the
 patched copy.
@@ -69,8 +70,8 @@ listed below.
 ==================================  ======================================  ==================================
 Run                                 Release 1.3                             Release 1.3.1 (patched copy)
 ==================================  ======================================  ==================================
-``lone_word``, locked bench         fails at cycle 3,414, "row 0:           passes, 65,442 cycles, 8 events,
-                                    readback request 19001 for a frame      18 frames verified
+``lone_word``, locked bench         fails at cycle 3,414, "row 0:           passes, 65,518 cycles, 8 events,
+                                    readback request 19001 for a frame      19 frames verified
                                     the row has not written, while the
                                     engine is busy"
 Locked bench list                   16 runs, 0 failed                       16 runs, 0 failed

@@ -79,9 +79,9 @@ def case_lone_word():
     case.send(packets.far(device.make_far(3, 4, 32, 0)))
     case.wait(gen_cases.SCRUB_WAIT)
 
-    # and so is LFRM
+    # FAR kept the dropped frame's address, and LFRM is a stream error too
     case.resync()
-    case.send(packets.command(packets.CMD_RCRC))
+    case.send(packets.command(packets.CMD_RCRC) + packets.fdri([case.frame()]) + packets.command(packets.CMD_LFRM))
     lone_word(case, device.make_far(3, 2, 32, 0))
     case.wait(gen_cases.SCRUB_WAIT)
     case.resync()
@@ -122,7 +122,7 @@ def case_lone_word():
     case.finish()
     case.quiet()
     events = {engine.EV_CORRECTED: 5, engine.EV_STREAM: 3}
-    return case, events, 16 + 1 + 1 + 5
+    return case, events, 16 + 1 + 1 + 1 + 5
 
 
 if __name__ == "__main__":
