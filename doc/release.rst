@@ -63,8 +63,8 @@ compares it with its generator's output, and ``make eco-bench`` runs it on
 both releases, then the locked bench's list and the gate checks on the
 patched copy.
 
-One ``make eco-bench`` on the branch that adds this section took 7.5 minutes
-and passed. Its results and those of the other runs on the patched copy are
+One ``make eco-bench`` from an empty ``build/eco`` on the branch that adds
+this section took 5.1 minutes and passed. Its results and those of the other runs on the patched copy are
 listed below.
 
 ==================================  ======================================  ==================================
