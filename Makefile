@@ -362,6 +362,41 @@ eco-bench: eco-rtl
 	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
 	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
 
+# ============================================================================
+# ECO 1 on the routed database of release 1.3
+# ============================================================================
+# The patched RTL is synthesised as release 1.3's was, for the equivalence
+# check. Its file list names the patched copy, because a relative entry is
+# taken from the project root first.
+ECO1_RESULTS = $(ORFS_WORK)/results/asap7/squall_cfg/eco1
+ECO1_FILES   = $(ECO_DIR)/files.f
+ORFS_ECO1    = $(call orfs_with_cores,$(ROUTE_CORES)) FLOW_VARIANT=eco1
+
+.PHONY: eco1-design eco1-synth eco1-layout
+
+eco1-design: eco-rtl
+	$(PYTHON) eco/eco_design.py --rtl $(ECO_SRC)/rtl --out $(ECO_DIR)/design.json
+
+eco1-synth: eco-rtl
+	sed 's:^rtl/:$(ECO_SRC)/rtl/:' rtl/files.f > $(ECO1_FILES)
+	$(STAGE) --stamp $(STAMPS)/eco1_synth.key \
+	  --inputs $(ECO1_FILES) $$(cat $(ECO1_FILES)) $(COMMON_INPUTS) flow/synth.mk flow/synth_memory.tcl \
+	  --outputs $(ECO1_RESULTS)/1_2_yosys.v \
+	  -- $(call orfs_with_cores,$(NUM_CORES)) FLOW_VARIANT=eco1 RTL_FILE_LIST=$(abspath $(ECO1_FILES)) \
+	       do-yosys-canonicalize do-yosys
+
+# The change is made on a copy of release 1.3's final database, which stays
+# as it is for its own sign-off and for the frozen check's start.
+eco1-layout: final
+	@mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(STAGE_ROUTE) --stamp $(STAMPS)/eco1_layout.key \
+	  --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) eco/eco1_layout.tcl flow/route_layers.tcl \
+	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.def \
+	  -- bash -c "$(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	              && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds"
+
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function

@@ -1,0 +1,62 @@
+# ============================================================================
+# squall_cfg_eco1.toml
+# Sign-off configuration of ECO 1 on release 1.3
+# ============================================================================
+
+include  = ["signoff/squall_cfg.limits.toml", "signoff/squall_cfg_common.toml"]
+design   = "build/eco/design.json"
+patience = 4
+
+# The design file is release 1.3's with the patched copy of the RTL, written
+# by make eco1-design. The netlist is a synthesis of that copy.
+[files]
+synth = "build/orfs/results/asap7/squall_cfg/eco1/1_2_yosys.v"
+odb   = "build/orfs/results/asap7/squall_cfg/eco1/6_final.odb"
+gds   = "build/orfs/results/asap7/squall_cfg/eco1/6_final.gds"
+
+# ============================================================================
+# Frozen base
+# ============================================================================
+# Release 1.3 is handed off, so its cells, wires on the masks that the ECO
+# does not reach, pins and clock tree must stay as they are. The ECO moves
+# one input of one gate to another net and reroutes the two nets.
+[frozen]
+start  = "build/orfs/results/asap7/squall_cfg/base/6_final.odb"
+keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "metal-only ECO on the handed-off release 1.3: no cell is added, moved or resized, and only the nets of the changed pin are routed again"
+
+# The ECO's plan: one pin moved, two nets rerouted
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 2
+
+# ============================================================================
+# More bench runs
+# ============================================================================
+# Release 1.3's further runs, and the case of the change itself, which fails
+# on release 1.3's RTL.
+[[extra_bench]]
+top       = "squall_cfg_tb"
+files     = ["tb/fabric_row.sv", "tb/squall_cfg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=key_after_cblk", "+case=scrub_after_reset"]
+
+[[extra_bench]]
+top       = "squall_cfg_tb"
+files     = ["tb/fabric_row.sv", "tb/squall_cfg_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+case=review_rows +case_dir=tests/review/cases/review_rows",
+             "+case=review_stream +case_dir=tests/review/cases/review_stream",
+             "+case=lone_word +case_dir=eco/cases/lone_word"]
