@@ -268,7 +268,7 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
@@ -361,6 +361,11 @@ eco-bench: eco-rtl
 	  || { tail -5 $(ECO_DIR)/patched/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) fails on the patched copy"; exit 1; }
 	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
 	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
+
+# Review cases of release 1.3.1 on both releases, with the busy flag trace.
+# The target fails while a review case fails on the patched copy.
+eco-review: eco-bench
+	BUILD_DIR=$(BUILD_DIR) bash eco/review/run_review.sh
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
