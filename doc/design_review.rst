@@ -590,3 +590,230 @@ stitched spare register, and the power, IR drop, DRC and LVS of the groups
 were not checked. The ECO edits were never routed, so the wire lengths are
 Manhattan estimates and the layer is assumed. Nothing in this section was
 run through the sign-off.
+
+4. Busy flag change of release 1.3.1
+====================================
+
+This section reviews release 1.3.1, in which a lone first FDRI word left in
+the decompressor by a DESYNC no longer sets ``sts_busy``. The review read
+:doc:`interface`, sections 3, 5, 11, 12 (with 12.1) and 13, the gate check
+case ``desync_scrub`` in :doc:`specification`, section 1 of :doc:`release`,
+both patches in ``eco/``, the case ``lone_word`` with its generator, the
+locked testbench and the reference model. Each case was worked through the
+patched RTL (``make eco-rtl``) cycle by cycle and then run.
+
+The review cases are written through the reference model by
+``eco/review/eco1_review_cases.py`` and committed under
+``eco/review/cases``. ``make eco-review`` builds both releases with
+``make eco-bench``, then runs every review case under the locked testbench of
+release 1.3 and of the patched copy. It also runs each case under
+``eco/review/busy_trace.sv``, a top that wraps the locked testbench and logs
+``sts_busy`` against the parser, decompressor, encoder, staging and row
+terms, the scrubber's start term and every scrub readback, both as the
+scrubber issues it and at the row's pins. The trace reports what the locked
+testbench does not check: its rows accept a scrub readback up to 64 cycles
+after ``sts_busy`` was last 0, so they cannot see a short overlap, and
+nothing in it checks when ``sts_busy`` rises. On release 1.3 the trace
+flags every scrub readback beside a lone word, for example at cycle 3,278
+of ``review_next_source``. All figures below come from ``make eco-review``
+on commit ef3416a, with the testbench's plusargs of ``make eco-bench``
+(1.0 ns, seed 1). ``make eco-bench`` passed in the same run, with the locked
+testbench's 16 runs and the 30 gate checks on the patched copy.
+
+The cases and their results are listed below.
+
+==============================  ==============================  ===========================================
+Case                            Release 1.3                     Release 1.3.1 (patched copy)
+==============================  ==============================  ===========================================
+``review_desync_points``        fails at cycle 22,203, a scrub  passes, 59,605 cycles, 20 frames verified,
+                                readback beside the lone word   331 scrub readbacks, none with
+                                                                ``sts_busy`` 1
+``review_sync_after_desync``    fails at cycle 42,270, the      passes, 74,546 cycles, 24 frames verified,
+                                same cause                      one scrub request at the pins with
+                                                                ``sts_busy`` 1 (E4)
+``review_mask_wait``            fails at cycle 9,861 (E1)       fails at cycle 9,861 (E1)
+``review_reset_lone``           fails at cycle 3,414, a scrub   passes, 10,669 cycles, 18 frames verified
+                                readback beside the lone word
+``review_next_source``          fails at cycle 3,414, the       passes, 21,768 cycles, 17 frames verified
+                                same cause
+``review_lone_illegal``         fails at cycle 7,260 (E5)       fails at cycle 7,260 (E5)
+==============================  ==============================  ===========================================
+
+The faults found are listed below as E1 to E5. Severity is graded as in
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The scrubber starts while a load word is still in the encoder. In
+       ``review_mask_wait`` the mask of class 4 is released by LFRM and a
+       class 4 frame follows at once with only its word 0 before a DESYNC.
+       The encoder holds that word until the mask is written. Staging is
+       empty from cycle 9,855, when the mask's last word leaves it, so the
+       scrubber's start term is 1 for four cycles, and at cycle 9,859 the
+       scrubber issues a readback of frame 19000 on row 0 with ``sts_busy``
+       at 1, in the cycle in which word 0 reaches staging. The locked
+       testbench stops at cycle 9,861 with "row 0: readback request 19000
+       for a frame the row has not written, while the engine is busy". This
+       is the fault that release 1.3.1 was made to remove, in another state,
+       and :doc:`interface`, section 12.1 says that the scrubber stops in
+       it. The start term (``ctl_scrub``, ``parser_idle``,
+       ``staging_empty`` and the rows) lacks the decompressor and encoder
+       terms of ``busy``. After a DESYNC that follows two FDRI words the
+       term is 1 for two cycles, one short of a readback
+       (``review_desync_points``, cycles 34,715 and 34,716). After a stream
+       error the scrubber issues a readback one cycle before ``sts_busy``
+       falls (``review_sync_after_desync``, cycles 61,871 and 68,283), and
+       the request reaches the pins a cycle after the fall. No data is lost,
+       because the load frame waits for the scrubber's frame in hand.
+     - Medium
+     - The scrubber's start register takes ``ctl_scrub`` and the inverse of
+       ``busy`` (with ``decomp_quiet``), so that the scrubber and
+       ``sts_busy`` follow one term. In the routed database that is a
+       change at the D input of ``u_scrubber.enabled_q``, whose gates must
+       be found there and counted against the spare groups.
+     - ``review_mask_wait`` fails on the patched copy at ef3416a (open)
+   * - E2
+     - ``sts_busy`` falls while a load still holds data, and
+       :doc:`integration`, section 6 was not changed with it. It still says
+       that ``sts_busy`` falls only once the load's last frame has been
+       compared. In ``review_next_source`` the lone word and its DESYNC leave
+       ``sts_busy`` at 0 for the whole wait (5,999 cycles). A port
+       multiplexer that hands the port to another source on that fall gives
+       the new source a stream error at its first FAR write. The case's
+       second source begins with RCRC and FAR, gets EV_STREAM and loses its
+       frame up to its next sync word, as section 12.1 specifies. A source
+       that writes no FAR after its sync word would have its first FDRI
+       word taken as bits 63:32 of the other source's word 0, which shifts
+       each of its frames by one 32-bit word, starting at the other
+       source's address. That was worked through and not run. Release 1.3
+       kept ``sts_busy`` at 1 in this state.
+     - Medium
+     - Section 6 of :doc:`integration` and section 13 of :doc:`interface`
+       state that ``sts_busy`` falls after a DESYNC with a lone word held,
+       and that the multiplexer must not hand the port over or release the
+       region until the source has ended its last frame. Whether the lone
+       word should set ``sts_busy`` again, with the rows' rule on scrub
+       readbacks changed instead, is a decision for the die integration.
+     - ``review_next_source`` passes on the patched copy at ef3416a. The
+       document change is open
+   * - E3
+     - With a lone word held, a sync word that comes three or more idle
+       cycles after the DESYNC leaves a low pulse on ``sts_busy`` in the
+       middle of the frame. In ``review_sync_after_desync`` gaps of 0, 1
+       and 2 idle cycles keep ``sts_busy`` at 1, and gaps of 3, 4, 6, 10 and
+       40 cycles give pulses of 1, 2, 4, 8 and 38 cycles (from cycles
+       29,230, 35,747, 42,265, 48,785 and 55,309). ``sts_busy`` rises 4
+       cycles after the edge at which the sync word transfers (pin register,
+       parser, status register), for example transfer at edge 42,265 and
+       rise at 42,269.
+       Release 1.3 keeps it at 1 throughout. A multiplexer that acts on the
+       fall sees the load end in mid-frame.
+     - Low
+     - As E2. :doc:`integration`, section 6 also states that ``sts_busy``
+       rises 4 cycles after a sync word transfers.
+     - ``review_sync_after_desync`` passes on the patched copy at ef3416a.
+       The document change is open
+   * - E4
+     - :doc:`interface`, section 12.1 says that from release 1.3.1 a busy
+       engine never scrubs. A scrub frame that the scrubber takes in hand
+       just before the sync word is read with ``sts_busy`` at 1, as section
+       16 allows. In ``review_sync_after_desync`` (6 idle cycles) the
+       scrubber issues a readback at cycle 42,268 and it reaches row 5's
+       pins at cycle 42,270, one cycle after ``sts_busy`` rose. The locked
+       testbench accepts it through its 64-cycle allowance.
+     - Low
+     - Section 12.1 says instead that the scrubber starts only while
+       ``sts_busy`` is 0, and finishes a frame in hand after a sync word
+       with ``sts_busy`` at 1 (section 16).
+     - ``review_sync_after_desync`` (trace) at ef3416a. The document change
+       is open
+   * - E5
+     - The RTL and the reference model judge a frame's start at different
+       words. The decompressor checks FAR at the frame's first FDRI word
+       (``start_error`` with ``half_q`` at 0), the model at its first
+       64-bit word. A lone word of a frame that may not start is therefore
+       never held by the RTL. In ``review_lone_illegal`` a lone word of a
+       class 1 frame, whose mask is not loaded, raises EV_STREAM at once in
+       the RTL, and the event check after the DESYNC fails at cycle 7,260
+       with "code 4 far 000000 seen 1 times, expected none yet". The model
+       raises it only at the LFRM after the resync. A stream that went on
+       with FDRI instead would give two EV_STREAM in the RTL against one in
+       the model. :doc:`interface`, section 7.1 does not say which word is
+       judged, and section 12.1 does not cover this lone word.
+     - Low
+     - Sections 7.1 and 14 of :doc:`interface` state that the checks of a
+       frame's start are made at its first FDRI word, as the frozen RTL
+       does, and the model makes them there.
+     - ``review_lone_illegal`` fails on both releases at ef3416a (open)
+
+The cases that were worked through and found right are listed below, all on
+the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case
+     - Outcome
+     - Run
+   * - DESYNC after a FAR write and an FDRI header of count 0
+     - Nothing is held, ``sts_busy`` is 0 and the scrubber corrects the
+       phase 1 upset before the event check. After a resync the frame starts
+       at FAR, and the CRC check after its LFRM matches.
+     - ``review_desync_points``, pass
+   * - DESYNC after the first FDRI word (lone word)
+     - ``sts_busy`` falls one cycle after the parser is idle and stays 0 for
+       the whole wait, and the scrubber corrects the upset. The word is in
+       the decompressor two cycles before the parser returns to unsynced,
+       because the DESYNC needs two packet words after it, so there is no
+       cycle in which the word is in the parser's FIFO with the parser
+       idle. The frame goes on after a resync, and the CRC check spans the
+       DESYNC.
+     - ``review_desync_points``, pass
+   * - DESYNC after two and after three FDRI words
+     - Word 0 is in staging, ``sts_busy`` stays 1 and no upset is corrected
+       before the event check. The scrubber resumes after LFRM. The start
+       term is 1 for two cycles and one cycle, without a readback (E1).
+     - ``review_desync_points``, pass
+   * - Sync word as the next packet word after the DESYNC, and after 1 or 2
+       idle cycles
+     - ``sts_busy`` stays 1, the frame goes on with bits 63:32 of word 0 and
+       LFRM releases it.
+     - ``review_sync_after_desync``, pass
+   * - FAR write and LFRM as the first packet after the sync word
+     - EV_STREAM, the lone word is dropped, and the scrubber runs again.
+     - ``review_sync_after_desync``, pass
+   * - Reset while a lone word is held and the scrubber is inside a frame
+       (reset 70 cycles after its readback request of cycle 9,202, at about
+       125 cycles a frame), and reset at once after the DESYNC
+     - ``sts_busy`` is 1 through each reset. After each reset a whole frame
+       at the lone word's address is written as sent, so the reset dropped
+       the word.
+     - ``review_reset_lone``, pass
+   * - One-cycle delay of ``sts_busy``
+     - ``decomp_quiet`` adds no register. ``sts_busy`` and the scrubber's
+       start register are both one cycle behind their terms, for example
+       parser idle at cycle 29,229 and ``sts_busy`` 0 at 29,230.
+     - Trace of ``review_sync_after_desync``
+   * - Terms of ``decomp_quiet``
+     - It is ``decomp_idle`` without ``half_q`` and keeps the zero test of
+       ``index_q``, so only the lone word leaves the busy term. While the
+       parser is synced, or a stream error's abort is on its way,
+       ``parser_idle`` keeps ``busy`` at 1. ``drop_q`` is in neither term,
+       as in release 1.3.
+     - Reading of the patch. No cycle of any case had ``sts_busy`` 0 with
+       a partial frame other than a lone word
+
+A gate-level simulation, a synthesis of the patched copy, the metal change
+on the routed database and any sign-off of the patched copy were not run.
+The four-state reset run and the unit testbenches were not run on the
+patched copy. The lone word with decryption on, which section 12.1 rules
+out, and ZRUN, MFWR and CBLK after a lone word were not run.
