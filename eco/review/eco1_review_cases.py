@@ -222,6 +222,49 @@ def case_review_reset_lone():
 
 
 # ----------------------------------------------------------------------------
+# CRC, RCRC and events while a lone word is held
+# ----------------------------------------------------------------------------
+def case_review_crc_lone():
+    """A CRC mismatch and an RCRC while a lone word is held.
+
+    The mismatching CRC write raises EV_CRC while the scrubber runs beside
+    the lone word. An RCRC after the next resync clears the flag and the
+    running CRC, so the CRC check after the frame's LFRM covers only the
+    words after it.
+    """
+    case = gen_cases.Case("review_crc_lone", 147, PARAMS)
+    load_class3(case)
+    words = packets.split_words(case.frame())
+    case.resync()
+    case.send(scrub_setup())
+    case.crc_check()
+    case.send(packets.far(CONTINUED) + packets.write(packets.REG_FDRI, words[:1]))
+    case.finish()
+    upset(case, 1, device.make_far(3, 7, 32, 0))
+    case.wait(gen_cases.SCRUB_WAIT)
+    case.check_events()
+
+    case.resync()
+    case.crc_check(flip=1)
+    case.finish()
+    case.wait(gen_cases.SCRUB_WAIT)
+    case.check_events()
+
+    case.resync()
+    case.send(packets.command(packets.CMD_RCRC) + packets.write(packets.REG_FDRI, words[1:])
+              + packets.command(packets.CMD_LFRM))
+    case.crc_check()
+    case.finish()
+    case.wait(gen_cases.SCRUB_WAIT)
+
+    case.resync()
+    case.send(packets.command(packets.CMD_RCRC) + packets.write(packets.REG_CTL, [0]))
+    case.finish()
+    case.quiet()
+    return case, {engine.EV_CORRECTED: 1, engine.EV_CRC: 1}, 16 + 1 + 1
+
+
+# ----------------------------------------------------------------------------
 # Another source after the lone word
 # ----------------------------------------------------------------------------
 def case_review_next_source():
@@ -286,7 +329,7 @@ def case_review_lone_illegal():
 
 
 CASES = [case_review_desync_points, case_review_sync_after_desync, case_review_mask_wait, case_review_reset_lone,
-         case_review_next_source, case_review_lone_illegal]
+         case_review_crc_lone, case_review_next_source, case_review_lone_illegal]
 
 
 def main():
