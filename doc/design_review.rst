@@ -616,7 +616,7 @@ after ``sts_busy`` was last 0, so they cannot see a short overlap, and
 nothing in it checks when ``sts_busy`` rises. On release 1.3 the trace
 flags every scrub readback beside a lone word, for example at cycle 3,278
 of ``review_next_source``. All figures below come from ``make eco-review``
-on commit ef3416a, with the testbench's plusargs of ``make eco-bench``
+on commit f86f9b9, with the testbench's plusargs of ``make eco-bench``
 (1.0 ns, seed 1). ``make eco-bench`` passed in the same run, with the locked
 testbench's 16 runs and the 30 gate checks on the patched copy.
 
@@ -634,6 +634,8 @@ Case                            Release 1.3                     Release 1.3.1 (p
 ``review_mask_wait``            fails at cycle 9,861 (E1)       fails at cycle 9,861 (E1)
 ``review_reset_lone``           fails at cycle 3,414, a scrub   passes, 10,669 cycles, 18 frames verified
                                 readback beside the lone word
+``review_crc_lone``             fails at cycle 3,414, the       passes, 21,659 cycles, 17 frames verified
+                                same cause
 ``review_next_source``          fails at cycle 3,414, the       passes, 21,768 cycles, 17 frames verified
                                 same cause
 ``review_lone_illegal``         fails at cycle 7,260 (E5)       fails at cycle 7,260 (E5)
@@ -674,12 +676,19 @@ section 1.
        the request reaches the pins a cycle after the fall. No data is lost,
        because the load frame waits for the scrubber's frame in hand.
      - Medium
-     - The scrubber's start register takes ``ctl_scrub`` and the inverse of
-       ``busy`` (with ``decomp_quiet``), so that the scrubber and
-       ``sts_busy`` follow one term. In the routed database that is a
-       change at the D input of ``u_scrubber.enabled_q``, whose gates must
-       be found there and counted against the spare groups.
-     - ``review_mask_wait`` fails on the patched copy at ef3416a (open)
+     - The scrubber's start register takes ``decomp_quiet`` and
+       ``encoder_idle`` as well, so that it follows the inverse of ``busy``
+       as ``sts_busy`` does. A trial on a scratch copy of the patched
+       sources, in which ``squall_cfg`` drives the scrubber's
+       ``parser_idle`` input with ``parser_idle & decomp_quiet &
+       encoder_idle``, passed ``review_mask_wait``, ``lone_word``, the
+       locked testbench's 16 runs and the 30 gate checks, and no scrub
+       readback was issued with ``sts_busy`` at 1 in any review case. It
+       needs at least one spare gate at the D input of
+       ``u_scrubber.enabled_q``, which was not looked at in the routed
+       database.
+     - ``review_mask_wait`` fails on the patched copy at f86f9b9. The fix
+       is open, because the trial is in no patch
    * - E2
      - ``sts_busy`` falls while a load still holds data, and
        :doc:`integration`, section 6 was not changed with it. It still says
@@ -702,7 +711,7 @@ section 1.
        region until the source has ended its last frame. Whether the lone
        word should set ``sts_busy`` again, with the rows' rule on scrub
        readbacks changed instead, is a decision for the die integration.
-     - ``review_next_source`` passes on the patched copy at ef3416a. The
+     - ``review_next_source`` passes on the patched copy at f86f9b9. The
        document change is open
    * - E3
      - With a lone word held, a sync word that comes three or more idle
@@ -719,7 +728,7 @@ section 1.
      - Low
      - As E2. :doc:`integration`, section 6 also states that ``sts_busy``
        rises 4 cycles after a sync word transfers.
-     - ``review_sync_after_desync`` passes on the patched copy at ef3416a.
+     - ``review_sync_after_desync`` passes on the patched copy at f86f9b9.
        The document change is open
    * - E4
      - :doc:`interface`, section 12.1 says that from release 1.3.1 a busy
@@ -733,7 +742,7 @@ section 1.
      - Section 12.1 says instead that the scrubber starts only while
        ``sts_busy`` is 0, and finishes a frame in hand after a sync word
        with ``sts_busy`` at 1 (section 16).
-     - ``review_sync_after_desync`` (trace) at ef3416a. The document change
+     - ``review_sync_after_desync`` (trace) at f86f9b9. The document change
        is open
    * - E5
      - The RTL and the reference model judge a frame's start at different
@@ -752,7 +761,7 @@ section 1.
      - Sections 7.1 and 14 of :doc:`interface` state that the checks of a
        frame's start are made at its first FDRI word, as the frozen RTL
        does, and the model makes them there.
-     - ``review_lone_illegal`` fails on both releases at ef3416a (open)
+     - ``review_lone_illegal`` fails on both releases at f86f9b9 (open)
 
 The cases that were worked through and found right are listed below, all on
 the patched copy.
@@ -798,6 +807,12 @@ the patched copy.
        at the lone word's address is written as sent, so the reset dropped
        the word.
      - ``review_reset_lone``, pass
+   * - CRC write that mismatches, then RCRC, while a lone word is held
+     - EV_CRC is raised and the scrubber keeps running beside the word. The
+       RCRC after the next resync clears the flag and the running CRC, and
+       the CRC check after the frame's LFRM, over the words after the RCRC,
+       matches.
+     - ``review_crc_lone``, pass
    * - One-cycle delay of ``sts_busy``
      - ``decomp_quiet`` adds no register. ``sts_busy`` and the scrubber's
        start register are both one cycle behind their terms, for example

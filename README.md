@@ -49,7 +49,11 @@ which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
 word left by a DESYNC from `sts_busy`, so the engine no longer scrubs while
 busy. `make eco-bench` runs its bench case on both releases and the bench and
 gate checks on the patched copy. Its ECO into the routed database is not
-done (release note, section 1).
+done (release note, section 1). Its review (design review, section 4) found
+that the scrubber can still start while a load word is in the encoder, and
+leaves that and four other findings open. `make eco-review` runs the review
+cases on both releases and fails while one of them fails on the patched
+copy.
 
 Release 1.2 is commit cd09c88, and the figures below are its run's. The
 previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
