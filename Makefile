@@ -268,7 +268,7 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco-spares bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
@@ -361,6 +361,34 @@ eco-bench: eco-rtl
 	  || { tail -5 $(ECO_DIR)/patched/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) fails on the patched copy"; exit 1; }
 	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
 	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
+
+# Release 1.3.1 edits on a copy of a routed database of release 1.3. The
+# fragment checks every cell and net that it edits and stops on a mismatch.
+# The edited cone of the scrubber's start and of sts_busy is then proved
+# equal to the patched RTL's terms, and the edited paths are timed at the
+# slow corner on placement estimates, before and after.
+ECO_ODB    ?= $(RESULTS)/6_final.odb
+ECO_SDC    ?= $(RESULTS)/6_final.sdc
+SPARES_DIR  = $(BUILD_DIR)/spares
+ECO_APPLY  ?= 1
+
+eco-spares:
+	rm -rf $(SPARES_DIR)
+	mkdir -p $(SPARES_DIR)
+	cp $(ECO_ODB) $(SPARES_DIR)/routed.odb
+	ECO_ODB=$(SPARES_DIR)/routed.odb ECO_APPLY=$(ECO_APPLY) ECO_FRAGMENT=eco/eco1_spares.tcl \
+	  ECO_CONE=$(SPARES_DIR)/cone.v openroad -no_splash -threads 1 -exit eco/eco1_check.tcl > $(SPARES_DIR)/check.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/check.log; echo "eco-spares: the edit or its cone failed"; exit 1; }
+	grep -e '^\[INFO ODB-21' -e '^eco1' $(SPARES_DIR)/check.log
+	yosys -q -l $(SPARES_DIR)/equiv.log -p "read_verilog eco/eco1_cone_ref.v $(SPARES_DIR)/cone.v; \
+	  miter -equiv -flatten -make_assert eco1_cone_ref eco1_cone eco1_miter; hierarchy -top eco1_miter; \
+	  sat -verify -prove-asserts -show-inputs eco1_miter" > /dev/null \
+	  || { sed -n '/Signal Name/,/ERROR/p' $(SPARES_DIR)/equiv.log; echo "eco-spares: the edited cone differs from the RTL"; exit 1; }
+	ECO_ODB=$(SPARES_DIR)/routed.odb ECO_SDC=$(ECO_SDC) ECO_FRAGMENT=eco/eco1_spares.tcl \
+	  openroad -no_splash -threads 1 -exit eco/eco1_timing.tcl > $(SPARES_DIR)/timing.log 2>&1 \
+	  || { tail -5 $(SPARES_DIR)/timing.log; echo "eco-spares: the edited paths fail timing"; exit 1; }
+	grep '^eco1_timing:' $(SPARES_DIR)/timing.log
+	@echo "eco-spares: the edited cone equals the release 1.3.1 terms and its paths meet timing"
 
 # Review cases of release 1.3.1 on both releases, with the busy flag trace.
 # The target fails while a review case fails on the patched copy.

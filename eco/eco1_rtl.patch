@@ -25,7 +25,7 @@ index a354440..30278c2 100644
    // ==========================================================================
    // Clock gate
 diff --git a/rtl/squall_cfg.sv b/rtl/squall_cfg.sv
-index a6aa846..6929290 100644
+index a6aa846..308d347 100644
 --- a/rtl/squall_cfg.sv
 +++ b/rtl/squall_cfg.sv
 @@ -260,7 +260,7 @@ module squall_cfg
@@ -47,7 +47,26 @@ index a6aa846..6929290 100644
      .event_valid  (event_valid[EVENT_DECOMP]),
      .event_ready  (event_ready[EVENT_DECOMP]),
      .event_code   (event_code[EVENT_DECOMP*4 +: 4]),
-@@ -1003,8 +1004,9 @@ module squall_cfg
+@@ -534,6 +535,9 @@ module squall_cfg
+     .mask_loaded        (mask_loaded)
+   );
+ 
++  // The scrubber's start term takes the decompressor and encoder terms of
++  // busy as well. Without them it can start while a load word waits in the
++  // encoder for its mask, with the staging buffer still empty.
+   cfg_scrubber u_scrubber (
+     .clk                (clk),
+     .rst                (rst[RST_SCRUBBER]),
+@@ -541,7 +545,7 @@ module squall_cfg
+     .ctl_scrub          (ctl_scrub),
+     .scrub_first        (scrub_first),
+     .scrub_last         (scrub_last),
+-    .parser_idle        (parser_idle),
++    .parser_idle        (parser_idle & decomp_quiet & encoder_idle),
+     .staging_empty      (staging_empty),
+     .row_idle           (row_idle),
+     .mask_loaded        (mask_loaded),
+@@ -1003,8 +1007,9 @@ module squall_cfg
    // --------------------------------------------------------------------------
    // Status
    // --------------------------------------------------------------------------
