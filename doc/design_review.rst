@@ -618,7 +618,10 @@ flags every scrub readback beside a lone word, for example at cycle 3,278
 of ``review_next_source``. All figures below come from ``make eco-review``
 on commit f86f9b9, with the testbench's plusargs of ``make eco-bench``
 (1.0 ns, seed 1). ``make eco-bench`` passed in the same run, with the locked
-testbench's 16 runs and the 30 gate checks on the patched copy.
+testbench's 16 runs and the 30 gate checks on the patched copy. E1's fix was
+added in commit 6651dc7, and ``make eco-review`` on that commit gave the
+figures of ``review_mask_wait`` on the patched copy. The other cases kept
+the figures listed here.
 
 The cases and their results are listed below.
 
@@ -631,7 +634,10 @@ Case                            Release 1.3                     Release 1.3.1 (p
 ``review_sync_after_desync``    fails at cycle 42,270, the      passes, 74,546 cycles, 24 frames verified,
                                 same cause                      one scrub request at the pins with
                                                                 ``sts_busy`` 1 (E4)
-``review_mask_wait``            fails at cycle 9,861 (E1)       fails at cycle 9,861 (E1)
+``review_mask_wait``            fails at cycle 9,861 (E1)       fails at cycle 9,861 (E1) at f86f9b9.
+                                                                At 6651dc7 it passes, 22,206 cycles, 17
+                                                                frames verified, 95 scrub readbacks, none
+                                                                with ``sts_busy`` 1
 ``review_reset_lone``           fails at cycle 3,414, a scrub   passes, 10,669 cycles, 18 frames verified
                                 readback beside the lone word
 ``review_crc_lone``             fails at cycle 3,414, the       passes, 21,659 cycles, 17 frames verified
@@ -676,19 +682,21 @@ section 1.
        the request reaches the pins a cycle after the fall. No data is lost,
        because the load frame waits for the scrubber's frame in hand.
      - Medium
-     - The scrubber's start register takes ``decomp_quiet`` and
-       ``encoder_idle`` as well, so that it follows the inverse of ``busy``
-       as ``sts_busy`` does. A trial on a scratch copy of the patched
-       sources, in which ``squall_cfg`` drives the scrubber's
-       ``parser_idle`` input with ``parser_idle & decomp_quiet &
-       encoder_idle``, passed ``review_mask_wait``, ``lone_word``, the
-       locked testbench's 16 runs and the 30 gate checks, and no scrub
-       readback was issued with ``sts_busy`` at 1 in any review case. It
-       needs at least one spare gate at the D input of
-       ``u_scrubber.enabled_q``, which was not looked at in the routed
-       database.
-     - ``review_mask_wait`` fails on the patched copy at f86f9b9. The fix
-       is open, because the trial is in no patch
+     - Fixed in ``eco/eco1_rtl.patch`` (commit 6651dc7). ``squall_cfg``
+       drives the scrubber's ``parser_idle`` input with ``parser_idle &
+       decomp_quiet & encoder_idle``, so the start register takes every
+       term of ``busy`` and follows its inverse one cycle later, as
+       ``sts_busy`` does. The scrubber's own RTL does not change. In the
+       routed database the start register's AND3 takes the AND4 whose
+       inverse is ``sts_busy``'s D input, a pin move with no spare cell
+       (:doc:`release`, section 1.1).
+     - ``review_mask_wait`` passes on the patched copy at 6651dc7, with
+       the start register at 0 from cycle 9,855 to 9,859. In
+       ``review_sync_after_desync`` the start register now rises in the
+       cycles in which ``sts_busy`` falls (61,872 and 68,284). In the six
+       cases that pass, the trace has no cycle with the start register and
+       ``sts_busy`` both at 1, and no scrub readback issued with
+       ``sts_busy`` at 1
    * - E2
      - ``sts_busy`` falls while a load still holds data, and
        :doc:`integration`, section 6 was not changed with it. It still says
@@ -789,8 +797,9 @@ the patched copy.
      - ``review_desync_points``, pass
    * - DESYNC after two and after three FDRI words
      - Word 0 is in staging, ``sts_busy`` stays 1 and no upset is corrected
-       before the event check. The scrubber resumes after LFRM. The start
-       term is 1 for two cycles and one cycle, without a readback (E1).
+       before the event check. The scrubber resumes after LFRM. At f86f9b9
+       the start term is 1 for two cycles and one cycle, without a readback
+       (E1). At 6651dc7 it stays 0.
      - ``review_desync_points``, pass
    * - Sync word as the next packet word after the DESYNC, and after 1 or 2
        idle cycles
@@ -827,8 +836,10 @@ the patched copy.
      - Reading of the patch. No cycle of any case had ``sts_busy`` 0 with
        a partial frame other than a lone word
 
-A gate-level simulation, a synthesis of the patched copy, the metal change
-on the routed database and any sign-off of the patched copy were not run.
+The metal edits of both changes were made on a copy of the routed database
+and checked there, but not routed (:doc:`release`, section 1.1). A
+gate-level simulation, a synthesis of the patched copy and any sign-off of
+the patched copy were not run.
 The four-state reset run and the unit testbenches were not run on the
 patched copy. The lone word with decryption on, which section 12.1 rules
 out, and ZRUN, MFWR and CBLK after a lone word were not run.

@@ -459,9 +459,15 @@ holds back every later frame, whatever its row.
 12. Scrubber
 ============
 
-The scrubber runs while CTL bit 1 is 1, the parser is unsynced and idle,
-staging is empty and no row holds a load frame. A lone first FDRI word of a
-frame, left in the decompressor by a DESYNC, does not stop it (section 12.1).
+The scrubber runs while CTL bit 1 is 1 and the engine is not busy, that is
+while the parser is unsynced and idle and no word, frame or event of a load
+is in the decompressor, the encoder, staging or the rows (section 13). A lone
+first FDRI word of a frame, left in the decompressor by a DESYNC, does not
+stop it (section 12.1). The scrubber's start register takes the same terms
+as ``sts_busy`` and is one cycle behind them as well, so it starts in the
+cycle in which ``sts_busy`` falls. Release 1.3 leaves the decompressor and
+the encoder out of the start condition, and can start the scrubber while a
+load word waits in the encoder with staging empty.
 The scrubber walks from SCRUB0 in ``next_far()`` order
 until it has visited SCRUB1, then starts again at SCRUB0. A walk that passes the
 end of the device goes on from the device's first frame. Addresses that do not

@@ -15,11 +15,18 @@ with words in staging and an open clear block are left as in release 1.3. The
 scrubber waits and ``sts_busy`` stays 1, because staging holds load data that
 has not been released.
 
-Release 1.3's RTL, scripts and routed database stay frozen, so the change is
-kept as two patches against release 1.3, and ``make eco-rtl`` applies them to
-a copy of the sources under ``build/eco/src``. The RTL change is to be put
-into the routed database as a metal-only ECO from the spare cells. This
-section covers the RTL part. The patches are listed below.
+Release 1.3.1 also closes finding E1 of :doc:`design_review`, section 4.
+Release 1.3 starts the scrubber on CTL bit 1, an idle parser, an empty
+staging buffer and idle rows, so it can start while a load word waits in the
+encoder for its mask. From release 1.3.1 the scrubber's start register takes
+the decompressor and encoder terms of ``busy`` as well, and it rises in the
+cycle in which ``sts_busy`` falls (:doc:`interface`, section 12).
+
+Release 1.3's RTL, scripts and routed database stay frozen, so the changes
+are kept as two patches against release 1.3, and ``make eco-rtl`` applies
+them to a copy of the sources under ``build/eco/src``. The RTL changes go
+into the routed database as a metal-only ECO (section 1.1). The patches are
+listed below.
 
 =========================  ===========================================================
 Patch                      Change
@@ -30,22 +37,27 @@ Patch                      Change
                            takes ``decomp_quiet`` in place of ``decomp_idle``, which
                            keeps its meaning for the unit testbenches and the gate
                            checks' twin comparison and is left open at the top.
+                           The scrubber's ``parser_idle`` input takes ``parser_idle &
+                           decomp_quiet & encoder_idle``, so ``cfg_scrubber`` and its
+                           twin are unchanged.
 ``eco/eco1_gating.patch``  The gate testbench no longer forces the bench's
                            ``scrub_allowed`` in the case ``desync_scrub``.
 =========================  ===========================================================
 
-No register is added. The one register whose fan-in cone changes is
-``u_status.sts_busy`` (``rst | busy``), and ``half_q`` leaves that cone. In a
+No register is added. Two registers' fan-in cones change. ``half_q`` leaves
+the cone of ``u_status.sts_busy`` (``rst | busy``), and the cone of
+``u_scrubber.enabled_q`` gains the decompressor and encoder terms. In a
 synthesis of release 1.3 (``make netlist`` at commit 98ba5f8, on the branch
 that adds this section) the zero detect of ``index_q`` is a net of its own
 (``_033734_``, from the AND3 ``_084945_``). An AND2 (``_085067_``) joins it
 with ``half_q`` into the decompressor's term for no partial frame, and that
-term is one input of the AND4 ``_122535_``, whose inverse is the register's D
-input. The ECO moves that AND4 input from the AND2's output to the zero
+term is one input of the AND4 ``_122535_``, whose inverse is the D input of
+``u_status.sts_busy``. The ECO moves that AND4 input from the AND2's output to the zero
 detect's net, which is a metal change with no spare cell. The AND2 keeps its
 five other loads. A synthesis of the patched copy, made the same way, gives a
-cone whose register inputs are those of release 1.3 less ``half_q``. The names
-and any buffers on these nets must be found again in the routed database.
+cone whose register inputs are those of release 1.3 less ``half_q``. The
+routed database of release 1.3 keeps these names, and section 1.1 gives both
+edits there.
 
 The reference model now stops scrubbing while the open staging block holds a
 frame or a frame word, as the RTL of both releases does. Its test
@@ -83,16 +95,115 @@ Four-state reset run                not run                                 pass
 ``make test-model`` passed with the changed model (36 tests, every committed
 case equal to its generator's output).
 
-1.1 Known limits
+E1's fix needs no change in the reference model. The model has no cycle
+timing and puts a frame's first 64-bit word into staging as it arrives, so
+it already stops the scrubber in the state of E1.
+
+With E1's fix, ``make eco-review``, which runs ``make eco-bench`` first, and
+``make test-model`` were run on commit 6651dc7 on two cores. ``make
+eco-bench`` passed, and the first three rows of the table above did not
+change (``lone_word`` kept its 65,518 cycles). The four-state reset run was
+not repeated. ``make eco-review`` took 9.7 minutes and passed six
+of the seven review cases on the patched copy, ``review_mask_wait`` among
+them. ``review_lone_illegal`` fails on both releases (finding E5, a
+difference between the model and the RTL that this release leaves open), so
+the target fails. ``make test-model`` passed its 36 tests.
+
+1.1 Metal edits
+---------------
+
+Both changes are made in release 1.3's routed database by moving one input
+pin each to an existing net, so no spare cell and no new net is used. The
+AND4 ``_122535_`` forms the inverse of ``busy`` together with the inverse of
+the reset, and its output ``_066049_`` drives the D input of
+``u_status.sts_busy`` through a BUFx2 (``place9726``) and an inverter. Its
+input D is ``net9756``, which carries the parser, staging and row terms from
+the AND3 ``_117340_`` through the BUFx2 ``place9757``. The same net is input
+C of the AND3 ``_117341_``, whose output is the D input of
+``u_scrubber.enabled_q``, and whose inputs A and B carry CTL bit 1 and the
+inverse of the reset. Once the busy edit has moved the AND4's input A to the
+zero detect of ``index_q``, ``_066049_`` holds every term of the new start
+condition, and the start AND3 takes it in place of ``net9756``. The edits
+must therefore be made in the order listed below. Distances are Manhattan,
+between pin centres.
+
+==============  ======================  =======================  ========================  =============================
+Edit            Pin moved               From net (driver)        To net (driver)           Distance
+==============  ======================  =======================  ========================  =============================
+Busy flag       ``_122535_`` A          ``_033856_`` (AND2       ``_033734_`` (AND3        26.1 um to the driver,
+                (AND4x1, SL)            ``_085067_``)            ``_084945_``)             13.2 um to the nearest pin
+                                                                                           (``_084976_`` B)
+Scrubber start  ``_117341_`` C          ``net9756`` (BUFx2       ``_066049_`` (AND4        0.95 um to the driver,
+                (AND3x1, RVT)           ``place9757``)           ``_122535_``)             1.0 um to ``place9726`` A
+==============  ======================  =======================  ========================  =============================
+
+After the edits ``_033856_`` keeps six loads and ``net9756`` one, the AND4's
+input D. The nearest spare group, ``g034``, lies about 4 um below the start
+AND3 and is left as it is, with its tie net.
+
+The start term before and after the edits is listed below for a few states,
+with CTL bit 1 set and no reset.
+
+==========================================  ============================  ================  ================  ===========  ======
+State                                       Parser, staging, rows idle    ``decomp_quiet``  ``encoder_idle``  Release 1.3  Edited
+==========================================  ============================  ================  ================  ===========  ======
+Lone first FDRI word held                   1                             1                 1                 1            1
+Word 0 held in the encoder, staging empty   1                             1                 0                 1            0
+Other decompressor work                     1                             0                 1                 1            0
+Load in staging or the rows                 0                             any               any               0            0
+==========================================  ============================  ================  ================  ===========  ======
+
+``eco/eco1_spares.tcl`` holds the edits, for a layout script to source after
+it reads the database. It first checks the master and pin connections of
+both edited cells and of the drivers of every net named above, the zero
+detect down to the six ``index_q`` registers, the ``half_q`` register, the
+start register and the pin count of each of the four nets. Any difference
+stops it with ``utl::error``. It then clears dont_touch on both cells and
+the four nets, moves the pins, checks every new connection and pin count,
+and sets ``::eco1_nets`` to the nets whose pins changed (``_033856_``,
+``_033734_``, ``net9756`` and ``_066049_``). Sourced a second time, it stops
+at its first check (ODB-2105).
+
+``make eco-spares`` copies a routed database (``ECO_ODB``, by default the
+build's final database) and sources the fragment on the copy. It then walks
+the edited cone back from the D inputs of both registers to register outputs
+and terms that the edits leave alone, writes it as a netlist, and proves it
+equal to the patched RTL's terms in ``eco/eco1_cone_ref.v`` with a Yosys
+miter. On the unedited database (``ECO_APPLY=0``) the proof fails, with a
+counterexample in the state of E1 (CTL bit 1 set, the parser, staging and
+rows idle, the encoder and the decompressor busy). Last, the edited paths
+are timed at the slow corner on placement estimates, before and after the
+edits, because the routed parasitics hold no wire for a moved pin. A
+negative slack fails the target, and with 250 ps more setup uncertainty it
+failed at the start register (-33.2 ps after the edits).
+
+``make eco-spares`` on commit 6651dc7, with release 1.3's routed database
+and constraints, passed. Its slacks in ps are listed below.
+
+==================================  =====================  =====================
+Path                                Release 1.3            Edited
+                                    (setup, hold)          (setup, hold)
+==================================  =====================  =====================
+To ``u_scrubber.enabled_q`` D       209.4, 81.3            186.8, 81.3
+To ``u_status.sts_busy`` D          134.2, 167.0           132.6, 189.1
+Through ``_084945_`` Y              260.6, 167.0           247.0, 124.9
+Through ``_122535_`` Y              134.2, 167.0           132.6, 124.9
+Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
+==================================  =====================  =====================
+
+1.2 Known limits
 ----------------
 
 - After a DESYNC the scrubber still waits while an incomplete frame's words
   or an open clear block are in staging, until the source sends a sync word
   and LFRM.
-- The ECO itself, its timing and the sign-off of release 1.3.1 are not done.
-  The connection above comes from a synthesized netlist, not from the routed
-  database.
-- ``make ci`` does not run ``make eco-bench``.
+- The edits were made on a copy of the routed database and were neither
+  routed nor extracted, so their timing is a placement estimate. A
+  gate-level simulation, a synthesis of the patched copy and the sign-off of
+  release 1.3.1 are not done.
+- ``make ci`` runs neither ``make eco-bench`` nor ``make eco-spares``, and
+  ``make eco-review`` fails while ``review_lone_illegal`` (E5) fails on the
+  patched copy.
 
 2. Release 1.2
 ==============

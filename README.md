@@ -48,12 +48,15 @@ Release 1.3.1, the first ECO on release 1.3, is kept as patches in `eco/`,
 which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
 word left by a DESYNC from `sts_busy`, so the engine no longer scrubs while
 busy. `make eco-bench` runs its bench case on both releases and the bench and
-gate checks on the patched copy. Its ECO into the routed database is not
-done (release note, section 1). Its review (design review, section 4) found
-that the scrubber can still start while a load word is in the encoder, and
-leaves that and four other findings open. `make eco-review` runs the review
-cases on both releases and fails while one of them fails on the patched
-copy.
+gate checks on the patched copy. Its two metal edits are kept in
+`eco/eco1_spares.tcl`, and `make eco-spares` makes them on a copy of a
+routed database, proves the edited cone against the RTL and times it. They
+are not routed (release note, section 1.1). Its review (design review,
+section 4) found that the scrubber could still start while a load word was
+in the encoder (E1), which the patch now fixes, and leaves four other
+findings open. `make eco-review` runs the review cases on both releases and
+fails while one of them fails on the patched copy, as `review_lone_illegal`
+(E5) does.
 
 Release 1.2 is commit cd09c88, and the figures below are its run's. The
 previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
