@@ -268,7 +268,7 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco-spares bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco1-check bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
@@ -369,26 +369,26 @@ eco-bench: eco-rtl
 # slow corner on placement estimates, before and after.
 ECO_ODB    ?= $(RESULTS)/6_final.odb
 ECO_SDC    ?= $(RESULTS)/6_final.sdc
-SPARES_DIR  = $(BUILD_DIR)/spares
+ECO1_CHECK_DIR  = $(BUILD_DIR)/eco1_check
 ECO_APPLY  ?= 1
 
-eco-spares:
-	rm -rf $(SPARES_DIR)
-	mkdir -p $(SPARES_DIR)
-	cp $(ECO_ODB) $(SPARES_DIR)/routed.odb
-	ECO_ODB=$(SPARES_DIR)/routed.odb ECO_APPLY=$(ECO_APPLY) ECO_FRAGMENT=eco/eco1_spares.tcl \
-	  ECO_CONE=$(SPARES_DIR)/cone.v openroad -no_splash -threads 1 -exit eco/eco1_check.tcl > $(SPARES_DIR)/check.log 2>&1 \
-	  || { tail -5 $(SPARES_DIR)/check.log; echo "eco-spares: the edit or its cone failed"; exit 1; }
-	grep -e '^\[INFO ODB-21' -e '^eco1' $(SPARES_DIR)/check.log
-	yosys -q -l $(SPARES_DIR)/equiv.log -p "read_verilog eco/eco1_cone_ref.v $(SPARES_DIR)/cone.v; \
+eco1-check:
+	rm -rf $(ECO1_CHECK_DIR)
+	mkdir -p $(ECO1_CHECK_DIR)
+	cp $(ECO_ODB) $(ECO1_CHECK_DIR)/routed.odb
+	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_APPLY=$(ECO_APPLY) ECO_FRAGMENT=eco/eco1_edit.tcl \
+	  ECO_CONE=$(ECO1_CHECK_DIR)/cone.v openroad -no_splash -threads 1 -exit eco/eco1_check.tcl > $(ECO1_CHECK_DIR)/check.log 2>&1 \
+	  || { tail -5 $(ECO1_CHECK_DIR)/check.log; echo "eco1-check: the edit or its cone failed"; exit 1; }
+	grep -e '^\[INFO FLW-11' -e '^eco1' $(ECO1_CHECK_DIR)/check.log
+	yosys -q -l $(ECO1_CHECK_DIR)/equiv.log -p "read_verilog eco/eco1_cone_ref.v $(ECO1_CHECK_DIR)/cone.v; \
 	  miter -equiv -flatten -make_assert eco1_cone_ref eco1_cone eco1_miter; hierarchy -top eco1_miter; \
 	  sat -verify -prove-asserts -show-inputs eco1_miter" > /dev/null \
-	  || { sed -n '/Signal Name/,/ERROR/p' $(SPARES_DIR)/equiv.log; echo "eco-spares: the edited cone differs from the RTL"; exit 1; }
-	ECO_ODB=$(SPARES_DIR)/routed.odb ECO_SDC=$(ECO_SDC) ECO_FRAGMENT=eco/eco1_spares.tcl \
-	  openroad -no_splash -threads 1 -exit eco/eco1_timing.tcl > $(SPARES_DIR)/timing.log 2>&1 \
-	  || { tail -5 $(SPARES_DIR)/timing.log; echo "eco-spares: the edited paths fail timing"; exit 1; }
-	grep '^eco1_timing:' $(SPARES_DIR)/timing.log
-	@echo "eco-spares: the edited cone equals the release 1.3.1 terms and its paths meet timing"
+	  || { sed -n '/Signal Name/,/ERROR/p' $(ECO1_CHECK_DIR)/equiv.log; echo "eco1-check: the edited cone differs from the RTL"; exit 1; }
+	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_SDC=$(ECO_SDC) ECO_FRAGMENT=eco/eco1_edit.tcl \
+	  openroad -no_splash -threads 1 -exit eco/eco1_timing.tcl > $(ECO1_CHECK_DIR)/timing.log 2>&1 \
+	  || { tail -5 $(ECO1_CHECK_DIR)/timing.log; echo "eco1-check: the edited paths fail timing"; exit 1; }
+	grep '^eco1_timing:' $(ECO1_CHECK_DIR)/timing.log
+	@echo "eco1-check: the edited cone equals the release 1.3.1 terms and its paths meet timing"
 
 # Review cases of release 1.3.1 on both releases, with the busy flag trace.
 # The target fails while a review case fails on the patched copy.
@@ -425,7 +425,7 @@ eco1-layout: final
 	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco1_layout.key \
-	  --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) eco/eco1_layout.tcl flow/route_layers.tcl \
+	  --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) eco/eco1_layout.tcl eco/eco1_edit.tcl flow/route_layers.tcl \
 	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.def \
 	  -- bash -c "$(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
 	              && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds"

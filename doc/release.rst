@@ -153,7 +153,7 @@ Other decompressor work                     1                             0     
 Load in staging or the rows                 0                             any               any               0            0
 ==========================================  ============================  ================  ================  ===========  ======
 
-``eco/eco1_spares.tcl`` holds the edits, for a layout script to source after
+``eco/eco1_edit.tcl`` holds the edits, for a layout script to source after
 it reads the database. It first checks the master and pin connections of
 both edited cells and of the drivers of every net named above, the zero
 detect down to the six ``index_q`` registers, the ``half_q`` register, the
@@ -162,9 +162,9 @@ stops it with ``utl::error``. It then clears dont_touch on both cells and
 the four nets, moves the pins, checks every new connection and pin count,
 and sets ``::eco1_nets`` to the nets whose pins changed (``_033856_``,
 ``_033734_``, ``net9756`` and ``_066049_``). Sourced a second time, it stops
-at its first check (ODB-2105).
+at its first check (FLW-1105).
 
-``make eco-spares`` copies a routed database (``ECO_ODB``, by default the
+``make eco1-check`` copies a routed database (``ECO_ODB``, by default the
 build's final database) and sources the fragment on the copy. It then walks
 the edited cone back from the D inputs of both registers to register outputs
 and terms that the edits leave alone, writes it as a netlist, and proves it
@@ -177,7 +177,7 @@ edits, because the routed parasitics hold no wire for a moved pin. A
 negative slack fails the target, and with 250 ps more setup uncertainty it
 failed at the start register (-33.2 ps after the edits).
 
-``make eco-spares`` on commit 6651dc7, with release 1.3's routed database
+``make eco1-check`` on commit 6651dc7, with release 1.3's routed database
 and constraints, passed. Its slacks in ps are listed below.
 
 ==================================  =====================  =====================
@@ -201,7 +201,7 @@ Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
   routed nor extracted, so their timing is a placement estimate. A
   gate-level simulation, a synthesis of the patched copy and the sign-off of
   release 1.3.1 are not done.
-- ``make ci`` runs neither ``make eco-bench`` nor ``make eco-spares``, and
+- ``make ci`` runs neither ``make eco-bench`` nor ``make eco1-check``, and
   ``make eco-review`` fails while ``review_lone_illegal`` (E5) fails on the
   patched copy.
 

@@ -47,7 +47,7 @@ proc cell_function {master inputs} {
     {^INVx}      { return "~[lindex $inputs 0]" }
     {^BUFx}      { return [lindex $inputs 0] }
   }
-  utl::error ODB 2110 "eco1_check: no function for $master in the cone"
+  utl::error FLW 1110 "eco1_check: no function for $master in the cone"
 }
 
 set assigns {}
@@ -68,12 +68,12 @@ proc walk {net} {
     }
   }
   if {$driver == "NULL"} {
-    utl::error ODB 2111 "eco1_check: net $name leaves the cone without a cut"
+    utl::error FLW 1111 "eco1_check: net $name leaves the cone without a cut"
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
   if {[string match "*DFF*" $master]} {
-    utl::error ODB 2112 "eco1_check: net $name comes from register [$inst getName] outside the cut"
+    utl::error FLW 1112 "eco1_check: net $name comes from register [$inst getName] outside the cut"
   }
 
   set inputs {}
@@ -83,7 +83,7 @@ proc walk {net} {
     }
     set input_net [$iterm getNet]
     if {$input_net == "NULL"} {
-      utl::error ODB 2113 "eco1_check: [$inst getName]/[[$iterm getMTerm] getName] is open"
+      utl::error FLW 1113 "eco1_check: [$inst getName]/[[$iterm getMTerm] getName] is open"
     }
     walk $input_net
     lappend inputs [wire_name [$input_net getName]]
@@ -95,7 +95,7 @@ set outputs {}
 foreach {register port} $roots {
   set inst [$block findInst $register]
   if {$inst == "NULL"} {
-    utl::error ODB 2114 "eco1_check: register $register not found"
+    utl::error FLW 1114 "eco1_check: register $register not found"
   }
   set d_net [[$inst findITerm D] getNet]
   walk $d_net

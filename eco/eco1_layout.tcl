@@ -1,83 +1,30 @@
 # ============================================================================
 # eco1_layout.tcl
-# Metal-only busy flag change on release 1.3
+# Metal-only edits of release 1.3.1 on release 1.3
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
-proc net_of {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 1001 "ECO 1: no cell $inst_name in the start database"
-  }
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    utl::error FLW 1002 "ECO 1: $inst_name/$pin is not connected"
-  }
-  return $net
-}
-
-proc expect_master {inst_name pattern} {
-  set master [[[ord::get_db_block] findInst $inst_name] getMaster]
-  if {![string match $pattern [$master getName]]} {
-    utl::error FLW 1003 "ECO 1: $inst_name is a [$master getName], not $pattern"
-  }
-}
-
-# ----------------------------------------------------------------------------
-# The cone of u_status.sts_busy
-# ----------------------------------------------------------------------------
-# The names are those of release 1.3's synthesis. The AND4 joins the idle
-# terms of the decompressor, and its input A is the AND2 of the zero detect
-# of index_q and the inverse of half_q. Each link is checked before the edit,
-# so that a netlist with other names or other logic stops the stage.
-set busy_and   _122535_
-set quiet_and  _085067_
-set zero_and   _084945_
-
-expect_master $busy_and  AND4x*
-expect_master $quiet_and AND2x*
-expect_master $zero_and  AND3x*
-
-set idle_term [net_of $busy_and A]
-set zero_net  [net_of $zero_and Y]
-set half_net  [net_of $quiet_and A]
-if {[net_of $quiet_and Y] ne $idle_term || [net_of $quiet_and B] ne $zero_net} {
-  utl::error FLW 1004 "ECO 1: $busy_and/A is not the AND of the zero detect and half_q"
-}
-set half_driver ""
-foreach iterm [$half_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set half_driver [[$iterm getInst] getName]
-  }
-}
-if {![string match {u_decomp.half_q*} $half_driver]} {
-  utl::error FLW 1005 "ECO 1: $quiet_and/A is driven by $half_driver, not by u_decomp.half_q"
-}
-
-set start_loads [llength [$zero_net getITerms]]
-utl::info FLW 1006 "ECO 1: $busy_and/A moves from [$idle_term getName] to [$zero_net getName] ($start_loads pins)"
-
 # ----------------------------------------------------------------------------
 # Edit
 # ----------------------------------------------------------------------------
-# The change needs no cell: the zero detect already stands alone, so the AND4
-# input is moved to it and half_q leaves the cone. The spare cells are not
-# used, and no cell is added, moved or resized.
+# Both edits move one input pin to a net that the base already has, so no
+# spare cell is used and no cell is added, moved or resized. The fragment
+# checks each cell and net before it edits them.
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_FLOW)/route_layers.tcl
 global_route -start_incremental
 
-set pin [[$block findInst $busy_and] findITerm A]
-$pin disconnect
-$pin connect $zero_net
+source $::env(PROJECT_ROOT)/eco/eco1_edit.tcl
 
-# Both nets lose their wires, the AND2's because its loads changed.
-set changed [list $idle_term $zero_net]
-foreach net $changed {
+# Every net whose pins changed loses its wires.
+set changed {}
+foreach name $::eco1_nets {
+  set net [$block findNet $name]
   odb::dbWire_destroy [$net getWire]
+  lappend changed $net
 }
 global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco1.rpt

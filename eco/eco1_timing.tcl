@@ -48,7 +48,7 @@ foreach pin [concat $endpoints $through] {
   foreach side {max min} {
     set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $side] 0]
     if {[get_property $path slack] < 0} {
-      utl::error ODB 2120 "eco1_timing: negative $side slack through $pin after the edit"
+      utl::error FLW 1120 "eco1_timing: negative $side slack through $pin after the edit"
     }
   }
 }

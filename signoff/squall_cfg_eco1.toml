@@ -19,13 +19,14 @@ gds   = "build/orfs/results/asap7/squall_cfg/eco1/6_final.gds"
 # ============================================================================
 # Release 1.3 is handed off, so its cells, wires on the masks that the ECO
 # does not reach, pins and clock tree must stay as they are. The ECO moves
-# one input of one gate to another net and reroutes the two nets.
+# one input of each of two gates to a net that the base has, and reroutes
+# the four nets whose pins changed.
 [frozen]
 start  = "build/orfs/results/asap7/squall_cfg/base/6_final.odb"
 keep   = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "metal-only ECO on the handed-off release 1.3: no cell is added, moved or resized, and only the nets of the changed pin are routed again"
+reason = "metal-only ECO on the handed-off release 1.3: no cell is added, moved or resized, and only the nets of the two moved pins are routed again"
 
-# The ECO's plan: one pin moved, two nets rerouted
+# The ECO's plan: two pins moved, four nets rerouted
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -40,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 2
+max    = 4
 
 # ============================================================================
 # More bench runs

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco1_spares.tcl
+# eco1_edit.tcl
 # Release 1.3.1 metal edits on the routed database
 # ============================================================================
 # Both edits move one input pin to an existing net, so no spare cell is used.
@@ -11,10 +11,10 @@ set ::eco1_block [ord::get_db_block]
 proc eco1_inst {name master} {
   set inst [$::eco1_block findInst $name]
   if {$inst == "NULL"} {
-    utl::error ODB 2101 "eco1: cell $name not found"
+    utl::error FLW 1101 "eco1: cell $name not found"
   }
   if {[[$inst getMaster] getName] != $master} {
-    utl::error ODB 2102 "eco1: cell $name is a [[$inst getMaster] getName], not a $master"
+    utl::error FLW 1102 "eco1: cell $name is a [[$inst getMaster] getName], not a $master"
   }
   return $inst
 }
@@ -22,7 +22,7 @@ proc eco1_inst {name master} {
 proc eco1_net {name} {
   set net [$::eco1_block findNet $name]
   if {$net == "NULL"} {
-    utl::error ODB 2103 "eco1: net $name not found"
+    utl::error FLW 1103 "eco1: net $name not found"
   }
   return $net
 }
@@ -30,7 +30,7 @@ proc eco1_net {name} {
 proc eco1_pin_net {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm == "NULL"} {
-    utl::error ODB 2104 "eco1: cell [$inst getName] has no pin $pin"
+    utl::error FLW 1104 "eco1: cell [$inst getName] has no pin $pin"
   }
   set net [$iterm getNet]
   if {$net == "NULL"} {
@@ -44,7 +44,7 @@ proc eco1_expect {name master connections} {
   foreach {pin net_name} $connections {
     set found [eco1_pin_net $inst $pin]
     if {$found != $net_name} {
-      utl::error ODB 2105 "eco1: $name/$pin is on net '$found', expected $net_name"
+      utl::error FLW 1105 "eco1: $name/$pin is on net '$found', expected $net_name"
     }
   }
   return $inst
@@ -53,7 +53,7 @@ proc eco1_expect {name master connections} {
 proc eco1_loads {net_name count} {
   set found [llength [[eco1_net $net_name] getITerms]]
   if {$found != $count} {
-    utl::error ODB 2106 "eco1: net $net_name has $found pins, expected $count"
+    utl::error FLW 1106 "eco1: net $net_name has $found pins, expected $count"
   }
 }
 
@@ -103,9 +103,9 @@ proc eco1_move {name pin old_name new_name} {
   $iterm connect $new_net
 
   if {[eco1_pin_net $inst $pin] != $new_name} {
-    utl::error ODB 2107 "eco1: $name/$pin did not move to $new_name"
+    utl::error FLW 1107 "eco1: $name/$pin did not move to $new_name"
   }
-  utl::info ODB 2108 "eco1: $name/$pin moved from $old_name to $new_name"
+  utl::info FLW 1108 "eco1: $name/$pin moved from $old_name to $new_name"
   lappend ::eco1_nets $old_name $new_name
 }
 

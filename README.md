@@ -49,7 +49,7 @@ which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
 word left by a DESYNC from `sts_busy`, so the engine no longer scrubs while
 busy. `make eco-bench` runs its bench case on both releases and the bench and
 gate checks on the patched copy. Its two metal edits are kept in
-`eco/eco1_spares.tcl`, and `make eco-spares` makes them on a copy of a
+`eco/eco1_edit.tcl`, and `make eco1-check` makes them on a copy of a
 routed database, proves the edited cone against the RTL and times it. They
 are not routed (release note, section 1.1). Its review (design review,
 section 4) found that the scrubber could still start while a load word was
