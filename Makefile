@@ -268,7 +268,7 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco1-check bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
@@ -361,6 +361,74 @@ eco-bench: eco-rtl
 	  || { tail -5 $(ECO_DIR)/patched/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) fails on the patched copy"; exit 1; }
 	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
 	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
+
+# Release 1.3.1 edits on a copy of a routed database of release 1.3. The
+# fragment checks every cell and net that it edits and stops on a mismatch.
+# The edited cone of the scrubber's start and of sts_busy is then proved
+# equal to the patched RTL's terms, and the edited paths are timed at the
+# slow corner on placement estimates, before and after.
+ECO_ODB    ?= $(RESULTS)/6_final.odb
+ECO_SDC    ?= $(RESULTS)/6_final.sdc
+ECO1_CHECK_DIR  = $(BUILD_DIR)/eco1_check
+ECO_APPLY  ?= 1
+
+eco1-check:
+	rm -rf $(ECO1_CHECK_DIR)
+	mkdir -p $(ECO1_CHECK_DIR)
+	cp $(ECO_ODB) $(ECO1_CHECK_DIR)/routed.odb
+	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_APPLY=$(ECO_APPLY) ECO_FRAGMENT=eco/eco1_edit.tcl \
+	  ECO_CONE=$(ECO1_CHECK_DIR)/cone.v openroad -no_splash -threads 1 -exit eco/eco1_check.tcl > $(ECO1_CHECK_DIR)/check.log 2>&1 \
+	  || { tail -5 $(ECO1_CHECK_DIR)/check.log; echo "eco1-check: the edit or its cone failed"; exit 1; }
+	grep -e '^\[INFO FLW-11' -e '^eco1' $(ECO1_CHECK_DIR)/check.log
+	yosys -q -l $(ECO1_CHECK_DIR)/equiv.log -p "read_verilog eco/eco1_cone_ref.v $(ECO1_CHECK_DIR)/cone.v; \
+	  miter -equiv -flatten -make_assert eco1_cone_ref eco1_cone eco1_miter; hierarchy -top eco1_miter; \
+	  sat -verify -prove-asserts -show-inputs eco1_miter" > /dev/null \
+	  || { sed -n '/Signal Name/,/ERROR/p' $(ECO1_CHECK_DIR)/equiv.log; echo "eco1-check: the edited cone differs from the RTL"; exit 1; }
+	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_SDC=$(ECO_SDC) ECO_FRAGMENT=eco/eco1_edit.tcl \
+	  openroad -no_splash -threads 1 -exit eco/eco1_timing.tcl > $(ECO1_CHECK_DIR)/timing.log 2>&1 \
+	  || { tail -5 $(ECO1_CHECK_DIR)/timing.log; echo "eco1-check: the edited paths fail timing"; exit 1; }
+	grep '^eco1_timing:' $(ECO1_CHECK_DIR)/timing.log
+	@echo "eco1-check: the edited cone equals the release 1.3.1 terms and its paths meet timing"
+
+# Review cases of release 1.3.1 on both releases, with the busy flag trace.
+# The target fails while a review case fails on the patched copy.
+eco-review: eco-bench
+	BUILD_DIR=$(BUILD_DIR) bash eco/review/run_review.sh
+
+# ============================================================================
+# ECO 1 on the routed database of release 1.3
+# ============================================================================
+# The patched RTL is synthesised as release 1.3's was, for the equivalence
+# check. Its file list names the patched copy, because a relative entry is
+# taken from the project root first.
+ECO1_RESULTS = $(ORFS_WORK)/results/asap7/squall_cfg/eco1
+ECO1_FILES   = $(ECO_DIR)/files.f
+ORFS_ECO1    = $(call orfs_with_cores,$(ROUTE_CORES)) FLOW_VARIANT=eco1
+
+.PHONY: eco1-design eco1-synth eco1-layout
+
+eco1-design: eco-rtl
+	$(PYTHON) eco/eco_design.py --rtl $(ECO_SRC)/rtl --out $(ECO_DIR)/design.json
+
+eco1-synth: eco-rtl
+	sed 's:^rtl/:$(ECO_SRC)/rtl/:' rtl/files.f > $(ECO1_FILES)
+	$(STAGE) --stamp $(STAMPS)/eco1_synth.key \
+	  --inputs $(ECO1_FILES) $$(cat $(ECO1_FILES)) $(COMMON_INPUTS) flow/synth.mk flow/synth_memory.tcl \
+	  --outputs $(ECO1_RESULTS)/1_2_yosys.v \
+	  -- $(call orfs_with_cores,$(NUM_CORES)) FLOW_VARIANT=eco1 RTL_FILE_LIST=$(abspath $(ECO1_FILES)) \
+	       do-yosys-canonicalize do-yosys
+
+# The change is made on a copy of release 1.3's final database, which stays
+# as it is for its own sign-off and for the frozen check's start.
+eco1-layout: final
+	@mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(STAGE_ROUTE) --stamp $(STAMPS)/eco1_layout.key \
+	  --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) eco/eco1_layout.tcl eco/eco1_edit.tcl flow/route_layers.tcl \
+	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.def \
+	  -- bash -c "$(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
+	              && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds"
 
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
