@@ -759,6 +759,21 @@ def write_single(builder, generator, description):
     write_case(build(builder), arguments.out)
 
 
+def write_set(builders, generator, description, default_out):
+    """Command line of a script that writes a set of cases of its own."""
+    global GENERATOR
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--out", type=Path, default=default_out)
+    arguments = parser.parse_args()
+    GENERATOR = generator
+    for builder in builders:
+        case = build(builder)
+        write_case(case, arguments.out / case.name)
+        model = case.engine
+        print(f"{case.name:26s} frames {len(model.writes):3d}  events {len(model.events):2d}"
+              f"  flags {model.flags():03b}  about {case.cycles:6d} cycles")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)

@@ -4,7 +4,6 @@
 # Writes the bench cases of the busy flag review
 # ============================================================================
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -333,16 +332,7 @@ CASES = [case_review_desync_points, case_review_sync_after_desync, case_review_m
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the bench cases of the busy flag review.")
-    parser.add_argument("--out", type=Path, default=CASES_DIR)
-    arguments = parser.parse_args()
-    gen_cases.GENERATOR = GENERATOR
-    for builder in CASES:
-        case = gen_cases.build(builder)
-        gen_cases.write_case(case, arguments.out / case.name)
-        model = case.engine
-        print(f"{case.name:26s} frames {len(model.writes):3d}  events {len(model.events):2d}"
-              f"  flags {model.flags():03b}  about {case.cycles:6d} cycles")
+    gen_cases.write_set(CASES, GENERATOR, "Write the bench cases of the busy flag review.", CASES_DIR)
 
 
 if __name__ == "__main__":

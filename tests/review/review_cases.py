@@ -4,7 +4,6 @@
 # Writes the bench cases of the mutant review draws
 # ============================================================================
 
-import argparse
 import sys
 from pathlib import Path
 
@@ -227,16 +226,7 @@ CASES = [case_review_rows, case_review_stream]
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the bench cases of the mutant review draws.")
-    parser.add_argument("--out", type=Path, default=CASES_DIR)
-    arguments = parser.parse_args()
-    gen_cases.GENERATOR = GENERATOR
-    for builder in CASES:
-        case = gen_cases.build(builder)
-        gen_cases.write_case(case, arguments.out / case.name)
-        model = case.engine
-        print(f"{case.name:14s} frames {len(model.writes):3d}  events {len(model.events):2d}"
-              f"  flags {model.flags():03b}  about {case.cycles:6d} cycles")
+    gen_cases.write_set(CASES, GENERATOR, "Write the bench cases of the mutant review draws.", CASES_DIR)
 
 
 if __name__ == "__main__":
