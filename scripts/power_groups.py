@@ -28,6 +28,8 @@ BRANCH_BUFFER = re.compile(r"^clkbuf_(?:group|sram)_\d+$")
 UNIT = re.compile(r"^(u_keystream\.engine\[\d+\]\.cipher|u_[A-Za-z0-9_]+)\.")
 TOP = "top level"
 SHARED = "several units"
+SPARE_PREFIX = "spare_"
+SPARES = "spare cells"
 FEEDBACK_DEPTH = 8
 
 REGISTER_CLASSES = ("every cycle", "under a condition", "behind a gate")
@@ -421,6 +423,14 @@ class Design:
     # ------------------------------------------------------------------------
     def place_registers(self):
         for name, kind in self.kind.items():
+            # Spare cells have their inputs and clock tied off until an ECO
+            # uses them, so they form a group of their own.
+            if name.startswith(SPARE_PREFIX):
+                if name in self.parent or name in self.sinks:
+                    raise NetlistError(f"spare cell {name} is on the clock network")
+                self.group[name] = "spare"
+                self.unit[name] = SPARES
+                continue
             if kind not in ("register", "macro"):
                 continue
             if name not in self.sinks:
@@ -460,7 +470,8 @@ class Design:
     # ------------------------------------------------------------------------
     def place_logic(self):
         """A logic cell goes to the one unit that reads it, else the one that drives it."""
-        logic = [name for name, kind in self.kind.items() if kind == "logic" and name not in self.parent]
+        logic = [name for name, kind in self.kind.items()
+                 if kind == "logic" and name not in self.parent and name not in self.group]
         is_logic = set(logic)
         units = sorted(set(self.unit.values()) | {SHARED})
         bit = {unit: 1 << index for index, unit in enumerate(units)}

@@ -37,6 +37,7 @@ GROUPS = (("shared tree", "Clock, shared tree"),
           ("flop clock", "Clock, flop clock pins"),
           ("register", "Registers"),
           ("logic", "Combinational logic"),
+          ("spare", "Spare cells"),
           ("macro", "Macros"))
 CLOCK_GROUPS = ("shared tree", "unit subtree", "sram clock", "flop clock")
 
@@ -122,7 +123,7 @@ def breakdown(design, cells):
             unit[group] += total - clock
         else:
             by_group[group] += total
-            unit["logic" if group == "logic" else "tree"] += total
+            unit["tree" if group in CLOCK_GROUPS else "logic"] += total
         if group == "register":
             entry = by_class[design.unit[name]][design.register_class[name]]
             entry[0] += 1

@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 
 import power_groups  # noqa: E402
 import power_table  # noqa: E402
-from power_groups import SHARED, NetlistError, load_design  # noqa: E402
+from power_groups import SHARED, SPARES, NetlistError, load_design  # noqa: E402
 from power_table import TableError, breakdown, breakdown_tables, read_cells  # noqa: E402
 
 LIBERTY = """
@@ -93,6 +93,11 @@ module top (cfg_clk, scan_clk, scan_en, data_in, data_out, word_out);
   BUF _9_ (.A(count), .Y(address[1]));
   BUF _10_ (.A(scan_en), .Y(select));
   INV _11_ (.A(select), .Y(select_n));
+
+  // spare cells
+  INV spare_g000_tielo (.A(data_in), .Y(spare_tie));
+  INV spare_g000_inv (.A(spare_tie), .Y(spare_open));
+  DFF spare_g000_flop (.CLK(spare_tie), .D(spare_tie), .QN(spare_q));
   TAP tap_0 ();
   assign data_out = out_buffer;
   assign word_out = \u_staging.read ;
@@ -148,6 +153,20 @@ def test_register_classes(design):
     assert not design.feedback["u_ghash.product[0]$_DFF_P_"]
     counts, _ = power_groups.register_counts(design)
     assert counts["u_pkt_proc"] == {"every cycle": 1, "under a condition": 1, "behind a gate": 0}
+
+
+def test_spare_cells(design):
+    spares = {name for name, group in design.group.items() if group == "spare"}
+    assert spares == {"spare_g000_tielo", "spare_g000_inv", "spare_g000_flop"}
+    assert {design.unit[name] for name in spares} == {SPARES}
+    assert "spare_g000_flop" not in design.register_class
+
+
+def test_clocked_spare(tmp_path):
+    (tmp_path / "small.lib").write_text(LIBERTY)
+    (tmp_path / "top.v").write_text(NETLIST.replace(".CLK(spare_tie)", ".CLK(group)"))
+    with pytest.raises(NetlistError, match="spare cell spare_g000_flop is on the clock network"):
+        load_design(tmp_path / "top.v", [tmp_path / "small.lib"])
 
 
 def test_clock_on_data_pin(tmp_path):
