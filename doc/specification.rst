@@ -1218,6 +1218,13 @@ the routed window used nearly all of the 20 ps that the tree targets leave.
 The ECO stage's last session read setup +24.7 ps and hold +15.0 ps, equal to
 the sign-off's, and the sign-off's worst slew was 284.7 ps.
 
+Run 23 (release 1.3) met the final targets on build G's database, with
+331.8 ps of insertion and 61.2 ps of skew. Routing added 9.6 ps of insertion
+(322.2 to 331.8 ps) and 16.1 ps of skew (45.1 to 61.2 ps). The skew's
+addition was 1.1 ps over the 15 ps that the tree target leaves, and the tree
+stage's window, 9.9 ps under its target, took it up. The ECO stage's last
+session read setup +33.5 ps and hold +14.7 ps, 0.3 ps under the hold target.
+
 8. Verification
 ===============
 

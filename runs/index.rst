@@ -258,6 +258,17 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (global route)
      - not run
      - 11,447
+   * - 23
+     - release 1.3, commits 042417a (build G) and a8ac4b4 to adef4b9
+       (build H), clean clones
+     - sign-off on build G's final database; build H to the final database
+     - 76,092 (1,755 spares)
+     - +33.5 (ECO check, SS)
+     - 0
+     - +14.7 (ECO check)
+     - 3 (global route, M6), 0 routed
+     - see run 23
+     - 11,445
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -267,7 +278,7 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
 :doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials`,
-:doc:`021_spare_cells` and :doc:`022_release_candidate`.
+:doc:`021_spare_cells`, :doc:`022_release_candidate` and :doc:`023_release_1_3`.
 
 2. CI runs
 ==========
@@ -291,5 +302,6 @@ cfc44b4  Makefile exports ``FLOW_HOME``, empty environment   22.0      the sign-
 7cf9d06  four-state run over 102 gated clocks, DESYNC case   20.9      run 19's ECO stage
 30579d2  release 1.2's records                               22.3      nothing
 abd6b8d  spare cells, scan by clock group, review cases      46.7      run 22's routing and a review
+e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow runs' routing, a review
 =======  ==================================================  ========  ==================================
 
