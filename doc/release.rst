@@ -205,7 +205,105 @@ Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
   ``make eco-review`` fails while ``review_lone_illegal`` (E5) fails on the
   patched copy.
 
-2. Release 1.2
+2. Release 1.3
+==============
+
+Release 1.3 is the base for metal-only ECOs. Its RTL is release 1.2's. It adds
+spare cells, stitches the scan chains by clock group, moves late clock
+branches at the tree stage, and commits the hand-off views. Run 23
+(``runs/023_release_1_3.rst``) made two clean builds of the release's flow
+inputs, which gave the same databases at every stage, and ran ``signoff run
+--record`` on build G's final database in a checkout of commit adef4b9, which
+holds the views. Every check of that run that had ended when the session
+closed passed, 26 of them, with the committed views equal to the rebuilt
+ones. Its rtl check had not ended, so release 1.3 is not signed off.
+
+Changes from release 1.2:
+
+- 135 fixed groups of 13 spare cells on a 15 um grid, 1,755 cells and
+  196.8 um2, which take the starting utilization from 51.06% to 51.68%
+  (specification, section 6.9). No logic cell is farther than 15.04 um from
+  a group's centre. Scan and the clock table leave them out.
+- The scan chains are stitched inside the clock tree's register groups,
+  which took the tree stage's hold buffers from 6,466 to 1,372 and the final
+  ones from 8,212 to 3,082 (2.74% of cell area).
+- The tree stage moves a branch whose sinks all arrive late above its feed
+  buffer, bypasses a delay buffer over the window, and removes a feed buffer
+  that the moves leave without a load (specification, section 6.5). The
+  tree targets are 328 ps and 55 ps, and the final clock table's 340 ps and
+  70 ps (specification, section 7.1).
+- ``views/`` holds the LEF abstract, the Liberty views at SS, TT and FF and
+  the two mode constraints, written by ``make views`` and compared by the
+  sign-off's ``rebuilt`` check. Each timing view is written in a session with
+  only its own corner loaded.
+- ``make ci`` runs the tests beside the flow to global placement.
+
+The clock window and the cells of the final database are listed below
+(``scripts/clock_table.tcl`` and ``scripts/cell_report.tcl``).
+
+=======================  ====================  ====================
+Figure                   Release 1.2 (run 19)  Release 1.3 (run 23)
+=======================  ====================  ====================
+Clock insertion          278.4-345.3 ps        at most 331.8 ps
+Clock skew               66.9 ps               61.2 ps
+Final cells              79,513                76,092
+Cell area                11,794.7 um2          11,444.8 um2
+Hold buffers             8,212 (7.10%)         3,082 (2.74%)
+SLVT cells               7.63%                 7.96%
+=======================  ====================  ====================
+
+The power of the three cases, in mW without the macro estimate, is listed
+below (``make power-modes``, TT, the sign-off's extraction).
+
+=================  ===========  ===========  ======
+Case               Release 1.2  Release 1.3  Target
+=================  ===========  ===========  ======
+Workload           30.97        31.01        61.0
+Scrubbing only     19.77        19.74        26.5
+Idle               10.23        10.24        18.6
+=================  ===========  ===========  ======
+
+2.1 Sign-off
+------------
+
+The table below gives the checks of run 23's sign-off on build G that had
+ended. ``lock`` was run apart in the repository's checkout, since the
+build's clone has no lock folder, and passed.
+
+===========================================  =======  ==============================================
+Check                                        Verdict  Figures
+===========================================  =======  ==============================================
+rebuilt                                      pass     the 6 committed views equal the rebuilt ones
+slack, electrical, clocks, corners           pass     36, 13, 10 and 11 items
+power, ir                                    pass     3 and 2 items
+routing, drc, lvs                            pass     0 router markers, 0 DRC violations on 69
+                                                      windows, no open or short
+equiv, gatesim                               pass     6 and 24 items
+bench, coverage                              pass     98.5% of lines, 96.9% of branches by the
+                                                      design's own bench alone
+mutants                                      pass     26 of 30 (86.7%) by the design's own bench,
+                                                      20 of 20 in control logic
+structure, crossings, placement, grid, size  pass
+macros, sdc, constrained, exceptions,        pass
+parasitics, design
+rtl                                          running  not ended when the session closed
+===========================================  =======  ==============================================
+
+2.2 Known limits
+----------------
+
+- The sign-off command refuses ``--release`` and ``--record`` in one run, so
+  the figures were recorded in run 23 and the run with the release bars is
+  still to be made on a clean checkout of the recorded commit.
+- The spare register's nearest leaf is gated for 121 of the 135 groups, so
+  clocking a spare register as planned would give it a gated clock (design
+  review, section 3, finding P1).
+- Routing added 16.1 ps of skew, 1.1 ps over the 15 ps that the tree target
+  leaves for it.
+- The limits of release 1.2 that concern the SRAM views, the functional-mode
+  equivalence and the DRC's sampled windows stand.
+
+3. Release 1.2
 ==============
 
 Release 1.2 stops the clocks of idle register banks and of SRAM macros in
@@ -252,7 +350,7 @@ Scrubbing only   52.99          19.77        26.5
 Idle             46.53          10.23        18.6
 ===============  =============  ===========  ======
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 19's build E.
@@ -284,7 +382,7 @@ run, the clock table (278.4 to 345.3 ps, 66.9 ps), the cell report (79,513
 cells, SLVT 7.63%, 8,212 hold cells at 7.10% of cell area) and the starting
 utilization (51.06%).
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -304,7 +402,7 @@ utilization (51.06%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-3. Release 1.1.1
+4. Release 1.1.1
 ================
 
 Release 1.1.1 hands the block over from run 16, whose flow inputs are those
@@ -338,7 +436,7 @@ Changes from release 1.1:
 - The hand-off SDC of each mode is written from the final database with
   numeric port delays, and the layout picture has a legend.
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 16's build C.
@@ -370,7 +468,7 @@ run, the clock table (275.7 to 333.8 ps, 58.1 ps), the cell report (81,018
 cells, SLVT 8.49%, 7,104 hold cells at 6.11% of cell area) and the starting
 utilization (51.97%).
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -386,7 +484,7 @@ utilization (51.97%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 hands the block over to the die integration from run 14, whose
@@ -417,17 +515,17 @@ unchanged):
 - The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
   +8.4 ps (run 13: +1.0 ps).
 
-4.1 Views
+5.1 Views
 ---------
 
-``make views`` wrote the files of section 3.1 from run 14's final database into
+``make views`` wrote the files of section 5.1 from run 14's final database into
 ``build/views/``, with the sign-off's extraction of each corner, and
 ``scripts/check_abstract.py`` passed on the abstract. ``make view-table`` found
 every interface within its budget at SS, TT and FF, and ``make power-modes``
 gave the power of each mode of use. Both are in :doc:`integration`, sections 7
 and 9.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 The table below gives run 14's sign-off checks.
@@ -456,7 +554,7 @@ run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
 cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
 utilization (51.97%).
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -476,15 +574,15 @@ utilization (51.97%).
   350 ps at row writer 3, whose latest register came 18.7 ps later than the
   tree stage's model.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
 flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
-and causes given in section 3.3.
+and causes given in section 6.3.
 
-5.1 Views
+6.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -509,7 +607,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -532,7 +630,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-5.3 Open items
+6.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -550,7 +648,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-5.4 Known limits
+6.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries

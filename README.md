@@ -10,85 +10,84 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 19](doc/layout.png)
+![Final layout of run 23](doc/layout.png)
 
-The picture is run 19's final layout, with the registers, clock gates and
-ties of each unit in its colour and all other cells grey (wires left out):
-staging macros in three back-to-back pairs in the middle band, row macros on
-the north and south edges with the mask macro between rows 1 and 2, the
-cipher engine (red) and GHASH (orange) in the west region, row writers
-(olive) beside their macros.
+The picture is run 23's final layout, with the registers, clock gates and
+ties of each unit in its colour, the spare cells in magenta and all other
+cells grey (wires left out): staging macros in three back-to-back pairs in
+the middle band, row macros on the north and south edges with the mask macro
+between rows 1 and 2, the cipher engine (red) and GHASH (orange) in the west
+region, row writers (olive) beside their macros.
 
 ## Status
 
-The design is **signed off**, as release 1.2, which gates the clocks of idle
-register banks and of SRAM macros in cycles without an access
-(specification, sections 5.1 to 5.4). Run 19 (`runs/019_release_1_2.rst`),
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit cd09c88
-with an empty build folder and an empty home folder, ended `SIGNOFF PASS`
-with 27 checks passed and an empty pending list, and every own check passed.
-A second clean build of the same commit gave the same database at every
-stage. `make power-modes` on run 19's final database meets the three power
-targets of the release: 10.23 mW idle (target 18.6), 19.77 mW scrubbing only
-(26.5) and 30.97 mW on the workload (61.0), against 46.53, 52.99 and
-61.00 mW in release 1.1.1, all without the macro estimate. The release note
-is `doc/release.rst`.
+The design is **signed off as release 1.2** (commit cd09c88, run 19, release
+note, section 3), which stays the hand-off until release 1.3 ends its
+sign-off. Release 1.3, the base for metal-only ECOs (release note, section
+2), has the same RTL. It adds 135 groups of spare cells (1,755 cells,
+196.8 um2, specification, section 6.9), stitches the scan chains inside the
+clock tree's register groups, which took the final hold buffers from 8,212
+to 3,082, moves late clock branches at the tree stage, and commits the
+hand-off views under `views/`. The figures below are release 1.3's where
+they name run 23.
 
-Release 1.3, an ECO-ready base, is being prepared and is not signed off.
-It adds 135 groups of spare cells (specification, section 6.9), stitches the
-scan chains in the clock tree's register groups, which took the final hold
-buffers from 8,212 to 3,093, and moves late clock branches at the tree stage
-(section 6.5). Run 22 (`runs/022_release_candidate.rst`), its candidate
-build, reached the final database with setup +10.7 ps and hold +15.0 ps in
-the ECO stage's check. Its clock table stopped on a delay buffer left
-without a load, which the tree stage now removes, and its views, sign-off
-and power were not run.
+Run 23 (`runs/023_release_1_3.rst`) built release 1.3's flow inputs twice
+from clean clones with empty build and home folders. Build G (commit
+042417a) wrote the views, which are commit adef4b9. Build H, a clean clone
+that was moved to adef4b9 before its views, gave the same database, GDS,
+netlist and DEF at every stage and the same views. `signoff run
+signoff/squall_cfg.toml --record` on build G's final database, in a checkout
+of adef4b9, passed all 26 checks that had ended when the session closed,
+with the committed views equal to the rebuilt ones, and every own check
+passed. Its rtl check had not ended, so release 1.3 is **not signed off**.
+The sign-off command also refuses `--release` together with `--record`, so
+the run with the release bars, on a clean checkout of the commit that holds
+the new record, is still to be made. `make power-modes` on build G's final
+database meets the three power targets: 10.24 mW idle (target 18.6),
+19.74 mW scrubbing only (26.5) and 31.01 mW on the workload (61.0), against
+10.23, 19.77 and 30.97 mW in release 1.2.
+
+The thinnest margins of release 1.3 are hold at FF (+14.9 ps), setup at SS
+(+33.5 ps) and the clock window's 8.2 ps under the flow's 340 ps target
+(331.8 ps). The port timing and power figures in `doc/integration.rst` are
+still release 1.2's.
 
 Release 1.3.1, the first ECO on release 1.3, is kept as patches in `eco/`,
 which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
-word left by a DESYNC from `sts_busy`, so the engine no longer scrubs while
-busy. `make eco-bench` runs its bench case on both releases and the bench and
-gate checks on the patched copy. Its two metal edits are kept in
-`eco/eco1_edit.tcl`, and `make eco1-check` makes them on a copy of a
-routed database, proves the edited cone against the RTL and times it. They
-are not routed (release note, section 1.1). Its review (design review,
-section 4) found that the scrubber could still start while a load word was
-in the encoder (E1), which the patch now fixes, and leaves four other
-findings open. `make eco-review` runs the review cases on both releases and
-fails while one of them fails on the patched copy, as `review_lone_illegal`
-(E5) does.
-
-Release 1.2 is commit cd09c88, and the figures below are its run's. The
-previous release, 1.1.1 (commit 5d1468e, run 16), stays buildable. The
-flow closes to margins inside the specification's limits (specification,
-section 7.1). The thinnest margins are the clock window's 4.7 ps under its
-insertion limit (row 6's port registers at 345.3 ps), hold at FF (+15.0 ps)
-and setup at SS (+24.7 ps). The release's views, power figures and port
-timing are in `doc/integration.rst`.
+word left by a DESYNC from `sts_busy`, and the scrubber waits for the
+decompressor and encoder as `sts_busy` does (finding E1 of the design
+review, section 4). `make eco-bench` runs its bench case on both releases and
+the bench and gate checks on the patched copy. Its two metal edits are kept
+in `eco/eco1_edit.tcl`, and `make eco1-check` makes them on a copy of a
+routed database, proves the edited cone against the RTL and times it. It
+passed on run 23's final database. The layout stage (`make eco1-layout`),
+the ECO's sign-off configuration (`signoff/squall_cfg_eco1.toml`) and its
+frozen check have not run. Four review findings are open, and `make
+eco-review` fails while `review_lone_illegal` (E5) fails on the patched copy.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +24.7 ps at SS in the functional mode (+167.0 at TT, +237.0 at FF; shift +941.8 at SS), pass (sign-off, extracted) | run 19 (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.3 / +22.1 / +15.0 ps at SS / TT / FF in both modes, pass | run 19 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | 278.4 to 345.3 ps, pass, extracted | run 19 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 66.9 ps, pass, extracted | run 19 (`scripts/clock_table.tcl`) |
-| Idle power, without the macro estimate | at most 18.6 mW | 10.23 mW, no unit or macro gate running | run 19 (`make power-modes`) |
-| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.77 mW | run 19 (`make power-modes`) |
-| Workload power, without the macro estimate | not above 61.0 mW | 30.97 mW (83.1 mW with the estimate, sign-off) | run 19 (`make power-modes`, sign-off) |
-| Hold buffer area | under 10% of cell area | 7.10% (8,212 hold cells, 837.9 um2) | run 19 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 7.63% (6,070 of 79,513) | run 19 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.06% | run 19 (`scripts/utilization.tcl`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +33.5 ps at SS in the functional mode (+185.3 at TT, +250.9 at FF), pass (sign-off, extracted) | run 23 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +26.7 / +22.1 / +14.9 ps at SS / TT / FF in the functional mode, +14.8 ps at FF in shift, pass | run 23 (sign-off) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 331.8 ps, pass, extracted (flow target 340 ps) | run 23 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 61.2 ps, pass, extracted (flow target 70 ps) | run 23 (`scripts/clock_table.tcl`) |
+| Idle power, without the macro estimate | at most 18.6 mW | 10.24 mW, no unit or macro gate running | run 23 (`make power-modes`) |
+| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.74 mW | run 23 (`make power-modes`) |
+| Workload power, without the macro estimate | not above 61.0 mW | 31.01 mW (83.0 mW with the estimate) | run 23 (`make power-modes`) |
+| Hold buffer area | under 10% of cell area | 2.74% (3,082 hold cells, 314.1 um2) | run 23 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 7.96% (6,057 of 76,092) | run 23 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.06%, 51.68% with the spare cells | run 23 (`scripts/utilization.tcl`) |
 | Spare cells within reach of every logic cell | at most 16 um to a group's centre | 15.04 um at the tree stage, 135 groups of 13 cells (specification, section 6.9) | run 21 (`scripts/check_floorplan.py`) |
 | Static IR drop per rail | at most 3% | 1.57% on VDD, 1.83% on VSS at TT, on the workload's power | run 19 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 19 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 68,715 synthesized, 79,513 routed | run 19 |
+| Cells | about 50,000, ceiling 100,000 | 68,715 synthesized, 76,092 routed with 1,755 spare cells | run 23 |
 | RTL line and branch coverage | 90% | 98.6% lines, 97.1% branches | run 19 (sign-off) |
 | Mutants caught, all modules | 85% | 26 of 30 (86.7%), 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 19 (sign-off) |
 | RTL against final netlist | every register and output equal | pass (12,223 of 12,271 registers proved, 48 compare points on 20,000 random cycles; all 867 outputs) | run 19 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 19 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output or gated clock unknown after reset | pass in run 19 (74 gated clocks); all 102 gated clocks pass from commit 8f52d65, in CI | run 19, CI (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows that the deck ran on, no open or short) | run 19 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 23 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 23, CI (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows of the sign-off's draw and of five more draws, at least 206 of 345 windows together, no open or short) | run 23 (sign-off, `--seed` 11 to 15) |
 | Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 284.7 ps at SS | run 19 (sign-off) |
 | Clock pin slew at TT | at most 60 ps | 21.6 ps, no pin over | run 19 (sign-off) |
 
@@ -113,11 +112,11 @@ locked bench with the gate checks of release 1.2 (specification, section
 5.3), `signoff run signoff/squall_cfg.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
-run --early` on the placed database. `.ci/run` runs it on a clean checkout
-with an empty home folder. The latest time taken is 46.7 minutes for commit
-abd6b8d, beside run 22's detailed routing (22.3 minutes for commit 30579d2
-on its own). Earlier times are in the run table (`runs/index.rst`,
-section 2).
+run --early` on the placed database. The tests and the flow run side by
+side as two jobs. `.ci/run` runs it on a clean checkout with an empty home
+folder. The latest time taken is 41.0 minutes for commit e1fd7e9, beside the
+detailed routing of two flow runs, and it was not timed on an idle machine.
+Earlier times are in the run table (`runs/index.rst`, section 2).
 
 ## Full sign-off
 
