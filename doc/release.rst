@@ -47,8 +47,7 @@ Patch                      Change
 No register is added. Two registers' fan-in cones change. ``half_q`` leaves
 the cone of ``u_status.sts_busy`` (``rst | busy``), and the cone of
 ``u_scrubber.enabled_q`` gains the decompressor and encoder terms. In a
-synthesis of release 1.3 (``make netlist`` at commit 98ba5f8, on the branch
-that adds this section) the zero detect of ``index_q`` is a net of its own
+synthesis of release 1.3 (``make netlist`` at commit 98ba5f8) the zero detect of ``index_q`` is a net of its own
 (``_033734_``, from the AND3 ``_084945_``). An AND2 (``_085067_``) joins it
 with ``half_q`` into the decompressor's term for no partial frame, and that
 term is one input of the AND4 ``_122535_``, whose inverse is the D input of
@@ -75,8 +74,8 @@ compares it with its generator's output, and ``make eco-bench`` runs it on
 both releases, then the locked bench's list and the gate checks on the
 patched copy.
 
-One ``make eco-bench`` from an empty ``build/eco`` on the branch that adds
-this section took 5.1 minutes and passed. Its results and those of the other runs on the patched copy are
+One ``make eco-bench`` from an empty ``build/eco``, at commit b568624, took
+5.1 minutes and passed. Its results and those of the other runs on the patched copy are
 listed below.
 
 ==================================  ======================================  ==================================
