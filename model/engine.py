@@ -464,12 +464,14 @@ class Engine:
         elif register == packets.REG_FAR:
             self._far_write(data & 0xFFFFFF, in_cipher)
         elif register == packets.REG_FDRI:
-            if self.half is None:
-                self.half = data
-            else:
+            # A frame's start is judged at its first FDRI word, as in the RTL,
+            # so a lone word of a frame that may not start is never held.
+            if self.half is not None:
                 value = self.half | (data << 32)
                 self.half = None
                 self._frame_word(value, in_cipher)
+            elif self._frame_may_start(in_cipher):
+                self.half = data
         elif register == packets.REG_ZRUN:
             if self.half is not None:
                 self._decomp_error("zero run off a 64-bit boundary")
@@ -560,12 +562,20 @@ class Engine:
                 return "class mask neither loaded nor pending"
         return None
 
+    def _frame_may_start(self, in_cipher):
+        """False after the stream error of a frame that may not start at FAR."""
+        if self.frame is not None:
+            return True
+        reason = self._frame_check(self.far, in_cipher)
+        if reason:
+            self._decomp_error(reason)
+            return False
+        return True
+
     def _frame_word(self, value, in_cipher):
         """One 64-bit frame word; False once a stream error dropped the rest."""
         if self.frame is None:
-            reason = self._frame_check(self.far, in_cipher)
-            if reason:
-                self._decomp_error(reason)
+            if not self._frame_may_start(in_cipher):
                 return False
             self.frame = StagedFrame(self.far, [], device.block_type(self.far) == device.BLOCK_TYPE_MASK)
         frame = self.frame

@@ -303,11 +303,12 @@ def case_review_next_source():
 # Lone word of a frame that may not start
 # ----------------------------------------------------------------------------
 def case_review_lone_illegal():
-    """A lone first word of a frame whose class has no mask.
+    """A lone first word of a frame that may not start.
 
-    The event check after the DESYNC expects no event, as the model finds
-    the frame illegal only at its first 64-bit word. The LFRM after the
-    resync then meets an incomplete frame.
+    Column 10 holds no class 1 frame and class 1 has no mask. The frame's
+    start is judged at its first FDRI word, so that word raises EV_STREAM
+    and is not held, and the event check after the DESYNC expects the
+    event. The LFRM after the resync then finds no incomplete frame.
     """
     case = gen_cases.Case("review_lone_illegal", 145, PARAMS)
     load_class3(case)
@@ -319,7 +320,7 @@ def case_review_lone_illegal():
     case.check_events()
     case.resync()
     case.send(packets.command(packets.CMD_LFRM))
-    case.idle(gen_cases.ERROR_SETTLE)
+    case.finish()
     case.resync()
     case.send(packets.command(packets.CMD_RCRC))
     case.finish()

@@ -413,3 +413,21 @@ def test_engine_scrub_after_desync_in_a_load():
         model.packet(word)
     model.wait(5000)
     assert [e[:2] for e in model.events[1:]] == [(engine.EV_STREAM, 0), (engine.EV_CORRECTED, first + 1)]
+
+
+def test_engine_frame_start_judged_at_first_fdri_word():
+    illegal = device.make_far(1, 2, 4, 0)
+    stream = [packets.SYNC_WORD] + _mask_load([3]) + packets.far(illegal)
+    model = _run(stream)
+    assert device.far_exists(illegal) and not model.mask_loaded[1]
+
+    # class 1 has no mask, so the lone first word is a stream error at once
+    for word in packets.write(packets.REG_FDRI, [0x0123_4567]):
+        model.packet(word)
+    assert model.events == [(engine.EV_STREAM, 0, "class mask neither loaded nor pending")]
+    assert not model.synced and model.half is None and model.frame is None
+
+    # nothing is held, so LFRM after a resync finds no incomplete frame
+    for word in packets.command(packets.CMD_DESYNC) + [packets.SYNC_WORD] + packets.command(packets.CMD_LFRM):
+        model.packet(word)
+    assert len(model.events) == 1 and model.synced
