@@ -105,15 +105,28 @@ The port multiplexer drives the packet port (350 ps input budget, 400 ps for
 region decoupled during a load and releases it in a fixed window after the load.
 
 A mismatching readback word sets ``sts_verify_error`` 4 cycles after it is at a
-row's pins. ``sts_busy`` falls only once the load's last frame has been
-compared and its EV_VERIFY, if any, taken, at least two cycles after a mismatch
-in that frame has set ``sts_verify_error``. The multiplexer may therefore sample
+row's pins. After a load whose frames are complete, ``sts_busy`` falls only
+once the load's last frame has been compared and its EV_VERIFY, if any, taken,
+at least two cycles after a mismatch in that frame has set
+``sts_verify_error``. The multiplexer may therefore sample
 ``sts_verify_error`` in the first cycle in which ``sts_busy`` is 0, and release
 the region only if it is 0. If it is 1, the region stays decoupled and
 the failing frames are named by EV_VERIFY events. ``sts_auth_error`` and
 ``sts_crc_error`` mean that part of the load was discarded or corrupt, and
 should hold the region in the same way. The flags are sticky, so each load
 begins with RCRC to clear those of an earlier load.
+
+``sts_busy`` rises 4 cycles after the edge at which a sync word transfers (pin
+register, parser and status register). A DESYNC after the first FDRI word of a
+frame leaves that word alone in the decompressor, and from release 1.3.1
+``sts_busy`` falls in that state although the frame is incomplete
+(:doc:`interface`, section 12.1). If the source resumes the frame after three
+or more idle cycles, ``sts_busy`` shows a low pulse in the middle of it. A fall
+of ``sts_busy`` is therefore no proof that the load has ended. The multiplexer
+must not hand the port to another source or release the region until the
+source has ended its last frame. A hand-over on the fall gives the next source
+a stream error at its first FAR write or, if that source writes no FAR, joins
+its first FDRI word to the held word.
 
 Events arrive on ``sts_event_valid`` at most one a cycle and without
 back-pressure, so the multiplexer must take one every cycle.

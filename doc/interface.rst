@@ -217,7 +217,10 @@ ignored and replaced by the check word (section 10). A frame may span several
 FDRI and ZRUN packets. Its address is the value of FAR when its word 0 arrives,
 and after its word 47 FAR advances by ``next_far()``. A frame to an address that
 does not exist, and a frame that would follow the last frame of the device, are
-stream errors.
+stream errors. These and the other checks of a frame's start (section 14) are
+made at the frame's first FDRI word, which carries bits 31:0 of word 0, or at
+the ZRUN word that starts the frame. A frame that may not start is a stream
+error at that word, and the word is not kept.
 
 A ZRUN word N adds N zero frame words (1 to 768) at the current position. It
 must come at a 64-bit word boundary, not between the two halves of an FDRI
@@ -522,9 +525,13 @@ Open clear block                 complete frames in staging, not released    sto
 ===============================  ==========================================  ========  ============
 
 In the first state no word of the load has left the decompressor, so staging
-and the rows are free and the scrubber runs. From release 1.3.1 the lone word
-does not set ``sts_busy`` (section 13), so a busy engine never scrubs.
-Release 1.3 keeps ``sts_busy`` at 1 while it scrubs beside the word.
+and the rows are free and the scrubber runs. Only the first word of a frame
+that may start is held, because the frame's start is judged at that word
+(section 7.1). From release 1.3.1 the lone word does not set ``sts_busy``
+(section 13). The scrubber starts only while ``sts_busy`` is 0, and a frame
+that it has in hand when a sync word arrives is finished with ``sts_busy`` at
+1 (section 16). Release 1.3 keeps ``sts_busy`` at 1 while it scrubs beside
+the word.
 
 In the other two states staging holds a block that has not been released, and
 the load stays in progress. The scrubber waits for staging to be empty, as it
@@ -559,8 +566,12 @@ frame or event is in the parser, the decompressor, the encoder, staging or the
 rows. A row holds a frame until it is verified and its EV_VERIFY, if any, is
 taken, and an incomplete frame left by a DESYNC counts as well. From release
 1.3.1 a lone first FDRI word in the decompressor does not count, because the
-scrubber runs beside it (section 12.1). Scrubbing alone does not set
-``sts_busy``. ``sts_busy`` is a register, one cycle behind these conditions.
+scrubber runs beside it (section 12.1). ``sts_busy`` therefore falls after a
+DESYNC that leaves a lone word, although the source has not ended its frame,
+and the port multiplexer must not hand the port to another source or release
+the region until the source has ended its last frame (integration notes,
+section 6). Scrubbing alone does not set ``sts_busy``. ``sts_busy`` is a
+register, one cycle behind these conditions.
 The three error flags are sticky until RCRC or reset, and an error that arrives
 in the cycle of the RCRC clear leaves its flag set.
 
@@ -633,6 +644,12 @@ register and command errors of sections 3 to 5.
   TAG write of a nonzero count anywhere else.
 * An IV packet of other than three words, a ZRUN of 0, above 768 or with bits
   31:10 not zero, and a SCRUB0 or SCRUB1 address that does not exist.
+
+The checks of a frame's start are made at its first FDRI word, or at the ZRUN
+word that starts it, and EV_STREAM is raised for that word (section 7.1). They
+are the checks above on the frame's address, the end of the device, the mask
+frame's minor, the block type, the 17th frame, mask and data frames in one
+block, the class's mask and a frame before the cipher block's FAR write.
 
 15. Reset
 =========
