@@ -621,7 +621,11 @@ on commit f86f9b9, with the testbench's plusargs of ``make eco-bench``
 testbench's 16 runs and the 30 gate checks on the patched copy. E1's fix was
 added in commit 6651dc7, and ``make eco-review`` on that commit gave the
 figures of ``review_mask_wait`` on the patched copy. The other cases kept
-the figures listed here.
+the figures listed here. E5 was fixed in the reference model in commit
+d9a7d10, which also changed and regenerated ``review_lone_illegal``, and the
+document changes of E2 to E5 were made in commit b16388d. ``make
+eco-review`` on d9a7d10 passed all seven cases on the patched copy and gave
+the figures of ``review_lone_illegal``. The other six cases kept theirs.
 
 The cases and their results are listed below.
 
@@ -644,7 +648,10 @@ Case                            Release 1.3                     Release 1.3.1 (p
                                 same cause
 ``review_next_source``          fails at cycle 3,414, the       passes, 21,768 cycles, 17 frames verified
                                 same cause
-``review_lone_illegal``         fails at cycle 7,260 (E5)       fails at cycle 7,260 (E5)
+``review_lone_illegal``         fails at cycle 7,260 (E5) at    fails at cycle 7,260 (E5) at f86f9b9.
+                                f86f9b9. At d9a7d10 it passes,  At d9a7d10 it passes, 7,543 cycles, 16
+                                7,543 cycles, 16 frames         frames verified, EV_STREAM seen by the
+                                verified                        event check at cycle 7,260
 ==============================  ==============================  ===========================================
 
 The faults found are listed below as E1 to E5. Severity is graded as in
@@ -714,13 +721,15 @@ section 1.
        kept ``sts_busy`` at 1 in this state.
      - Medium
      - Section 6 of :doc:`integration` and section 13 of :doc:`interface`
-       state that ``sts_busy`` falls after a DESYNC with a lone word held,
-       and that the multiplexer must not hand the port over or release the
-       region until the source has ended its last frame. Whether the lone
-       word should set ``sts_busy`` again, with the rows' rule on scrub
-       readbacks changed instead, is a decision for the die integration.
-     - ``review_next_source`` passes on the patched copy at f86f9b9. The
-       document change is open
+       now state that ``sts_busy`` falls after a DESYNC with a lone word
+       held, and that the multiplexer must not hand the port over or release
+       the region until the source has ended its last frame (commit
+       b16388d). Whether the lone word should set ``sts_busy`` again, with
+       the rows' rule on scrub readbacks changed instead, is a decision for
+       the die integration.
+     - ``review_next_source`` passes on the patched copy at f86f9b9 and at
+       d9a7d10 (``make eco-review``, 7 passed, 0 failed). No run checks the
+       multiplexer's rule, which is for the die integration
    * - E3
      - With a lone word held, a sync word that comes three or more idle
        cycles after the DESYNC leaves a low pulse on ``sts_busy`` in the
@@ -735,9 +744,10 @@ section 1.
        fall sees the load end in mid-frame.
      - Low
      - As E2. :doc:`integration`, section 6 also states that ``sts_busy``
-       rises 4 cycles after a sync word transfers.
-     - ``review_sync_after_desync`` passes on the patched copy at f86f9b9.
-       The document change is open
+       rises 4 cycles after a sync word transfers, and that a fall is no
+       proof that the load has ended (commit b16388d).
+     - ``review_sync_after_desync`` passes on the patched copy at f86f9b9
+       and at d9a7d10 (``make eco-review``, 7 passed, 0 failed)
    * - E4
      - :doc:`interface`, section 12.1 says that from release 1.3.1 a busy
        engine never scrubs. A scrub frame that the scrubber takes in hand
@@ -747,11 +757,13 @@ section 1.
        pins at cycle 42,270, one cycle after ``sts_busy`` rose. The locked
        testbench accepts it through its 64-cycle allowance.
      - Low
-     - Section 12.1 says instead that the scrubber starts only while
+     - Section 12.1 now says that the scrubber starts only while
        ``sts_busy`` is 0, and finishes a frame in hand after a sync word
-       with ``sts_busy`` at 1 (section 16).
-     - ``review_sync_after_desync`` (trace) at f86f9b9. The document change
-       is open
+       with ``sts_busy`` at 1 (section 16), in commit b16388d.
+     - ``review_sync_after_desync`` (trace) at f86f9b9. At d9a7d10 the trace
+       again shows the one request at row 5's pins at cycle 42,270 with
+       ``sts_busy`` at 1, and the case passes (``make eco-review``, 7
+       passed, 0 failed)
    * - E5
      - The RTL and the reference model judge a frame's start at different
        words. The decompressor checks FAR at the frame's first FDRI word
@@ -766,10 +778,21 @@ section 1.
        the model. :doc:`interface`, section 7.1 does not say which word is
        judged, and section 12.1 does not cover this lone word.
      - Low
-     - Sections 7.1 and 14 of :doc:`interface` state that the checks of a
-       frame's start are made at its first FDRI word, as the frozen RTL
-       does, and the model makes them there.
-     - ``review_lone_illegal`` fails on both releases at f86f9b9 (open)
+     - Fixed in the reference model (commit d9a7d10). It judges a frame's
+       start at the frame's first FDRI word, as the frozen RTL does, and
+       raises EV_STREAM there without keeping the word. Sections 7.1 and 14
+       of :doc:`interface` state this (commit b16388d). Every other case
+       that the model writes is unchanged: the bench cases, ``review_rows``,
+       ``review_stream``, ``lone_word``, the gate checks' ``idle`` and
+       ``desync_scrub`` and the six other review cases of this section. In
+       ``review_lone_illegal`` the event check after the DESYNC now expects
+       the event, and a DESYNC follows the LFRM, which no longer leaves the
+       parser unsynced. Only that case's stimulus changed.
+     - Model test ``test_engine_frame_start_judged_at_first_fdri_word``,
+       which fails on the model before d9a7d10. ``review_lone_illegal``
+       passes on both releases at d9a7d10 (``make eco-review``, 7 passed,
+       0 failed). Its frame's address does not exist either, because
+       column 10 holds no class 1 frame, and the model gives that reason
 
 The cases that were worked through and found right are listed below, all on
 the patched copy.

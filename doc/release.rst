@@ -22,6 +22,16 @@ encoder for its mask. From release 1.3.1 the scrubber's start register takes
 the decompressor and encoder terms of ``busy`` as well, and it rises in the
 cycle in which ``sts_busy`` falls (:doc:`interface`, section 12).
 
+Findings E2 to E4 of the same review are closed in the documents, with no
+change to the RTL. ``sts_busy`` falls after a DESYNC that leaves a lone word,
+although the source has not ended its frame, so the port multiplexer must not
+hand the port over or release the region until the source has ended its last
+frame (:doc:`interface`, section 13, and :doc:`integration`, section 6). The
+integration notes also give the rise of ``sts_busy`` 4 cycles after a sync
+word transfers. :doc:`interface`, section 12.1 says that the scrubber starts
+only while ``sts_busy`` is 0 and finishes a frame in hand after a sync word
+with ``sts_busy`` at 1.
+
 Release 1.3's RTL, scripts and routed database stay frozen, so the changes
 are kept as two patches against release 1.3, and ``make eco-rtl`` applies
 them to a copy of the sources under ``build/eco/src``. The RTL changes go
@@ -62,6 +72,17 @@ The reference model now stops scrubbing while the open staging block holds a
 frame or a frame word, as the RTL of both releases does. Its test
 ``test_engine_scrub_after_desync_in_a_load`` covers a lone word and a frame
 with words in staging. The committed cases do not change with it.
+
+For finding E5 the model also judges a frame's start (its address, block and
+class checks) at the frame's first FDRI word, as the RTL of both releases
+does, and no longer at its first 64-bit word (:doc:`interface`, sections 7.1
+and 14). A lone first word of a frame that may not start thus raises
+EV_STREAM at once and is never held. The test
+``test_engine_frame_start_judged_at_first_fdri_word`` covers it and fails on
+the earlier model. The committed cases do not change with it either, except
+the review case ``review_lone_illegal``. Its event check after the DESYNC now
+expects the event, and a DESYNC follows its LFRM, which no longer leaves the
+parser unsynced.
 
 The bench case ``lone_word`` is written by ``eco/lone_word_case.py`` through
 the reference model and committed under ``eco/cases``. It loads the 16 frames
@@ -104,9 +125,16 @@ eco-bench`` passed, and the first three rows of the table above did not
 change (``lone_word`` kept its 65,518 cycles). The four-state reset run was
 not repeated. ``make eco-review`` took 9.7 minutes and passed six
 of the seven review cases on the patched copy, ``review_mask_wait`` among
-them. ``review_lone_illegal`` fails on both releases (finding E5, a
-difference between the model and the RTL that this release leaves open), so
-the target fails. ``make test-model`` passed its 36 tests.
+them. ``review_lone_illegal`` failed on both releases (finding E5, a
+difference between the model and the RTL), so the target failed. ``make
+test-model`` passed its 36 tests.
+
+With E5's model change, ``make eco-review`` was run on commit d9a7d10 on
+three cores and took 10.5 minutes. ``make eco-bench`` passed within it, with
+the figures of the first three rows of the table above, and all seven review
+cases passed on the patched copy. ``review_lone_illegal`` also passes on
+release 1.3 (7,543 cycles, 16 frames verified). ``make test-model`` passed its
+37 tests, with every committed case equal to its generator's output.
 
 1.1 Metal edits
 ---------------
@@ -200,9 +228,8 @@ Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
   routed nor extracted, so their timing is a placement estimate. A
   gate-level simulation, a synthesis of the patched copy and the sign-off of
   release 1.3.1 are not done.
-- ``make ci`` runs neither ``make eco-bench`` nor ``make eco1-check``, and
-  ``make eco-review`` fails while ``review_lone_illegal`` (E5) fails on the
-  patched copy.
+- ``make ci`` runs neither ``make eco-bench``, ``make eco-review`` nor
+  ``make eco1-check``.
 
 2. Release 1.3
 ==============

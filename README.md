@@ -62,8 +62,9 @@ in `eco/eco1_edit.tcl`, and `make eco1-check` makes them on a copy of a
 routed database, proves the edited cone against the RTL and times it. It
 passed on run 23's final database. The layout stage (`make eco1-layout`),
 the ECO's sign-off configuration (`signoff/squall_cfg_eco1.toml`) and its
-frozen check have not run. Four review findings are open, and `make
-eco-review` fails while `review_lone_illegal` (E5) fails on the patched copy.
+frozen check have not run. Findings E2 to E4 are closed in the documents and
+E5 in the reference model, and `make eco-review` passes all seven review
+cases on the patched copy.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
