@@ -192,27 +192,32 @@ VIEWS         = $(BUILD_DIR)/views
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
 
-views: final
-	@mkdir -p $(VIEWS)
+# $(1) flow variant, $(2) views folder, $(3) its final database's folder
+define write_views
+	@mkdir -p $(2)
 	for corner in $(VIEW_CORNERS); do \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    && test -s $(VIEWS)/squall_cfg_$$corner.lib || exit 1; \
+	  $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(2) TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    && test -s $(2)/squall_cfg_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/squall_cfg.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/squall_cfg.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/squall_cfg.spef
+	cp $(3)/6_final.gds $(2)/squall_cfg.gds
+	cp $(3)/6_final.v $(2)/squall_cfg.v
+	cp $(3)/6_final.spef $(2)/squall_cfg.spef
 	for mode in func shift; do \
-	  rm -f $(VIEWS)/squall_cfg_$$mode.sdc; \
+	  rm -f $(2)/squall_cfg_$$mode.sdc; \
 	  for side in max:slow min:fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$${side%:*} \
-	      VIEW_MODE=$$mode VIEW_SIDE=$${side%:*} CORNERS=$${side#*:} VIEWS_DIR=$(VIEWS) || exit 1; \
+	    $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$${mode}_$${side%:*} \
+	      VIEW_MODE=$$mode VIEW_SIDE=$${side%:*} CORNERS=$${side#*:} VIEWS_DIR=$(2) || exit 1; \
 	  done; \
-	  test -s $(VIEWS)/squall_cfg_$$mode.sdc || exit 1; \
+	  test -s $(2)/squall_cfg_$$mode.sdc || exit 1; \
 	done
-	$(PYTHON) scripts/check_sdc.py $(VIEWS)/squall_cfg_func.sdc $(VIEWS)/squall_cfg_shift.sdc
-	$(PYTHON) scripts/check_abstract.py $(VIEWS)/squall_cfg.lef
-	ls -l $(VIEWS)
+	$(PYTHON) scripts/check_sdc.py $(2)/squall_cfg_func.sdc $(2)/squall_cfg_shift.sdc
+	$(PYTHON) scripts/check_abstract.py $(2)/squall_cfg.lef
+	ls -l $(2)
+endef
+
+views: final
+	$(call write_views,base,$(VIEWS),$(RESULTS))
 
 # The abstract, the timing views and the constraints are committed under
 # views/, and the sign-off compares them with the ones just built. The
@@ -437,6 +442,12 @@ signoff-function:
 signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
+
+# Hand-off views of the ECO's database, which replace release 1.3's
+ECO1_VIEWS = $(BUILD_DIR)/eco1_views
+
+eco1-views: eco1-layout
+	$(call write_views,eco1,$(ECO1_VIEWS),$(ECO1_RESULTS))
 
 # Everything from the sources to GDS and the hand-off views, the whole
 # sign-off in both modes, and the project's own checks. Both parts always
