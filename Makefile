@@ -189,6 +189,7 @@ stage-sums:
 # come from a session at the slow corner, their -min delays from one at the
 # fast corner.
 VIEWS         = $(BUILD_DIR)/views
+ECO1_VIEWS    = $(BUILD_DIR)/eco1_views
 VIEW_CORNERS  = slow typical fast
 SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
 
@@ -225,18 +226,19 @@ views: final
 HANDOFF_VIEWS = squall_cfg.lef $(foreach corner,$(VIEW_CORNERS),squall_cfg_$(corner).lib) \
                 squall_cfg_func.sdc squall_cfg_shift.sdc
 
-views-update: views
+views-update: eco1-views
 	@mkdir -p views
-	for file in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$file views/$$file || exit 1; done
+	for file in $(HANDOFF_VIEWS); do cp $(ECO1_VIEWS)/$$file views/$$file || exit 1; done
 
 views-spef:
 	for corner in SS TT FF; do \
 	  cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef || exit 1; \
+	  cp $(BUILD_DIR)/signoff/eco1/parasitics/$$corner.spef $(ECO1_VIEWS)/squall_cfg_$$corner.spef || exit 1; \
 	done
 
 # Port timing of each interface in the Liberty views, against its budget
 view-table:
-	$(PYTHON) scripts/view_table.py $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/squall_cfg_$(corner).lib)
+	$(PYTHON) scripts/view_table.py $(foreach corner,$(VIEW_CORNERS),views/squall_cfg_$(corner).lib)
 
 # Power of the final database while loading, scrubbing and idle, at TT with
 # its extracted parasitics, and leakage at each corner
@@ -270,7 +272,8 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
 
-# --record renews runs/signoff.csv after a change that moves the figures
+# --release for a release. The two levels are signed off side by side, so
+# runs/signoff.csv is renewed by a --record run of each level on its own.
 SIGNOFF_FLAGS ?=
 
 .PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco1-check bench signoff-function signoff-early signoff picture picture-final
@@ -443,23 +446,31 @@ signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# Hand-off views of the ECO's database, which replace release 1.3's
-ECO1_VIEWS = $(BUILD_DIR)/eco1_views
-
+# Hand-off views of the ECO's database, which replace release 1.3's under
+# views/
 eco1-views: eco1-layout
 	$(call write_views,eco1,$(ECO1_VIEWS),$(ECO1_RESULTS))
 
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off in both modes, and the project's own checks. Both parts always
-# run; the target fails if either does.
-signoff: final views
+# sign-off of release 1.3 and of its ECO side by side, and the project's own
+# checks of both levels. Every part always runs; the target fails if any
+# does.
+ECO1_CONFIG = signoff/squall_cfg_eco1.toml
+
+signoff: final views eco1-views eco1-synth eco1-design
 	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
-	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
+	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
+	    > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status; } & \
+	{ $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/eco1 $(SIGNOFF_FLAGS) \
+	    > $(CHECKS)/signoff_eco1.log 2>&1; echo $$? > $(CHECKS)/signoff_eco1.status; }; \
+	wait
+	cat $(CHECKS)/signoff.log $(CHECKS)/signoff_eco1.log
 	-$(MAKE) --no-print-directory views-spef
 	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
-	@echo "signoff: sign-off command exit $$(cat $(CHECKS)/signoff.status), own checks exit $$(cat $(CHECKS)/own.status)"
-	@test "$$(cat $(CHECKS)/signoff.status)" = 0 && test "$$(cat $(CHECKS)/own.status)" = 0
+	{ RESULTS=$(ECO1_RESULTS) BASE_RESULTS=$(RESULTS) SOURCE_ROOT=$(ECO_SRC) CHECKS_DIR=$(CHECKS)/own_eco1 \
+	    bash scripts/own_checks.sh && $(MAKE) --no-print-directory eco1-check; }; echo $$? > $(CHECKS)/own_eco1.status
+	@for part in signoff signoff_eco1 own own_eco1; do echo "signoff: $$part exit $$(cat $(CHECKS)/$$part.status)"; done
+	@for part in signoff signoff_eco1 own own_eco1; do test "$$(cat $(CHECKS)/$$part.status)" = 0 || exit 1; done
 
 # Layout pictures for the README: placement, and the final layout
 PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -9,6 +9,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 results=${RESULTS:-build/orfs/results/asap7/squall_cfg/base}
 folder=${CHECKS_DIR:-build/checks/own}
+
+# An ECO keeps its base's placement and scan chains, and its RTL is a
+# patched copy of the sources.
+base_results=${BASE_RESULTS:-$results}
+sources=${SOURCE_ROOT:-.}
 mkdir -p "$folder"
 
 failed=()
@@ -28,10 +33,10 @@ run_check() {
 # Checks
 # ----------------------------------------------------------------------------
 run_check scan_shift env SCAN_SHIFT_DIR="$folder/scan" \
-  bash scripts/scan_shift.sh "$results/6_final.v" "$results/scan_chains.txt"
+  bash scripts/scan_shift.sh "$results/6_final.v" "$base_results/scan_chains.txt"
 
 run_check fourstate env FOURSTATE_DIR="$folder/fourstate" \
-  bash tests/fourstate/run_fourstate.sh
+  bash "$sources/tests/fourstate/run_fourstate.sh"
 
 # The flow's targets, 10 ps inside the specification's 350 ps and 80 ps
 run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
@@ -41,7 +46,7 @@ run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
 run_check cell_report env ODB="$results/6_final.odb" \
   openroad -no_splash -exit scripts/cell_report.tcl
 
-run_check utilization env SYNTH_ODB="$results/1_synth.odb" FLOORPLAN_ODB="$results/2_floorplan.odb" \
+run_check utilization env SYNTH_ODB="$base_results/1_synth.odb" FLOORPLAN_ODB="$base_results/2_floorplan.odb" \
   openroad -no_splash -exit scripts/utilization.tcl
 
 # ----------------------------------------------------------------------------

@@ -61,3 +61,21 @@ timescale = "1ns/1ps"
 plusargs  = ["+case=review_rows +case_dir=tests/review/cases/review_rows",
              "+case=review_stream +case_dir=tests/review/cases/review_stream",
              "+case=lone_word +case_dir=eco/cases/lone_word"]
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# The committed views are the ECO's, since the block is handed off with it.
+# make eco1-views writes them from the ECO's final database before the
+# sign-off runs.
+[[rebuilt]]
+committed = "views/squall_cfg.lef"
+built     = "build/eco1_views/squall_cfg.lef"
+
+[[rebuilt]]
+committed = "views/squall_cfg_*.lib"
+built     = "build/eco1_views/squall_cfg_*.lib"
+
+[[rebuilt]]
+committed = "views/squall_cfg_*.sdc"
+built     = "build/eco1_views/squall_cfg_*.sdc"
