@@ -8,9 +8,11 @@ design   = "build/eco/design.json"
 patience = 4
 
 # The design file is release 1.3's with the patched copy of the RTL, written
-# by make eco1-design. The netlist is a synthesis of that copy.
+# by make eco1-design. The netlist is release 1.3's synthesis netlist with
+# the layout's pin moves (make eco1-netlist). The rtl check compares the
+# final netlist with the patched copy.
 [files]
-synth = "build/orfs/results/asap7/squall_cfg/eco1/1_2_yosys.v"
+synth = "build/orfs/results/asap7/squall_cfg/eco1/1_2_eco1.v"
 odb   = "build/orfs/results/asap7/squall_cfg/eco1/6_final.odb"
 gds   = "build/orfs/results/asap7/squall_cfg/eco1/6_final.gds"
 
