@@ -191,7 +191,6 @@ stage-sums:
 VIEWS         = $(BUILD_DIR)/views
 ECO1_VIEWS    = $(BUILD_DIR)/eco1_views
 VIEW_CORNERS  = slow typical fast
-SIGNOFF_SPEFS = $(BUILD_DIR)/signoff/full/parasitics
 
 # $(1) flow variant, $(2) views folder, $(3) its final database's folder
 define write_views
@@ -230,10 +229,13 @@ views-update: eco1-views
 	@mkdir -p views
 	for file in $(HANDOFF_VIEWS); do cp $(ECO1_VIEWS)/$$file views/$$file || exit 1; done
 
+# The sign-off's extraction of each corner, into a level's views
+SPEF_LEVEL ?= full
+SPEF_VIEWS ?= $(VIEWS)
+
 views-spef:
 	for corner in SS TT FF; do \
-	  cp $(SIGNOFF_SPEFS)/$$corner.spef $(VIEWS)/squall_cfg_$$corner.spef || exit 1; \
-	  cp $(BUILD_DIR)/signoff/eco1/parasitics/$$corner.spef $(ECO1_VIEWS)/squall_cfg_$$corner.spef || exit 1; \
+	  cp $(BUILD_DIR)/signoff/$(SPEF_LEVEL)/parasitics/$$corner.spef $(SPEF_VIEWS)/squall_cfg_$$corner.spef || exit 1; \
 	done
 
 # Port timing of each interface in the Liberty views, against its budget
@@ -448,25 +450,36 @@ eco1-views: eco1-layout
 	$(call write_views,eco1,$(ECO1_VIEWS),$(ECO1_RESULTS))
 
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off of release 1.3 and of its ECO side by side, and the project's own
-# checks of both levels. Every part always runs; the target fails if any
-# does.
-ECO1_CONFIG = signoff/squall_cfg_eco1.toml
+# sign-off of release 1.3 and of its ECO, and the project's own checks of
+# both levels. The two levels run side by side once release 1.3 is routed,
+# so that its sign-off runs while the ECO is made. Every part always runs,
+# and the target fails if any does.
+ECO1_CONFIG   = signoff/squall_cfg_eco1.toml
+SIGNOFF_PARTS = signoff signoff_eco1 own own_eco1
 
-signoff: final views eco1-views eco1-netlist eco1-design
+.PHONY: signoff-base signoff-eco1
+
+signoff:
 	@mkdir -p $(CHECKS)
-	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
-	    > $(CHECKS)/signoff.log 2>&1; echo $$? > $(CHECKS)/signoff.status; } & \
-	{ $(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/eco1 $(SIGNOFF_FLAGS) \
-	    > $(CHECKS)/signoff_eco1.log 2>&1; echo $$? > $(CHECKS)/signoff_eco1.status; }; \
-	wait
-	cat $(CHECKS)/signoff.log $(CHECKS)/signoff_eco1.log
-	-$(MAKE) --no-print-directory views-spef
+	rm -f $(foreach part,$(SIGNOFF_PARTS),$(CHECKS)/$(part).status)
+	-$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco1
+	@for part in $(SIGNOFF_PARTS); do echo "signoff: $$part exit $$(cat $(CHECKS)/$$part.status 2>/dev/null || echo missing)"; done
+	@for part in $(SIGNOFF_PARTS); do test "$$(cat $(CHECKS)/$$part.status 2>/dev/null)" = 0 || exit 1; done
+
+signoff-base: final views
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
+	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
+	-$(MAKE) --no-print-directory views-spef SPEF_LEVEL=full SPEF_VIEWS=$(VIEWS)
 	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
+
+signoff-eco1: eco1-views eco1-netlist eco1-design
+	@mkdir -p $(CHECKS)
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/eco1 $(SIGNOFF_FLAGS) \
+	  2>&1 | tee $(CHECKS)/signoff_eco1.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff_eco1.status
+	-$(MAKE) --no-print-directory views-spef SPEF_LEVEL=eco1 SPEF_VIEWS=$(ECO1_VIEWS)
 	{ RESULTS=$(ECO1_RESULTS) BASE_RESULTS=$(RESULTS) SOURCE_ROOT=$(ECO_SRC) CHECKS_DIR=$(CHECKS)/own_eco1 \
 	    bash scripts/own_checks.sh && $(MAKE) --no-print-directory eco1-check; }; echo $$? > $(CHECKS)/own_eco1.status
-	@for part in signoff signoff_eco1 own own_eco1; do echo "signoff: $$part exit $$(cat $(CHECKS)/$$part.status)"; done
-	@for part in signoff signoff_eco1 own own_eco1; do test "$$(cat $(CHECKS)/$$part.status)" = 0 || exit 1; done
 
 # Layout pictures for the README: placement, and the final layout
 PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
