@@ -499,13 +499,22 @@ picture-final: final
 # compile, and the top-level bench covers the same units under signoff. The
 # bench runs here as well, since its clock gate checks reach into the units,
 # which the sign-off's own bench build does not allow. The tests and the flow
-# share no files, so they run side by side, each target's output kept
-# together in the log; the tests take about as long as the flow to global
-# placement.
-.PHONY: ci-tests ci-layout
+# share no files, so they run side by side as two makes, each in order. One
+# make with two job slots let the tests take both slots and held the flow
+# back until they ended.
+CI_PARTS = ci-tests ci-layout
+
+.PHONY: $(CI_PARTS)
 ci-tests: test-model test-power test-fourstate bench signoff-function
 ci-layout: signoff-early
 
 ci:
-	$(MAKE) --no-print-directory -j2 --output-sync=target ci-tests ci-layout
+	@mkdir -p $(BUILD_DIR)
+	rm -f $(foreach part,$(CI_PARTS),$(BUILD_DIR)/$(part).status)
+	{ $(MAKE) --no-print-directory ci-tests > $(BUILD_DIR)/ci-tests.log 2>&1; echo $$? > $(BUILD_DIR)/ci-tests.status; } & \
+	{ $(MAKE) --no-print-directory ci-layout > $(BUILD_DIR)/ci-layout.log 2>&1; echo $$? > $(BUILD_DIR)/ci-layout.status; }; \
+	wait
+	cat $(foreach part,$(CI_PARTS),$(BUILD_DIR)/$(part).log)
+	@for part in $(CI_PARTS); do echo "ci: $$part exit $$(cat $(BUILD_DIR)/$$part.status 2>/dev/null || echo missing)"; done
+	@for part in $(CI_PARTS); do test "$$(cat $(BUILD_DIR)/$$part.status 2>/dev/null)" = 0 || exit 1; done
 	@echo "ci: 6 passed, 0 failed"
