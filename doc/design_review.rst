@@ -862,7 +862,8 @@ the patched copy.
 The metal edits of both changes were made on a copy of the routed database
 and checked there, but not routed (:doc:`release`, section 1.1). A
 gate-level simulation, a synthesis of the patched copy and any sign-off of
-the patched copy were not run.
-The four-state reset run and the unit testbenches were not run on the
+the patched copy were not run within this review. Run 25 later routed the
+edits and ran the ECO's sign-off and the four-state reset run on the patched
+copy (:doc:`release`, section 1.2). The unit testbenches were not run on the
 patched copy. The lone word with decryption on, which section 12.1 rules
 out, and ZRUN, MFWR and CBLK after a lone word were not run.

@@ -218,16 +218,61 @@ Through ``_122535_`` Y              134.2, 167.0           132.6, 124.9
 Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
 ==================================  =====================  =====================
 
-1.2 Known limits
+1.2 Layout and sign-off
+-----------------------
+
+Run 25 (``runs/025_eco1.rst``) made the edits with ``make eco1-layout`` on
+the final database of run 23's build H. The stage routed the four nets
+again with no router marker, used no spare cell, and gave the same database
+and GDS on build G. The ECO's sign-off configuration keeps release 1.3's
+placement, layers, pins, pin order, outline and clock tree, and its frozen
+check found no change in any of them. The ECO's goals (no cell added, moved
+or resized, at most four nets rerouted) passed, with four nets rerouted.
+
+The ECO's views replace release 1.3's in ``views/``. They differ from them
+by at most 0.26 ps in the Liberty views and 0.37 ps in the port delays of
+the constraints, and the abstract is the same.
+
+The sign-off of run 25 against the patched RTL is listed below. The
+equivalence check first compared the final netlist with a fresh synthesis of
+the patched copy and left the encoder's ``crc_q[25]`` undecided. It now
+compares it with release 1.3's synthesis netlist carrying the same two pin
+moves (``make eco1-netlist``), and passed.
+
+==============================================  =======  ==============================================
+Check                                           Verdict  Figures
+==============================================  =======  ==============================================
+frozen                                          pass     6 items, no change against release 1.3
+rebuilt                                         pass     the 6 committed views equal the ECO's
+slack, electrical, clocks, corners              pass     36, 13, 10 and 11 items
+power, ir                                       pass     3 and 2 items
+routing, drc, lvs                               pass     no open or short, 0 DRC violations on the
+                                                         sign-off's 69 windows
+bench, coverage, gatesim                        pass     16, 3 and 24 items, ``lone_word`` among the
+                                                         bench runs
+mutants                                         pass     26 of 30 (86.7%) by the design's own bench,
+                                                         20 of 20 in control logic
+structure, crossings, placement, grid, size,    pass
+macros, sdc, constrained, exceptions,
+parasitics, design
+equiv                                           fail     ``u_encoder.crc_q[25]`` undecided against the
+                                                         fresh synthesis; passed at c5fff34 against
+                                                         the netlist with the pin moves
+rtl                                             running  not ended when the session closed
+==============================================  =======  ==============================================
+
+Setup and hold at SS and TT did not change. At FF the worst setup fell from
++250.9 to +250.5 ps and the worst hold from +14.9 to +14.5 ps, both on input
+port paths whose port delays follow the extracted clock arrival.
+
+1.3 Known limits
 ----------------
 
 - After a DESYNC the scrubber still waits while an incomplete frame's words
   or an open clear block are in staging, until the source sends a sync word
   and LFRM.
-- The edits were made on a copy of the routed database and were neither
-  routed nor extracted, so their timing is a placement estimate. A
-  gate-level simulation, a synthesis of the patched copy and the sign-off of
-  release 1.3.1 are not done.
+- Release 1.3.1 has no sign-off verdict from one run, and ``make signoff``
+  of both levels from a clean checkout has not run.
 - ``make ci`` runs neither ``make eco-bench``, ``make eco-review`` nor
   ``make eco1-check``.
 
@@ -242,7 +287,11 @@ inputs, which gave the same databases at every stage, and ran ``signoff run
 --record`` on build G's final database in a checkout of commit adef4b9, which
 holds the views. Every check of that run that had ended when the session
 closed passed, 26 of them, with the committed views equal to the rebuilt
-ones. Its rtl check had not ended, so release 1.3 is not signed off.
+ones. Its rtl check had not ended, so release 1.3 is not signed off. Run 24
+(``runs/024_release_1_3_record.rst``) renewed the sign-off record in a run of
+its own (commit cb27ab3). A third clean build, of cb27ab3 with the release
+bars, equalled build H up to detailed routing and was stopped in the ECO
+stage, before its sign-off.
 
 Changes from release 1.2:
 
@@ -319,8 +368,8 @@ rtl                                          running  not ended when the session
 ----------------
 
 - The sign-off command refuses ``--release`` and ``--record`` in one run, so
-  the figures were recorded in run 23 and the run with the release bars is
-  still to be made on a clean checkout of the recorded commit.
+  the figures were recorded in run 24 (commit cb27ab3), and the run with the
+  release bars on a clean checkout of that commit is still to be made.
 - The spare register's nearest leaf is gated for 121 of the 135 groups, so
   clocking a spare register as planned would give it a gated clock (design
   review, section 3, finding P1).

@@ -269,6 +269,28 @@ area the flow reports, without the 7,019 um2 of macros.
      - 3 (global route, M6), 0 routed
      - see run 23
      - 11,445
+   * - 24
+     - release 1.3's record on build G (commit cb27ab3); build J, a clean
+       clone of cb27ab3 with the release bars
+     - record run; build J stopped in the ECO stage
+     - as run 23
+     - +33.5 (sign-off record, SS)
+     - 0 (record run)
+     - +14.8 (sign-off record)
+     - 3 (global route, M6, build J as build H)
+     - not run
+     - 11,445
+   * - 25
+     - ECO 1 (release 1.3.1) on builds H and G, commits 2612981 to c5fff34
+     - ECO layout stage, frozen check, views, sign-off with one failed check
+       since fixed
+     - 76,092 (no spare used)
+     - +33.5 (sign-off, SS)
+     - 0
+     - +14.5 (sign-off, FF)
+     - not reported (4 nets rerouted, 0 router markers)
+     - 0 (sign-off)
+     - 11,445
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -278,7 +300,8 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`012_eco_fixed`, :doc:`013_release`, :doc:`014_clock_groups`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
 :doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials`,
-:doc:`021_spare_cells`, :doc:`022_release_candidate` and :doc:`023_release_1_3`.
+:doc:`021_spare_cells`, :doc:`022_release_candidate`, :doc:`023_release_1_3`,
+:doc:`024_release_1_3_record` and :doc:`025_eco1`.
 
 2. CI runs
 ==========
@@ -303,5 +326,7 @@ cfc44b4  Makefile exports ``FLOW_HOME``, empty environment   22.0      the sign-
 30579d2  release 1.2's records                               22.3      nothing
 abd6b8d  spare cells, scan by clock group, review cases      46.7      run 22's routing and a review
 e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow runs' routing, a review
+2612981  release 1.3's records, ECO 1 stage                  36.8      the CI server
+5c36c29  tests and flow as two makes side by side            30.5      ECO 1's sign-off
 =======  ==================================================  ========  ==================================
 

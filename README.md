@@ -21,50 +21,39 @@ region, row writers (olive) beside their macros.
 
 ## Status
 
-The design is **signed off as release 1.2** (commit cd09c88, run 19, release
-note, section 3), which stays the hand-off until release 1.3 ends its
-sign-off. Release 1.3, the base for metal-only ECOs (release note, section
-2), has the same RTL. It adds 135 groups of spare cells (1,755 cells,
-196.8 um2, specification, section 6.9), stitches the scan chains inside the
-clock tree's register groups, which took the final hold buffers from 8,212
-to 3,082, moves late clock branches at the tree stage, and commits the
-hand-off views under `views/`. The figures below are release 1.3's where
-they name run 23.
+| Release | Commit | State |
+|---|---|---|
+| 1.2 | cd09c88 | **signed off** (run 19), the hand-off until release 1.3 ends its sign-off |
+| 1.3, ECO-ready base | cb27ab3 | not signed off: every check that ended passed (run 23), the record is renewed (run 24), the run with the release bars is still to be made |
+| 1.3.1, ECO 1 | c5fff34 and later | layout made and checked (run 25), not signed off |
 
-Run 23 (`runs/023_release_1_3.rst`) built release 1.3's flow inputs twice
-from clean clones with empty build and home folders. Build G (commit
-042417a) wrote the views, which are commit adef4b9. Build H, a clean clone
-that was moved to adef4b9 before its views, gave the same database, GDS,
-netlist and DEF at every stage and the same views. `signoff run
-signoff/squall_cfg.toml --record` on build G's final database, in a checkout
-of adef4b9, passed all 26 checks that had ended when the session closed,
-with the committed views equal to the rebuilt ones, and every own check
-passed. Its rtl check had not ended, so release 1.3 is **not signed off**.
-The sign-off command also refuses `--release` together with `--record`, so
-the run with the release bars, on a clean checkout of the commit that holds
-the new record, is still to be made. `make power-modes` on build G's final
-database meets the three power targets: 10.24 mW idle (target 18.6),
-19.74 mW scrubbing only (26.5) and 31.01 mW on the workload (61.0), against
-10.23, 19.77 and 30.97 mW in release 1.2.
+Release 1.3 has release 1.2's RTL. It adds 135 groups of spare cells (1,755
+cells, 196.8 um2, specification, section 6.9), stitches the scan chains by
+clock group (final hold buffers 8,212 to 3,082), moves late clock branches
+at the tree stage, and commits the hand-off views. Two clean builds of its
+flow inputs gave the same results at every stage (run 23), and a third, from
+a clean checkout of cb27ab3, gave the same results up to detailed routing
+before it was stopped (run 24). The sign-off of run 23 passed 26 checks with
+its rtl check unfinished. The sign-off command refuses `--release` with
+`--record`, so run 24 renewed the record in a run of its own.
 
-The thinnest margins of release 1.3 are hold at FF (+14.9 ps), setup at SS
-(+33.5 ps) and the clock window's 8.2 ps under the flow's 340 ps target
-(331.8 ps). The port timing and power figures in `doc/integration.rst` are
-still release 1.2's.
+Release 1.3.1 changes the busy flag after a DESYNC that leaves a lone first
+FDRI word, and the scrubber's start (release note, section 1). Release 1.3
+stays frozen, so the change is kept as patches in `eco/` and made in release
+1.3's routed database by `make eco1-layout`: two input pins moved to existing
+nets, four nets rerouted, no spare cell used. Its own sign-off configuration
+(`signoff/squall_cfg_eco1.toml`) freezes release 1.3's placement, layers,
+pins, outline and clock tree, and its frozen check found no change. The
+stage gave the same database on builds G and H. The committed views in
+`views/` are now the ECO's. Its sign-off (run 25) passed every check that
+ended but the equivalence check, which a fresh synthesis of the patched copy
+left undecided at one CRC register. Against release 1.3's synthesis netlist
+with the same pin moves, now the ECO's reference netlist, that check passed.
+The rtl check had not ended, so release 1.3.1 is not signed off either.
 
-Release 1.3.1, the first ECO on release 1.3, is kept as patches in `eco/`,
-which `make eco-rtl` applies to a copy of the sources. It drops a lone FDRI
-word left by a DESYNC from `sts_busy`, and the scrubber waits for the
-decompressor and encoder as `sts_busy` does (finding E1 of the design
-review, section 4). `make eco-bench` runs its bench case on both releases and
-the bench and gate checks on the patched copy. Its two metal edits are kept
-in `eco/eco1_edit.tcl`, and `make eco1-check` makes them on a copy of a
-routed database, proves the edited cone against the RTL and times it. It
-passed on run 23's final database. The layout stage (`make eco1-layout`),
-the ECO's sign-off configuration (`signoff/squall_cfg_eco1.toml`) and its
-frozen check have not run. Findings E2 to E4 are closed in the documents and
-E5 in the reference model, and `make eco-review` passes all seven review
-cases on the patched copy.
+The thinnest margins are hold at FF (+14.9 ps in release 1.3, +14.5 ps after
+the ECO), setup at SS (+33.5 ps) and the clock window's 8.2 ps under the
+flow's 340 ps target (331.8 ps).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,17 +68,17 @@ cases on the patched copy.
 | SLVT cells | at most 35% | 7.96% (6,057 of 76,092) | run 23 (`scripts/cell_report.tcl`) |
 | Starting utilization | 52% | 51.06%, 51.68% with the spare cells | run 23 (`scripts/utilization.tcl`) |
 | Spare cells within reach of every logic cell | at most 16 um to a group's centre | 15.04 um at the tree stage, 135 groups of 13 cells (specification, section 6.9) | run 21 (`scripts/check_floorplan.py`) |
-| Static IR drop per rail | at most 3% | 1.57% on VDD, 1.83% on VSS at TT, on the workload's power | run 19 (sign-off) |
+| Static IR drop per rail | at most 3% | 1.34% on VDD, 2.14% on VSS at TT, on the workload's power | run 23 (sign-off) |
 | Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 19 (sign-off) |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
 | Cells | about 50,000, ceiling 100,000 | 68,715 synthesized, 76,092 routed with 1,755 spare cells | run 23 |
-| RTL line and branch coverage | 90% | 98.6% lines, 97.1% branches | run 19 (sign-off) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%), 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 19 (sign-off) |
+| RTL line and branch coverage | 90% | 98.5% lines, 96.9% branches by the design's own bench | run 23 (sign-off) |
+| Mutants caught, all modules | 85% | 26 of 30 (86.7%) by the design's own bench, 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 23 (sign-off) |
 | RTL against final netlist | every register and output equal | pass (12,223 of 12,271 registers proved, 48 compare points on 20,000 random cycles; all 867 outputs) | run 19 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 23 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 23, CI (`tests/fourstate/run_fourstate.sh`) |
 | Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows of the sign-off's draw and of five more draws, at least 206 of 345 windows together, no open or short) | run 23 (sign-off, `--seed` 11 to 15) |
-| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 284.7 ps at SS | run 19 (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 287.7 ps at SS | run 23 (sign-off) |
 | Clock pin slew at TT | at most 60 ps | 21.6 ps, no pin over | run 19 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
@@ -115,18 +104,29 @@ lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. The tests and the flow run side by
 side as two jobs. `.ci/run` runs it on a clean checkout with an empty home
-folder. The latest time taken is 41.0 minutes for commit e1fd7e9, beside the
-detailed routing of two flow runs, and it was not timed on an idle machine.
-Earlier times are in the run table (`runs/index.rst`, section 2).
+folder. It took 30.5 minutes for commit 5c36c29 on this machine, beside one
+sign-off run, and 36.8 minutes on the CI server for commit 2612981, whose
+single make held the flow back behind the tests. Both are over the 20
+minutes that the project aims at. It was 22.3 minutes for release 1.2's
+records, before the review cases added their runs to the bench and the
+mutant check, and the split of the newer time was not measured. Earlier
+times are in the run table (`runs/index.rst`, section 2).
 
 ## Full sign-off
 
-    make signoff
+    make signoff SIGNOFF_FLAGS=--release
 
 It runs the flow from the sources to GDS (synthesis, floorplan, placement
 with the scan chains, the clock tree, global and detailed routing, the two
-rounds of the ECO stage and the final stage), then `signoff run signoff/squall_cfg.toml` with
-every check in both modes at SS, TT and FF, then `scripts/own_checks.sh`:
+rounds of the ECO stage and the final stage) and then two targets side by
+side. `signoff-base` signs release 1.3 off with `signoff/squall_cfg.toml`,
+and `signoff-eco1` makes ECO 1 on release 1.3's final database and signs it
+off with `signoff/squall_cfg_eco1.toml`, against the patched RTL and with
+the frozen check. Each level then runs `scripts/own_checks.sh`, the ECO's
+with its patched RTL and `make eco1-check`. The record, `runs/signoff.csv`,
+is renewed by a `signoff run --record` of each level in a run of its own,
+since the command refuses `--record` with `--release` and the two levels
+run at once.
 
 | Own check | Script | Limit |
 |---|---|---|
@@ -152,24 +152,26 @@ stage-sums` lists them in flow order with each stage's key, so that two builds
 of one commit can be compared stage by stage. The GDS checksum is taken with
 the writer's dates zeroed.
 
-`make views` writes the hand-off views into `build/views/`: the GDS, the
-abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing view
-for SS, TT and FF (each written in a session with only its own corner
+`make views` writes the hand-off views of release 1.3 into `build/views/`,
+and `make eco1-views` those of the ECO into `build/eco1_views/`: the GDS,
+the abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing
+view for SS, TT and FF (each written in a session with only its own corner
 loaded, from the final constraints without the port drivers), the netlist,
 the flow's SPEF and both modes' constraints with each port delay a plain
-number (`flow/views_sdc.tcl`, checked by `scripts/check_sdc.py`). `make
-signoff` builds them before the sign-off and adds the sign-off's SPEF of
-each corner after it. The abstract, the three Liberty views and the two
-constraint files are committed in `views/` (`make views-update` copies
-them), and the sign-off compares them with the ones just built. `make view-table` gives
-each interface's port timing from the Liberty views against its budget,
-and `make power-modes` the power while loading, scrubbing and idle, and the
-leakage at each corner. The same target splits each of the three cases by
-group (clock network, registers, logic, macros), by unit and by register
-class (`runs/017_power_breakdown.rst`).
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. Each
-stage of the flow runs again only when the content of one of its inputs
-changed (`flow/stage.py`). `make place` runs the flow to detailed
+number (`flow/views_sdc.tcl`, checked by `scripts/check_sdc.py`). The
+ECO's abstract, Liberty views and constraints are committed in `views/`
+(`make views-update`), and its sign-off compares them with the ones just
+built. `make view-table` gives each interface's port timing from the
+committed Liberty views against its budget, and `make power-modes` the
+power while loading, scrubbing and idle, and the leakage at each corner,
+split by group, unit and register class (`runs/017_power_breakdown.rst`).
+Each stage of the flow runs again only when the content of one of its
+inputs changed (`flow/stage.py`). `make place` runs the flow to detailed
 placement, `make picture` and `make picture-final` redraw the pictures, and
 `make test-units` runs the unit testbenches, which CI leaves out because one
 of them takes over ten minutes to compile.
+
+`make eco-rtl` applies release 1.3.1's patches to a copy of the sources.
+`make eco-bench` runs the ECO's case `lone_word` on both releases and the
+bench and gate checks on the patched copy, and `make eco-review` the seven
+review cases of design review section 4. Neither runs in CI.
