@@ -258,7 +258,8 @@ parasitics, design
 equiv                                           fail     ``u_encoder.crc_q[25]`` undecided against the
                                                          fresh synthesis; passed at c5fff34 against
                                                          the netlist with the pin moves
-rtl                                             running  not ended when the session closed
+rtl                                             pass     7 items in 14,710 s; 45 of 39,033 compare
+                                                         points rest on 20,000 random cycles
 ==============================================  =======  ==============================================
 
 Setup and hold at SS and TT did not change. At FF the worst setup fell from
@@ -271,8 +272,9 @@ port paths whose port delays follow the extracted clock arrival.
 - After a DESYNC the scrubber still waits while an incomplete frame's words
   or an open clear block are in staging, until the source sends a sync word
   and LFRM.
-- Release 1.3.1 has no sign-off verdict from one run, and ``make signoff``
-  of both levels from a clean checkout has not run.
+- Release 1.3.1's sign-off run failed only on the equivalence check, which
+  passed in a run of its own with the reference netlist. A full run with it,
+  and ``make signoff`` of both levels from a clean checkout, have not run.
 - ``make ci`` runs neither ``make eco-bench``, ``make eco-review`` nor
   ``make eco1-check``.
 

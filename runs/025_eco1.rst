@@ -84,7 +84,11 @@ With it the check passed at commit c5fff34::
     PASS  size         2 of 2 items passed, 61 s
     PASS  equiv        6 of 6 items passed, 118 s
 
-The other checks of the run at 2de452a are listed below.
+The run ended ``SIGNOFF FAIL`` with 28 checks passed and ``equiv`` failed. Its
+checks are listed below. It wrote the ECO's 20 figures to
+``runs/signoff.csv``, and ``signoff run signoff/squall_cfg_eco1.toml --only
+size,record --record`` at c5fff34 then renewed the synthesized cell count
+from the reference netlist (68,715, against 68,733 in the fresh synthesis).
 
 ==============================================  =======  ==============================================
 Check                                           Verdict  Figures
@@ -105,7 +109,8 @@ parasitics, design
 equiv                                           fail     ``u_encoder.crc_q[25]`` undecided against the
                                                          fresh synthesis; passed at c5fff34 against
                                                          the netlist with the pin moves
-rtl                                             running  not ended when the session closed
+rtl                                             pass     7 items in 14,710 s; 45 of 39,033 compare
+                                                         points rest on 20,000 random cycles
 ==============================================  =======  ==============================================
 
 The worst slacks of the sign-off's timing reports are listed below in ps,
@@ -151,5 +156,6 @@ Not done
 ========
 
 - A full sign-off run with the new reference netlist, and so a SIGNOFF
-  verdict for release 1.3.1 from one run.
+  verdict for release 1.3.1 from one run. The rtl check alone took 4 hours
+  beside the other runs.
 - ``make signoff`` of both levels from a clean checkout.

@@ -45,11 +45,13 @@ nets, four nets rerouted, no spare cell used. Its own sign-off configuration
 (`signoff/squall_cfg_eco1.toml`) freezes release 1.3's placement, layers,
 pins, outline and clock tree, and its frozen check found no change. The
 stage gave the same database on builds G and H. The committed views in
-`views/` are now the ECO's. Its sign-off (run 25) passed every check that
-ended but the equivalence check, which a fresh synthesis of the patched copy
-left undecided at one CRC register. Against release 1.3's synthesis netlist
-with the same pin moves, now the ECO's reference netlist, that check passed.
-The rtl check had not ended, so release 1.3.1 is not signed off either.
+`views/` are now the ECO's. Its sign-off (run 25) passed every check but
+the equivalence check, which a fresh synthesis of the patched copy left
+undecided at one CRC register, so it ended SIGNOFF FAIL. Against
+release 1.3's synthesis netlist with the same pin moves, now the ECO's
+reference netlist, that check passed in a run of its own. The rtl check
+against the patched RTL passed. A full run with the reference netlist is
+still to be made.
 
 The thinnest margins are hold at FF (+14.9 ps in release 1.3, +14.5 ps after
 the ECO), setup at SS (+33.5 ps) and the clock window's 8.2 ps under the
