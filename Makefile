@@ -189,7 +189,6 @@ stage-sums:
 # come from a session at the slow corner, their -min delays from one at the
 # fast corner.
 VIEWS         = $(BUILD_DIR)/views
-ECO1_VIEWS    = $(BUILD_DIR)/eco1_views
 VIEW_CORNERS  = slow typical fast
 
 # $(1) flow variant, $(2) views folder, $(3) its final database's folder
@@ -225,9 +224,9 @@ views: final
 HANDOFF_VIEWS = squall_cfg.lef $(foreach corner,$(VIEW_CORNERS),squall_cfg_$(corner).lib) \
                 squall_cfg_func.sdc squall_cfg_shift.sdc
 
-views-update: eco1-views
+views-update: views
 	@mkdir -p views
-	for file in $(HANDOFF_VIEWS); do cp $(ECO1_VIEWS)/$$file views/$$file || exit 1; done
+	for file in $(HANDOFF_VIEWS); do cp $(VIEWS)/$$file views/$$file || exit 1; done
 
 # The sign-off's extraction of each corner, into a level's views
 SPEF_LEVEL ?= full
@@ -274,17 +273,20 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG = signoff/squall_cfg.toml
 
-# --release for a release. The two levels are signed off side by side, so
-# runs/signoff.csv is renewed by a --record run of each level on its own.
+# --record renews runs/signoff.csv, --release holds the run to the release
+# bars. The sign-off command refuses the two together.
 SIGNOFF_FLAGS ?=
 
-.PHONY: ci test-model test-power test-units test-fourstate eco-rtl eco-bench eco-review eco1-check bench signoff-function signoff-early signoff picture picture-final
+# Cases of faults found after a release, each with its generator
+REGRESS_CASE_NAMES = lone_word
+
+.PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
 # missing on either side fails as well as a changed file.
 REVIEW_CASES = $(BUILD_DIR)/review_cases
-ECO_CASES    = $(BUILD_DIR)/eco_cases
+REGRESS_CASES = $(BUILD_DIR)/regress_cases
 
 test-model:
 	$(PYTHON) -m pytest tests/model -q
@@ -293,9 +295,11 @@ test-model:
 	rm -rf $(REVIEW_CASES)
 	$(PYTHON) tests/review/review_cases.py --out $(REVIEW_CASES)
 	diff -r -q $(REVIEW_CASES) tests/review/cases
-	rm -rf $(ECO_CASES)
-	$(PYTHON) eco/lone_word_case.py $(ECO_CASES)/lone_word
-	diff -r -q $(ECO_CASES) eco/cases
+	rm -rf $(REGRESS_CASES)
+	for case in $(REGRESS_CASE_NAMES); do \
+	  $(PYTHON) tests/regress/$${case}_case.py $(REGRESS_CASES)/$$case || exit 1; \
+	done
+	diff -r -q $(REGRESS_CASES) tests/regress/cases
 
 # Netlist groups and tables of the power breakdown, on a small netlist
 test-power:
@@ -321,121 +325,6 @@ bench:
 test-fourstate:
 	FOURSTATE_DIR=$(BUILD_DIR)/fourstate bash tests/fourstate/run_fourstate.sh
 
-# Release 1.3.1 as patches on a copy of release 1.3. The copy is laid out
-# as the repository, because the bench scripts run from their own root, and
-# the folders that no patch touches are links. A hunk that needs an offset
-# or fuzz fails as well as one that does not apply.
-ECO_DIR      = $(BUILD_DIR)/eco
-ECO_SRC      = $(ECO_DIR)/src
-ECO_PATCHES  = eco/eco1_rtl.patch eco/eco1_gating.patch
-ECO_CASE     = lone_word
-ECO_PLUSARGS = +case=$(ECO_CASE) +case_dir=$(PROJECT_ROOT)/eco/cases/$(ECO_CASE) +period_ns=1.0 +verilator+seed+1
-
-eco-rtl:
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl $(ECO_SRC)/rtl
-	cp -r tests/gating $(ECO_SRC)/tests/gating
-	for folder in tb sim model design.json tests/cases tests/review tests/fourstate; do \
-	  ln -s $(PROJECT_ROOT)/$$folder $(ECO_SRC)/$$folder || exit 1; \
-	done
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
-	    > $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "eco-rtl: $$patch does not apply"; exit 1; }; \
-	  cat $(ECO_DIR)/patch.log; \
-	  if grep -q -i -e offset -e fuzz -e reject $(ECO_DIR)/patch.log; then \
-	    echo "eco-rtl: $$patch does not apply cleanly"; exit 1; \
-	  fi; \
-	done
-
-# The new case against its generator, then on release 1.3, where a scrub
-# readback from a busy engine must fail it. On the patched copy the locked
-# bench's list, the new case and the gate checks must all pass.
-eco-bench: eco-rtl
-	rm -rf $(ECO_DIR)/cases
-	$(PYTHON) eco/lone_word_case.py $(ECO_DIR)/cases/$(ECO_CASE)
-	diff -r -q $(ECO_DIR)/cases/$(ECO_CASE) eco/cases/$(ECO_CASE)
-	for side in release patched; do \
-	  for folder in tests/review/cases/*; do \
-	    mkdir -p "$(ECO_DIR)/$$side/run.case-$${folder##*/},case_dir-$${folder%/*}" || exit 1; \
-	  done; \
-	done
-	BENCH_DIR=$(ECO_DIR)/release bash tb/run_bench.sh
-	$(ECO_DIR)/release/obj/bench $(ECO_PLUSARGS) > $(ECO_DIR)/release/run.$(ECO_CASE).log 2>&1 || true
-	grep -m 1 '^BENCH FAIL' $(ECO_DIR)/release/run.$(ECO_CASE).log \
-	  | grep 'readback request [0-9a-f]* for a frame the row has not written, while the engine is busy' \
-	  || { tail -5 $(ECO_DIR)/release/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) did not fail as it must on release 1.3"; exit 1; }
-	BENCH_DIR=$(ECO_DIR)/patched SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tb/run_bench.sh
-	$(ECO_DIR)/patched/obj/bench $(ECO_PLUSARGS) > $(ECO_DIR)/patched/run.$(ECO_CASE).log 2>&1 || true
-	grep -x 'BENCH PASS' $(ECO_DIR)/patched/run.$(ECO_CASE).log \
-	  || { tail -5 $(ECO_DIR)/patched/run.$(ECO_CASE).log; echo "eco-bench: $(ECO_CASE) fails on the patched copy"; exit 1; }
-	GATING_DIR=$(ECO_DIR)/gating SIGNOFF_CONFIG=$(PROJECT_ROOT)/$(SIGNOFF_CONFIG) bash $(ECO_SRC)/tests/gating/run_gating.sh
-	@echo "eco-bench: $(ECO_CASE) fails on release 1.3 and passes on the patched copy, with the bench list and the gate checks"
-
-# Release 1.3.1 edits on a copy of a routed database of release 1.3. The
-# fragment checks every cell and net that it edits and stops on a mismatch.
-# The edited cone of the scrubber's start and of sts_busy is then proved
-# equal to the patched RTL's terms, and the edited paths are timed at the
-# slow corner on placement estimates, before and after.
-ECO_ODB    ?= $(RESULTS)/6_final.odb
-ECO_SDC    ?= $(RESULTS)/6_final.sdc
-ECO1_CHECK_DIR  = $(BUILD_DIR)/eco1_check
-ECO_APPLY  ?= 1
-
-eco1-check:
-	rm -rf $(ECO1_CHECK_DIR)
-	mkdir -p $(ECO1_CHECK_DIR)
-	cp $(ECO_ODB) $(ECO1_CHECK_DIR)/routed.odb
-	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_APPLY=$(ECO_APPLY) ECO_FRAGMENT=eco/eco1_edit.tcl \
-	  ECO_CONE=$(ECO1_CHECK_DIR)/cone.v openroad -no_splash -threads 1 -exit eco/eco1_check.tcl > $(ECO1_CHECK_DIR)/check.log 2>&1 \
-	  || { tail -5 $(ECO1_CHECK_DIR)/check.log; echo "eco1-check: the edit or its cone failed"; exit 1; }
-	grep -e '^\[INFO FLW-11' -e '^eco1' $(ECO1_CHECK_DIR)/check.log
-	yosys -q -l $(ECO1_CHECK_DIR)/equiv.log -p "read_verilog eco/eco1_cone_ref.v $(ECO1_CHECK_DIR)/cone.v; \
-	  miter -equiv -flatten -make_assert eco1_cone_ref eco1_cone eco1_miter; hierarchy -top eco1_miter; \
-	  sat -verify -prove-asserts -show-inputs eco1_miter" > /dev/null \
-	  || { sed -n '/Signal Name/,/ERROR/p' $(ECO1_CHECK_DIR)/equiv.log; echo "eco1-check: the edited cone differs from the RTL"; exit 1; }
-	ECO_ODB=$(ECO1_CHECK_DIR)/routed.odb ECO_SDC=$(ECO_SDC) ECO_FRAGMENT=eco/eco1_edit.tcl \
-	  openroad -no_splash -threads 1 -exit eco/eco1_timing.tcl > $(ECO1_CHECK_DIR)/timing.log 2>&1 \
-	  || { tail -5 $(ECO1_CHECK_DIR)/timing.log; echo "eco1-check: the edited paths fail timing"; exit 1; }
-	grep '^eco1_timing:' $(ECO1_CHECK_DIR)/timing.log
-	@echo "eco1-check: the edited cone equals the release 1.3.1 terms and its paths meet timing"
-
-# Review cases of release 1.3.1 on both releases, with the busy flag trace.
-# The target fails while a review case fails on the patched copy.
-eco-review: eco-bench
-	BUILD_DIR=$(BUILD_DIR) bash eco/review/run_review.sh
-
-# ============================================================================
-# ECO 1 on the routed database of release 1.3
-# ============================================================================
-# The ECO's reference netlist is release 1.3's synthesis netlist with the
-# layout's two pin moves. A fresh synthesis of the patched copy is built
-# differently, and the sign-off's equivalence check could not decide one of
-# its CRC registers against the final netlist.
-ECO1_RESULTS = $(ORFS_WORK)/results/asap7/squall_cfg/eco1
-ORFS_ECO1    = $(call orfs_with_cores,$(ROUTE_CORES)) FLOW_VARIANT=eco1
-
-.PHONY: eco1-design eco1-netlist eco1-layout
-
-eco1-design: eco-rtl
-	$(PYTHON) eco/eco_design.py --rtl $(ECO_SRC)/rtl --out $(ECO_DIR)/design.json
-
-eco1-netlist: netlist
-	@mkdir -p $(ECO1_RESULTS)
-	$(PYTHON) eco/eco1_netlist.py $(RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_2_eco1.v
-
-# The change is made on a copy of release 1.3's final database, which stays
-# as it is for its own sign-off and for the frozen check's start.
-eco1-layout: final
-	@mkdir -p $(ECO1_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(STAGE_ROUTE) --stamp $(STAMPS)/eco1_layout.key \
-	  --inputs $(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(COMMON_INPUTS) eco/eco1_layout.tcl eco/eco1_edit.tcl flow/route_layers.tcl \
-	  --outputs $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.def \
-	  -- bash -c "$(ORFS_ECO1) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=6_0_eco1 \
-	              && $(ORFS_ECO1) do-6_final.sdc do-6_report do-gds"
-
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
@@ -444,42 +333,20 @@ signoff-early: flow-ci
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb \
 	  -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# Hand-off views of the ECO's database, which replace release 1.3's under
-# views/
-eco1-views: eco1-layout
-	$(call write_views,eco1,$(ECO1_VIEWS),$(ECO1_RESULTS))
-
 # Everything from the sources to GDS and the hand-off views, the whole
-# sign-off of release 1.3 and of its ECO, and the project's own checks of
-# both levels. The two levels run side by side once release 1.3 is routed,
-# so that its sign-off runs while the ECO is made. Every part always runs,
-# and the target fails if any does.
-ECO1_CONFIG   = signoff/squall_cfg_eco1.toml
-SIGNOFF_PARTS = signoff signoff_eco1 own own_eco1
+# sign-off and the project's own checks. Both parts always run, and the
+# target fails if either does.
+SIGNOFF_PARTS = signoff own
 
-.PHONY: signoff-base signoff-eco1
-
-signoff:
+signoff: final views
 	@mkdir -p $(CHECKS)
 	rm -f $(foreach part,$(SIGNOFF_PARTS),$(CHECKS)/$(part).status)
-	-$(MAKE) --no-print-directory -j2 --output-sync=target signoff-base signoff-eco1
-	@for part in $(SIGNOFF_PARTS); do echo "signoff: $$part exit $$(cat $(CHECKS)/$$part.status 2>/dev/null || echo missing)"; done
-	@for part in $(SIGNOFF_PARTS); do test "$$(cat $(CHECKS)/$$part.status 2>/dev/null)" = 0 || exit 1; done
-
-signoff-base: final views
-	@mkdir -p $(CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full $(SIGNOFF_FLAGS) \
 	  2>&1 | tee $(CHECKS)/signoff.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff.status
-	-$(MAKE) --no-print-directory views-spef SPEF_LEVEL=full SPEF_VIEWS=$(VIEWS)
+	-$(MAKE) --no-print-directory views-spef
 	bash scripts/own_checks.sh; echo $$? > $(CHECKS)/own.status
-
-signoff-eco1: eco1-views eco1-netlist eco1-design
-	@mkdir -p $(CHECKS)
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/eco1 $(SIGNOFF_FLAGS) \
-	  2>&1 | tee $(CHECKS)/signoff_eco1.log; echo $${PIPESTATUS[0]} > $(CHECKS)/signoff_eco1.status
-	-$(MAKE) --no-print-directory views-spef SPEF_LEVEL=eco1 SPEF_VIEWS=$(ECO1_VIEWS)
-	{ RESULTS=$(ECO1_RESULTS) BASE_RESULTS=$(RESULTS) SOURCE_ROOT=$(ECO_SRC) CHECKS_DIR=$(CHECKS)/own_eco1 \
-	    bash scripts/own_checks.sh && $(MAKE) --no-print-directory eco1-check; }; echo $$? > $(CHECKS)/own_eco1.status
+	@for part in $(SIGNOFF_PARTS); do echo "signoff: $$part exit $$(cat $(CHECKS)/$$part.status 2>/dev/null || echo missing)"; done
+	@for part in $(SIGNOFF_PARTS); do test "$$(cat $(CHECKS)/$$part.status 2>/dev/null)" = 0 || exit 1; done
 
 # Layout pictures for the README: placement, and the final layout
 PICTURE_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

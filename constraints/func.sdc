@@ -42,10 +42,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM macros have a typical view only.
+# The SRAM macros have a typical view only, so their delays and their setup
+# and hold checks carry a 10% derate. A check derate of 1.10 makes both the
+# setup time and the hold time 10% longer.
 foreach macro {fakeram_256x64 fakeregfile_128x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
   set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$macro]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
+  set_timing_derate -late  -cell_check 1.10 [get_lib_cells */$macro]
 }
 
 # ----------------------------------------------------------------------------

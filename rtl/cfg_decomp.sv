@@ -25,6 +25,7 @@ module cfg_decomp
   output frame_word_t fw,
 
   output logic        decomp_idle,
+  output logic        decomp_quiet,
 
   // events
   output logic        event_valid,
@@ -480,8 +481,11 @@ module cfg_decomp
   assign event_code  = EV_STREAM;
   assign event_far   = 24'd0;
 
-  assign decomp_idle = !fw_valid_q && !zrun_active_q && !partial && !close_pending_q &&
-                       !event_valid_q && !error_q;
+  // A lone first FDRI word left by a DESYNC is not counted as work for the
+  // busy flag, because the scrubber runs beside it.
+  assign decomp_quiet = !fw_valid_q && !zrun_active_q && (index_q == 6'd0) && !close_pending_q &&
+                        !event_valid_q && !error_q;
+  assign decomp_idle  = decomp_quiet && !half_q;
 
   // ==========================================================================
   // Clock gate

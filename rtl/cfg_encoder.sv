@@ -47,7 +47,14 @@ module cfg_encoder
 );
 
   localparam logic [31:0] CRC32C_REFLECTED = 32'h82F6_3B78;
-  localparam int          INPUT_DEPTH      = 2;
+  // A row's verify prefetch holds the mask port for about 40 cycles, since
+  // the fabric sends a frame's readback words back to back and the row's
+  // mask FIFO holds eight. The input FIFO keeps the frame words that arrive
+  // meanwhile at the rate of two or three engines, so that the packet port
+  // and the engines go on; the encoder then drains it at a word a cycle.
+  localparam int          INPUT_DEPTH      = (CIPHER_ENGINES == 1) ? 2 : 2 + 8 * (CIPHER_ENGINES - 1);
+  localparam int          INPUT_BITS       = $clog2(INPUT_DEPTH);
+  localparam int          COUNT_BITS       = $clog2(INPUT_DEPTH + 1);
   localparam int          OUTPUT_DEPTH     = 4;
 
   logic gated_clk;
@@ -57,17 +64,17 @@ module cfg_encoder
   // Input FIFO
   // ==========================================================================
   frame_word_t input_fifo [INPUT_DEPTH];
-  logic        input_write_q;
-  logic        input_read_q;
-  logic [1:0]  input_count_q;
+  logic [INPUT_BITS-1:0] input_write_q;
+  logic [INPUT_BITS-1:0] input_read_q;
+  logic [COUNT_BITS-1:0] input_count_q;
   logic        input_push;
   logic        input_pop;
   logic        head_valid;
   frame_word_t head;
 
-  assign fw_ready   = input_count_q != 2'(INPUT_DEPTH);
+  assign fw_ready   = input_count_q != COUNT_BITS'(INPUT_DEPTH);
   assign input_push = fw_valid && fw_ready;
-  assign head_valid = input_count_q != 2'd0;
+  assign head_valid = input_count_q != '0;
   assign head       = input_fifo[input_read_q];
 
   // Each entry loads at every edge that its gate passes.
@@ -76,7 +83,7 @@ module cfg_encoder
 
   always_comb begin
     for (int k = 0; k < INPUT_DEPTH; k++) begin
-      input_gate_enable[k] = input_push & (input_write_q == 1'(k));
+      input_gate_enable[k] = input_push & (input_write_q == INPUT_BITS'(k));
     end
   end
 
@@ -99,13 +106,17 @@ module cfg_encoder
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
-      input_write_q <= 1'b0;
-      input_read_q  <= 1'b0;
-      input_count_q <= 2'd0;
+      input_write_q <= '0;
+      input_read_q  <= '0;
+      input_count_q <= '0;
     end else begin
-      input_write_q <= input_write_q ^ input_push;
-      input_read_q  <= input_read_q ^ input_pop;
-      input_count_q <= input_count_q + {1'b0, input_push} - {1'b0, input_pop};
+      if (input_push) begin
+        input_write_q <= (input_write_q == INPUT_BITS'(INPUT_DEPTH - 1)) ? '0 : input_write_q + 1'b1;
+      end
+      if (input_pop) begin
+        input_read_q <= (input_read_q == INPUT_BITS'(INPUT_DEPTH - 1)) ? '0 : input_read_q + 1'b1;
+      end
+      input_count_q <= input_count_q + COUNT_BITS'(input_push) - COUNT_BITS'(input_pop);
     end
   end
 

@@ -110,6 +110,7 @@ module cfg_scrubber
   logic                range_valid;
   logic [23:0]         range_first;
   logic [23:0]         range_last;
+  logic                range_changed;
   logic                class_loaded;
 
   logic [2:0]          row_q;
@@ -341,6 +342,9 @@ module cfg_scrubber
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
+  // SCRUB0 or SCRUB1 holds a value other than the one the walk began with
+  assign range_changed = (range_first != scrub_first) | (range_last != scrub_last);
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       state              <= SCRUB_IDLE;
@@ -367,7 +371,7 @@ module cfg_scrubber
         SCRUB_IDLE: begin
           if (enabled_q) begin
             state <= SCRUB_PREPARE;
-            if (!range_valid | (range_first != scrub_first) | (range_last != scrub_last)) begin
+            if (!range_valid | range_changed) begin
               current     <= far_t'(scrub_first);
               range_first <= scrub_first;
               range_last  <= scrub_last;
@@ -498,10 +502,18 @@ module cfg_scrubber
         end
 
         // The walk wraps from SCRUB1 to SCRUB0, and past the device's last
-        // frame to its first.
+        // frame to its first. A range that a load changed while a frame was
+        // in hand restarts the walk here, because a load that stages no
+        // frame can end before the walk returns to SCRUB_IDLE.
         default: begin
-          state   <= SCRUB_PREPARE;
-          current <= (current == far_t'(range_last)) ? far_t'(range_first) : next_q;
+          state <= SCRUB_PREPARE;
+          if (range_changed) begin
+            current     <= far_t'(scrub_first);
+            range_first <= scrub_first;
+            range_last  <= scrub_last;
+          end else begin
+            current <= (current == far_t'(range_last)) ? far_t'(range_first) : next_q;
+          end
         end
       endcase
     end

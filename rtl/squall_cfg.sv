@@ -260,7 +260,7 @@ module squall_cfg
   logic [23:0]  scrub_first;
   logic [23:0]  scrub_last;
   logic         parser_idle;
-  logic         decomp_idle;
+  logic         decomp_quiet;
   logic         encoder_idle;
   logic         staging_empty;
   logic         scrubber_idle;
@@ -447,7 +447,8 @@ module squall_cfg
     .fw_valid     (fw_valid),
     .fw_ready     (fw_ready),
     .fw           (fw),
-    .decomp_idle  (decomp_idle),
+    .decomp_idle  (),
+    .decomp_quiet (decomp_quiet),
     .event_valid  (event_valid[EVENT_DECOMP]),
     .event_ready  (event_ready[EVENT_DECOMP]),
     .event_code   (event_code[EVENT_DECOMP*4 +: 4]),
@@ -534,6 +535,9 @@ module squall_cfg
     .mask_loaded        (mask_loaded)
   );
 
+  // The scrubber's start term takes the decompressor and encoder terms of
+  // busy as well. Without them it can start while a load word waits in the
+  // encoder for its mask, with the staging buffer still empty.
   cfg_scrubber u_scrubber (
     .clk                (clk),
     .rst                (rst[RST_SCRUBBER]),
@@ -541,7 +545,7 @@ module squall_cfg
     .ctl_scrub          (ctl_scrub),
     .scrub_first        (scrub_first),
     .scrub_last         (scrub_last),
-    .parser_idle        (parser_idle),
+    .parser_idle        (parser_idle & decomp_quiet & encoder_idle),
     .staging_empty      (staging_empty),
     .row_idle           (row_idle),
     .mask_loaded        (mask_loaded),
@@ -1003,8 +1007,9 @@ module squall_cfg
   // --------------------------------------------------------------------------
   // Status
   // --------------------------------------------------------------------------
-  // Scrubbing alone does not make the engine busy.
-  assign busy = ~parser_idle | ~decomp_idle | ~encoder_idle | ~staging_empty | ~(&row_idle);
+  // Scrubbing alone does not make the engine busy, nor does a lone first
+  // FDRI word that a DESYNC left in the decompressor.
+  assign busy = ~parser_idle | ~decomp_quiet | ~encoder_idle | ~staging_empty | ~(&row_idle);
 
   cfg_status #(
     .SOURCES (EVENT_SOURCES)

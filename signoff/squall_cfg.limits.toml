@@ -10,6 +10,7 @@ ir_drop_pct = 3
 top_layer = "M7"
 
 [power]
+corner = "SS"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeregfile_128x64 = 3.0
 

@@ -7,7 +7,7 @@
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import device  # noqa: E402
 from model import engine  # noqa: E402
@@ -126,5 +126,5 @@ def case_lone_word():
 
 
 if __name__ == "__main__":
-    gen_cases.write_single(case_lone_word, "eco/lone_word_case.py",
+    gen_cases.write_single(case_lone_word, "tests/regress/lone_word_case.py",
                            "Write the case with DESYNCs in mid-load and scrubbing after them.")
