@@ -116,9 +116,9 @@ the failing frames are named by EV_VERIFY events. ``sts_auth_error`` and
 should hold the region in the same way. The flags are sticky, so each load
 begins with RCRC to clear those of an earlier load.
 
-``sts_busy`` rises 4 cycles after the edge at which a sync word transfers (pin
-register, parser and status register). A DESYNC after the first FDRI word of a
-frame leaves that word alone in the decompressor, and from release 1.3.1
+``sts_busy`` is 1 from edge s+4, where s is the edge at which a sync word
+transfers. A DESYNC after the first FDRI word of a frame leaves that word alone
+in the decompressor, and from release 1.3.1
 ``sts_busy`` falls in that state although the frame is incomplete
 (:doc:`interface`, section 12.1). If the source resumes the frame after three
 or more idle cycles, ``sts_busy`` shows a low pulse in the middle of it. A fall

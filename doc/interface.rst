@@ -220,7 +220,8 @@ does not exist, and a frame that would follow the last frame of the device, are
 stream errors. These and the other checks of a frame's start (section 14) are
 made at the frame's first FDRI word, which carries bits 31:0 of word 0, or at
 the ZRUN word that starts the frame. A frame that may not start is a stream
-error at that word, and the word is not kept.
+error at that word, and the word is not kept. A ZRUN word keeps the frames that
+it completes before a frame that may not start, and is not added to the CRC.
 
 A ZRUN word N adds N zero frame words (1 to 768) at the current position. It
 must come at a 64-bit word boundary, not between the two halves of an FDRI
@@ -352,8 +353,9 @@ in that order, and its keystream FIFO holds ``CIPHER_ENGINES`` + 1 blocks.
 
 If the tag matches, the block is released. If not, the block is discarded,
 ``sts_auth_error`` is set and EV_AUTH (far 0) is raised. The parser stays
-synced in both cases. A block in which a stream error was found raises neither
-the flag nor EV_AUTH (section 14).
+synced in both cases. After the TAG write the parser takes no word until it has
+acted on the tag result. A block in which a stream error was found raises
+neither the flag nor EV_AUTH (section 14).
 
 9. CRC
 ======
@@ -474,10 +476,10 @@ load word waits in the encoder with staging empty.
 The scrubber walks from SCRUB0 in ``next_far()`` order
 until it has visited SCRUB1, then starts again at SCRUB0. A walk that passes the
 end of the device goes on from the device's first frame. Addresses that do not
-exist and frames of a class whose mask is not loaded are skipped. When the
-scrubber starts after a load, it resumes at the frame after the last one it
-finished. It starts at SCRUB0 after a reset, and when SCRUB0 or SCRUB1 holds a
-value other than the one its walk began with.
+exist and frames of a class whose mask is not loaded are skipped. A skipped
+frame counts as visited. When the scrubber starts after a load, it resumes at
+the frame after the last one it finished. It starts at SCRUB0 after a reset,
+and when SCRUB0 or SCRUB1 holds a value other than the one its walk began with.
 
 For each frame the scrubber requests a readback through the frame's row, as in
 section 11.2, and decodes the masked syndrome. The syndrome s is c[11:0] of the
@@ -504,7 +506,7 @@ bit 13 and bits 63:16 are written as 0. A write-back is not read back.
 EV_CORRECTED is raised with the frame's address, followed by EV_PERSISTENT only
 when the count goes from 2 to 3. A double error raises EV_DOUBLE with the
 frame's address and writes nothing, on every pass while the frame still holds
-it.
+it. The delay from a scrubbed frame's last readback word to its events is free.
 
 12.1 DESYNC inside a load
 -------------------------
@@ -617,6 +619,8 @@ Outside a cipher block                            the open clear block is discar
                                                   to unsynced
 ================================================  ==========================================================
 
+A discarded block leaves FAR where its frames advanced it.
+
 The conditions that are stream errors are listed below, beyond the header,
 register and command errors of sections 3 to 5.
 
@@ -636,14 +640,15 @@ register and command errors of sections 3 to 5.
 * A write of a nonzero count to FDRI, ZRUN, MFWR or FAR outside a cipher block
   with decryption on.
 * A CBLK with decryption off or no key loaded, with a count of 0 or with bits
-  31:12 not zero, and a CBLK packet of other than one word.
+  31:12 not zero, and a CBLK packet of more than one word.
 * Inside a cipher block, a write to a register other than FAR, FDRI, MFWR and
-  ZRUN, a packet that does not end inside the block, or a frame before the
-  block's FAR write.
+  ZRUN, a packet that does not end inside the block (found at its header, so
+  none of its data words enters the CRC), or a frame before the block's FAR
+  write.
 * Anything but a type 1 write of four words to TAG after a cipher block, and a
   TAG write of a nonzero count anywhere else.
-* An IV packet of other than three words, a ZRUN of 0, above 768 or with bits
-  31:10 not zero, and a SCRUB0 or SCRUB1 address that does not exist.
+* An IV packet of one, two or more than three words, a ZRUN of 0, above 768 or
+  with bits 31:10 not zero, and a SCRUB0 or SCRUB1 address that does not exist.
 
 The checks of a frame's start are made at its first FDRI word, or at the ZRUN
 word that starts it, and EV_STREAM is raised for that word (section 7.1). They
