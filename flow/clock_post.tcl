@@ -117,12 +117,22 @@ foreach leaf [lsort -unique [lmap load [tree_loads $root is_register] {lindex $l
 # to 55 um of wire (337.3 ps at SS against the tree target of 330). Each gate
 # is fed instead from the root-tree net of the nearest gate or group buffer,
 # through a BUFx12f and a BUFx24 that stand in for that branch cell and the
-# first level below it.
+# first level below it. A net behind one of the tree's delay buffers is left
+# out, because that buffer makes up for a short branch: a staging gate fed
+# from one reached 353.1 ps at the tree stage (run 26).
+set feeds {}
+foreach branch $branches {
+  set driver [net_driver [lindex $branch 0]]
+  if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+    lappend feeds $branch
+  }
+}
+
 set index 0
 dict for {gate_name macro_name} $::macro_gates {
   set gate [$block findInst $gate_name]
   lassign [beside_pin [$block findInst $macro_name] clk] cell_x cell_y
-  set feed [lindex [nearest $branches $cell_x $cell_y] 0]
+  set feed [lindex [nearest $feeds $cell_x $cell_y] 0]
 
   lassign [clock_cell BUFx12f_ASAP7_75t_SL clkbuf_macro_${index}_0 clknet_macro_${index}_0 $cell_x $cell_y] first first_net
   lassign [clock_cell BUFx24_ASAP7_75t_SL  clkbuf_macro_${index}_1 clknet_macro_${index}_1 $cell_x $cell_y] second second_net
