@@ -278,9 +278,9 @@ SIGNOFF_CONFIG = signoff/squall_cfg.toml
 SIGNOFF_FLAGS ?=
 
 # Cases of faults found after a release, each with its generator
-REGRESS_CASE_NAMES = lone_word
+REGRESS_CASE_NAMES = lone_word scrub_range
 
-.PHONY: ci test-model test-power test-units test-fourstate bench signoff-function signoff-early signoff picture picture-final
+.PHONY: ci test-model test-power test-units test-fourstate bench bench-engines signoff-function signoff-early signoff picture picture-final
 
 # Reference model tests, and the committed cases against their generator.
 # The review cases are written apart and compared as a tree, so that a case
@@ -312,14 +312,19 @@ test-units:
 
 # The locked bench, then the gate checks of release 1.2 with their
 # self-tests. run_bench.sh names each log after its plusargs, so the slashes
-# of a review case's +case_dir make subfolders that it does not create, and
-# they are made here first.
+# of a review or regression case's +case_dir make subfolders that it does not
+# create, and they are made here first.
 bench:
-	for folder in tests/review/cases/*; do \
+	for folder in tests/review/cases/* tests/regress/cases/*; do \
 	  mkdir -p "$(BUILD_DIR)/bench/run.case-$${folder##*/},case_dir-$${folder%/*}"; \
 	done
 	BENCH_DIR=$(BUILD_DIR)/bench bash tb/run_bench.sh
 	GATING_DIR=$(BUILD_DIR)/gating bash tests/gating/run_gating.sh
+
+# The workload run on copies of rtl/ with two and three cipher engines. Each
+# must pass with frame_interval x engines within the specification's 384.
+bench-engines:
+	ENGINES_DIR=$(BUILD_DIR)/engines bash tests/engines/run_engines.sh
 
 # Four-state reset run of the RTL: no control output or gated clock unknown
 test-fourstate:
@@ -372,7 +377,7 @@ picture-final: final
 CI_PARTS = ci-tests ci-layout
 
 .PHONY: $(CI_PARTS)
-ci-tests: test-model test-power test-fourstate bench signoff-function
+ci-tests: test-model test-power test-fourstate bench bench-engines signoff-function
 ci-layout: signoff-early
 
 ci:
@@ -384,4 +389,4 @@ ci:
 	cat $(foreach part,$(CI_PARTS),$(BUILD_DIR)/$(part).log)
 	@for part in $(CI_PARTS); do echo "ci: $$part exit $$(cat $(BUILD_DIR)/$$part.status 2>/dev/null || echo missing)"; done
 	@for part in $(CI_PARTS); do test "$$(cat $(BUILD_DIR)/$$part.status 2>/dev/null)" = 0 || exit 1; done
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 7 passed, 0 failed"

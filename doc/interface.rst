@@ -723,8 +723,9 @@ Scrubber against a load           The load starts when the parser leaves unsynce
                                   row takes no load frame and holds the scrub address, so on a shared address
                                   the load's write comes last. The scrubber resumes at its next frame once
                                   it may run again (section 12).
-Scrub range written               The range can only change during a load, while the scrubber is stopped. A
-                                  changed range restarts the walk at SCRUB0.
+Scrub range written               The range changes only during a load. A load that stages no frame can end
+                                  while the scrubber still has a frame in hand. The scrubber finishes that
+                                  frame, and a changed range then restarts the walk at SCRUB0.
 Mask write against held frames    A frame of class c leaves the encoder only after word 47 of c's mask is
                                   written.
 Key write against a cipher block  The port closes when a CBLK header reaches the parser and opens after

@@ -162,7 +162,8 @@ engines (13,993 flops, 20,194.5 um2 including 7,019 um2 of macros) and 93,884
 cells with one (18,819.9 um2), both far above the planned 46,000. The engine
 count that comes nearest 50,000 cells is one, so ``CIPHER_ENGINES`` is 1. With
 one engine GHASH needs only a 16-bit digit, and run 3 synthesized 72,468 cells. The
-rate figures below were measured by ``tb/run_bench.sh`` on commit 85995f2.
+rate figures below were measured by ``tb/run_bench.sh`` and ``make bench-engines``
+on commit d8f98e4.
 
 A 16-frame block holds 49,152 bits of frame data, which is 384 counter blocks.
 Its ciphertext also carries at least one block of packet headers (a FAR write
@@ -174,15 +175,17 @@ The hash key H is computed once at each key load. Bench run workload measured
 the goal of at most 384.
 
 The frame rate scales with ``CIPHER_ENGINES``, and the GHASH digit follows the
-engine count, as the table below shows.
+engine count, as the table below shows. The measured interval is the workload
+run's ``frame_interval``, with one engine in the built design and with two and
+three in the builds of ``make bench-engines``.
 
-=======  ==============  ==================  ====================  ==========================
-Engines  Cycles a frame  Interval x engines  Engine output         GHASH digit
-=======  ==============  ==================  ====================  ==========================
-1        362             362                 1 block / 15 cycles   16 bits, 8 cycles a block
-2        181             362                 1 block / 7.5 cycles  32 bits, 4 cycles a block
-3        121             362                 1 block / 5 cycles    32 bits, 4 cycles a block
-=======  ==============  ==================  ====================  ==========================
+=======  ==============  ========  ==================  ====================  ==========================
+Engines  Cycles a frame  Measured  Interval x engines  Engine output         GHASH digit
+=======  ==============  ========  ==================  ====================  ==========================
+1        362             366.8     366.8               1 block / 15 cycles   16 bits, 8 cycles a block
+2        181             183.8     367.6               1 block / 7.5 cycles  32 bits, 4 cycles a block
+3        121             124.6     373.8               1 block / 5 cycles    32 bits, 4 cycles a block
+=======  ==============  ========  ==================  ====================  ==========================
 
 The packet processor takes one word a cycle, well above the cipher rate.
 
@@ -194,7 +197,12 @@ and the write of the next frame overlaps the readback. A clear frame takes 96
 FDRI words at one word a cycle, and zero runs and copies shorten it. Bench run
 compress measured ``clear_frame_interval`` 81.6 on a clear load with zero runs
 and copies. The mask port gives one access a cycle, shared by verify (48 words a
-frame) and the encoder (up to 47 words a frame), with verify first.
+frame) and the encoder (up to 47 words a frame), with verify first. A row takes
+its readback words back to back and its mask FIFO holds eight, so each verify
+holds the port for about 40 cycles. The encoder's input FIFO keeps the frame
+words that arrive meanwhile, so that the engines need not wait. It holds 2
+frame words with one engine, where the engine is slower than the port, and
+2 + 8 x (engines - 1) with more.
 
 The workload run prints ``FIGURE frame_interval N``, the mean number of cycles a
 verified frame between the first verified frames of blocks k and k+3 (48 frames
@@ -206,8 +214,8 @@ read that spacing and miss a slow engine.
 ===========
 
 The 15 macros are the kit's and are listed below. Both kinds have only a typical
-Liberty view, so their timing carries a 10% derate and every figure resting on
-them is an estimate.
+Liberty view, so their delays and their setup and hold checks carry a 10%
+derate, and every figure resting on them is an estimate.
 
 =================  ======================  =====  ===============  ============  =========
 Use                Macro                   Count  Words in use     Clock pins    Power

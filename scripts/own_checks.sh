@@ -26,7 +26,7 @@ run_check() {
     echo "own: $name FAIL (log $folder/$name.log)"
     failed+=("$name")
   fi
-  grep -E '^(Error|FIGURE|SCAN SHIFT|FOURSTATE|clock_table|cell_report|utilization)' "$folder/$name.log" | tail -12 | sed 's/^/  /'
+  grep -E '^(Error|FIGURE|SCAN SHIFT|FOURSTATE|clock_table|macro_slack|cell_report|utilization)' "$folder/$name.log" | tail -12 | sed 's/^/  /'
 }
 
 # ----------------------------------------------------------------------------
@@ -42,6 +42,16 @@ run_check fourstate env FOURSTATE_DIR="$folder/fourstate" \
 run_check clock_table env ODB="$results/6_final.odb" SDC=constraints/func.sdc \
   SPEF="$results/6_final.spef" OUT="$folder/clock_table.txt" INSERTION_LIMIT=340 SKEW_LIMIT=70 \
   openroad -no_splash -exit scripts/clock_table.tcl
+
+# Setup and hold at the macros' pins, on the sign-off's extraction
+signoff_dir=${SIGNOFF_DIR:-build/signoff/full}
+for mode in func shift; do
+  for corner in SS FF; do
+    run_check "macro_slack_${mode}_$corner" env ODB="$results/6_final.odb" SDC="constraints/$mode.sdc" \
+      SPEF="$signoff_dir/parasitics/$corner.spef" CORNER=$corner \
+      openroad -no_splash -exit scripts/macro_slack.tcl
+  done
+done
 
 run_check cell_report env ODB="$results/6_final.odb" \
   openroad -no_splash -exit scripts/cell_report.tcl

@@ -101,7 +101,9 @@ not part of this repository.
 It runs the reference model's tests and checks the committed cases against
 their generator, the power breakdown's tests, the four-state reset run, the
 locked bench with the gate checks of release 1.2 (specification, section
-5.3), `signoff run signoff/squall_cfg.toml --only
+5.3), the workload run built with two and three cipher engines against the
+specification's 384 cycles a frame x engines (`make bench-engines`), `signoff
+run signoff/squall_cfg.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. The tests and the flow run side by
@@ -116,19 +118,15 @@ times are in the run table (`runs/index.rst`, section 2).
 
 ## Full sign-off
 
-    make signoff SIGNOFF_FLAGS=--release
+    make signoff SIGNOFF_FLAGS=--record
 
 It runs the flow from the sources to GDS (synthesis, floorplan, placement
 with the scan chains, the clock tree, global and detailed routing, the two
-rounds of the ECO stage and the final stage) and then two targets side by
-side. `signoff-base` signs release 1.3 off with `signoff/squall_cfg.toml`,
-and `signoff-eco1` makes ECO 1 on release 1.3's final database and signs it
-off with `signoff/squall_cfg_eco1.toml`, against the patched RTL and with
-the frozen check. Each level then runs `scripts/own_checks.sh`, the ECO's
-with its patched RTL and `make eco1-check`. The record, `runs/signoff.csv`,
-is renewed by a `signoff run --record` of each level in a run of its own,
-since the command refuses `--record` with `--release` and the two levels
-run at once.
+rounds of the ECO stage and the final stage), writes the hand-off views,
+signs the block off with `signoff/squall_cfg.toml` and runs
+`scripts/own_checks.sh`. `--record` renews the record, `runs/signoff.csv`,
+and `--release` holds the run to the release bars. The command refuses the
+two together.
 
 | Own check | Script | Limit |
 |---|---|---|
@@ -137,6 +135,7 @@ run at once.
 | Clock insertion and skew at flops and SRAM clock pins, by group and macro | `scripts/clock_table.tcl` | the flow's targets of 340 ps of insertion and 70 ps of skew at SS, extracted (limits 350 ps and 80 ps) |
 | Cells, SLVT share, hold buffer area | `scripts/cell_report.tcl` | SLVT at most 35% of cells, hold buffers under 10% of cell area |
 | Starting utilization, and the spare cells' count, area and utilization | `scripts/utilization.tcl` | 52% within one point, spare cells present |
+| Worst setup and hold slack at the macros' data, address and enable pins, both modes, SS and FF, on the sign-off's extraction | `scripts/macro_slack.tcl` | a figure for the record, the sign-off judges it; fails when the macros, their pins or the parasitics are missing |
 
 Each own check prints its figures and fails on a miss or a missing input.
 The flow closes to margins inside the specification's limits (specification,
@@ -154,16 +153,14 @@ stage-sums` lists them in flow order with each stage's key, so that two builds
 of one commit can be compared stage by stage. The GDS checksum is taken with
 the writer's dates zeroed.
 
-`make views` writes the hand-off views of release 1.3 into `build/views/`,
-and `make eco1-views` those of the ECO into `build/eco1_views/`: the GDS,
-the abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing
+`make views` writes the hand-off views into `build/views/`: the GDS, the
+abstract LEF (checked by `scripts/check_abstract.py`), a Liberty timing
 view for SS, TT and FF (each written in a session with only its own corner
 loaded, from the final constraints without the port drivers), the netlist,
 the flow's SPEF and both modes' constraints with each port delay a plain
 number (`flow/views_sdc.tcl`, checked by `scripts/check_sdc.py`). The
-ECO's abstract, Liberty views and constraints are committed in `views/`
-(`make views-update`), and its sign-off compares them with the ones just
-built. `make view-table` gives each interface's port timing from the
+abstract, Liberty views and constraints are committed in `views/` (`make
+views-update`). `make view-table` gives each interface's port timing from the
 committed Liberty views against its budget, and `make power-modes` the
 power while loading, scrubbing and idle, and the leakage at each corner,
 split by group, unit and register class (`runs/017_power_breakdown.rst`).
@@ -173,7 +170,9 @@ placement, `make picture` and `make picture-final` redraw the pictures, and
 `make test-units` runs the unit testbenches, which CI leaves out because one
 of them takes over ten minutes to compile.
 
-`make eco-rtl` applies release 1.3.1's patches to a copy of the sources.
-`make eco-bench` runs the ECO's case `lone_word` on both releases and the
-bench and gate checks on the patched copy, and `make eco-review` the seven
-review cases of design review section 4. Neither runs in CI.
+Release 1.3.1 was made as a metal-only ECO on release 1.3's routed
+database. Its patches, scripts and sign-off configuration stay in `eco/` and
+`signoff/squall_cfg_eco1.toml`, outside the build and CI, and run at commit
+b5b116a (`make eco-bench`, `eco-review`, `eco1-layout`, `eco1-check` and
+`signoff-eco1`). Its RTL change is part of `rtl/` from release 1.4, and its
+bench case is `tests/regress/cases/lone_word`.
