@@ -45,29 +45,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
+  source [file join [file dirname [info script]] parasitics.tcl]
+  read_full_spef clock_table $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
-
-  # A net missing from the SPEF would be timed without its wire. Drivers
-  # with no net at all (the tree's dummy loads, open ports) have none to miss.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> drivers partial]} {
-    error "clock_table: report_parasitic_annotation not understood:\n$annotation"
-  }
-  set missing {}
-  foreach driver [split [string trim $drivers] "\n"] {
-    set driver [string trim $driver]
-    set pin    [sta::find_pin $driver]
-    if {$pin eq "NULL" || [$pin net] ne "NULL"} {
-      lappend missing $driver
-    }
-  }
-  if {[llength $missing] || $partial} {
-    error "clock_table: $::env(SPEF) misses the nets of [llength $missing] drivers\
-           ([lrange $missing 0 9]), and $partial more are partly annotated"
-  }
 } else {
   # Clock wires take the tree stage's M6 model, which met run 11's routed
   # group figures within 10 ps where no wire went round a macro.

@@ -38,7 +38,8 @@ read_db $::env(ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] parasitics.tcl]
+read_full_spef macro_slack $::env(SPEF)
 
 # ============================================================================
 # Macro input pins
