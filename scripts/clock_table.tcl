@@ -27,25 +27,14 @@ foreach name {ODB SDC SPEF} {
 # ============================================================================
 # Design at SS
 # ============================================================================
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L SL R} {
-  foreach family [list AO_${vt}VT_SS_nldm_211120.lib.gz \
-                       INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-                       OA_${vt}VT_SS_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_SS_nldm_220123.lib \
-                       SIMPLE_${vt}VT_SS_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$family
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] sta_common.tcl]
+read_corner_libraries SS
 read_db $::env(ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  source [file join [file dirname [info script]] parasitics.tcl]
   read_full_spef clock_table $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } else {

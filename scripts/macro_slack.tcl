@@ -22,23 +22,12 @@ if {$corner ni {SS FF}} {
 # Design at one corner
 # ============================================================================
 # The macros have a typical view only, which the constraints derate.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L SL R} {
-  foreach family [list AO_${vt}VT_${corner}_nldm_211120.lib.gz \
-                       INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                       OA_${vt}VT_${corner}_nldm_211120.lib.gz \
-                       SEQ_${vt}VT_${corner}_nldm_220123.lib \
-                       SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$family
-  }
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] sta_common.tcl]
+read_corner_libraries $corner
 read_db $::env(ODB)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source [file join [file dirname [info script]] parasitics.tcl]
 read_full_spef macro_slack $::env(SPEF)
 
 # ============================================================================

@@ -1,7 +1,23 @@
 # ============================================================================
-# parasitics.tcl
-# Reads a SPEF and stops on a net it misses
+# sta_common.tcl
+# Libraries and parasitics for the own timing scripts
 # ============================================================================
+
+# The kit's cells at one corner, and the macros' typical views
+proc read_corner_libraries {corner} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {L SL R} {
+    foreach family [list AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+                         INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                         OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+                         SEQ_${vt}VT_${corner}_nldm_220123.lib \
+                         SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
+      read_liberty $lib_dir/asap7sc7p5t_$family
+    }
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeregfile_128x64.lib
+}
 
 # A net missing from the SPEF would be timed without its wire. Drivers with
 # no net at all (the tree's dummy loads, open ports) have none to miss, nor
