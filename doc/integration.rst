@@ -141,35 +141,35 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. In the sign-off of run 23 on build G the block's own static drop at TT
-is 1.34% on VDD and 2.14% on VSS on the workload's power (1.57% and 1.83% in
-release 1.2), which leaves 1.66% on VDD and 0.86% on VSS to the die's grid
-above the block. The same sign-off puts the workload at 83.1 mW with the
-macro estimate, about 2.5 W/mm2 over the die, as in release 1.2 and against
-113.1 mW in release 1.1.1.
+block. In the sign-off of run 26 (release 1.4) the block's own static drop at
+SS is 1.61% on VDD and 2.24% on VSS on the workload's power, which leaves
+1.39% on VDD and 0.76% on VSS to the die's grid above the block. The same
+sign-off puts the workload at 30.26 mW at SS from the instances' own figures
+(the sum of ``power/instances.tsv``), 82.3 mW with the macro estimate, about
+2.5 W/mm2 over the die.
 
 ``make power-modes`` times the final database at TT with its extracted
 parasitics, on the activity of the top-level bench run on the final netlist.
 The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
 without input after reset, in which no unit or SRAM wrapper clock gate runs.
-Leakage is taken at each corner without activity. The figures of run 23
-(release 1.3) are listed below in mW, on the sign-off's TT extraction of build
-G's final database.
+Leakage is taken at each corner without activity. The figures of run 26
+(release 1.4) are listed below in mW, on the sign-off's TT extraction of its
+final database.
 
 ==========================================  =====  ======  ========  =====  =====
 Figure                                      Cells  Macros  Estimate  Total  SRAM
 ==========================================  =====  ======  ========  =====  =====
-Workload, bench run on the final netlist    25.99  5.02    52.0      83.01  68.7%
-Scrubbing only, 6,000 cycles                11.51  8.23    52.0      71.74  84.0%
-Idle with the units gated, 4,000 cycles     8.31   1.93    52.0      62.24  86.7%
-Leakage at SS                               1.97   1.93    none      3.90   49.5%
-Leakage at TT                               0.27   1.93    none      2.21   87.7%
+Workload, bench run on the final netlist    26.24  5.02    52.0      83.26  68.5%
+Scrubbing only, 6,000 cycles                11.67  8.24    52.0      71.92  83.8%
+Idle with the units gated, 4,000 cycles     8.44   1.93    52.0      62.37  86.5%
+Leakage at SS                               1.97   1.93    none      3.91   49.5%
+Leakage at TT                               0.27   1.93    none      2.21   87.6%
 Leakage at FF                               0.16   1.93    none      2.10   92.1%
 ==========================================  =====  ======  ========  =====  =====
 
-In run 23's idle case none of the 280 unit and SRAM wrapper clock gates
-(clones included) runs, and while scrubbing 61 of them run.
+In run 26's idle case none of the 294 unit and SRAM wrapper clock gates
+(clones included) runs.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
 above to each macro, 52 mW for the 15 macros, as sign-off does. The SRAM share
@@ -177,15 +177,15 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 31.01 mW on the workload, 19.74 mW scrubbing only
-and 10.24 mW idle in run 23, against 30.97, 19.77 and 10.23 mW in release 1.2
+the estimate the block takes 31.26 mW on the workload, 19.92 mW scrubbing only
+and 10.37 mW idle in run 26, against 31.01, 19.74 and 10.24 mW in release 1.3
 and 61.0, 53.0 and 46.6 mW in release 1.1.1.
 
 The same target splits the workload, scrubbing and idle figures without the
 estimate by group (clock tree, clock pins of flops and macros, registers,
 logic, spare cells, macros), by unit and by register class. The groups add up
 to each case's total, and the records of runs 17 and 19 list them. The spare
-cells take 0.002 mW in each case of run 23, all of it leakage.
+cells take about 0.002 mW in each case, all of it leakage (run 23).
 
 8. Hand-off views
 =================
@@ -200,12 +200,12 @@ clone, after its sign-off had written its extractions.
 
 Release 1.3's views were built from the final database of run 23's build G, a
 clean build of commit 042417a, whose flow inputs are those of commit adef4b9
-apart from the text of one tree stage message and a make flag. The abstract,
-the Liberty views and the two mode constraints of release 1.3 are committed
-under ``views/`` by commit adef4b9. They are generated by ``make views``, and
-the sign-off's ``rebuilt`` check compares them with views built again from
-the database. ``scripts/check_abstract.py`` and ``scripts/check_sdc.py``
-passed on each release's views.
+apart from the text of one tree stage message and a make flag. Release 1.4's
+views were built from run 26's final database, a clean build of the flow
+inputs of commit 0df20f3. The abstract, the Liberty views and the two mode
+constraints of release 1.4 are committed under ``views/``. They are generated
+by ``make views`` (``make views-update`` copies them). ``scripts/check_abstract.py``
+and ``scripts/check_sdc.py`` passed on each release's views.
 
 =================  ==========================================================================
 View               Content
@@ -223,7 +223,7 @@ SDC                the ``func`` and ``shift`` constraints in plain SDC, written 
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 23 (build G), like those of runs 13, 14, 16 and 19, has
+The abstract of run 26, like those of runs 13, 14, 16, 19 and 23, has
 676 signal pins on the north edge (rows 0 to 3), 676 on the south edge (rows 4
 to 7) and 141 on the west edge (packet, key, status, clock, reset and scan),
 and none on the east edge. The block routes nothing on M8 and M9 besides the
@@ -249,37 +249,35 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 23's views (build G, committed under ``views/``) are listed
-below in ps, late at SS and early at FF, with the worst row of each direction
-named.
+figures of run 26's views (release 1.4, committed under ``views/``) are
+listed below in ps, late at SS and early at FF, with the worst row of each
+direction named.
 
 ======================  ======  ================  =========  ================  ==========
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     4.5               379.4      138.1             49.4
-``pkt_ready``           400     425.4             440.7      269.1             81.6
-Key in                  500     1.5               232.4      138.4             49.1
-``key_ready``           400     501.1             365.0      311.2             123.7
-Status out              400     487.0             379.1      245.1             57.6
-Row readback in         550     25.1 (row 6)      158.8      142.1 (row 2)     45.4
-Row outputs             550     561.5 (row 0)     154.6      231.6 (row 2)     44.1
-``scan_in``             500     -33.8             267.7      138.4             49.1
-``scan_out``            400     606.9             259.2      246.4             58.9
+Packet in               350     -1.8              376.6      142.3             54.1
+``pkt_ready``           400     427.7             447.5      270.9             74.5
+Key in                  500     -8.3              233.1      144.1             52.3
+``key_ready``           400     532.3             342.9      328.9             132.5
+Status out              400     504.6             370.6      259.9             63.5
+Row readback in         550     30.3 (row 6)      144.5      148.3 (row 2)     48.1
+Row outputs             550     523.9 (row 0)     201.3      239.1 (row 7)     42.7
+``scan_in``             500     -44.7             269.5      142.2             54.2
+``scan_out``            400     611.6             263.6      268.2             71.8
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views of run 23 carry is 232.2 to 300.0 ps at SS, 184.8
-to 243.3 ps at TT and 160.1 to 214.9 ps at FF, within the 350 ps limit. These
+``cfg_clk`` that the views of run 26 carry is 237.7 to 312.7 ps at SS, 190.9
+to 254.9 ps at TT and 166.8 to 226.0 ps at FF, within the 350 ps limit. These
 figures leave out the 5% late derate of the sign-off's clock window, with
-which the latest register of run 23's build G is clocked at 331.8 ps with
-61.2 ps of skew (``scripts/clock_table.tcl``, run record of run 23), against
-345.3 ps and 66.9 ps in release 1.2. The latest row output at SS comes at
-561.5 ps, 45.7 ps earlier than in release 1.2 (607.2 ps) and 36.1 ps later
-than in release 1.1.1 (525.4 ps), so its late margin is 154.6 ps against
-118.0 and 193.6 ps. The scan ports are timed against the side-band budgets
-that the functional constraints give them. Every port has a register at its pin
-(:doc:`interface`, section 2), so by design no path in the table passes through
-an SRAM macro, and the figures do not rest on the macros' typical-only views.
-This has not been checked path by path, and a path that did meet a macro would
+which the latest register of run 26 is clocked at 345.1 ps with 69.2 ps of
+skew (``scripts/clock_table.tcl``, run record of run 26). That is within the
+350 ps limit and over the flow's own target of 340 ps. The latest row output
+at SS comes at 523.9 ps, so its late margin is 201.3 ps. The scan ports are
+timed against the side-band budgets that the functional constraints give
+them. Every port has a register at its pin (:doc:`interface`, section 2), so
+by design no path in the table passes through an SRAM macro, and the figures
+do not rest on the macros' typical-only views. This has not been checked path by path, and a path that did meet a macro would
 be an estimate at SS and FF.

@@ -2,7 +2,83 @@
 Squall-CFG release notes
 ===========================
 
-1. Release 1.3.1
+1. Release 1.4
+==============
+
+Release 1.4 is a new layout. It takes release 1.3.1's RTL change into
+``rtl/``, mends two faults of release 1.3.1, and runs the sign-off with the
+macros' setup and hold checks derated and with static IR drop at SS. Run 26
+(``runs/026_release_1_4.rst``) built it from a clean checkout and ran its
+sign-off. The changes are listed below.
+
+- Release 1.3.1's change of ``sts_busy`` and of the scrubber's start is part
+  of ``rtl/`` (section 2). Its bench case, ``lone_word``, is written by
+  ``tests/regress/lone_word_case.py`` into ``tests/regress/cases`` and runs
+  in the sign-off's bench.
+- A load that changed SCRUB0 or SCRUB1 but staged no frame could end while
+  the scrubber had a frame in hand. The scrubber compared the range with the
+  one its walk began with only when it started, so it finished that frame,
+  went on with the old range and never returned to SCRUB0. It now also
+  compares the range where it advances, and a changed range restarts the
+  walk at SCRUB0 (:doc:`interface`, sections 12 and 16). The bench case
+  ``scrub_range`` changes the range by four such loads (register writes
+  alone, RCRC and a CRC check, a cipher block of NOPs, and a frame refused by
+  a stream error), each while the scrubber has a frame in hand, and checks
+  that an upset in each new range is corrected.
+- With two or three cipher engines the encrypted frame rate did not scale.
+  Each verify holds the mask port for about 40 cycles, and the encoder's
+  two-entry input FIFO could not keep the frame words that arrived meanwhile,
+  so the packet port and the engines stopped. The input FIFO now holds
+  2 + 8 x (engines - 1) frame words, and 2 with one engine, so the built
+  design is unchanged there (specification, section 3). ``make
+  bench-engines`` builds the bench with two and three engines and runs the
+  workload against 384 cycles a frame x engines.
+- ``constraints/func.sdc`` and ``constraints/shift.sdc`` derate the macros'
+  setup and hold checks by 10% as well as their delays, so a setup or hold
+  time of 50 ps counts as 55 ps.
+- The sign-off's power and IR checks run at SS, as the limits file now sets.
+- The tree stage no longer feeds a macro clock gate from a net behind one of
+  the tree's delay buffers, which put a staging macro at 353.1 ps.
+
+1.1 Sign-off
+------------
+
+Run 26's sign-off passed every check that had ended when the records were
+written, 26 of them. Its rtl check had not ended, so the run has no verdict
+and the record rows were not renewed. The own checks passed but the clock
+table (section 1.2).
+
+The figures of run 26 are listed below against release 1.3 (run 23).
+
+=========================  ====================  ====================
+Figure                     Release 1.3 (run 23)  Release 1.4 (run 26)
+=========================  ====================  ====================
+Setup at SS                +33.5 ps              +17.9 ps
+Hold at SS, TT, FF         +26.7, +22.1, +14.9   +29.7, +22.8, +15.0
+Macro pins, setup at SS    not taken             +17.9 ps
+Macro pins, hold at FF     not taken             +15.1 ps
+Clock insertion, skew      331.8 ps, 61.2 ps     345.1 ps, 69.2 ps
+Static IR drop             1.34%, 2.14% at TT    1.61%, 2.24% at SS
+Final cells                76,092                76,298
+Hold buffers               3,082 (2.74%)         3,070 (2.72%)
+SLVT cells                 7.96%                 7.52%
+Workload power (TT)        31.01 mW              31.26 mW
+=========================  ====================  ====================
+
+1.2 Known limits
+----------------
+
+- The clock insertion of 345.1 ps is within the specification's 350 ps but
+  over the flow's own target of 340 ps, so release 1.4 is not signed off.
+  The row in ``signoff/pending`` gives the cause.
+- A gate clone of row writer 0 drives nothing in the final database. The
+  tree stage of commit f8e1464 removes such a clone in the next layout.
+- The run with the release bars (``--release``) is still to be made.
+- ``tb/squall_cfg_tb.sv`` is locked, so the bound of 384 cycles a frame x
+  engines for two and three engines is applied by ``make bench-engines``
+  and not by the bench itself.
+
+2. Release 1.3.1
 ================
 
 Release 1.3.1 changes the busy flag after a DESYNC that leaves the first FDRI
@@ -34,8 +110,10 @@ with ``sts_busy`` at 1.
 
 Release 1.3's RTL, scripts and routed database stay frozen, so the changes
 are kept as two patches against release 1.3, and ``make eco-rtl`` applies
-them to a copy of the sources under ``build/eco/src``. The RTL changes go
-into the routed database as a metal-only ECO (section 1.1). The patches are
+them to a copy of the sources under ``build/eco/src``. The ECO's make targets
+named in this section run at commit b5b116a. From release 1.4 the change is
+part of ``rtl/`` (section 1). The RTL changes go
+into the routed database as a metal-only ECO (section 2.1). The patches are
 listed below.
 
 =========================  ===========================================================
@@ -65,7 +143,7 @@ term is one input of the AND4 ``_122535_``, whose inverse is the D input of
 detect's net, which is a metal change with no spare cell. The AND2 keeps its
 five other loads. A synthesis of the patched copy, made the same way, gives a
 cone whose register inputs are those of release 1.3 less ``half_q``. The
-routed database of release 1.3 keeps these names, and section 1.1 gives both
+routed database of release 1.3 keeps these names, and section 2.1 gives both
 edits there.
 
 The reference model now stops scrubbing while the open staging block holds a
@@ -84,8 +162,8 @@ the review case ``review_lone_illegal``. Its event check after the DESYNC now
 expects the event, and a DESYNC follows its LFRM, which no longer leaves the
 parser unsynced.
 
-The bench case ``lone_word`` is written by ``eco/lone_word_case.py`` through
-the reference model and committed under ``eco/cases``. It loads the 16 frames
+The bench case ``lone_word`` is written by ``tests/regress/lone_word_case.py``
+through the reference model and committed under ``tests/regress/cases``. It loads the 16 frames
 of class 3, then leaves a lone word after a DESYNC while the scrubber corrects
 an upset, continues that frame after a resync, ends two more lone words with
 a FAR write and with LFRM, writes a frame between them that shows FAR kept
@@ -136,7 +214,7 @@ cases passed on the patched copy. ``review_lone_illegal`` also passes on
 release 1.3 (7,543 cycles, 16 frames verified). ``make test-model`` passed its
 37 tests, with every committed case equal to its generator's output.
 
-1.1 Metal edits
+2.1 Metal edits
 ---------------
 
 Both changes are made in release 1.3's routed database by moving one input
@@ -218,7 +296,7 @@ Through ``_122535_`` Y              134.2, 167.0           132.6, 124.9
 Through ``place9757`` Y             134.2, 215.2           132.6, 222.2
 ==================================  =====================  =====================
 
-1.2 Layout and sign-off
+2.2 Layout and sign-off
 -----------------------
 
 Run 25 (``runs/025_eco1.rst``) made the edits with ``make eco1-layout`` on
@@ -266,7 +344,7 @@ Setup and hold at SS and TT did not change. At FF the worst setup fell from
 +250.9 to +250.5 ps and the worst hold from +14.9 to +14.5 ps, both on input
 port paths whose port delays follow the extracted clock arrival.
 
-1.3 Known limits
+2.3 Known limits
 ----------------
 
 - After a DESYNC the scrubber still waits while an incomplete frame's words
@@ -278,7 +356,7 @@ port paths whose port delays follow the extracted clock arrival.
 - ``make ci`` runs neither ``make eco-bench``, ``make eco-review`` nor
   ``make eco1-check``.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is the base for metal-only ECOs. Its RTL is release 1.2's. It adds
@@ -340,7 +418,7 @@ Scrubbing only     19.77        19.74        26.5
 Idle               10.23        10.24        18.6
 =================  ===========  ===========  ======
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 The table below gives the checks of run 23's sign-off on build G that had
@@ -366,7 +444,7 @@ parasitics, design
 rtl                                          running  not ended when the session closed
 ===========================================  =======  ==============================================
 
-2.2 Known limits
+3.2 Known limits
 ----------------
 
 - The sign-off command refuses ``--release`` and ``--record`` in one run, so
@@ -380,7 +458,7 @@ rtl                                          running  not ended when the session
 - The limits of release 1.2 that concern the SRAM views, the functional-mode
   equivalence and the DRC's sampled windows stand.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 stops the clocks of idle register banks and of SRAM macros in
@@ -427,7 +505,7 @@ Scrubbing only   52.99          19.77        26.5
 Idle             46.53          10.23        18.6
 ===============  =============  ===========  ======
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 19's build E.
@@ -459,7 +537,7 @@ run, the clock table (278.4 to 345.3 ps, 66.9 ps), the cell report (79,513
 cells, SLVT 7.63%, 8,212 hold cells at 7.10% of cell area) and the starting
 utilization (51.06%).
 
-3.2 Known limits
+4.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -479,7 +557,7 @@ utilization (51.06%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-4. Release 1.1.1
+5. Release 1.1.1
 ================
 
 Release 1.1.1 hands the block over from run 16, whose flow inputs are those
@@ -513,7 +591,7 @@ Changes from release 1.1:
 - The hand-off SDC of each mode is written from the final database with
   numeric port delays, and the layout picture has a legend.
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 The table below gives the sign-off checks of run 16's build C.
@@ -545,7 +623,7 @@ run, the clock table (275.7 to 333.8 ps, 58.1 ps), the cell report (81,018
 cells, SLVT 8.49%, 7,104 hold cells at 6.11% of cell area) and the starting
 utilization (51.97%).
 
-4.2 Known limits
+5.2 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing
@@ -561,7 +639,7 @@ utilization (51.97%).
 - A key word that a source sends before a block's TAG and then waits for will
   wait until the tag result (:doc:`interface`, section 8.1).
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 hands the block over to the die integration from run 14, whose
@@ -592,17 +670,17 @@ unchanged):
 - The ECO stage swaps setup paths to SLVT up to a 5 ps margin: setup at SS is
   +8.4 ps (run 13: +1.0 ps).
 
-5.1 Views
+6.1 Views
 ---------
 
-``make views`` wrote the files of section 5.1 from run 14's final database into
+``make views`` wrote the files of section 6.1 from run 14's final database into
 ``build/views/``, with the sign-off's extraction of each corner, and
 ``scripts/check_abstract.py`` passed on the abstract. ``make view-table`` found
 every interface within its budget at SS, TT and FF, and ``make power-modes``
 gave the power of each mode of use. Both are in :doc:`integration`, sections 7
 and 9.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 The table below gives run 14's sign-off checks.
@@ -631,7 +709,7 @@ run, the clock table (277.7 to 337.2 ps, 59.5 ps), the cell report (80,768
 cells, SLVT 8.43%, 6,939 hold cells at 5.99% of cell area) and the starting
 utilization (51.97%).
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -651,15 +729,15 @@ utilization (51.97%).
   350 ps at row writer 3, whose latest register came 18.7 ps later than the
   tree stage's model.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 hands the block over to the die integration from run 13, whose
 flow inputs are those of commit 6a581f2. The block is not signed off. Run 13's
 sign-off ended ``SIGNOFF OPEN``, and three items stay open with the figures
-and causes given in section 6.3.
+and causes given in section 7.3.
 
-6.1 Views
+7.1 Views
 ---------
 
 ``make views`` wrote the views below from run 13's final database into
@@ -684,7 +762,7 @@ File                                    Content
 The port timing of these views, against the budgets, and the power figures
 are in :doc:`integration`, sections 7 and 9.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 The table below gives run 13's sign-off checks.
@@ -707,7 +785,7 @@ bench, coverage    pass     98.5% of lines, 97.4% of branches
 mutants            pass     26 of 30 (86.7%), 19 of 20 in control logic
 =================  =======  =========================================================
 
-6.3 Open items
+7.3 Open items
 --------------
 
 The items below are on the pending list of the release.
@@ -725,7 +803,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
                                                                    cause not yet found
 =============================  ==================================  ==============================================
 
-6.4 Known limits
+7.4 Known limits
 ----------------
 
 - The SRAM macros have typical-only timing and power views. Their timing carries
@@ -743,7 +821,7 @@ Clock pin slew at TT           36 pins over 60 ps, worst 76.3 ps   row writer le
   wait until the tag result, since the key port stays closed from the CBLK
   header to the block's outcome (:doc:`interface`, section 8.1).
 
-6. RTL freeze and later changes
+8. RTL freeze and later changes
 ===============================
 
 The RTL was frozen at commit 1c7d546 with one cipher engine, whose synthesis
@@ -772,4 +850,9 @@ Commit   Change and reason                                       Synthesized cel
 8b8d15d  row macros back on their row writer's gate clone, and   68,715 (run 19)
          the decompressor's gate no longer held open by a
          partial frame (design review, findings G3 and G7)
+d8f98e4  release 1.3.1's ``sts_busy`` and scrubber start terms   69,030 (run 26)
+         join ``rtl/``, the scrubber restarts its walk on a
+         changed range where it advances, and the encoder's
+         input FIFO grows with two or three engines (release
+         1.4)
 =======  ======================================================  ====================

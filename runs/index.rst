@@ -291,6 +291,26 @@ area the flow reports, without the 7,019 um2 of macros.
      - not reported (4 nets rerouted, 0 router markers)
      - 0 (sign-off)
      - 11,445
+   * - 26
+     - release 1.4 (commit 0df20f3): release 1.3.1's change in ``rtl/``, scrubber range restart, encoder FIFO, macro check derate
+     - sign-off
+     - 76,298
+     - +17.9 (sign-off, SS)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 11,502
+   * - 27
+     - run 26's, tree stage that removes an unloaded gate clone, clock nets on M6 and M7
+     - global route
+     - not taken
+     - -50.9 (global route)
+     - not taken
+     - not taken
+     - 219 (global route)
+     - not reached
+     - not taken
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -301,7 +321,8 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
 :doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials`,
 :doc:`021_spare_cells`, :doc:`022_release_candidate`, :doc:`023_release_1_3`,
-:doc:`024_release_1_3_record` and :doc:`025_eco1`.
+:doc:`024_release_1_3_record`, :doc:`025_eco1`, :doc:`026_release_1_4` and
+:doc:`027_clock_layers`.
 
 2. CI runs
 ==========
@@ -328,5 +349,6 @@ abd6b8d  spare cells, scan by clock group, review cases      46.7      run 22's 
 e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow runs' routing, a review
 2612981  release 1.3's records, ECO 1 stage                  36.8      the CI server
 5c36c29  tests and flow as two makes side by side            30.5      ECO 1's sign-off
+0df20f3  release 1.4, engine builds, case scrub_range        17.4      run 26's routing, SIGNOFF_CORES=4
 =======  ==================================================  ========  ==================================
 

@@ -10,78 +10,76 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 23](doc/layout.png)
+![Final layout of run 26](doc/layout.png)
 
-The picture is run 23's final layout, with the registers, clock gates and
-ties of each unit in its colour, the spare cells in magenta and all other
-cells grey (wires left out): staging macros in three back-to-back pairs in
-the middle band, row macros on the north and south edges with the mask macro
-between rows 1 and 2, the cipher engine (red) and GHASH (orange) in the west
-region, row writers (olive) beside their macros.
+The picture is run 26's final layout (release 1.4), with the registers,
+clock gates and ties of each unit in its colour, the spare cells in magenta
+and all other cells grey (wires left out): staging macros in three
+back-to-back pairs in the middle band, row macros on the north and south
+edges with the mask macro between rows 1 and 2, the cipher engine (red) and
+GHASH (orange) in the west region, row writers (olive) beside their macros.
 
 ## Status
 
 | Release | Commit | State |
 |---|---|---|
-| 1.2 | cd09c88 | **signed off** (run 19), the hand-off until release 1.3 ends its sign-off |
-| 1.3, ECO-ready base | cb27ab3 | not signed off: every check that ended passed (run 23), the record is renewed (run 24), the run with the release bars is still to be made |
-| 1.3.1, ECO 1 | c5fff34 and later | layout made and checked (run 25), not signed off |
+| 1.2 | cd09c88 | **signed off** (run 19) |
+| 1.3, 1.3.1 | cb27ab3, b5b116a | not signed off, replaced by release 1.4 |
+| 1.4 | 0df20f3 | not signed off: every sign-off check that ended passed (rtl unfinished, run 26), own clock table over the flow's 340 ps target |
 
-Release 1.3 has release 1.2's RTL. It adds 135 groups of spare cells (1,755
-cells, 196.8 um2, specification, section 6.9), stitches the scan chains by
-clock group (final hold buffers 8,212 to 3,082), moves late clock branches
-at the tree stage, and commits the hand-off views. Two clean builds of its
-flow inputs gave the same results at every stage (run 23), and a third, from
-a clean checkout of cb27ab3, gave the same results up to detailed routing
-before it was stopped (run 24). The sign-off of run 23 passed 26 checks with
-its rtl check unfinished. The sign-off command refuses `--release` with
-`--record`, so run 24 renewed the record in a run of its own.
+Release 1.4 is a new layout (release notes, section 1). It takes release
+1.3.1's change of `sts_busy` and of the scrubber's start into `rtl/`, and
+mends two faults: a load that changed the scrub range but staged no frame
+left the scrubber walking the old range, and with two or three cipher
+engines the frame rate did not scale. The bench case `scrub_range` and `make
+bench-engines` fail on the unmended RTL and pass on release 1.4. The macros'
+setup and hold checks now carry the 10% derate of their typical-only views,
+and the power and IR checks run at SS, as the limits file sets. Run 26 built
+it from a clean checkout and ran `make signoff SIGNOFF_FLAGS=--record`
+(`runs/026_release_1_4.rst`).
 
-Release 1.3.1 changes the busy flag after a DESYNC that leaves a lone first
-FDRI word, and the scrubber's start (release note, section 1). Release 1.3
-stays frozen, so the change is kept as patches in `eco/` and made in release
-1.3's routed database by `make eco1-layout`: two input pins moved to existing
-nets, four nets rerouted, no spare cell used. Its own sign-off configuration
-(`signoff/squall_cfg_eco1.toml`) freezes release 1.3's placement, layers,
-pins, outline and clock tree, and its frozen check found no change. The
-stage gave the same database on builds G and H. The committed views in
-`views/` are now the ECO's. Its sign-off (run 25) passed every check but
-the equivalence check, which a fresh synthesis of the patched copy left
-undecided at one CRC register, so it ended SIGNOFF FAIL. Against
-release 1.3's synthesis netlist with the same pin moves, now the ECO's
-reference netlist, that check passed in a run of its own. The rtl check
-against the patched RTL passed. A full run with the reference netlist is
-still to be made.
+Release 1.4 is not signed off. Every check of its sign-off that ended
+passed, 26 of them, the IR drop at SS (1.61% on VDD, 2.24% on VSS) and the
+derated macro pins (setup +17.9 ps at SS, hold +15.1 ps at FF) among them,
+but the rtl check had not ended when these records were written, so the run
+has no verdict and its record rows are not renewed. The own checks all pass
+but the clock table. Its latest register is clocked at 345.1 ps, within the
+specification's 350 ps and over the flow's own target of 340 ps, because a
+clock net routes around row writer 6's macro pin channel (run 26, and the
+row in `signoff/pending`). The run with the release bars is still to be
+made.
 
-The thinnest margins are hold at FF (+14.9 ps in release 1.3, +14.5 ps after
-the ECO), setup at SS (+33.5 ps) and the clock window's 8.2 ps under the
-flow's 340 ps target (331.8 ps).
+Commit f8e1464 changes the tree stage after release 1.4's layout, so that a
+row writer's gate clone that clocked only its macro is removed once the
+macro has a clone of its own (run 27). `make signoff` at that commit and
+later rebuilds from the tree stage and has not been run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +33.5 ps at SS in the functional mode (+185.3 at TT, +250.9 at FF), pass (sign-off, extracted) | run 23 (sign-off) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +26.7 / +22.1 / +14.9 ps at SS / TT / FF in the functional mode, +14.8 ps at FF in shift, pass | run 23 (sign-off) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 331.8 ps, pass, extracted (flow target 340 ps) | run 23 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 61.2 ps, pass, extracted (flow target 70 ps) | run 23 (`scripts/clock_table.tcl`) |
-| Idle power, without the macro estimate | at most 18.6 mW | 10.24 mW, no unit or macro gate running | run 23 (`make power-modes`) |
-| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.74 mW | run 23 (`make power-modes`) |
-| Workload power, without the macro estimate | not above 61.0 mW | 31.01 mW (83.0 mW with the estimate) | run 23 (`make power-modes`) |
-| Hold buffer area | under 10% of cell area | 2.74% (3,082 hold cells, 314.1 um2) | run 23 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 7.96% (6,057 of 76,092) | run 23 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.06%, 51.68% with the spare cells | run 23 (`scripts/utilization.tcl`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +17.9 ps at SS in the functional mode (+179.5 at TT, +247.6 at FF), +953.9 ps in shift, pass (sign-off, extracted) | run 26 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.7 / +22.8 / +15.0 ps at SS / TT / FF in the functional mode, +15.0 ps at FF in shift, pass | run 26 (sign-off) |
+| Setup and hold at the macros' data, address and enable pins, with their checks derated by 10% | slack not negative | setup +17.9 ps at SS, hold +72.9 ps at SS and +15.1 ps at FF (functional mode; shift alike), pass | run 26 (`scripts/macro_slack.tcl`) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 345.1 ps, extracted: the limit is met, the flow's target of 340 ps is missed (`signoff/pending`) | run 26 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 69.2 ps, pass, extracted (flow target 70 ps) | run 26 (`scripts/clock_table.tcl`) |
+| Idle power, without the macro estimate | at most 18.6 mW | 10.37 mW, no unit or macro gate running | run 26 (`make power-modes`, TT) |
+| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.92 mW | run 26 (`make power-modes`, TT) |
+| Workload power, without the macro estimate | not above 61.0 mW | 31.26 mW (83.3 mW with the estimate) | run 26 (`make power-modes`, TT) |
+| Hold buffer area | under 10% of cell area | 2.72% (3,070 hold cells, 312.8 um2) | run 26 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 7.52% (5,736 of 76,298) | run 26 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.22%, 51.84% with the spare cells | run 26 (`scripts/utilization.tcl`) |
 | Spare cells within reach of every logic cell | at most 16 um to a group's centre | 15.04 um at the tree stage, 135 groups of 13 cells (specification, section 6.9) | run 21 (`scripts/check_floorplan.py`) |
-| Static IR drop per rail | at most 3% | 1.34% on VDD, 2.14% on VSS at TT, on the workload's power | run 23 (sign-off) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 | bench run workload, run 19 (sign-off) |
+| Static IR drop per rail, at SS | at most 3% | 1.61% on VDD, 2.24% on VSS, on the workload's power, pass | run 26 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.8 x 1 (built design), 183.8 x 2 and 124.6 x 3 | bench run workload, run 26 (sign-off); `make bench-engines` |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 68,715 synthesized, 76,092 routed with 1,755 spare cells | run 23 |
-| RTL line and branch coverage | 90% | 98.5% lines, 96.9% branches by the design's own bench | run 23 (sign-off) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%) by the design's own bench, 20 of 20 in control logic, pass; row writer 1's gate enable term is caught only by `make bench`, and the other three survivors change nothing that a port can show (specification, section 8) | run 23 (sign-off) |
-| RTL against final netlist | every register and output equal | pass (12,223 of 12,271 registers proved, 48 compare points on 20,000 random cycles; all 867 outputs) | run 19 (sign-off) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 23 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 23, CI (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, 0 DRC violations on the 69 windows of the sign-off's draw and of five more draws, at least 206 of 345 windows together, no open or short) | run 23 (sign-off, `--seed` 11 to 15) |
-| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 287.7 ps at SS | run 23 (sign-off) |
-| Clock pin slew at TT | at most 60 ps | 21.6 ps, no pin over | run 19 (sign-off) |
+| Cells | about 50,000, ceiling 100,000 | 69,030 synthesized, 76,298 routed with 1,755 spare cells | run 26 |
+| RTL line and branch coverage | 90% | 98.2% lines, 96.8% branches by the design's own bench | run 26 (sign-off) |
+| Mutants caught, all modules | 85% | 26 of 30 (86.7%) by the design's own bench, all control logic mutants caught, pass; the survivors are those that specification, section 8 lists | run 26 (sign-off) |
+| RTL against final netlist | every register and output equal | not decided: the check had not ended when these records were written | run 26 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 26 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 26, CI (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, DRC and LVS checks passed) | run 26 (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 284.1 ps at SS | run 26 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | no pin over (sign-off's clocks check passed) | run 26 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -108,12 +106,10 @@ lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. The tests and the flow run side by
 side as two jobs. `.ci/run` runs it on a clean checkout with an empty home
-folder. It took 30.5 minutes for commit 5c36c29 on this machine, beside one
-sign-off run, and 36.8 minutes on the CI server for commit 2612981, whose
-single make held the flow back behind the tests. Both are over the 20
-minutes that the project aims at. It was 22.3 minutes for release 1.2's
-records, before the review cases added their runs to the bench and the
-mutant check, and the split of the newer time was not measured. Earlier
+folder. It took 17.4 minutes for commit 0df20f3 on this machine, beside run
+26's detailed routing and ECO stage, with `SIGNOFF_CORES=4`, and 36.8
+minutes on the CI server for commit 2612981, whose single make held the flow
+back behind the tests. Earlier
 times are in the run table (`runs/index.rst`, section 2).
 
 ## Full sign-off
