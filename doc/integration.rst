@@ -144,8 +144,7 @@ block's pins adds its own drop, so the die's IR budget must leave 3% to the
 block. In the sign-off of run 26 (release 1.4) the block's own static drop at
 SS is 1.61% on VDD and 2.24% on VSS on the workload's power, which leaves
 1.39% on VDD and 0.76% on VSS to the die's grid above the block. The same
-sign-off puts the workload at 30.26 mW at SS from the instances' own figures
-(the sum of ``power/instances.tsv``), 82.3 mW with the macro estimate, about
+sign-off puts the workload at 82.3 mW at SS with the macro estimate, about
 2.5 W/mm2 over the die.
 
 ``make power-modes`` times the final database at TT with its extracted

@@ -43,9 +43,9 @@ sign-off. The changes are listed below.
 1.1 Sign-off
 ------------
 
-Run 26's sign-off passed every check that had ended when the records were
-written, 26 of them. Its rtl check had not ended, so the run has no verdict
-and the record rows were not renewed. The own checks passed but the clock
+Run 26's sign-off ended ``SIGNOFF PASS`` with 28 checks passed, and renewed
+the record rows. Its rtl check took 2 h 24 min, with 49 of 39,033 compare
+points resting on 20,000 random cycles. The own checks passed but the clock
 table (section 1.2).
 
 The figures of run 26 are listed below against release 1.3 (run 23).

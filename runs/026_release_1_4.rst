@@ -71,13 +71,20 @@ Sign-off
 ========
 
 The sign-off (``signoff run signoff/squall_cfg.toml -j 8 --record``, commit
-0df20f3) passed every check that had ended when the records were written,
-26 of them, with rebuilt and frozen not applicable and the kit without
-antenna rules. The rtl check, which compares the final netlist with the RTL,
-had run for 2 h 10 min and had not ended, and the checks that the command runs
-after it (levels, goals, faults and the record) had not run, so the run has
-no verdict and the record rows are not written. The figures below are read from the sign-off's
-reports (``timing/*/setup.rpt``, ``hold.rpt``, ``max_slew.rpt``, ``ir/*.log``).
+0df20f3) ended ``SIGNOFF PASS``::
+
+    PASS  rtl          7 of 7 items passed, 8640 s
+            note: not a full proof: 49 of 39033 compare points rest on 20000 random cycles (u_encoder.crc_q[0], ...)
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS squall_cfg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check took 2 h 24 min, and the run 2 h 30 min. Its 20 record rows
+are committed in ``runs/signoff.csv`` (synthesized cells 69,015 as the
+sign-off counts them, cell area 11,502 um2, power 82.262 mW at SS with the
+macro estimate, setup +17.9 ps, hold +15.0 ps, 65,426 timed endpoints). The
+timing figures below are read from the sign-off's reports
+(``timing/*/setup.rpt``, ``hold.rpt``, ``max_slew.rpt``, ``ir/*.log``).
 
 ======  ==========  ==========  ==========
 Mode    Corner      Setup (ps)  Hold (ps)
@@ -102,7 +109,7 @@ Own checks
 
 ``scripts/own_checks.sh`` of commit 94f6205 ran on the final database with
 the sign-off's extractions (``SIGNOFF_DIR``), beside the sign-off's rtl
-check. Every check passed but the clock table::
+check, and gave the same figures as the run's own checks. Every check passed but the clock table::
 
     SCAN SHIFT PASS: 16 chains, 820 cycles
     FOURSTATE PASS: control outputs and 102 gated clocks known from E4 to 400 cycles after F4
@@ -113,10 +120,10 @@ check. Every check passed but the clock table::
     cell_report: SLVT 5736 cells, 7.52% (limit 35%) PASS
     utilization: starting utilization 51.22% (target 52% +- 1) PASS, 51.84% with the spares
 
-The final database has 76,298 cells (11,502.2 um2). The own checks of
-commit 0df20f3, which ``make signoff`` runs, stop the clock table and the
-macro check on the SPEF's missing net of a gate clone that drives nothing
-(section "Not done"). Commit 7a225b8 lists such a driver in place of failing
+The final database has 76,298 cells (11,502.2 um2). In ``make signoff`` the
+own checks of commit 0df20f3 gave the same figures, except that their clock
+table stopped on the SPEF's missing net of a gate clone that drives nothing
+(section "Not done") before it read the window. Commit 7a225b8 lists such a driver in place of failing
 on it, since a net without a load has no wire to extract.
 
 Clock table

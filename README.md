@@ -25,7 +25,7 @@ GHASH (orange) in the west region, row writers (olive) beside their macros.
 |---|---|---|
 | 1.2 | cd09c88 | **signed off** (run 19) |
 | 1.3, 1.3.1 | cb27ab3, b5b116a | not signed off, replaced by release 1.4 |
-| 1.4 | 0df20f3 | not signed off: every sign-off check that ended passed (rtl unfinished, run 26), own clock table over the flow's 340 ps target |
+| 1.4 | 0df20f3 | `SIGNOFF PASS` (run 26), not signed off: the own clock table is over the flow's 340 ps target |
 
 Release 1.4 is a new layout (release notes, section 1). It takes release
 1.3.1's change of `sts_busy` and of the scrubber's start into `rtl/`, and
@@ -38,12 +38,10 @@ and the power and IR checks run at SS, as the limits file sets. Run 26 built
 it from a clean checkout and ran `make signoff SIGNOFF_FLAGS=--record`
 (`runs/026_release_1_4.rst`).
 
-Release 1.4 is not signed off. Every check of its sign-off that ended
-passed, 26 of them, the IR drop at SS (1.61% on VDD, 2.24% on VSS) and the
-derated macro pins (setup +17.9 ps at SS, hold +15.1 ps at FF) among them,
-but the rtl check had not ended when these records were written, so the run
-has no verdict and its record rows are not renewed. The own checks all pass
-but the clock table. Its latest register is clocked at 345.1 ps, within the
+Release 1.4's sign-off ended `SIGNOFF PASS` with 28 checks passed, the IR
+drop at SS (1.61% on VDD, 2.24% on VSS) and the derated macro pins (setup
++17.9 ps at SS, hold +15.1 ps at FF) among them, and renewed the record. The
+own checks all pass but the clock table, so release 1.4 is not signed off. Its latest register is clocked at 345.1 ps, within the
 specification's 350 ps and over the flow's own target of 340 ps, because a
 clock net routes around row writer 6's macro pin channel (run 26, and the
 row in `signoff/pending`). The run with the release bars is still to be
@@ -74,7 +72,7 @@ later rebuilds from the tree stage and has not been run.
 | Cells | about 50,000, ceiling 100,000 | 69,030 synthesized, 76,298 routed with 1,755 spare cells | run 26 |
 | RTL line and branch coverage | 90% | 98.2% lines, 96.8% branches by the design's own bench | run 26 (sign-off) |
 | Mutants caught, all modules | 85% | 26 of 30 (86.7%) by the design's own bench, all control logic mutants caught, pass; the survivors are those that specification, section 8 lists | run 26 (sign-off) |
-| RTL against final netlist | every register and output equal | not decided: the check had not ended when these records were written | run 26 (sign-off) |
+| RTL against final netlist | every register and output equal | pass (49 of 39,033 compare points on 20,000 random cycles, the rest proved) | run 26 (sign-off) |
 | Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 26 (`scripts/scan_shift.sh`) |
 | Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 26, CI (`tests/fourstate/run_fourstate.sh`) |
 | Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, DRC and LVS checks passed) | run 26 (sign-off) |
