@@ -318,6 +318,13 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# ORFS gives the tree stage no routing layer variables: these are the
+# platform's, which the routing stage takes.
+foreach {name layer} {MIN_ROUTING_LAYER M2 MIN_CLK_ROUTING_LAYER M4 MAX_ROUTING_LAYER M7} {
+  if {![info exists ::env($name)]} {
+    set ::env($name) $layer
+  }
+}
 source $::env(PROJECT_FLOW)/route_layers.tcl
 global_route -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
