@@ -271,8 +271,8 @@ set setup_margin 20.0
 set route_share  0.3
 estimate_parasitics -placement
 
-# Sinks by buffer, and each sink's arrival, updated by the delay of every
-# buffer bypassed above it
+# Each sink's arrival and its register's setup slack, taken again after
+# every move
 set arrival {}
 set slack   {}
 set pin_of  {}
@@ -371,10 +371,6 @@ while {1} {
   }
 
   lassign [dict get $candidates $best] below delay feeder_name
-  foreach pin $below {
-    dict set arrival $pin [expr {[dict get $arrival $pin] - $delay}]
-    dict set slack   $pin [expr {[dict get $slack $pin] - $delay}]
-  }
   dict unset candidates $best
   set feeder [$block findInst $feeder_name]
   set input  [[$feeder findITerm A] getNet]
@@ -405,6 +401,18 @@ while {1} {
   incr moved
   utl::info FLW 936 [format "%s %s (%.1f ps): its sinks arrived up to %.1f ps against %.1f ps" \
     $best $action $delay $best_late $threshold]
+
+  # Every sink is timed again, since a moved cell also loads the net that
+  # it joins and delays the rest of that net's sinks. In run 28's first tree
+  # stage, which took off each move's delay alone, nine gates moved onto one
+  # net, and the window estimate that should have ended at 322 ps ended at
+  # 334.0 ps. A sink's setup slack changes with its clock's arrival.
+  estimate_parasitics -placement
+  dict for {name before} $arrival {
+    set now [expr {[late_arrival [dict get $pin_of $name]] + $route_share * ([dict get $excess $name] - $mean_excess)}]
+    dict set slack   $name [expr {[dict get $slack $name] - ($before - $now)}]
+    dict set arrival $name $now
+  }
 }
 
 # A buffer whose every load moved above it now drives nothing. Run 22 kept
