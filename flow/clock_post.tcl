@@ -213,20 +213,6 @@ detailed_placement
 # registers less than 20 ps of setup slack, since an earlier clock takes
 # its capture time. The constraints are read here for the clocks, and again
 # below for the port budgets on the final tree.
-#
-# A sink's arrival here also counts the detours that routing will give its
-# clock wires. The placement estimate draws every clock wire straight, but
-# run 26 routed the net to row writer 6's branch over 86 um between buffers
-# 42 um apart, round the crowded channel between the row macros and the
-# staging macros, and its row writers 4, 5 and 6 ended the routed window at
-# 345.1 ps, 18.7 ps over the tree stage's 326.4. A global route of the
-# placed tree gives each sink a second estimate. That one read 17 ps late on
-# average (standard deviation 10 ps), but run 26's extracted arrivals
-# followed its excess over the placement estimate by a factor of 0.29
-# (correlation 0.70 over 12,112 sinks; what was left had a standard deviation
-# of 3.9 ps). Each sink therefore takes the placement estimate plus 0.3 of its
-# excess over the mean excess, which leaves the window's mean as placement
-# gives it and puts the sinks behind detours at the top.
 proc sink_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -268,19 +254,19 @@ source $::env(FUNC_SDC_FILE)
 set late_margin  12.0
 set early_margin 2.0
 set setup_margin 20.0
-set route_share  0.3
 estimate_parasitics -placement
 
-# Each sink's arrival and its register's setup slack, taken again after
-# every move
+# Sinks by buffer, and each sink's arrival, updated by the delay of every
+# buffer bypassed above it
 set arrival {}
 set slack   {}
-set pin_of  {}
 foreach pin [sink_pins $root] {
-  dict set pin_of  [get_full_name $pin] $pin
   dict set arrival [get_full_name $pin] [late_arrival $pin]
   dict set slack   [get_full_name $pin] [data_slack $pin]
 }
+set times     [dict values $arrival]
+set threshold [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $late_margin}]
+set floor     [expr {[tcl::mathfunc::min {*}$times] + $early_margin}]
 set candidates {}
 foreach inst [$block getInsts] {
   set name   [$inst getName]
@@ -306,50 +292,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The routed estimate. The global route takes the routing stage's layers and
-# capacities, and the tree nets its default rule (route_ndr.tcl). The rules
-# and the guides are put back as they were, since the routing stage routes
-# the repaired tree again.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && ![regexp {^(cfg_clk|scan_clk)(_trunk_\d+)?$} [$net getName]]} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-# ORFS gives the tree stage no routing layer variables: these are the
-# platform's, which the routing stage takes.
-foreach {name layer} {MIN_ROUTING_LAYER M2 MIN_CLK_ROUTING_LAYER M4 MAX_ROUTING_LAYER M7} {
-  if {![info exists ::env($name)]} {
-    set ::env($name) $layer
-  }
-}
-source $::env(PROJECT_FLOW)/route_layers.tcl
-global_route -congestion_iterations 10 -allow_congestion
-estimate_parasitics -global_routing
-set excess {}
-dict for {name placed} $arrival {
-  dict set excess $name [expr {[late_arrival [dict get $pin_of $name]] - $placed}]
-}
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-foreach net [$block getNets] {
-  $net clearGuides
-}
-set excesses    [dict values $excess]
-set mean_excess [expr {[tcl::mathop::+ {*}$excesses] / [llength $excesses]}]
-dict for {name placed} $arrival {
-  dict set arrival $name [expr {$placed + $route_share * ([dict get $excess $name] - $mean_excess)}]
-}
-set times     [dict values $arrival]
-set threshold [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $late_margin}]
-set floor     [expr {[tcl::mathfunc::min {*}$times] + $early_margin}]
-utl::info FLW 939 [format "Late branches: the global route put the sinks %.1f ps later on average, up to %.1f ps;\
-  the window estimate is %.1f to %.1f ps" $mean_excess [tcl::mathfunc::max {*}$excesses] \
-  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-
 set moved      0
 set moved_from {}
 while {1} {
@@ -371,6 +313,10 @@ while {1} {
   }
 
   lassign [dict get $candidates $best] below delay feeder_name
+  foreach pin $below {
+    dict set arrival $pin [expr {[dict get $arrival $pin] - $delay}]
+    dict set slack   $pin [expr {[dict get $slack $pin] - $delay}]
+  }
   dict unset candidates $best
   set feeder [$block findInst $feeder_name]
   set input  [[$feeder findITerm A] getNet]
@@ -401,18 +347,6 @@ while {1} {
   incr moved
   utl::info FLW 936 [format "%s %s (%.1f ps): its sinks arrived up to %.1f ps against %.1f ps" \
     $best $action $delay $best_late $threshold]
-
-  # Every sink is timed again, since a moved cell also loads the net that
-  # it joins and delays the rest of that net's sinks. In run 28's first tree
-  # stage, which took off each move's delay alone, nine gates moved onto one
-  # net, and the window estimate that should have ended at 322 ps ended at
-  # 334.0 ps. A sink's setup slack changes with its clock's arrival.
-  estimate_parasitics -placement
-  dict for {name before} $arrival {
-    set now [expr {[late_arrival [dict get $pin_of $name]] + $route_share * ([dict get $excess $name] - $mean_excess)}]
-    dict set slack   $name [expr {[dict get $slack $name] - ($before - $now)}]
-    dict set arrival $name $now
-  }
 }
 
 # A buffer whose every load moved above it now drives nothing. Run 22 kept
