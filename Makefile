@@ -100,8 +100,7 @@ place: place-global
 cts: place
 	$(STAGE) --stamp $(STAMPS)/cts.key \
 	  --inputs $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(COMMON_INPUTS) flow/cts.mk \
-	           flow/clock_tree.tcl flow/clock_groups.tcl flow/clock_post.tcl flow/late_branches.tcl \
-	           constraints/func.sdc \
+	           flow/clock_tree.tcl flow/clock_groups.tcl flow/clock_post.tcl constraints/func.sdc \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
 	  -- $(ORFS) do-4_1_cts do-4_cts
 

@@ -14,7 +14,14 @@ set block [ord::get_db_block]
 # its inputs the delay for their 50 ps hold time. With every macro fed one
 # level higher (run 11), the staging macros came 86 ps ahead of the latest
 # registers.
-source $::env(PROJECT_FLOW)/late_branches.tcl
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
 
 # Nets below a root net through tree buffers, as {net x y} for each load
 # that the filter picks
@@ -181,24 +188,58 @@ dict for {key pins} $macro_pins {
   }
   utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName], from [$feed getName]"
   incr index
-
-  # A gate clone that clocked only the macro is left without a load
-  set old_net [$block findNet $net_name]
-  if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 && [string match *_clone_* [$gate getName]]} {
-    utl::info FLW 938 "[$gate getName] removed, since it clocked only $inst_name"
-    odb::dbInst_destroy $gate
-    odb::dbNet_destroy $old_net
-  }
 }
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Late branches
 # ----------------------------------------------------------------------------
-# Late branches move up the tree (late_branches.tcl), timed with the M6
-# model. A branch is late over 12 ps after the window's mean. The constraints
-# are read here for the clocks, and again below for the port budgets on the
-# final tree.
+# The tree builder pads shallow branches with delay buffers to the latency of
+# the slowest one, and its own estimate overshot by up to 20 ps for branches
+# of a few registers (run 19: root group 13, two registers behind two delay
+# buffers, ended the routed window at 345.3 ps). Where every sink below a
+# delay buffer arrives late, the buffer is bypassed, and where every sink of
+# a gate or group buffer arrives late, that branch cell takes its clock from
+# the net above its feeding buffer. The latest goes first. Nothing moves
+# that would put a sink before the window's earliest, or leave one of its
+# registers less than 20 ps of setup slack, since an earlier clock takes
+# its capture time. The constraints are read here for the clocks, and again
+# below for the port budgets on the final tree.
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
+      lappend pins [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend pins {*}[sink_pins [$output getNet]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Setup slack at a clock pin's register, at its data input
+proc data_slack {clock_pin} {
+  set name [get_full_name $clock_pin]
+  set data [get_pins -quiet "[string range $name 0 [string last / $name]]D"]
+  if {![llength $data]} {
+    return inf
+  }
+  set slack [get_property $data slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : "inf"}]
+}
+
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 
@@ -207,7 +248,8 @@ set early_margin 2.0
 set setup_margin 20.0
 estimate_parasitics -placement
 
-# Each sink's arrival and its register's setup slack
+# Sinks by buffer, and each sink's arrival, updated by the delay of every
+# buffer bypassed above it
 set arrival {}
 set slack   {}
 foreach pin [sink_pins $root] {
@@ -217,7 +259,103 @@ foreach pin [sink_pins $root] {
 set times     [dict values $arrival]
 set threshold [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $late_margin}]
 set floor     [expr {[tcl::mathfunc::min {*}$times] + $early_margin}]
-lassign [move_late_branches $arrival $slack $threshold $floor $setup_margin $::macro_gates] moved dead
+set candidates {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match delaybuf_* $name]} {
+    set feeder $inst
+    set output Y
+  } elseif {([string match ICG* $master] && ![dict exists $::macro_gates $name]) || [string match clkbuf_group_* $name]} {
+    set input  [$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+    set feeder [net_driver [$input getNet]]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {$feeder eq "NULL" || ![regexp {^BUF} [[$feeder getMaster] getName]]} {
+      continue
+    }
+  } else {
+    continue
+  }
+  set below [lmap pin [sink_pins [[$inst findITerm $output] getNet]] {get_full_name $pin}]
+  set feeder_name [$feeder getName]
+  set delay [expr {[late_arrival [get_pins $feeder_name/Y]] - [late_arrival [get_pins $feeder_name/A]]}]
+  if {[llength $below]} {
+    dict set candidates $name [list $below $delay $feeder_name]
+  }
+}
+
+set moved      0
+set moved_from {}
+while {1} {
+  set best      ""
+  set best_late 0
+  dict for {name entry} $candidates {
+    lassign $entry below delay
+    set below_times [lmap pin $below {dict get $arrival $pin}]
+    set low   [tcl::mathfunc::min {*}$below_times]
+    set high  [tcl::mathfunc::max {*}$below_times]
+    set worst [tcl::mathfunc::min {*}[lmap pin $below {dict get $slack $pin}]]
+    if {$high > $threshold && $low - $delay >= $floor && $worst >= $delay + $setup_margin && $high > $best_late} {
+      set best      $name
+      set best_late $high
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+
+  lassign [dict get $candidates $best] below delay feeder_name
+  foreach pin $below {
+    dict set arrival $pin [expr {[dict get $arrival $pin] - $delay}]
+    dict set slack   $pin [expr {[dict get $slack $pin] - $delay}]
+  }
+  dict unset candidates $best
+  set feeder [$block findInst $feeder_name]
+  set input  [[$feeder findITerm A] getNet]
+  if {$feeder_name eq $best} {
+    set output [[$feeder findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $feeder} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $output
+    dict for {name entry} $candidates {
+      if {[lindex $entry 2] eq $best} {
+        dict unset candidates $name
+      }
+    }
+    set action "bypassed"
+  } else {
+    set inst  [$block findInst $best]
+    set clock [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    $clock disconnect
+    $clock connect $input
+    lappend moved_from $feeder_name
+    set action "moved above $feeder_name"
+  }
+  incr moved
+  utl::info FLW 936 [format "%s %s (%.1f ps): its sinks arrived up to %.1f ps against %.1f ps" \
+    $best $action $delay $best_late $threshold]
+}
+
+# A buffer whose every load moved above it now drives nothing. Run 22 kept
+# one (delaybuf_8), whose output net had no wire and no place in the SPEF.
+set dead 0
+foreach name [lsort -unique $moved_from] {
+  set feeder [$block findInst $name]
+  if {$feeder eq "NULL"} {
+    continue
+  }
+  set output [[$feeder findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $output
+    incr dead
+  }
+}
 utl::info FLW 937 "Late branches: $moved moved, unloaded feed buffers removed: $dead"
 
 # ----------------------------------------------------------------------------

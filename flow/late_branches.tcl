@@ -1,7 +1,9 @@
 # ============================================================================
 # late_branches.tcl
-# Late clock branches moved up the tree, at the tree stage and in the ECO
+# Late clock branches moved up the tree, in the ECO rounds
 # ============================================================================
+# The tree stage applies the same rule with its own copy of these procedures
+# (clock_post.tcl), which release 1.4's tree stage was built with.
 # The tree builder pads shallow branches with delay buffers to the latency of
 # the slowest one, and its own estimate overshot by up to 20 ps for branches
 # of a few registers (run 19: root group 13, two registers behind two delay
