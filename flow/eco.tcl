@@ -391,7 +391,7 @@ proc nets_of {insts clocks} {
 # New cells keep a free site on each side (the padding above), so no cell
 # abuts one and their neighbours' wires stay as they are. The clock nets
 # whose loads the late-branch step changed are routed again as well.
-set changed [dict merge [nets_of $movable 1] $::clock_nets]
+set changed [dict merge [nets_of $movable 1] $clock_nets]
 
 # Cells around a stuck pin
 # In run 13 the pin of an untouched flop had lost its access points to the
