@@ -158,8 +158,7 @@ eco_round = rm -f $(RESULTS)/$(2).stuck \
 eco: route
 	$(STAGE_ROUTE) --stamp $(STAMPS)/eco.key \
 	  --inputs $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(COMMON_INPUTS) flow/eco.tcl \
-	           flow/eco_clock.tcl flow/late_branches.tcl flow/eco_extract.tcl flow/eco_check.tcl \
-	           flow/route_layers.tcl \
+	           flow/eco_extract.tcl flow/eco_check.tcl flow/route_layers.tcl \
 	  --outputs $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	  -- bash -c "$(call eco_round,5_3_fillcell,5_4_eco,5_4) && $(call eco_round,5_4_eco,5_route,5_5) \
 	              && $(call eco_session,5_route,eco_extract,5_6_eco_extract) && $(call eco_session,5_route,eco_check,5_6_eco_check)"

@@ -188,6 +188,14 @@ dict for {key pins} $macro_pins {
   }
   utl::info FLW 930 "$inst_name clock ([join $pins {, }]) by clkgate_sram_$index, a clone of [$gate getName], from [$feed getName]"
   incr index
+
+  # A gate clone that clocked only the macro is left without a load
+  set old_net [$block findNet $net_name]
+  if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0 && [string match *_clone_* [$gate getName]]} {
+    utl::info FLW 938 "[$gate getName] removed, since it clocked only $inst_name"
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $old_net
+  }
 }
 detailed_placement
 

@@ -91,8 +91,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_FLOW)/route_layers.tcl
 global_route -start_incremental
 
-source $::env(PROJECT_FLOW)/eco_clock.tcl
-
 # The functional mode holds scan_en at 0, and the resizer leaves a net with a
 # constant on it alone, though its slew counts in every mode. Run 13 kept 62
 # slew misses on the scan enable's branches so. The case is lifted for the
@@ -389,9 +387,8 @@ proc nets_of {insts clocks} {
 }
 
 # New cells keep a free site on each side (the padding above), so no cell
-# abuts one and their neighbours' wires stay as they are. The clock nets
-# whose loads the late-branch step changed are routed again as well.
-set changed [dict merge [nets_of $movable 1] $clock_nets]
+# abuts one and their neighbours' wires stay as they are.
+set changed [nets_of $movable 1]
 
 # Cells around a stuck pin
 # In run 13 the pin of an untouched flop had lost its access points to the
