@@ -37,6 +37,15 @@ source $::env(PROJECT_FLOW)/route_layers.tcl
 # of 50 overflow iterations and then stop on any overflow left (GRT-0116 in
 # run 8). They get the first route's terms, and the detailed router clears
 # what is left.
+#
+# Every route of this stage weighs the layers' resistance. Without it, run 26
+# routed the clock net to row writer 6's branch over 86 um between buffers
+# 42 um apart, up over a staging macro and back, in place of across the
+# channel between the row macros and the staging macros, and its extracted
+# clock window ended at 345.1 ps against the flow's 340 ps target (runs 28
+# and 29). On run 26's tree stage, a resistance-aware global route took that
+# net's guides from 59 boxes to 22, and its estimate of the latest clock sink
+# from 383.3 to 335.3 ps and of the mean from 326.9 to 312.3 ps (run 30).
 if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
@@ -45,6 +54,9 @@ if {[info commands global_route_stock] eq ""} {
     }
     if {"-congestion_iterations" ni $args} {
       lappend args -congestion_iterations 10
+    }
+    if {"-resistance_aware" ni $args} {
+      lappend args -resistance_aware
     }
     global_route_stock {*}$args
   }
