@@ -141,10 +141,10 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. In the sign-off of run 26 (release 1.4) the block's own static drop at
-SS is 1.61% on VDD and 2.24% on VSS on the workload's power, which leaves
-1.39% on VDD and 0.76% on VSS to the die's grid above the block. The same
-sign-off puts the workload at 82.3 mW at SS with the macro estimate, about
+block. In the sign-off checks of run 30 (release 1.4) the block's own static
+drop at SS is 1.60% on VDD and 2.24% on VSS on the workload's power, which
+leaves 1.40% on VDD and 0.76% on VSS to the die's grid above the block. The
+same checks put the workload at 82.2 mW at SS with the macro estimate, about
 2.5 W/mm2 over the die.
 
 ``make power-modes`` times the final database at TT with its extracted
@@ -200,8 +200,8 @@ clone, after its sign-off had written its extractions.
 Release 1.3's views were built from the final database of run 23's build G, a
 clean build of commit 042417a, whose flow inputs are those of commit adef4b9
 apart from the text of one tree stage message and a make flag. Release 1.4's
-views were built from run 26's final database, a clean build of the flow
-inputs of commit 0df20f3. The abstract, the Liberty views and the two mode
+views were built from run 30's final database, a clean clone of commit
+a01f1bd (run record of run 30). The abstract, the Liberty views and the two mode
 constraints of release 1.4 are committed under ``views/``. They are generated
 by ``make views`` (``make views-update`` copies them). ``scripts/check_abstract.py``
 and ``scripts/check_sdc.py`` passed on each release's views.
@@ -222,7 +222,7 @@ SDC                the ``func`` and ``shift`` constraints in plain SDC, written 
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 26, like those of runs 13, 14, 16, 19 and 23, has
+The abstract of run 30, like those of runs 13, 14, 16, 19, 23 and 26, has
 676 signal pins on the north edge (rows 0 to 3), 676 on the south edge (rows 4
 to 7) and 141 on the west edge (packet, key, status, clock, reset and scan),
 and none on the east edge. The block routes nothing on M8 and M9 besides the
@@ -248,7 +248,7 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 26's views (release 1.4, committed under ``views/``) are
+figures of run 30's views (release 1.4, committed under ``views/``) are
 listed below in ps, late at SS and early at FF, with the worst row of each
 direction named.
 
@@ -256,25 +256,25 @@ direction named.
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     -1.8              376.6      142.3             54.1
-``pkt_ready``           400     427.7             447.5      270.9             74.5
-Key in                  500     -8.3              233.1      144.1             52.3
-``key_ready``           400     532.3             342.9      328.9             132.5
-Status out              400     504.6             370.6      259.9             63.5
-Row readback in         550     30.3 (row 6)      144.5      148.3 (row 2)     48.1
-Row outputs             550     523.9 (row 0)     201.3      239.1 (row 7)     42.7
-``scan_in``             500     -44.7             269.5      142.2             54.2
-``scan_out``            400     611.6             263.6      268.2             71.8
+Packet in               350     0.1               379.8      142.7             47.0
+``pkt_ready``           400     427.1             443.1      270.1             80.3
+Key in                  500     -4.8              234.7      142.6             47.1
+``key_ready``           400     523.1             347.0      323.9             134.2
+Status out              400     487.4             382.7      257.0             67.3
+Row readback in         550     14.9 (row 4)      164.9      146.3 (row 1)     43.4
+Row outputs             550     527.2 (row 0)     192.9      239.9 (row 7)     50.2
+``scan_in``             500     -48.8             278.6      140.4             49.3
+``scan_out``            400     603.7             266.5      265.8             76.1
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views of run 26 carry is 237.7 to 312.7 ps at SS, 190.9
-to 254.9 ps at TT and 166.8 to 226.0 ps at FF, within the 350 ps limit. These
+``cfg_clk`` that the views of run 30 carry is 239.4 to 300.9 ps at SS, 191.3
+to 242.9 ps at TT and 166.0 to 213.5 ps at FF, within the 350 ps limit. These
 figures leave out the 5% late derate of the sign-off's clock window, with
-which the latest register of run 26 is clocked at 345.1 ps with 69.2 ps of
-skew (``scripts/clock_table.tcl``, run record of run 26). That is within the
-350 ps limit and over the flow's own target of 340 ps. The latest row output
-at SS comes at 523.9 ps, so its late margin is 201.3 ps. The scan ports are
+which the latest register of run 30 is clocked at 333.1 ps with 56.1 ps of
+skew (``scripts/clock_table.tcl``, run record of run 30), within the 350 ps
+limit and the flow's own target of 340 ps. The latest row output at SS comes
+at 527.2 ps, so its late margin is 192.9 ps. The scan ports are
 timed against the side-band budgets that the functional constraints give
 them. Every port has a register at its pin (:doc:`interface`, section 2), so
 by design no path in the table passes through an SRAM macro, and the figures

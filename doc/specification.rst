@@ -932,6 +932,22 @@ came within 10 ps of the model apart from row writers 3 (+18.7 ps) and 2
 (+11.4 ps) and row 5's port registers (+16.8 ps); the run record holds the
 group table.
 
+Run 26 (release 1.4) was clocked between 275.4 and 326.4 ps at its tree
+stage and up to 345.1 ps once routed and extracted. Row writers 4, 5 and 6
+ended the window. Two tree nets east of row writer 6's macro fed buffers
+west of it, and global routing took both up over a staging macro and back
+in place of across the 13.5 um channel between the row macros and the
+staging macros: ``clknet_3_4_0_clk`` ran 86 um between buffers 42 um apart.
+The tree stage draws clock wires straight, and moving late branches cannot
+mend such a detour, since a branch moved onto the detoured net slows it
+further (runs 28 and 29). The routing stage's global routes now weigh the
+layers' resistance (``-resistance_aware``). On run 26's tree stage that took
+the detour out and the global route's estimate of the latest clock sink from
+383.3 to 335.3 ps. Run 30, whose tree stage differs from run 26's only by
+a gate clone without load that it removes, was clocked up to 333.5 ps (skew
+56.5 ps) after detailed routing and up to 333.1 ps (56.1 ps) in its final
+database, both extracted.
+
 6.6 Hold
 --------
 
@@ -1232,6 +1248,15 @@ Run 23 (release 1.3) met the final targets on build G's database, with
 addition was 1.1 ps over the 15 ps that the tree target leaves, and the tree
 stage's window, 9.9 ps under its target, took it up. The ECO stage's last
 session read setup +33.5 ps and hold +14.7 ps, 0.3 ps under the hold target.
+
+Run 26 (release 1.4) missed the final insertion target. Routing added 18.7
+ps of insertion (326.4 to 345.1 ps) and 18.2 ps of skew (51.0 to 69.2 ps),
+because two tree nets went round a staging macro (section 6.5). Run 30, with
+resistance-aware global routing on the same tree, met both final targets:
+routing added 6.7 ps of insertion (326.4 to 333.1 ps) and 5.1 ps of skew
+(51.0 to 56.1 ps). Its ECO stage's last session read setup +16.3 ps and hold
++15.0 ps, equal to the sign-off checks' at SS and FF, and their worst slew was
+286.7 ps.
 
 8. Verification
 ===============

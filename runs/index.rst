@@ -311,6 +311,36 @@ area the flow reports, without the 7,019 um2 of macros.
      - 219 (global route)
      - not reached
      - not taken
+   * - 28
+     - run 26's, tree stage with a routed estimate (two trials)
+     - tree stage
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - not reached
+     - not reached
+     - not taken
+   * - 29
+     - run 26's routed database, late clock step in the ECO
+     - ECO, second round (stopped)
+     - not taken
+     - +20.1 (first round)
+     - not taken
+     - +8.8 (first round)
+     - as run 26
+     - 0 (first round)
+     - not taken
+   * - 30
+     - release 1.4 (commit a01f1bd), resistance-aware global routing
+     - sign-off checks but rtl (whole sign-off not run)
+     - 76,267
+     - +16.3 (sign-off checks, SS)
+     - 0
+     - +14.8 (sign-off checks, FF)
+     - 0 (global route)
+     - 0 (sign-off checks)
+     - 11,499
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -321,8 +351,9 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`015_rebuild`, :doc:`016_repeatable`, :doc:`017_power_breakdown`,
 :doc:`018_gating_tree`, :doc:`019_release_1_2`, :doc:`020_tree_trials`,
 :doc:`021_spare_cells`, :doc:`022_release_candidate`, :doc:`023_release_1_3`,
-:doc:`024_release_1_3_record`, :doc:`025_eco1`, :doc:`026_release_1_4` and
-:doc:`027_clock_layers`.
+:doc:`024_release_1_3_record`, :doc:`025_eco1`, :doc:`026_release_1_4`,
+:doc:`027_clock_layers`, :doc:`028_routed_tree_estimate`,
+:doc:`029_eco_clock_step` and :doc:`030_resistance_aware_route`.
 
 2. CI runs
 ==========
