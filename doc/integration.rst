@@ -152,22 +152,23 @@ parasitics, on the activity of the top-level bench run on the final netlist.
 The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
 without input after reset, in which no unit or SRAM wrapper clock gate runs.
-Leakage is taken at each corner without activity. The figures of run 26
-(release 1.4) are listed below in mW, on the sign-off's TT extraction of its
-final database.
+Leakage is taken at each corner without activity. The figures of run 30
+(release 1.4) are listed below in mW, on the flow's extraction of its final
+database (``6_final.spef``), since the whole sign-off, whose TT extraction
+the target takes when it is there, has not run on that layout.
 
 ==========================================  =====  ======  ========  =====  =====
 Figure                                      Cells  Macros  Estimate  Total  SRAM
 ==========================================  =====  ======  ========  =====  =====
-Workload, bench run on the final netlist    26.24  5.02    52.0      83.26  68.5%
-Scrubbing only, 6,000 cycles                11.67  8.24    52.0      71.92  83.8%
-Idle with the units gated, 4,000 cycles     8.44   1.93    52.0      62.37  86.5%
+Workload, bench run on the final netlist    26.16  5.02    52.0      83.19  68.6%
+Scrubbing only, 6,000 cycles                11.63  8.24    52.0      71.87  83.8%
+Idle with the units gated, 4,000 cycles     8.39   1.93    52.0      62.33  86.5%
 Leakage at SS                               1.97   1.93    none      3.91   49.5%
 Leakage at TT                               0.27   1.93    none      2.21   87.6%
 Leakage at FF                               0.16   1.93    none      2.10   92.1%
 ==========================================  =====  ======  ========  =====  =====
 
-In run 26's idle case none of the 294 unit and SRAM wrapper clock gates
+In run 30's idle case none of the 293 unit and SRAM wrapper clock gates
 (clones included) runs.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
@@ -176,8 +177,8 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 31.26 mW on the workload, 19.92 mW scrubbing only
-and 10.37 mW idle in run 26, against 31.01, 19.74 and 10.24 mW in release 1.3
+the estimate the block takes 31.19 mW on the workload, 19.87 mW scrubbing only
+and 10.33 mW idle in run 30, against 31.01, 19.74 and 10.24 mW in release 1.3
 and 61.0, 53.0 and 46.6 mW in release 1.1.1.
 
 The same target splits the workload, scrubbing and idle figures without the

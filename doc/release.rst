@@ -78,6 +78,7 @@ Final cells                76,092                76,298                76,267
 Hold buffers               3,082 (2.74%)         3,070 (2.72%)         3,044 (2.70%)
 SLVT cells                 7.96%                 7.52%                 7.51%
 Power at SS, macro est.    not taken             82.262 mW             82.199 mW
+Workload power (TT)        31.01 mW              31.26 mW              31.19 mW
 =========================  ====================  ====================  ====================
 
 1.2 Known limits

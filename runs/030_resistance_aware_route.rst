@@ -153,6 +153,27 @@ at SS with the macro estimate, the worst slew 286.7 ps at SS (a hold
 buffer's output), and the cell area 11,499.1 um2 over 76,267 placed cells.
 DRC ran on 69 of the die's 345 windows with no marker that it judges.
 
+Power
+=====
+
+``make power-modes`` ran on the final database at TT. The whole sign-off has
+not run, so it took the flow's extraction (``6_final.spef``) in place of the
+sign-off's TT extraction that run 26's figures rest on. Without the macro
+estimate, in mW:
+
+=================  ===========  ===========  ======
+Case               Run 26       Run 30       Target
+=================  ===========  ===========  ======
+Workload           31.26        31.19        61.0
+Scrubbing only     19.92        19.87        26.5
+Idle               10.37        10.33        18.6
+=================  ===========  ===========  ======
+
+None of the 293 unit and SRAM wrapper clock gates runs in the idle case (294
+in run 26, whose tree kept the unloaded gate clone). The workload takes
+83.19 mW with the macro estimate, and leakage is 3.91, 2.21 and 2.10 mW at
+SS, TT and FF.
+
 Not done
 ========
 

@@ -64,9 +64,9 @@ off. The run with the release bars is still to be made.
 | Setup and hold at the macros' data, address and enable pins, with their checks derated by 10% | slack not negative | setup +39.8 ps at SS, hold +68.4 ps at SS and +15.1 ps at FF (functional mode; shift alike), pass | run 30 (`scripts/macro_slack.tcl`) |
 | Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 333.1 ps, extracted, pass (flow target 340 ps) | run 30 (`scripts/clock_table.tcl`) |
 | Clock skew | at most 80 ps | 56.1 ps, pass, extracted (flow target 70 ps) | run 30 (`scripts/clock_table.tcl`) |
-| Idle power, without the macro estimate | at most 18.6 mW | 10.37 mW, no unit or macro gate running | run 26 (`make power-modes`, TT) |
-| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.92 mW | run 26 (`make power-modes`, TT) |
-| Workload power, without the macro estimate | not above 61.0 mW | 31.26 mW (83.3 mW with the estimate) | run 26 (`make power-modes`, TT) |
+| Idle power, without the macro estimate | at most 18.6 mW | 10.33 mW, no unit or macro gate running | run 30 (`make power-modes`, TT, on the flow's extraction) |
+| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.87 mW | run 30 (`make power-modes`, TT, on the flow's extraction) |
+| Workload power, without the macro estimate | not above 61.0 mW | 31.19 mW (83.2 mW with the estimate) | run 30 (`make power-modes`, TT, on the flow's extraction) |
 | Hold buffer area | under 10% of cell area | 2.70% (3,044 hold cells, 310.1 um2) | run 30 (`scripts/cell_report.tcl`) |
 | SLVT cells | at most 35% | 7.51% (5,729 of 76,267) | run 30 (`scripts/cell_report.tcl`) |
 | Starting utilization | 52% | 51.22%, 51.84% with the spare cells | run 30 (`scripts/utilization.tcl`) |
