@@ -381,5 +381,6 @@ e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow
 2612981  release 1.3's records, ECO 1 stage                  36.8      the CI server
 5c36c29  tests and flow as two makes side by side            30.5      ECO 1's sign-off
 0df20f3  release 1.4, engine builds, case scrub_range        17.4      run 26's routing, SIGNOFF_CORES=4
+06211b4  run 30's records, resistance-aware routing          16.0      run 30's power run, SIGNOFF_CORES=4
 =======  ==================================================  ========  ==================================
 

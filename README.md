@@ -109,8 +109,8 @@ lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. The tests and the flow run side by
 side as two jobs. `.ci/run` runs it on a clean checkout with an empty home
-folder. It took 17.4 minutes for commit 0df20f3 on this machine, beside run
-26's detailed routing and ECO stage, with `SIGNOFF_CORES=4`, and 36.8
+folder. It took 16.0 minutes for commit 06211b4 on this machine, beside run
+30's power run, with `SIGNOFF_CORES=4`, and 36.8
 minutes on the CI server for commit 2612981, whose single make held the flow
 back behind the tests. Earlier
 times are in the run table (`runs/index.rst`, section 2).
