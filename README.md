@@ -25,7 +25,7 @@ GHASH (orange) in the west region, row writers (olive) beside their macros.
 |---|---|---|
 | 1.2 | cd09c88 | **signed off** (run 19) |
 | 1.3, 1.3.1 | cb27ab3, b5b116a | not signed off, replaced by release 1.4 |
-| 1.4 | a01f1bd | laid out again (run 30): every own check passes and every sign-off check that was run passed, but the whole sign-off with its rtl check has not been run on this layout, so not signed off |
+| 1.4 | a01f1bd | laid out again (run 30): every own check passes, and every sign-off check that was run passed but `goals`, which only a whole run judges; the whole sign-off, with its rtl check, has not been run on this layout, so not signed off |
 
 Release 1.4 is a new layout (release notes, section 1). It takes release
 1.3.1's change of `sts_busy` and of the scrubber's start into `rtl/`, and
@@ -48,10 +48,10 @@ placement are run 26's, whose inputs did not change). Its latest register is
 clocked at 333.1 ps with 56.1 ps of skew, and every own check passes.
 
 On run 30's layout, `signoff run --only` ran each check that run 26's
-sign-off judged, but `rtl`, `bench`, `coverage` and `mutants`, in one run and passed them all but `goals`, and ran
-`bench` and `goals` in a second run, which passed `bench`. `goals` needs the
-figures of both runs at once, so it failed in each: it is judged only in a
-whole run. The RTL did not change from run 26, whose sign-off passed `bench`,
+sign-off judged, but `rtl`, `bench`, `coverage` and `mutants`, in one run,
+and passed them all but `goals`. A second run of `bench` and `goals` passed
+`bench`. `goals` needs the figures of both runs at once, so it failed in
+each: it is judged only in a whole run. The RTL did not change from run 26, whose sign-off passed `bench`,
 `coverage` and `mutants`. The whole sign-off (`make signoff
 SIGNOFF_FLAGS=--record`), with the rtl check (2 h 24 min in run 26) and a
 new record for this layout, has not been run, so release 1.4 is not signed
