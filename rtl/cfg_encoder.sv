@@ -47,11 +47,12 @@ module cfg_encoder
 );
 
   localparam logic [31:0] CRC32C_REFLECTED = 32'h82F6_3B78;
-  // A row's verify prefetch holds the mask port for about 40 cycles, since
-  // the fabric sends a frame's readback words back to back and the row's
-  // mask FIFO holds eight. The input FIFO keeps the frame words that arrive
-  // meanwhile at the rate of two or three engines, so that the packet port
-  // and the engines go on; the encoder then drains it at a word a cycle.
+  // While the fabric sends a row's readback words back to back, the row's
+  // verify prefetch takes the mask port for 40 of about 48 cycles, at any
+  // readback latency: the first eight words of its grant wait for the
+  // encoder. The input FIFO keeps the frame words that arrive meanwhile at
+  // the rate of two or three engines, so that the packet port and the
+  // engines go on; the encoder then drains it at a word a cycle.
   localparam int          INPUT_DEPTH      = (CIPHER_ENGINES == 1) ? 2 : 2 + 8 * (CIPHER_ENGINES - 1);
   localparam int          INPUT_BITS       = $clog2(INPUT_DEPTH);
   localparam int          COUNT_BITS       = $clog2(INPUT_DEPTH + 1);

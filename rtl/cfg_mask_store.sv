@@ -61,6 +61,8 @@ module cfg_mask_store
   logic [5:0]          words_left;
   logic [3:0]          credits;
   logic                prefetch;
+  logic                filling;
+  logic                prefetch_read;
   logic                credit_in;
   logic                release_grant;
 
@@ -145,8 +147,13 @@ module cfg_mask_store
   // Prefetch
   // --------------------------------------------------------------------------
   // Each grant starts with one credit per FIFO entry of the row and sends
-  // exactly one frame of mask words.
-  assign prefetch = granted & (words_left != '0) & (credits != '0);
+  // exactly one frame of mask words. The row asks for its readback only once
+  // its FIFO is full, so the first CREDITS words of a grant fill an idle FIFO
+  // and can wait for the encoder; every later word refills a FIFO that a
+  // readback word a cycle drains, and goes first.
+  assign prefetch      = granted & (words_left != '0) & (credits != '0);
+  assign filling       = words_left > 6'(FRAME_WORDS - CREDITS);
+  assign prefetch_read = prefetch & ~(filling & encoder_request & ~mask_write_valid);
 
   always_ff @(posedge gated_clk) begin
     if (!granted & any_request) begin
@@ -155,27 +162,29 @@ module cfg_mask_store
       words_left       <= 6'(FRAME_WORDS);
       credits          <= 4'(CREDITS);
     end else begin
-      if (prefetch) begin
+      if (prefetch_read) begin
         prefetch_address <= prefetch_address + 1'b1;
         words_left       <= words_left - 1'b1;
       end
 
-      credits <= credits - 4'(prefetch) + 4'(credit_in);
+      credits <= credits - 4'(prefetch_read) + 4'(credit_in);
     end
   end
 
   // --------------------------------------------------------------------------
   // Port priority
   // --------------------------------------------------------------------------
+  // A mask write never passes a prefetch read. The encoder passes a filling
+  // prefetch read, which then waits for a cycle without an encoder request.
   assign mask_write   = mask_write_valid & ~prefetch;
-  assign encoder_read = encoder_request & ~prefetch & ~mask_write_valid;
+  assign encoder_read = encoder_request & ~prefetch_read & ~mask_write_valid;
   assign scrub_read   = scrub_request & ~prefetch & ~mask_write_valid & ~encoder_request;
 
-  assign sram_enable = prefetch | mask_write | encoder_read | scrub_read;
+  assign sram_enable = prefetch_read | mask_write | encoder_read | scrub_read;
   assign sram_write  = mask_write;
 
   always_comb begin
-    if (prefetch) begin
+    if (prefetch_read) begin
       sram_address = prefetch_address;
     end else if (mask_write_valid) begin
       sram_address = mask_write_address;
@@ -208,7 +217,7 @@ module cfg_mask_store
       mask_bus_valid_q <= 1'b0;
     end else begin
       read_issued      <= sram_enable & ~sram_write;
-      prefetch_issued  <= prefetch;
+      prefetch_issued  <= prefetch_read;
       mask_bus_valid_q <= prefetch_issued;
     end
   end
