@@ -80,9 +80,12 @@ module rows_mask_store_tb;
   // --------------------------------------------------------------------------
   // Row FIFO models
   // --------------------------------------------------------------------------
-  // Each row takes the mask words of its grant into an 8-entry FIFO and
-  // pops one every pop_interval cycles, returning a registered credit.
+  // Each row takes the mask words of its grant into an 8-entry FIFO. Like
+  // the row writer, it starts its readback once the FIFO is full, then pops
+  // one every pop_interval cycles, returning a registered credit. A pop that
+  // finds the FIFO empty is a readback word without its mask.
   int  occupancy [ROWS];
+  bit  started [ROWS];
   int  received [ROWS];
   int  popped [ROWS];
   int  row_class [ROWS];
@@ -125,6 +128,9 @@ module rows_mask_store_tb;
         if (occupancy[row] > 8) begin
           fail($sformatf("row %0d mask FIFO overflow", row));
         end
+        if (occupancy[row] == 8) begin
+          started[row] = 1'b1;
+        end
         if (received[row] > FRAME_WORDS) begin
           fail("more than one frame of mask words in a grant");
         end
@@ -134,7 +140,12 @@ module rows_mask_store_tb;
       mask_credit = credit_next;
       credit_next = '0;
       for (int row = 0; row < ROWS; row++) begin
-        if (verify_request[row] && occupancy[row] > 0 && !hold_pops && (cycle % pop_interval) == 0) begin
+        if (verify_request[row] && started[row] && occupancy[row] == 0 && !hold_pops
+            && (cycle % pop_interval) == 0) begin
+          fail($sformatf("row %0d mask FIFO empty at readback word %0d", row, popped[row]));
+        end
+        if (verify_request[row] && started[row] && occupancy[row] > 0 && !hold_pops
+            && (cycle % pop_interval) == 0) begin
           occupancy[row]--;
           popped[row]++;
           credit_next[row] = 1'b1;
@@ -157,6 +168,7 @@ module rows_mask_store_tb;
     received[row]                = 0;
     popped[row]                  = 0;
     occupancy[row]               = 0;
+    started[row]                 = 1'b0;
     verify_class[row*3 +: 3]     = 3'(frame_class);
     verify_request[row]          = 1'b1;
   endtask
@@ -165,7 +177,8 @@ module rows_mask_store_tb;
   // Port monitor
   // --------------------------------------------------------------------------
   // The granted row's prefetch comes first, then mask writes, then the
-  // encoder, then the scrubber.
+  // encoder, then the scrubber; only the encoder passes a prefetch read, and
+  // only one of the eight that fill the row's FIFO before its readback.
   always @(negedge clk) begin
     #0.25;
     if (!rst) begin
@@ -175,8 +188,14 @@ module rows_mask_store_tb;
       if (scrub_grant && (mask_write_valid || encoder_request || !scrub_request)) begin
         fail("scrubber granted over a higher port");
       end
-      if (dut.prefetch && (encoder_grant || scrub_grant || mask_write_ready)) begin
-        fail("a port served during a prefetch");
+      if (dut.prefetch && (scrub_grant || mask_write_ready)) begin
+        fail("a port other than the encoder served during a prefetch");
+      end
+      if (dut.prefetch && encoder_grant && started[dut.grant_row]) begin
+        fail("encoder served over a prefetch read of a running readback");
+      end
+      if (dut.prefetch && !encoder_grant && !dut.u_sram.enable) begin
+        fail("port idle while a prefetch waits");
       end
     end
   end
@@ -309,10 +328,31 @@ module rows_mask_store_tb;
       fail($sformatf("row 2 received %0d mask words", received[2]));
     end
 
-    // priority: the prefetch starves the other ports while it has credit
+    // priority: the reads that fill an idle row FIFO wait while the encoder
+    // requests, and no pop starts before the FIFO is full
     pop_interval = 1;
+    @(negedge clk);
+    encoder_request = 1'b1;
+    encoder_address = 8'd61;
     request_verify(4, 1);
-    idle_cycles(3);
+    repeat (12) begin
+      @(negedge clk);
+      #0.1;
+      if (!encoder_grant) begin
+        fail("encoder read held back by a prefetch that fills an idle FIFO");
+      end
+    end
+    if (received[4] != 0) begin
+      fail($sformatf("row 4 received %0d mask words while the encoder requested", received[4]));
+    end
+    @(negedge clk);
+    encoder_request = 1'b0;
+    while (!started[4]) begin
+      @(negedge clk);
+    end
+
+    // the refill reads of a running readback starve the other ports while
+    // they have credit
     fork
       begin
         encoder_read(60, wait_cycles);
