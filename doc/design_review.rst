@@ -38,7 +38,7 @@ guard, after the RTL freeze.
        blocks k and k+3. After the trial synthesis one engine is built (362
        cycles a frame), with a 16-bit GHASH digit, and two or three engines
        take a 32-bit digit.
-     - Bench run workload (``frame_interval`` 366.8, one engine), and its
+     - Bench run workload (``frame_interval`` 366.0, one engine), and its
        throttled second run, which fails if the figure is below the rate at
        which its source offers words
    * - R2
@@ -86,17 +86,20 @@ guard, after the RTL freeze.
        5-cycle rule.
      - High
      - A row requests a readback only with the mask grant and a full mask
-       FIFO, and keeps the grant to its 48th word. Verify has first priority
-       on the mask port.
+       FIFO, and keeps the grant to its 48th word. The prefetch reads that
+       refill the FIFO during the readback have first priority on the mask
+       port.
      - Bench run verify_fail (two rows back to back, long uneven latency and
        gaps, with the 5-cycle assertion)
    * - R7
      - A clear load at one word a cycle needs 47 encoder and 48 verify mask
        reads in a 96-cycle frame, before mask writes and grant changes.
      - Medium
-     - Port priority is verify, mask writes, encoder, scrubber. Clear and
-       compressed loads are specified at about 100 cycles a frame.
-     - Bench run compress (``clear_frame_interval`` 81.6)
+     - Port priority is verify, mask writes, encoder, scrubber, except that
+       the encoder passes the eight reads that fill a row's FIFO before its
+       readback. Clear and compressed loads are specified at about 100
+       cycles a frame.
+     - Bench run compress (``clear_frame_interval`` 85.8)
    * - R8
      - Every frame of a region one row high goes to one row, taking 48 write
        cycles, the latency and 48 readback cycles a frame. With three engines
@@ -105,7 +108,7 @@ guard, after the RTL freeze.
      - Words are written through to the fabric from the staging bus, and the
        next write overlaps the readback. The fabric's bound RB_LATENCY = 32 is
        part of the interface.
-     - Bench run one_row (95.0 cycles a frame at the bound, 111.0 at a
+     - Bench run one_row (95.6 cycles a frame at the bound, 111.7 at a
        latency of 48)
    * - R9
      - A block fails its tag after a tampered last frame, and the next block

@@ -703,9 +703,10 @@ Staging blocks                    One block fills while the other is released. A
                                   frames are in rows. When both blocks are in use the next frame waits at the
                                   encoder. Blocks are released in stream order.
 Mask store port                   One access a cycle, in the priority: the granted row's verify prefetch,
-                                  then mask writes, then the encoder, then the scrubber. The encoder also
-                                  waits while a mask write waits. A lower requester waits, and nothing is
-                                  dropped.
+                                  then mask writes, then the encoder, then the scrubber. The encoder passes
+                                  the eight prefetch reads that fill the row's mask FIFO before its
+                                  readback, unless a mask write waits. The encoder also waits while a mask
+                                  write waits. A lower requester waits, and nothing is dropped.
 Verify grant                      One row at a time, round robin among the rows with a frame to verify,
                                   starting at row 0 after reset. The grant serves exactly one frame (48 mask
                                   words), and one cycle without a grant passes between two grants.

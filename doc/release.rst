@@ -29,13 +29,24 @@ routing. The changes are listed below.
   a stream error), each while the scrubber has a frame in hand, and checks
   that an upset in each new range is corrected.
 - With two or three cipher engines the encrypted frame rate did not scale.
-  Each verify holds the mask port for about 40 cycles, and the encoder's
-  two-entry input FIFO could not keep the frame words that arrived meanwhile,
-  so the packet port and the engines stopped. The input FIFO now holds
-  2 + 8 x (engines - 1) frame words, and 2 with one engine, so the built
-  design is unchanged there (specification, section 3). ``make
-  bench-engines`` builds the bench with two and three engines and runs the
-  workload against 384 cycles a frame x engines.
+  A readback holds the mask port for 40 of about 48 cycles, and the
+  encoder's two-entry input FIFO could not keep the frame words that arrived
+  meanwhile, so the packet port and the engines stopped. The input FIFO now
+  holds 2 + 8 x (engines - 1) frame words, and 2 with one engine.
+- With two or three engines the frame rate also fell when rows answered
+  readbacks within a few cycles, because the verify prefetch then held the
+  mask port in 48 of every 67 cycles while a row verified a block. The eight
+  prefetch reads that fill a row's mask FIFO before its readback now let the
+  encoder go first (specification, section 3). A clear load and a single row
+  lose a little rate to it: bench run compress gives
+  ``clear_frame_interval`` 85.8 and one_row 95.6 cycles a frame, against 81.6
+  and 95.0 before.
+- ``make bench-engines`` builds the bench with two and three engines and
+  runs the workload with the rows' first readback word after a random 1 to
+  32 cycles and after exactly 1 and 32, and a stream that spreads each
+  cipher block's frames over every row, after 1 and 32 cycles. Each run must
+  stay within 384 cycles a frame x engines, and the spread stream may not be
+  slower at 1 cycle than at 32.
 - ``constraints/func.sdc`` and ``constraints/shift.sdc`` derate the macros'
   setup and hold checks by 10% as well as their delays, so a setup or hold
   time of 50 ps counts as 55 ps.

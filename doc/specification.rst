@@ -28,10 +28,10 @@ Cipher                        AES-256-GCM, 1 counter-mode engine
                               (``CIPHER_ENGINES``, 1 to 3 allowed)
 Frame                         48 x 64 bits, word 47 is the check word
 Fabric rows                   8, each with a write bus and a readback bus
-Encrypted load                about 362 cycles a frame (366.8 in bench run
+Encrypted load                about 362 cycles a frame (366.0 in bench run
                               workload)
 Clear load                    96 packet words an uncompressed frame, at most
-                              one a cycle (81.6 cycles a frame with zero runs
+                              one a cycle (85.8 cycles a frame with zero runs
                               in bench run compress)
 Clocks                        ``cfg_clk`` 1.0 ns, ``scan_clk`` 10 ns (shift only)
 Cells                         72,468 synthesized, 12,289 of them flops
@@ -163,7 +163,7 @@ cells with one (18,819.9 um2), both far above the planned 46,000. The engine
 count that comes nearest 50,000 cells is one, so ``CIPHER_ENGINES`` is 1. With
 one engine GHASH needs only a 16-bit digit, and run 3 synthesized 72,468 cells. The
 rate figures below were measured by ``tb/run_bench.sh`` and ``make bench-engines``
-on commit d8f98e4.
+on commit 9b5caf6.
 
 A 16-frame block holds 49,152 bits of frame data, which is 384 counter blocks.
 Its ciphertext also carries at least one block of packet headers (a FAR write
@@ -171,7 +171,7 @@ and the FDRI headers), and the tag needs the mask E_K(J0). That makes 386 engine
 operations a block. An engine takes 15 cycles an operation (one load cycle and
 14 rounds), so one engine needs 5,790 cycles a block, about 362 cycles a frame.
 The hash key H is computed once at each key load. Bench run workload measured
-``frame_interval`` 366.8 with ``cipher_engines`` 1, a product of 366.8 against
+``frame_interval`` 366.0 with ``cipher_engines`` 1, a product of 366.0 against
 the goal of at most 384.
 
 The frame rate scales with ``CIPHER_ENGINES``, and the GHASH digit follows the
@@ -182,27 +182,46 @@ three in the builds of ``make bench-engines``.
 =======  ==============  ========  ==================  ====================  ==========================
 Engines  Cycles a frame  Measured  Interval x engines  Engine output         GHASH digit
 =======  ==============  ========  ==================  ====================  ==========================
-1        362             366.8     366.8               1 block / 15 cycles   16 bits, 8 cycles a block
-2        181             183.8     367.6               1 block / 7.5 cycles  32 bits, 4 cycles a block
-3        121             124.6     373.8               1 block / 5 cycles    32 bits, 4 cycles a block
+1        362             366.0     366.0               1 block / 15 cycles   16 bits, 8 cycles a block
+2        181             183.5     367.0               1 block / 7.5 cycles  32 bits, 4 cycles a block
+3        121             123.6     370.8               1 block / 5 cycles    32 bits, 4 cycles a block
 =======  ==============  ========  ==================  ====================  ==========================
 
 The packet processor takes one word a cycle, well above the cipher rate.
 
 Rows verify one frame at a time, and each verify holds the mask grant from its
 prefetch to the 48th readback word. Bench run one_row, with every frame in one
-row, measured 95.0 cycles a frame at the readback latency bound RB_LATENCY = 32,
-and 111.0 at a latency of 48. That serves three engines (121 cycles a frame),
-and the write of the next frame overlaps the readback. A clear frame takes 96
-FDRI words at one word a cycle, and zero runs and copies shorten it. Bench run
-compress measured ``clear_frame_interval`` 81.6 on a clear load with zero runs
-and copies. The mask port gives one access a cycle, shared by verify (48 words a
-frame) and the encoder (up to 47 words a frame), with verify first. A row takes
-its readback words back to back and its mask FIFO holds eight, so each verify
-holds the port for about 40 cycles. The encoder's input FIFO keeps the frame
-words that arrive meanwhile, so that the engines need not wait. It holds 2
-frame words with one engine, where the engine is slower than the port, and
-2 + 8 x (engines - 1) with more.
+row, measured 95.6 cycles a frame at the readback latency bound RB_LATENCY = 32,
+and 111.7 at a latency of 48. That serves three engines (121 cycles a frame),
+and the write of the next frame overlaps the readback. A clear frame takes 96 FDRI words at one word a cycle,
+and zero runs and copies shorten it. Bench run compress measured
+``clear_frame_interval`` 85.8 on a clear load with zero runs and copies.
+
+The mask port gives one access a cycle, shared by verify (48 words a frame) and
+the encoder (up to 47 words a frame). A row asks for its readback only once its
+mask FIFO holds eight words, so the eight prefetch reads that fill the FIFO let
+the encoder go first. The other 40 refill the FIFO while the row takes its
+readback words back to back, and they go first, so a readback holds the port
+for 40 of about 48 cycles at any readback latency. The encoder's input FIFO
+keeps the frame words that arrive meanwhile, so that the engines need not wait.
+It holds 2 frame words with one engine, where the engine is slower than the
+port, and 2 + 8 x (engines - 1) with more. A verify whose fill waits for the
+encoder starts its readback later, so the encoder's backlog lowers the rate of a
+clear load and of a single row a little, and the engines keep their rate at
+every readback latency.
+
+``make bench-engines`` runs the builds with two and three engines on the
+workload and on a stream whose 24 cipher blocks send frame i of block k to row
+(k + i) mod 8, with the rows' first readback word after a random 1 to 32
+cycles (the workload's own latency) or after exactly 1 or 32. The table below
+gives their ``frame_interval``.
+
+=======  ===============  ===========  ============  ==========  ===========
+Engines  Workload, 1-32   Workload, 1  Workload, 32  Spread, 1   Spread, 32
+=======  ===============  ===========  ============  ==========  ===========
+2        183.5            184.0        184.1         187.8       187.8
+3        123.6            123.9        123.6         127.1       127.1
+=======  ===============  ===========  ============  ==========  ===========
 
 The workload run prints ``FIGURE frame_interval N``, the mean number of cycles a
 verified frame between the first verified frames of blocks k and k+3 (48 frames
