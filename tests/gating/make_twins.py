@@ -51,8 +51,32 @@ PARAMETERS = {"cfg_row_writer": "#(.ROW (ROW)) "}
 
 # Later changes of a unit's function that its twin must follow, as the
 # release 1.1.1 text and its replacement. Commit d8f98e4 restarts the
-# scrubber's walk where it advances when the scrub range has changed.
+# scrubber's walk where it advances when the scrub range has changed, and
+# commit 3d1d2e7 lets the encoder pass the prefetch reads that fill a row's
+# mask FIFO.
 FOLLOWED = {
+    "rtl/cfg_mask_store.sv": [
+        ("  logic                prefetch;\n",
+         "  logic                prefetch;\n"
+         "  logic                filling;\n"
+         "  logic                prefetch_read;\n"),
+        ("  assign prefetch = granted & (words_left != '0) & (credits != '0);\n",
+         "  assign prefetch      = granted & (words_left != '0) & (credits != '0);\n"
+         "  assign filling       = words_left > 6'(FRAME_WORDS - CREDITS);\n"
+         "  assign prefetch_read = prefetch & ~(filling & encoder_request & ~mask_write_valid);\n"),
+        ("      if (prefetch) begin\n        prefetch_address <= prefetch_address + 1'b1;\n",
+         "      if (prefetch_read) begin\n        prefetch_address <= prefetch_address + 1'b1;\n"),
+        ("      credits <= credits - 4'(prefetch) + 4'(credit_in);\n",
+         "      credits <= credits - 4'(prefetch_read) + 4'(credit_in);\n"),
+        ("  assign encoder_read = encoder_request & ~prefetch & ~mask_write_valid;\n",
+         "  assign encoder_read = encoder_request & ~prefetch_read & ~mask_write_valid;\n"),
+        ("  assign sram_enable = prefetch | mask_write | encoder_read | scrub_read;\n",
+         "  assign sram_enable = prefetch_read | mask_write | encoder_read | scrub_read;\n"),
+        ("    if (prefetch) begin\n      sram_address = prefetch_address;\n",
+         "    if (prefetch_read) begin\n      sram_address = prefetch_address;\n"),
+        ("      prefetch_issued  <= prefetch;\n",
+         "      prefetch_issued  <= prefetch_read;\n"),
+    ],
     "rtl/cfg_scrubber.sv": [(
         "          state   <= SCRUB_PREPARE;\n"
         "          current <= (current == far_t'(range_last)) ? far_t'(range_first) : next_q;\n",
