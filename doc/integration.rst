@@ -141,10 +141,10 @@ at a pitch of 10.8 um for each net. The block's static drop is at most 3% from
 those pins down, at the macro power of 4 mW for each 256x64 and 3 mW for each
 128x64 macro at full activity (estimates). The die's grid from its bumps to the
 block's pins adds its own drop, so the die's IR budget must leave 3% to the
-block. In the sign-off checks of run 30 (release 1.4) the block's own static
-drop at SS is 1.60% on VDD and 2.24% on VSS on the workload's power, which
-leaves 1.40% on VDD and 0.76% on VSS to the die's grid above the block. The
-same checks put the workload at 82.2 mW at SS with the macro estimate, about
+block. In the sign-off of run 31 (release 1.4) the block's own static drop at
+SS is 1.72% on VDD and 2.36% on VSS on the workload's power, which leaves
+1.28% on VDD and 0.64% on VSS to the die's grid above the block. The same
+sign-off puts the workload at 82.2 mW at SS with the macro estimate, about
 2.5 W/mm2 over the die.
 
 ``make power-modes`` times the final database at TT with its extracted
@@ -152,23 +152,22 @@ parasitics, on the activity of the top-level bench run on the final netlist.
 The workload is the bench's workload case. Scrubbing is the scrub case between
 its second and third marks, where the scrubber alone runs. Idle is a case
 without input after reset, in which no unit or SRAM wrapper clock gate runs.
-Leakage is taken at each corner without activity. The figures of run 30
-(release 1.4) are listed below in mW, on the flow's extraction of its final
-database (``6_final.spef``), since the whole sign-off, whose TT extraction
-the target takes when it is there, has not run on that layout.
+Leakage is taken at each corner without activity. The figures of run 31
+(release 1.4) are listed below in mW, on the sign-off's TT extraction of its
+final database.
 
 ==========================================  =====  ======  ========  =====  =====
 Figure                                      Cells  Macros  Estimate  Total  SRAM
 ==========================================  =====  ======  ========  =====  =====
-Workload, bench run on the final netlist    26.16  5.02    52.0      83.19  68.6%
-Scrubbing only, 6,000 cycles                11.63  8.24    52.0      71.87  83.8%
-Idle with the units gated, 4,000 cycles     8.39   1.93    52.0      62.33  86.5%
-Leakage at SS                               1.97   1.93    none      3.91   49.5%
-Leakage at TT                               0.27   1.93    none      2.21   87.6%
-Leakage at FF                               0.16   1.93    none      2.10   92.1%
+Workload, bench run on the final netlist    25.99  5.02    52.0      83.01  68.7%
+Scrubbing only, 6,000 cycles                11.51  8.23    52.0      71.74  84.0%
+Idle with the units gated, 4,000 cycles     8.23   1.93    52.0      62.16  86.8%
+Leakage at SS                               2.04   1.93    none      3.97   48.7%
+Leakage at TT                               0.28   1.93    none      2.22   87.2%
+Leakage at FF                               0.17   1.93    none      2.11   91.8%
 ==========================================  =====  ======  ========  =====  =====
 
-In run 30's idle case none of the 293 unit and SRAM wrapper clock gates
+In run 31's idle case none of the 285 unit and SRAM wrapper clock gates
 (clones included) runs.
 
 Macros are the macros' own Liberty figures, and Estimate adds the macro power
@@ -177,8 +176,8 @@ is the macros' part of the total with that estimate, so it rests on the
 estimate. The estimate is for full activity and is added in the idle and
 scrubbing rows too, so those rows overstate the macros. The macros' Liberty
 views are typical only, so their leakage is the same at every corner. Without
-the estimate the block takes 31.19 mW on the workload, 19.87 mW scrubbing only
-and 10.33 mW idle in run 30, against 31.01, 19.74 and 10.24 mW in release 1.3
+the estimate the block takes 31.01 mW on the workload, 19.74 mW scrubbing only
+and 10.16 mW idle in run 31, against 31.01, 19.74 and 10.24 mW in release 1.3
 and 61.0, 53.0 and 46.6 mW in release 1.1.1.
 
 The same target splits the workload, scrubbing and idle figures without the
@@ -201,8 +200,9 @@ clone, after its sign-off had written its extractions.
 Release 1.3's views were built from the final database of run 23's build G, a
 clean build of commit 042417a, whose flow inputs are those of commit adef4b9
 apart from the text of one tree stage message and a make flag. Release 1.4's
-views were built from run 30's final database, a clean clone of commit
-a01f1bd (run record of run 30). The abstract, the Liberty views and the two mode
+views were built from run 31's final database, a clean clone of commit
+3d1d2e7, in the same clone at commit 59c1b40, whose later commits change no
+flow input (run record of run 31). The abstract, the Liberty views and the two mode
 constraints of release 1.4 are committed under ``views/``. They are generated
 by ``make views`` (``make views-update`` copies them). ``scripts/check_abstract.py``
 and ``scripts/check_sdc.py`` passed on each release's views.
@@ -223,7 +223,7 @@ SDC                the ``func`` and ``shift`` constraints in plain SDC, written 
 Macro power        the figures of section 7, for the die's power and IR analysis
 =================  ==========================================================================
 
-The abstract of run 30, like those of runs 13, 14, 16, 19, 23 and 26, has
+The abstract of run 31, like those of runs 13, 14, 16, 19, 23, 26 and 30, has
 676 signal pins on the north edge (rows 0 to 3), 676 on the south edge (rows 4
 to 7) and 141 on the west edge (packet, key, status, clock, reset and scan),
 and none on the east edge. The block routes nothing on M8 and M9 besides the
@@ -249,7 +249,7 @@ counted from the midpoint of the view's clock tree paths, which stands for the
 registers' mean clock arrival that the budgets use. A late margin is what is
 left of the cycle after the budget, the setup or the clock-to-output. An early
 margin is what is left after hold or before the earliest output change. The
-figures of run 30's views (release 1.4, committed under ``views/``) are
+figures of run 31's views (release 1.4, committed under ``views/``) are
 listed below in ps, late at SS and early at FF, with the worst row of each
 direction named.
 
@@ -257,25 +257,25 @@ direction named.
 Interface               Budget  Setup or latest   Late       Hold or earliest  Early
                                 output at SS      margin SS  output at FF      margin FF
 ======================  ======  ================  =========  ================  ==========
-Packet in               350     0.1               379.8      142.7             47.0
-``pkt_ready``           400     427.1             443.1      270.1             80.3
-Key in                  500     -4.8              234.7      142.6             47.1
-``key_ready``           400     523.1             347.0      323.9             134.2
-Status out              400     487.4             382.7      257.0             67.3
-Row readback in         550     14.9 (row 4)      164.9      146.3 (row 1)     43.4
-Row outputs             550     527.2 (row 0)     192.9      239.9 (row 7)     50.2
-``scan_in``             500     -48.8             278.6      140.4             49.3
-``scan_out``            400     603.7             266.5      265.8             76.1
+Packet in               350     -64.4             451.2      135.0             49.9
+``pkt_ready``           400     433.0             430.2      272.5             87.6
+Key in                  500     -84.5             321.3      137.6             47.3
+``key_ready``           400     500.6             362.5      304.7             119.8
+Status out              400     489.4             373.8      240.9             56.0
+Row readback in         550     31.8 (row 6)      155.0      143.1 (row 2)     41.7
+Row outputs             550     569.2 (row 3)     143.9      233.3 (row 4)     48.4
+``scan_in``             500     -55.4             292.2      137.2             47.7
+``scan_out``            400     615.5             247.7      259.0             74.2
 ======================  ======  ================  =========  ================  ==========
 
 Every interface meets its budget at SS, TT and FF. The clock insertion at
-``cfg_clk`` that the views of run 30 carry is 239.4 to 300.9 ps at SS, 191.3
-to 242.9 ps at TT and 166.0 to 213.5 ps at FF, within the 350 ps limit. These
+``cfg_clk`` that the views of run 31 carry is 230.2 to 296.2 ps at SS, 183.6
+to 238.7 ps at TT and 159.6 to 210.1 ps at FF, within the 350 ps limit. These
 figures leave out the 5% late derate of the sign-off's clock window, with
-which the latest register of run 30 is clocked at 333.1 ps with 56.1 ps of
-skew (``scripts/clock_table.tcl``, run record of run 30), within the 350 ps
+which the latest register of run 31 is clocked at 328.1 ps with 59.5 ps of
+skew (``scripts/clock_table.tcl``, run record of run 31), within the 350 ps
 limit and the flow's own target of 340 ps. The latest row output at SS comes
-at 527.2 ps, so its late margin is 192.9 ps. The scan ports are
+at 569.2 ps, so its late margin is 143.9 ps. The scan ports are
 timed against the side-band budgets that the functional constraints give
 them. Every port has a register at its pin (:doc:`interface`, section 2), so
 by design no path in the table passes through an SRAM macro, and the figures

@@ -6,13 +6,12 @@ Squall-CFG release notes
 ==============
 
 Release 1.4 is a new layout. It takes release 1.3.1's RTL change into
-``rtl/``, mends two faults of release 1.3.1, and runs the sign-off with the
-macros' setup and hold checks derated and with static IR drop at SS. Run 26
-(``runs/026_release_1_4.rst``) laid it out first, from a clean checkout of
-0df20f3, and its sign-off ended ``SIGNOFF PASS``, but its clock missed the
-flow's own target. Run 30 (``runs/030_resistance_aware_route.rst``) laid it
-out again from a clean clone of a01f1bd, with resistance-aware global
-routing. The changes are listed below.
+``rtl/``, mends the faults of release 1.3.1 listed below, and runs the
+sign-off with the macros' setup and hold checks derated and with static IR
+drop at SS. Run 31 (``runs/031_mask_port_priority.rst``) laid it out from a
+clean clone of 3d1d2e7, and its sign-off at 59c1b40, whose later commits
+change no flow input, ended ``SIGNOFF PASS``. Runs 26 and 30 laid out the
+RTL before the mask port change. The changes are listed below.
 
 - Release 1.3.1's change of ``sts_busy`` and of the scrubber's start is part
   of ``rtl/`` (section 2). Its bench case, ``lone_word``, is written by
@@ -57,51 +56,46 @@ routing. The changes are listed below.
   macro has a clone of its own.
 - Every global route of the routing stage weighs the layers' resistance
   (``-resistance_aware``). Without it, two tree nets went round a staging
-  macro in run 26, and its latest register was clocked at 345.1 ps. Run 30
-  is clocked up to 333.1 ps with 56.1 ps of skew (:doc:`specification`,
+  macro in run 26, and its latest register was clocked at 345.1 ps. Run 31
+  is clocked up to 328.1 ps with 59.5 ps of skew (:doc:`specification`,
   section 6.5).
 
 1.1 Sign-off
 ------------
 
-Run 26's sign-off ended ``SIGNOFF PASS`` with 28 checks passed, and renewed
-the record rows. Its rtl check took 2 h 24 min, with 49 of 39,033 compare
-points resting on 20,000 random cycles. Its own checks passed but the clock
-table.
-
-On run 30's layout the sign-off ran in two parts with ``--only``. The first
-ran every check that run 26's sign-off judged but ``rtl``, ``bench``,
-``coverage`` and ``mutants``, and passed 23 of them; the second passed
-``bench``. ``goals`` needs the figures of both parts at once and failed in
-each. Every own check passed on run 30. The figures are listed below against
-release 1.3 (run 23) and run 26.
+Run 31's sign-off ended ``SIGNOFF PASS`` with 28 checks passed and renewed
+the record rows. Its rtl check took 1 h 58 min, with 47 of 39,033 compare
+points resting on 20,000 random cycles. Every own check passed. The figures
+are listed below against release 1.3 (run 23) and run 30, the layout of the
+RTL before the mask port change, whose sign-off ran in two ``--only`` parts
+without the rtl check.
 
 =========================  ====================  ====================  ====================
-Figure                     Release 1.3 (run 23)  Run 26                Run 30
+Figure                     Release 1.3 (run 23)  Run 30                Run 31
 =========================  ====================  ====================  ====================
-Setup at SS                +33.5 ps              +17.9 ps              +16.3 ps
-Hold at SS, TT, FF         +26.7, +22.1, +14.9   +29.7, +22.8, +15.0   +28.9, +23.0, +15.0
-Macro pins, setup at SS    not taken             +17.9 ps              +39.8 ps
+Setup at SS                +33.5 ps              +16.3 ps              +14.0 ps
+Hold at SS, TT, FF         +26.7, +22.1, +14.9   +28.9, +23.0, +15.0   +29.1, +23.1, +14.8
+Macro pins, setup at SS    not taken             +39.8 ps              +48.3 ps
 Macro pins, hold at FF     not taken             +15.1 ps              +15.1 ps
-Clock insertion, skew      331.8 ps, 61.2 ps     345.1 ps, 69.2 ps     333.1 ps, 56.1 ps
-Static IR drop             1.34%, 2.14% at TT    1.61%, 2.24% at SS    1.60%, 2.24% at SS
-Final cells                76,092                76,298                76,267
-Hold buffers               3,082 (2.74%)         3,070 (2.72%)         3,044 (2.70%)
-SLVT cells                 7.96%                 7.52%                 7.51%
-Power at SS, macro est.    not taken             82.262 mW             82.199 mW
-Workload power (TT)        31.01 mW              31.26 mW              31.19 mW
+Clock insertion, skew      331.8 ps, 61.2 ps     333.1 ps, 56.1 ps     328.1 ps, 59.5 ps
+Static IR drop             1.34%, 2.14% at TT    1.60%, 2.24% at SS    1.72%, 2.36% at SS
+Final cells                76,092                76,267                76,104
+Hold buffers               3,082 (2.74%)         3,044 (2.70%)         3,075 (2.73%)
+SLVT cells                 7.96%                 7.51%                 9.70%
+Power at SS, macro est.    not taken             82.199 mW             82.206 mW
+Workload power (TT)        31.01 mW              31.19 mW              31.01 mW
 =========================  ====================  ====================  ====================
 
 1.2 Known limits
 ----------------
 
-- Release 1.4 is not signed off: the whole sign-off, with the rtl check and
-  a record for run 30's layout, has not been run on it. ``runs/signoff.csv``
-  holds run 26's record.
 - The run with the release bars (``--release``) is still to be made.
 - ``tb/squall_cfg_tb.sv`` is locked, so the bound of 384 cycles a frame x
   engines for two and three engines is applied by ``make bench-engines``
   and not by the bench itself.
+- The fabric model answers a readback request after 1 cycle at the
+  earliest, so ``make bench-engines`` takes 1 cycle as the fast case, while
+  the interface allows a first word in the cycle of the request.
 
 2. Release 1.3.1
 ================

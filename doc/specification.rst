@@ -965,7 +965,9 @@ the detour out and the global route's estimate of the latest clock sink from
 383.3 to 335.3 ps. Run 30, whose tree stage differs from run 26's only by
 a gate clone without load that it removes, was clocked up to 333.5 ps (skew
 56.5 ps) after detailed routing and up to 333.1 ps (56.1 ps) in its final
-database, both extracted.
+database, both extracted. Run 31, with the same flow on the netlist of the
+mask port change, was clocked up to 328.1 ps (59.5 ps) in its final
+database.
 
 6.6 Hold
 --------
@@ -1276,6 +1278,12 @@ routing added 6.7 ps of insertion (326.4 to 333.1 ps) and 5.1 ps of skew
 (51.0 to 56.1 ps). Its ECO stage's last session read setup +16.3 ps and hold
 +15.0 ps, equal to the sign-off checks' at SS and FF, and their worst slew was
 286.7 ps.
+
+Run 31 (release 1.4 with the mask port change) met the final targets with
+328.1 ps of insertion and 59.5 ps of skew. Routing added 8.5 ps of insertion
+(319.6 to 328.1 ps) and 13.5 ps of skew (46.0 to 59.5 ps). The ECO stage's
+last session read setup +14.0 ps and hold +15.0 ps. The sign-off read +14.0
+ps and +14.8 ps at SS and FF, and its worst slew was 287.3 ps.
 
 8. Verification
 ===============

@@ -341,6 +341,16 @@ area the flow reports, without the 7,019 um2 of macros.
      - 0 (global route)
      - 0 (sign-off checks)
      - 11,499
+   * - 31
+     - release 1.4 with the mask port priority (commit 3d1d2e7)
+     - sign-off (``SIGNOFF PASS``)
+     - 76,104
+     - +14.0 (sign-off, SS)
+     - 0
+     - +14.8 (sign-off, FF)
+     - 1 on M6 (global route)
+     - 0 (sign-off)
+     - 11,483
 
 The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`002_one_engine`, :doc:`003_placed`, :doc:`004_ci`,
@@ -353,7 +363,8 @@ The records of the runs are in :doc:`001_trial_synthesis`,
 :doc:`021_spare_cells`, :doc:`022_release_candidate`, :doc:`023_release_1_3`,
 :doc:`024_release_1_3_record`, :doc:`025_eco1`, :doc:`026_release_1_4`,
 :doc:`027_clock_layers`, :doc:`028_routed_tree_estimate`,
-:doc:`029_eco_clock_step` and :doc:`030_resistance_aware_route`.
+:doc:`029_eco_clock_step`, :doc:`030_resistance_aware_route` and
+:doc:`031_mask_port_priority`.
 
 2. CI runs
 ==========
@@ -382,5 +393,6 @@ e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow
 5c36c29  tests and flow as two makes side by side            30.5      ECO 1's sign-off
 0df20f3  release 1.4, engine builds, case scrub_range        17.4      run 26's routing, SIGNOFF_CORES=4
 06211b4  run 30's records, resistance-aware routing          16.0      run 30's power run, SIGNOFF_CORES=4
+59c1b40  mask port priority, engine runs at fast readbacks   21.1      run 31's ECO stage, SIGNOFF_CORES=4
 =======  ==================================================  ========  ==================================
 

@@ -10,9 +10,9 @@ When idle it scrubs configuration memory. The block is one flat level
 (`squall_cfg`) in ASAP7 at 1.0 GHz (`cfg_clk`), with 15 SRAM macros and a
 100 MHz scan clock (`scan_clk`) in the `shift` mode.
 
-![Final layout of run 30](doc/layout.png)
+![Final layout of run 31](doc/layout.png)
 
-The picture is run 30's final layout (release 1.4), with the registers,
+The picture is run 31's final layout (release 1.4), with the registers,
 clock gates and ties of each unit in its colour, the spare cells in magenta
 and all other cells grey (wires left out): staging macros in three
 back-to-back pairs in the middle band, row macros on the north and south
@@ -25,64 +25,55 @@ GHASH (orange) in the west region, row writers (olive) beside their macros.
 |---|---|---|
 | 1.2 | cd09c88 | **signed off** (run 19) |
 | 1.3, 1.3.1 | cb27ab3, b5b116a | not signed off, replaced by release 1.4 |
-| 1.4 | a01f1bd | laid out again (run 30): every own check passes, and every sign-off check that was run passed but `goals`, which only a whole run judges; the whole sign-off, with its rtl check, has not been run on this layout, so not signed off |
+| 1.4 | 59c1b40 | **signed off** (run 31): `SIGNOFF PASS`, every own check passed |
 
 Release 1.4 is a new layout (release notes, section 1). It takes release
 1.3.1's change of `sts_busy` and of the scrubber's start into `rtl/`, and
-mends two faults: a load that changed the scrub range but staged no frame
+mends three faults: a load that changed the scrub range but staged no frame
 left the scrubber walking the old range, and with two or three cipher
-engines the frame rate did not scale. The bench case `scrub_range` and `make
-bench-engines` fail on the unmended RTL and pass on release 1.4. The macros'
-setup and hold checks now carry the 10% derate of their typical-only views,
-and the power and IR checks run at SS, as the limits file sets.
+engines the frame rate did not scale, because the encoder's input FIFO was
+too small and, when rows answered readbacks early, because the verify
+prefetch kept the encoder off the mask port. The bench case `scrub_range`,
+`make bench-engines` and the mask store's unit test fail on the unmended RTL
+and pass on release 1.4. The macros' setup and hold checks carry the 10%
+derate of their typical-only views, and the power and IR checks run at SS,
+as the limits file sets.
 
-Run 26 laid release 1.4 out first, from a clean checkout of 0df20f3, and its
-sign-off ended `SIGNOFF PASS` (`runs/026_release_1_4.rst`). Its latest
-register was clocked at 345.1 ps, over the flow's own target of 340 ps,
-because global routing took two clock nets round a staging macro. Runs 28
-and 29 tried to mend that at the tree stage and in the ECO stage, and were
-dropped. Commit a01f1bd makes every global route of the routing stage weigh
-the layers' resistance, and run 30 laid the block out again from a clean
-clone of that commit (`runs/030_resistance_aware_route.rst`; its stages up to
-placement are run 26's, whose inputs did not change). Its latest register is
-clocked at 333.1 ps with 56.1 ps of skew, and every own check passes.
-
-On run 30's layout, `signoff run --only` ran each check that run 26's
-sign-off judged, but `rtl`, `bench`, `coverage` and `mutants`, in one run,
-and passed them all but `goals`. A second run of `bench` and `goals` passed
-`bench`. `goals` needs the figures of both runs at once, so it failed in
-each: it is judged only in a whole run. The RTL did not change from run 26, whose sign-off passed `bench`,
-`coverage` and `mutants`. The whole sign-off (`make signoff
-SIGNOFF_FLAGS=--record`), with the rtl check (2 h 24 min in run 26) and a
-new record for this layout, has not been run, so release 1.4 is not signed
-off. The run with the release bars is still to be made.
+Run 31 laid release 1.4 out from a clean clone of 3d1d2e7 with an empty
+build folder, and `make signoff SIGNOFF_FLAGS=--record` ran in the same
+clone at 59c1b40, whose later commits change no flow input
+(`runs/031_mask_port_priority.rst`). Every stage was kept. The sign-off
+ended `SIGNOFF PASS` with 28 checks passed and renewed `runs/signoff.csv`,
+and every own check passed. Runs 26 and 30 laid out the RTL before the mask
+port change, and their records stay in `runs/`. The run with the release
+bars (`--release`) has not been made.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +16.3 ps at SS in the functional mode (+191.0 at TT, +254.0 at FF), +953.9 ps in shift, pass (sign-off checks, extracted) | run 30 (sign-off checks) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +28.9 / +23.0 / +15.0 ps at SS / TT / FF in the functional mode, +14.8 ps at FF in shift, pass | run 30 (sign-off checks) |
-| Setup and hold at the macros' data, address and enable pins, with their checks derated by 10% | slack not negative | setup +39.8 ps at SS, hold +68.4 ps at SS and +15.1 ps at FF (functional mode; shift alike), pass | run 30 (`scripts/macro_slack.tcl`) |
-| Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 333.1 ps, extracted, pass (flow target 340 ps) | run 30 (`scripts/clock_table.tcl`) |
-| Clock skew | at most 80 ps | 56.1 ps, pass, extracted (flow target 70 ps) | run 30 (`scripts/clock_table.tcl`) |
-| Idle power, without the macro estimate | at most 18.6 mW | 10.33 mW, no unit or macro gate running | run 30 (`make power-modes`, TT, on the flow's extraction) |
-| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.87 mW | run 30 (`make power-modes`, TT, on the flow's extraction) |
-| Workload power, without the macro estimate | not above 61.0 mW | 31.19 mW (83.2 mW with the estimate) | run 30 (`make power-modes`, TT, on the flow's extraction) |
-| Hold buffer area | under 10% of cell area | 2.70% (3,044 hold cells, 310.1 um2) | run 30 (`scripts/cell_report.tcl`) |
-| SLVT cells | at most 35% | 7.51% (5,729 of 76,267) | run 30 (`scripts/cell_report.tcl`) |
-| Starting utilization | 52% | 51.22%, 51.84% with the spare cells | run 30 (`scripts/utilization.tcl`) |
+| Setup at SS, 5% OCV, 30 ps uncertainty | slack not negative | +14.0 ps at SS in the functional mode (+184.1 at TT, +249.9 at FF), +954.1 ps in shift, pass (extracted) | run 31 (sign-off) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack not negative | +29.1 / +23.1 / +14.8 ps at SS / TT / FF in the functional mode, +15.0 ps at FF in shift, pass | run 31 (sign-off) |
+| Setup and hold at the macros' data, address and enable pins, with their checks derated by 10% | slack not negative | setup +48.3 ps at SS, hold +75.7 ps at SS and +15.1 ps at FF (functional mode; shift alike), pass | run 31 (`scripts/macro_slack.tcl`) |
+| Clock insertion at flops and SRAM clock pins | at most 350 ps | at most 328.1 ps, extracted, pass (flow target 340 ps) | run 31 (`scripts/clock_table.tcl`) |
+| Clock skew | at most 80 ps | 59.5 ps, pass, extracted (flow target 70 ps) | run 31 (`scripts/clock_table.tcl`) |
+| Idle power, without the macro estimate | at most 18.6 mW | 10.16 mW, no unit or macro gate running | run 31 (`make power-modes`, TT) |
+| Scrubbing-only power, without the macro estimate | at most 26.5 mW | 19.74 mW | run 31 (`make power-modes`, TT) |
+| Workload power, without the macro estimate | not above 61.0 mW | 31.01 mW (83.0 mW with the estimate) | run 31 (`make power-modes`, TT) |
+| Hold buffer area | under 10% of cell area | 2.73% (3,075 hold cells, 313.8 um2) | run 31 (`scripts/cell_report.tcl`) |
+| SLVT cells | at most 35% | 9.70% (7,382 of 76,104) | run 31 (`scripts/cell_report.tcl`) |
+| Starting utilization | 52% | 51.19%, 51.81% with the spare cells | run 31 (`scripts/utilization.tcl`) |
 | Spare cells within reach of every logic cell | at most 16 um to a group's centre | 15.04 um at the tree stage, 135 groups of 13 cells (specification, section 6.9) | run 21 (`scripts/check_floorplan.py`) |
-| Static IR drop per rail, at SS | at most 3% | 1.60% on VDD, 2.24% on VSS, on the workload's power, pass | run 30 (sign-off checks) |
-| Frame interval x engines | at most 384 cycles | 366.8 x 1 (built design), 183.8 x 2 and 124.6 x 3 | bench run workload, run 30 (sign-off's bench check); `make bench-engines` |
+| Static IR drop per rail, at SS | at most 3% | 1.72% on VDD, 2.36% on VSS, on the workload's power, pass | run 31 (sign-off) |
+| Frame interval x engines | at most 384 cycles | 366.0 x 1 (built design); 183.5 x 2 and 123.6 x 3 at the workload's latency, at most 187.8 x 2 and 127.1 x 3 over the runs of `make bench-engines` (specification, section 3) | run 31 (sign-off's bench); `make bench-engines` at 9b5caf6 |
 | Readback word to `sts_verify_error` | at most 5 cycles | 4 cycles (asserted) | bench run verify_fail |
-| Cells | about 50,000, ceiling 100,000 | 69,030 synthesized, 76,267 routed with 1,755 spare cells | run 30 |
-| RTL line and branch coverage | 90% | 98.2% lines, 96.8% branches by the design's own bench | run 26 (sign-off; same RTL as run 30) |
-| Mutants caught, all modules | 85% | 26 of 30 (86.7%) by the design's own bench, all control logic mutants caught, pass; the survivors are those that specification, section 8 lists | run 26 (sign-off; same RTL as run 30) |
-| RTL against final netlist | every register and output equal | run 26's final netlist: pass (49 of 39,033 compare points on 20,000 random cycles, the rest proved); run 30's: not run (the sign-off's equiv check proved it equal to the synthesized netlist) | run 26 (sign-off), run 30 (sign-off checks) |
-| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 30 (`scripts/scan_shift.sh`) |
-| Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 30, CI (`tests/fourstate/run_fourstate.sh`) |
-| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, DRC and LVS checks passed) | run 30 (sign-off checks) |
-| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 286.7 ps at SS | run 30 (sign-off checks) |
-| Clock pin slew at TT | at most 60 ps | no pin over (sign-off's clocks check passed) | run 30 (sign-off checks) |
+| Cells | about 50,000, ceiling 100,000 | 68,986 synthesized, 76,104 routed with 1,755 spare cells | run 31 |
+| RTL line and branch coverage | 90% | 98.2% lines, 96.7% branches by the design's own bench | run 31 (sign-off) |
+| Mutants caught, all modules | 85% | 27 of 30 (90.0%) by the design's own bench, all control logic mutants caught, pass; the survivors are those that specification, section 8 lists | run 31 (sign-off) |
+| RTL against final netlist | every register and output equal | pass: every output and 12,224 of 12,271 registers' next states proved, 47 of 39,033 compare points on 20,000 random cycles | run 31 (sign-off) |
+| Scan shift through all 16 chains | pattern through every chain | pass on the final netlist, 16 chains, 820 cycles | run 31 (`scripts/scan_shift.sh`) |
+| Four-state reset run | no control output or gated clock unknown after reset | pass, 102 gated clocks | run 31, CI (`tests/fourstate/run_fourstate.sh`) |
+| Routing, DRC, LVS | no marker, no open or short, GDS equals the database | pass (0 router markers, DRC and LVS checks passed) | run 31 (sign-off) |
+| Slew | Liberty's limit (320 ps) | no pin over at SS, TT or FF; worst 287.3 ps at SS | run 31 (sign-off) |
+| Clock pin slew at TT | at most 60 ps | no pin over (sign-off's clocks check passed) | run 31 (sign-off) |
 
 Runs are recorded in `runs/`. The engine count is 1 (`CIPHER_ENGINES` in
 `rtl/cfg_pkg.sv`), because the first trial synthesis with two engines gave
@@ -102,15 +93,16 @@ not part of this repository.
 It runs the reference model's tests and checks the committed cases against
 their generator, the power breakdown's tests, the four-state reset run, the
 locked bench with the gate checks of release 1.2 (specification, section
-5.3), the workload run built with two and three cipher engines against the
-specification's 384 cycles a frame x engines (`make bench-engines`), `signoff
+5.3), the runs built with two and three cipher engines against the
+specification's 384 cycles a frame x engines, at slow and fast readbacks
+(`make bench-engines`), `signoff
 run signoff/squall_cfg.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply, floorplan and spare cell checks, and `signoff
 run --early` on the placed database. The tests and the flow run side by
 side as two jobs. `.ci/run` runs it on a clean checkout with an empty home
-folder. It took 16.0 minutes for commit 06211b4 on this machine, beside run
-30's power run, with `SIGNOFF_CORES=4`, and 36.8
+folder. It took 21.1 minutes for commit 59c1b40 on this machine, beside run
+31's ECO stage, with `SIGNOFF_CORES=4`, and 36.8
 minutes on the CI server for commit 2612981, whose single make held the flow
 back behind the tests. Earlier
 times are in the run table (`runs/index.rst`, section 2).
