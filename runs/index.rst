@@ -394,5 +394,6 @@ e1fd7e9  ``make ci`` runs the tests beside the flow           41.0      two flow
 0df20f3  release 1.4, engine builds, case scrub_range        17.4      run 26's routing, SIGNOFF_CORES=4
 06211b4  run 30's records, resistance-aware routing          16.0      run 30's power run, SIGNOFF_CORES=4
 59c1b40  mask port priority, engine runs at fast readbacks   21.1      run 31's ECO stage, SIGNOFF_CORES=4
+06e0a10  run 31's records and views                          19.1      nothing
 =======  ==================================================  ========  ==================================
 
